@@ -1,0 +1,418 @@
+Emerson-VTX block specification
+===============================
+
+Emerson-VTX estimates the number of pileup vertices in each bunch crossing
+from the tracks that one correlator chip sees. It spreads each track over a
+1,024-bin z density with a Gaussian kernel, finds and cleans the peaks of that
+density, and returns the vertex count with the position and weight of the
+leading vertex. It is one flat hard macro (top module ``vtx``) in IHP SG13G2.
+
+The core clock ``clk`` runs at 140.28 MHz (7.128 ns). The trigger back end
+sends one event every 72 bunch crossings, which is 252 core cycles, and the
+block must return each result at most 252 cycles after the event's last track
+while ``res_ready`` stays high. Thresholds and limits are programmed over a
+32-bit AHB-Lite slave on ``hclk`` (80 MHz, asynchronous to ``clk``).
+
+Ports, registers and the outcome of every conflict are given in
+:doc:`interface`. This document defines the function bit-exactly, the
+micro-architecture, and the budgets that the implementation is held to.
+
+Function
+--------
+
+Tracks and events
+~~~~~~~~~~~~~~~~~
+
+A track is one transfer on the track port. Its fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``trk_z0``
+     - 12
+     - z0, two's complement, 0.0732 mm a step (plus or minus 150 mm)
+   * - ``trk_weight``
+     - 6
+     - track weight, 0 to 63
+   * - ``trk_class``
+     - 2
+     - resolution class, 0 (best) to 3
+   * - ``trk_last``
+     - 1
+     - last track of its event
+
+An event is a run of tracks ended by one with ``trk_last`` set, so every event
+has at least one track. Every event gives exactly one result, and results
+leave in event order.
+
+Kernel
+~~~~~~
+
+We take ``u = trk_z0`` with its sign bit inverted, so that ``u`` runs from 0
+to 4095. The bin is ``b = u[11:2]`` (0 to 1023, 0.29 mm wide) and the sub-bin
+offset is ``o = u[1:0]``.
+
+A track adds seven increments to bins ``b-3`` to ``b+3``. Increment ``k``
+(0 to 6, for bin ``b+k-3``) is::
+
+    inc[k] = (tap(class, o, k) * weight + 8) >> 4
+
+which is the 14-bit product rounded half up to 10 bits. The largest
+increment is 984. Increments for bins outside 0 to 1023 are dropped.
+
+The taps are the share of a Gaussian that falls in each bin, scaled by 512
+and rounded half up. The track sits at ``(o + 0.5) / 4`` of the way across
+bin ``b``. The widths are 0.75, 1.0, 1.35 and 1.8 bins for classes 0 to 3.
+The table below and the RTL package ``vtx_taps_pkg`` are both written by
+``model/gen_taps.py``.
+
+.. include:: tap_table.rst
+
+Density
+~~~~~~~
+
+Each event has its own density ``h[0..1023]``, 16 bits a bin, which starts
+at zero. Each increment is added with saturation at 65,535. When any add of an
+event saturates, the status flag ``SATURATED`` is set (see :doc:`interface`).
+
+Peak finding
+~~~~~~~~~~~~
+
+The scan walks the density from bin 0 to bin 1023. Bins outside that range
+read as zero, so ``h[-1] = h[1024] = 0``. The first difference at bin ``i``
+is ``h[i] - h[i-1]``: a rise when positive, a fall when negative, flat when
+zero.
+
+- **Maximum.** A maximum is a rise, then any run of flat steps, then a fall.
+  It is reported once, at the first bin of the run (the bin of the rise). Two
+  equal neighbours and a run clamped at 65,535 therefore give exactly one
+  maximum, at their lowest bin.
+- **Kept peak.** A maximum is kept when its height is above the peak
+  threshold (``h[p] > PEAK_THRESHOLD``). Other maxima are dropped and leave no
+  trace in the rules below.
+- **Hill.** A valley point is the last bin before a rise that follows a fall.
+  The bins from one valley point (exclusive) to the next (inclusive) form a
+  hill, and each hill holds exactly one maximum. The last hill of the event
+  ends at bin 1023.
+- **Width.** The width of a kept peak is the number of bins of its hill whose
+  height is above the peak threshold, saturated at 255. Those bins are
+  contiguous, because heights on a hill never fall and then rise again.
+- **Weight.** The three-bin weight is ``h[p-1] + h[p] + h[p+1]``, 18 bits.
+- **Valley.** The valley of a kept peak is the lowest height over the bins
+  strictly between the previous kept peak and this one. For the first kept
+  peak it is taken over bins ``-1`` to ``p-1`` and is therefore zero. A
+  dropped maximum does not restart this minimum.
+
+Each kept peak becomes an entry {position ``p``, height, weight, valley,
+width}. Entries are produced in increasing position. An event keeps its first
+``PEAK_DEPTH`` entries. Further entries are dropped and set the status flag
+``OVERFLOW``.
+
+Merge and split
+~~~~~~~~~~~~~~~
+
+Four identical passes run in series on the entry list. Each pass holds at most
+one pending entry ``P`` and takes the next entry ``Q``:
+
+- ``P`` and ``Q`` are joined when neither is marked split,
+  ``Q.position - P.position < MERGE_DISTANCE``, and
+  ``2 * Q.valley > min(P.height, Q.height)``. ``Q.valley`` is the lowest bin
+  between the last peak inside ``P`` and ``Q``, so this is the valley test.
+- The joined entry takes the position and height of the higher of the two
+  (``P`` on a tie, which is the lower z), the valley of ``P``, the weight
+  ``P.weight + Q.weight`` saturated at 262,143, and is marked joined.
+- Otherwise ``P`` is emitted and ``Q`` becomes pending. At the end of the
+  event the pending entry is emitted.
+- When a pass emits an entry that is neither joined nor split and whose width
+  is above ``SPLIT_WIDTH``, it marks the entry split. A split entry is never
+  joined in a later pass, and a joined entry is never split.
+
+Output
+~~~~~~
+
+An unsplit entry is one vertex of its weight. A split entry is two vertices,
+each of weight ``weight >> 1``, both at its position. The count is the number
+of vertices whose weight is above ``VERTEX_THRESHOLD``, saturated at 63.
+
+The leading vertex is the heaviest vertex, the lowest position on a tie.
+``res_z0`` is the centre of its bin in z0 units,
+``{~p[9], p[8:0], 2'b10}``, and ``res_weight`` is its weight. When the count is
+zero, all three result fields are zero.
+
+Configuration
+~~~~~~~~~~~~~
+
+``PEAK_THRESHOLD``, ``MERGE_DISTANCE``, ``SPLIT_WIDTH`` and
+``VERTEX_THRESHOLD`` are taken as one set when the scan of an event starts,
+and that set applies to the whole of the event, whatever is written later.
+Register writes reach the core within a few cycles of each clock (see
+`Crossings`_), so a write lands in the next event whose scan starts after it.
+
+Micro-architecture
+------------------
+
+Data flows west to east. Every unit is a register pipeline of ``clk``; only
+``vtx_regs`` also runs on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - content
+   * - input
+     - ``vtx_input``
+     - two-entry skid buffer, registered ``trk_ready``, never frozen
+   * - kernel
+     - ``vtx_kernel``
+     - bin and offset, taps, products, one request per bank, buffer choice
+   * - banks
+     - ``vtx_bank`` (four)
+     - two SRAMs each (one per event buffer), read-add-write pipeline with
+       forwarding, scan and clear access to the idle buffer
+   * - scan
+     - ``vtx_scan``
+     - buffer states, touched-row masks, clear sweep, row reads, peak finding
+   * - peak list
+     - ``vtx_peak_list``
+     - circular list of ``PEAK_DEPTH`` entries, up to four writes and one read
+       a cycle
+   * - merge
+     - ``vtx_merge``
+     - four pass stages in series
+   * - output
+     - ``vtx_output``
+     - vertex count, leading vertex, result register
+   * - registers
+     - ``vtx_regs``
+     - AHB-Lite slave, configuration and status crossings
+
+Wrappers hold every cell that is not plain logic: ``vtx_sram`` (the SRAM and
+its ties), ``vtx_clock_gate`` (``sg13g2_slgcp_1``), ``vtx_sync`` (two-flop
+synchronizer) and ``vtx_reset_sync``.
+
+Banks
+~~~~~
+
+Bin pair ``q = bin >> 1`` is held in bank ``q mod 4`` at word ``q >> 2``,
+with the even bin in bits 15:0. The seven bins of a track always span four
+consecutive pairs, so each bank receives at most one request a track, and the
+banks never conflict. A request carries {buffer, word, low increment, high
+increment}. Row ``r`` (word ``r`` of all four banks) holds bins ``8r`` to
+``8r+7``. Word address bit 7 is tied low, so the upper 128 words of each SRAM
+are spare.
+
+Port A of each SRAM only reads and port B only writes. A fill request moves
+through four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - content
+   * - A0
+     - request register, drives ``A_ADDR``, ``A_MEN`` and ``A_REN``
+   * - A1
+     - SRAM read; data out about 5.3 ns after the edge
+   * - A2
+     - data captured by flops at the SRAM pins; forwarding mux and saturating
+       add of both bins
+   * - A3
+     - sum register, drives ``B_ADDR``, ``B_DIN``, ``B_MEN`` and ``B_WEN``
+
+A request that follows an earlier request to the same word by one, two or
+three cycles reads the word before that write lands (or, at three, at the
+same edge). Each bank therefore keeps the word and sum of A3 and of the two
+cycles after it (A4, A5), compares word and buffer with the request in A2,
+and adds to the youngest match instead of the SRAM data. A read that meets a
+write to the same word at the same edge is suppressed, because the macro does
+not define that case. The loop from A3 through the forwarding mux and the
+adder back to A3 closes in one cycle and is the bank's critical path.
+
+Event buffers
+~~~~~~~~~~~~~
+
+There are two event buffers, each of four SRAMs (one in each bank). Events
+use them alternately. Each buffer is in one of four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - left when
+   * - free
+     - all words zero
+     - the kernel takes the first track of an event into it
+   * - filling
+     - tracks of an event are being added
+     - the last track's writes have landed
+   * - full
+     - waiting for the scan
+     - the scan starts on it
+   * - scanning
+     - being read and cleared row by row
+     - its last touched row is cleared
+
+Each buffer has a 128-bit mask of the rows that its event touched. A row is
+touched when a request for any of its words is issued. When the first track of
+an event finds its buffer not free, it waits in the kernel, the skid buffer
+fills, and ``trk_ready`` falls until the buffer is free.
+
+After ``rst_n`` the SRAM contents are unknown, so both buffers are cleared by
+a sweep that writes zero to words 0 to 127 of all eight SRAMs through port B,
+one word a cycle (128 cycles). ``trk_ready`` and ``res_valid`` stay low until
+it ends.
+
+Scan
+~~~~
+
+The scan takes full buffers in event order, one at a time. It first writes
+a configuration entry into the peak list (the set of registers that applies
+to the event), then reads the touched rows in increasing order, one row of
+eight bins a cycle. Where touched rows are not adjacent, it feeds one row of
+zeros into the peak finder in place of the gap, since further zero rows change
+nothing. After the last touched row it feeds one more row of zeros, closes the
+last hill, and writes an end entry. A buffer with 128 touched rows thus takes
+129 row cycles.
+
+Each scanned row is written with zeros through port B in the cycle after its
+read, so the buffer is free again once its last touched row is cleared. The
+next scan starts as soon as the previous one has read its last row.
+
+The peak finder applies the rules of `Peak finding`_ to eight bins a cycle,
+carrying the previous bin, the state of the current hill and the open entry
+from row to row. An entry is written to the list when its hill closes, which
+is when its width is final. One row can close at most four hills, so the
+finder appends at most four entries a cycle.
+
+Peak list
+~~~~~~~~~
+
+The list is a circular buffer of ``PEAK_DEPTH`` slots of flops. A slot holds
+a peak, a configuration entry or an end entry. Up to four slots are written a
+cycle, in z order, and merge pass 1 reads and frees one slot a cycle. The scan
+reads a row only when the free slots, less those that the rows already in its
+pipeline may still fill, leave room for every entry that the row can add, so
+a write never finds the list full. The scan may therefore pause, but the list
+never waits for anything but the stall.
+
+``PEAK_DEPTH`` is a parameter of ``vtx``, 32 to 48. It was set by trial
+synthesis to bring the block nearest 31,000 placed cells (see the README).
+
+Merge passes and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four passes are identical stages in series, each holding one pending
+entry and taking one entry a cycle. The configuration entry loads a pass's
+``MERGE_DISTANCE`` and ``SPLIT_WIDTH`` and then moves on; the end entry
+flushes the pending entry. Each stage emits at most one entry a cycle, so no
+pass waits on the next. The output unit loads ``VERTEX_THRESHOLD`` from the
+configuration entry, accumulates the count and the leading vertex, and on the
+end entry loads the result register and raises ``res_valid``.
+
+Stall
+~~~~~
+
+The stall is ``res_valid & ~res_ready``. It freezes the whole core domain in
+the cycle it arrives: it is in the enable of every core clock gate except the
+always-enabled ones, and it holds ``MEN``, ``REN`` and ``WEN`` of all eight
+SRAMs low. An SRAM keeps its data out when it is not read, so a frozen capture
+stage takes the right data after the stall. A receiver that waits for
+``res_valid`` before it raises ``res_ready`` never stalls the block.
+
+The input unit, the ``trk_ready`` flop, the synchronizers, the core side of
+the register crossings and the whole ``hclk`` domain are never frozen. The
+next ``trk_ready`` is computed from the stall in the same cycle, so a track
+that transfers in the first stall cycle lands in the skid entry and no later
+track is offered a ready.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every core register is clocked through exactly one ``vtx_clock_gate``, so
+every sink sits below the same number of gate levels. The SRAM clock pins, the
+synchronizers, the input unit and the crossing logic hang on always-enabled
+gates. The test enable of every gate is ``scan_en``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - setup / hold uncertainty
+     - registers
+   * - ``clk``
+     - ``clk``, southwest corner
+     - 7.128 ns
+     - 0.21 / 0.05 ns
+     - all but the AHB side of ``vtx_regs``
+   * - ``hclk``
+     - ``hclk``, north edge
+     - 12.5 ns
+     - 0.38 / 0.05 ns
+     - AHB side of ``vtx_regs``
+
+``rst_n`` is asserted asynchronously and released through ``vtx_reset_sync``.
+``hresetn`` is released on an ``hclk`` edge by the AHB system, so
+``vtx_regs`` uses it directly as its asynchronous reset, and its release is
+timed like the other north inputs. A synchronizer there would lose the first
+transfer after reset.
+
+Crossings
+~~~~~~~~~
+
+Configuration goes from ``hclk`` to ``clk`` and status from ``clk`` to
+``hclk``, each by a four-phase request and acknowledge handshake of levels
+through ``vtx_sync``, with held data that never changes while the request is
+high. The receiving side loads the held data only after it has seen the
+synchronized request, so the data is stable for at least two receiving cycles.
+Crossing paths carry ``set_max_delay`` of one core period.
+
+- **Configuration.** A register write completes at once, with no wait state,
+  and marks the configuration dirty. When the handshake is idle and the
+  configuration is dirty, the ``hclk`` side copies all four fields into the
+  held register, clears dirty and raises the request. The core loads its
+  configuration from the held register, and the request then falls. A write
+  during an update is thus sent by the next update, and the core always ends
+  with the latest values.
+- **Status.** The core collects ``OVERFLOW`` and ``SATURATED`` events and a
+  flag that it has left reset, and sends them the same way. The ``hclk`` side
+  ORs the flags into its sticky status bits, and the reset flag marks the
+  configuration dirty, which is how the core asks for the current registers
+  after ``rst_n``.
+- After either reset, a side waits until the synchronized level from the other
+  side is low before it raises its own request, so a handshake that was cut by
+  a reset finishes cleanly first.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` alone resets the core domain. Events in flight are lost, and no
+  result is given for them. ``trk_ready`` and ``res_valid`` stay low until the
+  clear sweep ends. The AHB side keeps its registers and keeps answering. On
+  leaving reset the core asks for an update and runs with the current register
+  values from then on.
+- ``hresetn`` alone returns the registers to their reset values, and no
+  transfer is accepted while it is low. On leaving reset the ``hclk`` side
+  sends one update, and the core takes those values at the next scan that
+  starts after the update lands.
+
+Modes and test
+~~~~~~~~~~~~~~
+
+Sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every flop is a scan
+flop. Eight chains are stitched by location after placement, chains 0 to 6 on
+``clk`` and chain 7 on ``hclk``, and no chain ends on a synchronizer's first
+stage. ``scan_en`` drives the test enable of every clock gate and holds the
+SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
+bypasses the reset synchronizer. The scan ports are in the RTL, with
+``scan_out`` tied low until the chains are stitched.
