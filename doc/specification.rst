@@ -75,8 +75,8 @@ Density
 ~~~~~~~
 
 Each event has its own density ``h[0..1023]``, 16 bits a bin, which starts
-at zero. Each increment is added with saturation at 65,535. When any add of an
-event saturates, the status flag ``SATURATED`` is set (see :doc:`interface`).
+at zero. Each increment is added with saturation at 65,535. When the true sum of any add
+of an event exceeds 65,535, the status flag ``SATURATED`` is set (see :doc:`interface`).
 
 Peak finding
 ~~~~~~~~~~~~
@@ -123,7 +123,10 @@ one pending entry ``P`` and takes the next entry ``Q``:
   between the last peak inside ``P`` and ``Q``, so this is the valley test.
 - The joined entry takes the position and height of the higher of the two
   (``P`` on a tie, which is the lower z), the valley of ``P``, the weight
-  ``P.weight + Q.weight`` saturated at 262,143, and is marked joined.
+  ``P.weight + Q.weight`` saturated at 262,143, and is marked joined. The
+  joined entry leaves the pass at once, and the entry after ``Q`` becomes the
+  new pending entry. A pass therefore joins disjoint pairs, and a chain of
+  close peaks needs one pass for each halving.
 - Otherwise ``P`` is emitted and ``Q`` becomes pending. At the end of the
   event the pending entry is emitted.
 - When a pass emits an entry that is neither joined nor split and whose width
@@ -326,9 +329,9 @@ stage takes the right data after the stall. A receiver that waits for
 
 The input unit, the ``trk_ready`` flop, the synchronizers, the core side of
 the register crossings and the whole ``hclk`` domain are never frozen. The
-next ``trk_ready`` is computed from the stall in the same cycle, so a track
-that transfers in the first stall cycle lands in the skid entry and no later
-track is offered a ready.
+next ``trk_ready`` is computed from the stall in the same cycle. It falls at
+the edge at which the skid buffer becomes full, so at most two tracks transfer
+during one stall, whatever the stall's length, and none is lost.
 
 Clock gating
 ~~~~~~~~~~~~

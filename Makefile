@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/vtx.toml
+
+.PHONY: all test ci generated check-generated test-model function four-state early signoff clean
+
+all: test
+
+# GENERATED SOURCES
+generated:
+	$(PYTHON) model/gen_taps.py
+	$(PYTHON) model/gen_cases.py
+
+check-generated: generated
+	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases
+
+# MODEL
+test-model:
+	$(PYTHON) -m unittest discover -s model -v
+
+# FUNCTION
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+four-state:
+	bash scripts/four_state.sh
+
+# CONTINUOUS INTEGRATION
+test: check-generated test-model function four-state
+
+ci: test
+
+clean:
+	rm -rf build/*
