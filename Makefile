@@ -33,3 +33,8 @@ ci: test
 
 clean:
 	rm -rf build/*
+
+include flow/flow.mk
+
+ci-steps:
+	@echo check-generated test-model function

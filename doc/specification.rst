@@ -419,3 +419,78 @@ stage. ``scan_en`` drives the test enable of every clock gate and holds the
 SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
 bypasses the reset synchronizer. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are stitched.
+
+Budgets
+-------
+
+Event latency
+~~~~~~~~~~~~~
+
+Cycles are counted from the edge at which an event's last track transfers.
+The figures are the pipeline depths of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - skid buffer and kernel stages K1 to K3, request in A0
+     - 4
+   * - A0 to the write of A3, and ``fill_done``
+     - 4
+   * - configuration entry, then one row a cycle (``R`` rows)
+     - 1 + ``R``
+   * - peak finder, from the last row read to the end entry in the list
+     - 6
+   * - list, four passes and output, to ``res_valid``
+     - 7 to 11, plus one for each entry queued ahead in the list
+
+``R`` is the number of touched rows plus one for each gap and one for the end,
+at most 129. A full event therefore has a latency of about
+``4 + 4 + 1 + 129 + 6 + 11 = 155`` cycles plus its queue ``Q``, which is
+small unless many peaks sit in the last rows.
+
+The worst case is a short event B of ``L`` tracks right after a full event A,
+since B's scan must wait until A's scan has read its last row, about 138
+cycles after A's last track. Each track of B touches at most two rows and
+leaves at most one gap, so ``R_B <= min(129, 3L + 1)``. B's latency is then
+about::
+
+    138 + R_B + 17 + Q - L
+
+which is largest near ``L = 43``, at about ``238 + Q`` cycles. The bound of
+252 therefore holds while fewer than about 14 entries of A and B queue ahead
+of B's end entry in the list. It can be missed only when the full event puts
+many kept peaks into its last rows and the short event spreads its tracks
+over every other row. The ``latency`` run of the testbench holds the cases of
+the design review to the bound, and any case that misses is listed with its
+figure.
+
+Events start every 252 cycles, and a buffer is free again when its scan has
+read and cleared its last row, at most about 140 cycles after its last
+track, so the track port never waits for a buffer at that rate.
+
+Stall path
+~~~~~~~~~~
+
+``res_ready`` arrives 3.2 ns after the clock, so the stall has
+``7.128 - 3.2 - 0.21 = 3.72`` ns to reach every clock-gate enable and the
+``MEN``, ``REN`` and ``WEN`` pins of the eight SRAMs. The SRAM control pins
+need 0.32 to 0.97 ns of setup at the slow corner, and a clock gate sees its
+clock about one gate delay earlier than the flops below it. That leaves about
+2.4 ns for a buffer tree of about 150 loads across up to 1.9 mm, which is
+placed from the east pin toward the spine. The ``trk_ready`` flop at the west
+edge is one of its loads.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+Clock to data out is 5.25 to 5.57 ns at the slow corner, about 5.6 ns with 5%
+OCV. The capture flops sit at the pins with no logic between, which leaves
+``7.128 - 5.6 - 0.21 = 1.3`` ns for wire, setup and skew.
+
+SRAM hold is 0.85 to 0.94 ns on the address and 1.01 to 1.07 ns on
+``B_DIN`` at the slow corner (0.34 and 0.42 ns at the fast corner), against
+about 0.32 ns of clock to output from a pin flop. Hold repair therefore adds
+delay cells on every address, data and control pin, about 0.8 ns a pin at
+the slow corner.

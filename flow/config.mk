@@ -1,0 +1,56 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = vtx
+export DESIGN_NICKNAME = vtx
+
+export VTX_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export VTX_ROOT := $(abspath $(VTX_FLOW)/..)
+export VTX_BUILD ?= $(VTX_ROOT)/build/flow
+export WORK_HOME ?= $(VTX_BUILD)
+
+export NUM_CORES = 8
+export OR_SEED = 4107
+
+# SRAM VIEWS
+PDK_ROOT ?= /opt/pdk
+VTX_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+VTX_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(VTX_SRAM_DIR)/lef/$(VTX_SRAM).lef
+export ADDITIONAL_GDS = $(VTX_SRAM_DIR)/gds/$(VTX_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(VTX_SRAM_DIR)/lib/$(VTX_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(VTX_SRAM_DIR)/lib/$(VTX_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(VTX_SRAM_DIR)/lib/$(VTX_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard $(VTX_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(VTX_ROOT)/constraints/vtx_func.sdc
+export VTX_SCAN_FREE = 1
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 7128
+export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = $(VTX_FLOW)/synth_keep.tcl
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA follow the synthesized area until RTL freeze
+-include $(VTX_BUILD)/outline.mk
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(VTX_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(VTX_FLOW)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(VTX_FLOW)/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(VTX_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(VTX_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(VTX_FLOW)/macros.tcl
+export PDN_TCL = $(VTX_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(VTX_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(VTX_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

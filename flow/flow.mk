@@ -1,0 +1,51 @@
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_CONFIG := $(abspath flow/config.mk)
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/base
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-always
+flow-synth: $(FLOW_BUILD)/synth.odb
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-place: $(FLOW_BUILD)/place.odb
+
+# STAGE SETTINGS
+# Each stage's share of the ORFS variables is written on every run but keeps its
+# date unless a value changed, so an edit to config.mk restarts only the stages
+# that read it.
+$(FLOW_BUILD)/%.settings: flow-always
+	@mkdir -p $(@D)
+	@$(FLOW_ORFS) vars > /dev/null
+	@$(FLOW_HOME)/scripts/non_stage_variables.py $* \
+	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^VTX_(CELL|SRAM)_AREA$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/floorplan.settings: $(FLOW_BUILD)/outline.mk
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.settings $(FLOW_RTL) constraints/vtx_func.sdc flow/synth_keep.tcl
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+# The outline follows the synthesized area until RTL freeze
+$(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb flow/outline.tcl flow/plan.tcl
+	VTX_SYNTH_DB=$(abspath $<) VTX_OUTLINE=$(abspath $@) $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
+
+# FLOORPLAN
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.settings \
+    flow/plan.tcl flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+    flow/tracks.tcl flow/fastroute.tcl
+	$(FLOW_ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# PLACEMENT
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.settings \
+    flow/pins.tcl flow/scan_stitch.tcl
+	$(FLOW_ORFS) do-place
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# FLOORPLAN AND SCAN CHECK
+flow-check: $(FLOW_BUILD)/place.odb
+	VTX_CHECK_DB=$(abspath $<) $(FLOW_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan

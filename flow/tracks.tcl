@@ -1,0 +1,6 @@
+# The platform's pitches miss the cells' pin grid. Metal1 to Metal5 follow the
+# 0.48 um site in x and a ninth of the 3.78 um row in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28

@@ -1,0 +1,1591 @@
+`timescale 1ns/1ps
+
+module vtx_tb;
+
+  // LIMITS
+  localparam int MAX_TRACKS     = 1 << 17;
+  localparam int MAX_EVENTS     = 1 << 13;
+  localparam int MAX_ENTRIES    = 1 << 13;
+  localparam int LATENCY_LIMIT  = 252;
+  localparam int SWEEP_CYCLES   = 128;
+  localparam int SWEEP_LIMIT    = 160;   // sweep, reset synchronizer and a margin
+  localparam int STATUS_SETTLE  = 32;    // hclk cycles for a status crossing to land
+  localparam int POLL_LIMIT     = 400;
+  localparam int HOLD_LIMIT     = 600;
+  localparam int PROGRESS_LIMIT = 8000;
+  localparam int ERROR_LIMIT    = 20;
+  localparam int TAIL_CYCLES    = 300;
+  localparam real HCLK_PERIOD   = 12.5;
+
+  // REGISTER MAP
+  localparam logic [7:0]  ADDR_ID     = 8'h00;
+  localparam logic [7:0]  ADDR_PEAK   = 8'h04;
+  localparam logic [7:0]  ADDR_MERGE  = 8'h08;
+  localparam logic [7:0]  ADDR_SPLIT  = 8'h0C;
+  localparam logic [7:0]  ADDR_VERTEX = 8'h10;
+  localparam logic [7:0]  ADDR_STATUS = 8'h14;
+  localparam logic [31:0] ID_VALUE    = 32'h5654_5801;
+  localparam logic [31:0] PEAK_MAX    = 32'h0000_ffff;
+
+  // CLOCKS
+  logic clk  = 1'b0;
+  logic hclk = 1'b0;
+  real  period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("BENCH FAIL: no +period_ns=<ns> given");
+      $finish;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DEVICE UNDER TEST
+  logic        rst_n = 1'b0;
+  logic [11:0] trk_z0 = '0;
+  logic [5:0]  trk_weight = '0;
+  logic [1:0]  trk_class = '0;
+  logic        trk_last = 1'b0;
+  logic        trk_valid = 1'b0;
+  logic        trk_ready;
+  logic [5:0]  res_count;
+  logic [11:0] res_z0;
+  logic [17:0] res_weight;
+  logic        res_valid;
+  logic        res_ready = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel;
+  logic [7:0]  haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [7:0]  scan_out;
+
+  vtx dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .trk_z0     (trk_z0),
+    .trk_weight (trk_weight),
+    .trk_class  (trk_class),
+    .trk_last   (trk_last),
+    .trk_valid  (trk_valid),
+    .trk_ready  (trk_ready),
+    .res_count  (res_count),
+    .res_z0     (res_z0),
+    .res_weight (res_weight),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  vtx_ahb_master ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // ERRORS AND END OF RUN
+  string test_name = "";
+  int    error_count = 0;
+  string first_error = "";
+  bit    run_over = 1'b0;
+
+  int latency_max = 0;
+  int latency_max_entry = -1;
+  int interval_max = 0;
+  bit report_latency = 1'b0;
+  bit print_latency = 1'b0;
+  bit report_interval = 1'b0;
+  bit limit_latency = 1'b0;
+  bit limit_interval = 1'b0;
+  real traffic_start_ns = 0.0;
+  real traffic_end_ns = 0.0;
+
+  function automatic void fail(input string why);
+    error_count = error_count + 1;
+    if (error_count == 1) begin
+      first_error = why;
+    end
+    $display("ERROR at %0t ps, cycle %0d: %s", $time, cycle, why);
+    if (error_count >= ERROR_LIMIT && !run_over) begin
+      run_over = 1'b1;
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string why);
+    if (run_over) begin
+      return;
+    end
+    fail(why);
+    run_over = 1'b1;
+    $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endfunction
+
+  // BENCH RANDOM
+  // An own generator keeps every run repeatable whatever seeds the simulator uses.
+  logic [31:0] random_state = 32'h9e37_79b9;
+
+  function automatic int unsigned random_value();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_value() % limit);
+  endfunction
+
+  // CASE DATA
+  logic [31:0]  size_word  [2];
+  logic [31:0]  track_word [MAX_TRACKS];
+  logic [127:0] event_word [MAX_EVENTS];
+  int           event_first  [MAX_EVENTS];
+  int           event_length [MAX_EVENTS];
+  bit           event_used   [MAX_EVENTS];
+  int           track_total = 0;
+  int           event_total = 0;
+
+  function automatic logic [15:0] event_peak(input int ev);
+    return event_word[ev][15:0];
+  endfunction
+
+  function automatic logic [7:0] event_merge(input int ev);
+    return event_word[ev][23:16];
+  endfunction
+
+  function automatic logic [7:0] event_split(input int ev);
+    return event_word[ev][31:24];
+  endfunction
+
+  function automatic logic [17:0] event_vertex(input int ev);
+    return event_word[ev][49:32];
+  endfunction
+
+  function automatic int event_spacing(input int ev);
+    return int'(event_word[ev][79:64]);
+  endfunction
+
+  function automatic logic [17:0] event_weight(input int ev);
+    return event_word[ev][97:80];
+  endfunction
+
+  function automatic logic [11:0] event_z0(input int ev);
+    return event_word[ev][109:98];
+  endfunction
+
+  function automatic logic [5:0] event_count(input int ev);
+    return event_word[ev][115:110];
+  endfunction
+
+  function automatic logic [1:0] event_flags(input int ev);
+    return event_word[ev][117:116];
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Appends a case to the track and event arrays and gives its first event and event count.
+  task automatic load_case(input string name, output int first, output int count);
+    string size_path;
+    string track_path;
+    string event_path;
+    int    tracks;
+    int    ev;
+    int    start;
+    first = event_total;
+    count = 0;
+    size_path  = {"tests/cases/", name, ".size.hex"};
+    track_path = {"tests/cases/", name, ".tracks.hex"};
+    event_path = {"tests/cases/", name, ".events.hex"};
+    if (!file_exists(size_path) || !file_exists(track_path) || !file_exists(event_path)) begin
+      fatal($sformatf("case files of '%s' missing under tests/cases/", name));
+      return;
+    end
+
+    size_word[0] = '1;
+    size_word[1] = '1;
+    $readmemh(size_path, size_word);
+    count  = int'(size_word[0]);
+    tracks = int'(size_word[1]);
+    if (count <= 0 || tracks < count || event_total + count > MAX_EVENTS || track_total + tracks > MAX_TRACKS) begin
+      fatal($sformatf("case '%s' has an unusable size: %0d events, %0d tracks", name, count, tracks));
+      return;
+    end
+
+    // Unread words keep the fill value and fail the field checks below
+    for (int i = track_total; i < track_total + tracks; i++) begin
+      track_word[i] = '1;
+    end
+    for (int i = event_total; i < event_total + count; i++) begin
+      event_word[i] = '1;
+    end
+    $readmemh(track_path, track_word, track_total, track_total + tracks - 1);
+    $readmemh(event_path, event_word, event_total, event_total + count - 1);
+
+    ev    = event_total;
+    start = track_total;
+    for (int i = track_total; i < track_total + tracks; i++) begin
+      if (track_word[i][31:21] != '0) begin
+        fatal($sformatf("case '%s': track %0d has bits set above bit 20", name, i - track_total));
+        return;
+      end
+      if (track_word[i][20]) begin
+        if (ev >= event_total + count) begin
+          fatal($sformatf("case '%s': more ended events than the %0d in its size file", name, count));
+          return;
+        end
+        event_first[ev]  = start;
+        event_length[ev] = i - start + 1;
+        event_used[ev]   = 1'b0;
+        ev    = ev + 1;
+        start = i + 1;
+      end
+    end
+    if (ev != event_total + count || start != track_total + tracks) begin
+      fatal($sformatf("case '%s': tracks end %0d events, the size file says %0d", name, ev - event_total, count));
+      return;
+    end
+    for (int i = event_total; i < event_total + count; i++) begin
+      if (event_word[i][63:50] != '0 || event_word[i][127:118] != '0) begin
+        fatal($sformatf("case '%s': event %0d has bits set in its zero fields", name, i - event_total));
+        return;
+      end
+    end
+    track_total = track_total + tracks;
+    event_total = event_total + count;
+    $display("case %s: %0d events, %0d tracks", name, count, tracks);
+  endtask
+
+  // PLAY LIST
+  // Every event offered is an entry. A zero entry runs with PEAK_THRESHOLD at 65535, which no bin can exceed, so it
+  // keeps no peak and its result is all zeros whatever the case expects.
+  int play_event   [MAX_ENTRIES];
+  bit play_zero    [MAX_ENTRIES];
+  int play_spacing [MAX_ENTRIES];
+  int play_batch   [MAX_ENTRIES];
+  int first_edge   [MAX_ENTRIES];
+  int last_edge    [MAX_ENTRIES];
+  int play_released = 0;
+  int play_next = 0;
+  int batch = 0;
+
+  function automatic logic [1:0] entry_flags(input int entry);
+    logic [1:0] flags;
+    flags = event_flags(play_event[entry]);
+    if (play_zero[entry]) begin
+      flags[0] = 1'b0;
+    end
+    return flags;
+  endfunction
+
+  task automatic release_entry(input int ev, input bit zero, input int spacing);
+    if (play_released >= MAX_ENTRIES) begin
+      fatal("play list overflow");
+      return;
+    end
+    event_used[ev]               = 1'b1;
+    play_event[play_released]    = ev;
+    play_zero[play_released]     = zero;
+    play_spacing[play_released]  = spacing;
+    play_batch[play_released]    = batch;
+    first_edge[play_released]    = 0;
+    last_edge[play_released]     = 0;
+    play_released = play_released + 1;
+  endtask
+
+  // PORT ENGINE STATE
+  typedef enum logic [1:0] {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_AFTER_VALID,
+    READY_HOLD
+  } receiver_e;
+
+  bit        engine_on = 1'b0;
+  receiver_e receiver = READY_HIGH;
+  int        ready_stay_percent = 80;
+  int        stall_stay_percent = 60;
+  int        long_stall_per_mille = 0;
+  bit        gaps_on = 1'b0;
+  bit        directed_on = 1'b0;
+  bit        r2_check = 1'b0;
+
+  int  outstanding [$];
+  int  outstanding_count = 0;
+  int  entry_tracks = 0;
+  bit  play_restart = 1'b1;
+  int  gap_left = 0;
+  int  hold_cycles = 0;
+  int  stall_extend = 0;
+  int  scenario = 0;
+  int  scenario_hits [4] = '{0, 0, 0, 0};
+  int  hold_giveups = 0;
+  bit  random_ready = 1'b1;
+  int  long_stall_left = 0;
+  bit  after_valid_armed = 1'b0;
+
+  bit          previous_rst_n = 1'b0;
+  bit          previous_stall = 1'b0;
+  bit          previous_stall_track = 1'b0;
+  logic [35:0] previous_result = '0;
+  logic [1:0]  stall_history = 2'b00;
+
+  bit  core_reset_seen = 1'b0;
+  bit  sweep_done = 1'b0;
+  int  since_release = 0;
+  int  sweeps_checked = 0;
+  int  ready_edge_after_reset = -1;
+  int  first_cycle_takes = 0;
+
+  int  tracks_sent = 0;
+  int  results_received = 0;
+  int  entries_aborted = 0;
+  int  stall_cycles = 0;
+  int  r2_stalls = 0;
+  int  r2_lost_slots = 0;
+  int  last_progress = 0;
+  int  cycle_limit = 200000;
+
+  logic [1:0] status_must = 2'b00;
+  logic [1:0] status_may = 2'b00;
+
+  function automatic void note_progress();
+    last_progress = cycle;
+  endfunction
+
+  // Events in flight give no result after rst_n. Their flags may or may not have reached STATUS.
+  function automatic void abort_traffic();
+    while (outstanding.size() > 0) begin
+      status_may = status_may | entry_flags(outstanding.pop_front());
+      entries_aborted = entries_aborted + 1;
+    end
+    outstanding_count = 0;
+    if (play_next < play_released && entry_tracks > 0) begin
+      status_may = status_may | entry_flags(play_next);
+      entries_aborted = entries_aborted + 1;
+      play_next = play_next + 1;
+    end
+    entry_tracks = 0;
+    play_restart = 1'b1;
+    gap_left = 0;
+    hold_cycles = 0;
+    stall_extend = 0;
+    long_stall_left = 0;
+    after_valid_armed = 1'b0;
+  endfunction
+
+  function automatic void check_result(input int edge_number);
+    int          entry;
+    int          ev;
+    logic [5:0]  count;
+    logic [11:0] z0;
+    logic [17:0] weight;
+    int          latency;
+    if (outstanding.size() == 0) begin
+      fail($sformatf("result (count %0d, z0 %0d, weight %0d) with no event outstanding",
+                     res_count, $signed(res_z0), res_weight));
+      return;
+    end
+    entry = outstanding.pop_front();
+    outstanding_count = outstanding.size();
+    ev = play_event[entry];
+    count  = play_zero[entry] ? 6'd0  : event_count(ev);
+    z0     = play_zero[entry] ? 12'd0 : event_z0(ev);
+    weight = play_zero[entry] ? 18'd0 : event_weight(ev);
+    if (res_count != count || res_z0 != z0 || res_weight != weight) begin
+      fail($sformatf("event %0d (case line %0d, %0d tracks%s): result count %0d, z0 %0d, weight %0d, expected %0d, %0d, %0d",
+                     entry, ev + 1, event_length[ev], play_zero[entry] ? ", PEAK_THRESHOLD 65535" : "",
+                     res_count, $signed(res_z0), res_weight, count, $signed(z0), weight));
+    end
+    latency = edge_number - last_edge[entry];
+    if (latency > latency_max) begin
+      latency_max = latency;
+      latency_max_entry = entry;
+    end
+    if (print_latency) begin
+      $display("event %0d: %0d tracks, result %0d cycles after its last track", entry, event_length[ev], latency);
+    end
+    status_must = status_must | entry_flags(entry);
+    results_received = results_received + 1;
+    traffic_end_ns = $realtime;
+    note_progress();
+  endfunction
+
+  // PORT ENGINE
+  // Every input changes at the falling clock edge and every output is read there. A transfer decided at the falling
+  // edge of cycle N takes place at rising edge N + 1.
+  always @(negedge clk) begin
+    int          edge_number;
+    bit          offer;
+    bit          offer_first;
+    bit          offer_last;
+    int          entry;
+    int          ev;
+    int          track;
+    int          spacing;
+    int          earliest;
+    bit          ready;
+    bit          fire;
+    bit          stall;
+    bit          result_transfer;
+    bit          track_transfer;
+    logic [31:0] junk;
+
+    edge_number = cycle + 1;
+    offer = 1'b0;
+    offer_first = 1'b0;
+    offer_last = 1'b0;
+    entry = play_next;
+    track = 0;
+    fire = 1'b0;
+
+    if (engine_on && !run_over) begin
+      if (cycle > cycle_limit) begin
+        fatal($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fatal($sformatf("watchdog: no transfer for %0d cycles (%0d results outstanding, entry %0d of %0d)",
+                        PROGRESS_LIMIT, outstanding.size(), play_next, play_released));
+      end
+
+      // CORE RESET AND CLEAR SWEEP
+      if (!rst_n) begin
+        if (trk_ready) begin
+          fail("trk_ready high while rst_n is low");
+        end
+        if (res_valid) begin
+          fail("res_valid high while rst_n is low");
+        end
+        if (!core_reset_seen) begin
+          abort_traffic();
+        end
+        core_reset_seen = 1'b1;
+        sweep_done = 1'b0;
+        since_release = 0;
+      end else if (!sweep_done) begin
+        since_release = since_release + 1;
+        if (res_valid) begin
+          fail("res_valid high before the clear sweep after rst_n ended");
+        end
+        if (trk_ready) begin
+          if (since_release < SWEEP_CYCLES) begin
+            fail($sformatf("trk_ready rose %0d cycles after rst_n was released, before a %0d-cycle clear sweep could end",
+                           since_release, SWEEP_CYCLES));
+          end
+          sweep_done = 1'b1;
+          core_reset_seen = 1'b0;
+          sweeps_checked = sweeps_checked + 1;
+          ready_edge_after_reset = edge_number;
+          note_progress();
+        end else if (since_release > SWEEP_LIMIT) begin
+          fail($sformatf("trk_ready still low %0d cycles after rst_n was released", since_release));
+          sweep_done = 1'b1;
+          core_reset_seen = 1'b0;
+        end
+      end
+
+      // RESULT HOLD AND READY FALL
+      if (rst_n && previous_rst_n) begin
+        if (previous_stall) begin
+          if (!res_valid) begin
+            fail("res_valid fell during a stall");
+          end else if ({res_count, res_z0, res_weight} != previous_result) begin
+            fail("result fields changed during a stall");
+          end
+        end
+        if (previous_stall_track && trk_ready) begin
+          fail("trk_ready still high in the cycle after a stall in which a track transferred");
+        end
+      end
+
+      // TRACK OFFER
+      if (play_next < play_released) begin
+        ev          = play_event[entry];
+        track       = event_first[ev] + entry_tracks;
+        offer_first = entry_tracks == 0;
+        offer_last  = track_word[track][20];
+        offer       = 1'b1;
+        if (offer_first && !play_restart && entry > 0) begin
+          spacing  = play_spacing[entry] >= 0 ? play_spacing[entry] : event_spacing(ev);
+          earliest = last_edge[entry - 1] + 1;
+          if (spacing > 0 && first_edge[entry - 1] + spacing > earliest) begin
+            earliest = first_edge[entry - 1] + spacing;
+          end
+          offer = edge_number >= earliest;
+        end
+        if (offer && gaps_on && !offer_first) begin
+          if (gap_left > 0) begin
+            gap_left = gap_left - 1;
+            offer = 1'b0;
+          end else if (random_below(16) == 0) begin
+            gap_left = random_below(4);
+            offer = 1'b0;
+          end
+        end
+
+        // A track is held back until a result appears, so that both meet in one cycle
+        if (offer && directed_on && !offer_first && offer_last == scenario[0] && outstanding.size() > 0) begin
+          if (res_valid && trk_ready && rst_n && stall_extend == 0) begin
+            fire = 1'b1;
+          end else if (hold_cycles < HOLD_LIMIT) begin
+            hold_cycles = hold_cycles + 1;
+            offer = 1'b0;
+          end else begin
+            hold_cycles = 0;
+            hold_giveups = hold_giveups + 1;
+          end
+        end
+      end
+
+      // RESULT RECEIVER
+      case (receiver)
+        READY_HIGH:        ready = 1'b1;
+        READY_HOLD:        ready = 1'b0;
+        READY_AFTER_VALID: ready = after_valid_armed;
+        default: begin
+          if (long_stall_left > 0) begin
+            long_stall_left = long_stall_left - 1;
+            random_ready = 1'b0;
+          end else if (long_stall_per_mille > 0 && random_below(1000) < long_stall_per_mille) begin
+            long_stall_left = 20 + random_below(100);
+            random_ready = 1'b0;
+          end else if (random_ready) begin
+            random_ready = random_below(100) < ready_stay_percent;
+          end else begin
+            random_ready = random_below(100) >= stall_stay_percent;
+          end
+          ready = random_ready;
+        end
+      endcase
+      if (fire) begin
+        // Scenarios 0 and 1 stall, 2 and 3 transfer the result, as a plain track (even) or trk_last (odd) transfers
+        ready = scenario >= 2;
+        scenario_hits[scenario] = scenario_hits[scenario] + 1;
+        if (scenario < 2) begin
+          stall_extend = random_below(4);
+        end
+        scenario = (scenario + 1) % 4;
+        hold_cycles = 0;
+      end else if (stall_extend > 0 && res_valid) begin
+        ready = 1'b0;
+        stall_extend = stall_extend - 1;
+      end
+      res_ready = ready;
+
+      stall = rst_n && res_valid && !ready;
+      result_transfer = rst_n && res_valid && ready;
+      track_transfer = rst_n && offer && trk_ready;
+      if (stall) begin
+        stall_cycles = stall_cycles + 1;
+        if (r2_check) begin
+          r2_stalls = r2_stalls + 1;
+        end
+      end
+      if (result_transfer) begin
+        check_result(edge_number);
+      end
+
+      // TRACK DRIVE
+      junk = random_value();
+      trk_valid = offer;
+      if (offer) begin
+        trk_z0     = track_word[track][11:0];
+        trk_weight = track_word[track][17:12];
+        trk_class  = track_word[track][19:18];
+        trk_last   = track_word[track][20];
+      end else begin
+        trk_z0     = junk[11:0];
+        trk_weight = junk[17:12];
+        trk_class  = junk[19:18];
+        trk_last   = junk[20];
+      end
+
+      // R2: a receiver that waits for res_valid may cost one track slot a stall cycle and no more
+      if (r2_check && sweep_done && rst_n && offer && !trk_ready) begin
+        r2_lost_slots = r2_lost_slots + 1;
+        if (stall_history == 2'b00) begin
+          fail($sformatf("trk_ready low while a track was offered with no stall in the two cycles before (event %0d)",
+                         entry));
+        end
+      end
+
+      if (track_transfer) begin
+        if (ready_edge_after_reset == edge_number && play_restart) begin
+          first_cycle_takes = first_cycle_takes + 1;
+        end
+        if (offer_first) begin
+          first_edge[entry] = edge_number;
+          if (tracks_sent == 0) begin
+            traffic_start_ns = $realtime;
+          end
+          if (!play_restart && entry > 0 && play_batch[entry] == play_batch[entry - 1]) begin
+            if (edge_number - first_edge[entry - 1] > interval_max) begin
+              interval_max = edge_number - first_edge[entry - 1];
+            end
+          end
+        end
+        tracks_sent = tracks_sent + 1;
+        note_progress();
+        if (offer_last) begin
+          last_edge[entry] = edge_number;
+          outstanding.push_back(entry);
+          outstanding_count = outstanding.size();
+          play_next = play_next + 1;
+          entry_tracks = 0;
+          play_restart = 1'b0;
+        end else begin
+          entry_tracks = entry_tracks + 1;
+        end
+      end
+
+      stall_history = {stall_history[0], stall};
+      previous_stall = stall;
+      previous_stall_track = stall && track_transfer;
+      previous_result = {res_count, res_z0, res_weight};
+      after_valid_armed = rst_n && res_valid && !ready;
+      previous_rst_n = rst_n;
+    end else begin
+      trk_valid = 1'b0;
+      res_ready = 1'b0;
+      previous_rst_n = rst_n;
+    end
+  end
+
+  // AHB RESPONSE MONITOR
+  always @(negedge hclk) begin
+    if (engine_on && hresetn && !run_over) begin
+      if (!hreadyout) begin
+        fail("hreadyout low: the slave must answer every transfer with no wait state");
+      end
+      if (hresp) begin
+        fail("hresp ERROR: the slave must answer every transfer OKAY");
+      end
+    end
+  end
+
+  // REGISTER MODEL
+  logic [31:0] register_model [5];
+  int          w1c_checked = 0;
+
+  function automatic logic [31:0] register_mask(input int index);
+    case (index)
+      1:       return 32'h0000_ffff;
+      2:       return 32'h0000_00ff;
+      3:       return 32'h0000_00ff;
+      4:       return 32'h0003_ffff;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_mask(input logic [7:0] address, input logic [2:0] size);
+    case (size)
+      3'd0:    return 32'h0000_00ff << (8 * address[1:0]);
+      3'd1:    return 32'h0000_ffff << (16 * address[1]);
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  function automatic void model_reset();
+    register_model[0] = ID_VALUE;
+    register_model[1] = 32'd300;
+    register_model[2] = 32'd4;
+    register_model[3] = 32'd12;
+    register_model[4] = 32'd1000;
+    status_must = 2'b00;
+  endfunction
+
+  function automatic void model_write(input logic [7:0] address, input logic [2:0] size, input logic [31:0] value);
+    int          index;
+    logic [31:0] mask;
+    index = int'(address[7:2]);
+    if (index >= 1 && index <= 4) begin
+      mask = lane_mask(address, size) & register_mask(index);
+      register_model[index] = (register_model[index] & ~mask) | (value & mask);
+    end else if (index == 5) begin
+      mask = lane_mask(address, size) & 32'h0000_0003;
+      status_must = status_must & ~mask[1:0];
+      status_may  = status_may & ~mask[1:0];
+    end
+  endfunction
+
+  logic [31:0] status_value = '0;
+
+  function automatic void check_read(input logic [7:0] address, input logic [31:0] value);
+    int index;
+    index = int'(address[7:2]);
+    if (index <= 4) begin
+      if (value != register_model[index]) begin
+        fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h", address, value, register_model[index]));
+      end
+    end else if (index == 5) begin
+      status_value = value;
+      if ((value & 32'hffff_fefc) != 0) begin
+        fail($sformatf("STATUS read 0x%08h: unused bits set", value));
+      end
+    end else if (value != 0) begin
+      fail($sformatf("read of unmapped address 0x%02h returned 0x%08h", address, value));
+    end
+  endfunction
+
+  // BUS ACCESS
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        write;
+    logic [7:0]  address;
+    logic [2:0]  size;
+    logic [31:0] data;
+    logic        sequential;
+    logic [7:0]  other_wait;
+  } transfer_t;
+
+  localparam logic [1:0] TO_SLAVE    = 2'd0;
+  localparam logic [1:0] IDLE_SLOT   = 2'd1;
+  localparam logic [1:0] BUSY_SLOT   = 2'd2;
+  localparam logic [1:0] OTHER_SLAVE = 2'd3;
+
+  transfer_t bus_list [$];
+
+  task automatic bus_clear();
+    bus_list.delete();
+  endtask
+
+  task automatic bus_write(input logic [7:0] address, input logic [31:0] value, input logic [2:0] size,
+                           input bit sequential);
+    bus_list.push_back('{TO_SLAVE, 1'b1, address, size, value, sequential, 8'd0});
+  endtask
+
+  task automatic bus_read(input logic [7:0] address, input logic [2:0] size, input bit sequential);
+    bus_list.push_back('{TO_SLAVE, 1'b0, address, size, 32'h0, sequential, 8'd0});
+  endtask
+
+  task automatic bus_other(input logic [1:0] kind, input bit write, input logic [7:0] address, input int waits);
+    bus_list.push_back('{kind, write, address, 3'd2, 32'h0, 1'b0, 8'(waits)});
+  endtask
+
+  // One process runs every transfer list, so that the transfer code exists once
+  int bus_requests = 0;
+  int bus_completions = 0;
+  bit bus_blind = 1'b0;   // the slave is in reset, so its answers are not checked
+
+  task automatic bus_go();
+    bus_requests = bus_requests + 1;
+    wait (bus_completions == bus_requests);
+  endtask
+
+  initial begin : bus_server
+    forever begin
+      wait (bus_requests != bus_completions);
+      ahb.clear();
+      foreach (bus_list[i]) begin
+        ahb.add(bus_list[i].kind, bus_list[i].write, bus_list[i].address, bus_list[i].size, bus_list[i].data,
+                bus_list[i].sequential, int'(bus_list[i].other_wait));
+      end
+      ahb.blind = bus_blind;
+      ahb.run();
+      for (int i = 0; i < ahb.count && !bus_blind; i++) begin
+        if (ahb.error[i]) begin
+          fail($sformatf("transfer %0d to 0x%02h answered ERROR", i, ahb.address[i]));
+        end
+        if (ahb.to_slave[i]) begin
+          if (ahb.waits[i] != 0) begin
+            fail($sformatf("transfer %0d to 0x%02h took %0d wait states", i, ahb.address[i], ahb.waits[i]));
+          end
+          if (ahb.write[i]) begin
+            model_write(ahb.address[i], ahb.size[i], ahb.data[i]);
+          end else begin
+            check_read(ahb.address[i], ahb.read_data[i]);
+          end
+        end
+      end
+      note_progress();
+      bus_completions = bus_completions + 1;
+    end
+  end
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    bus_clear();
+    bus_write(address, value, 3'd2, 1'b0);
+    bus_go();
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    bus_clear();
+    bus_read(address, 3'd2, 1'b0);
+    bus_go();
+    value = ahb.read_data[0];
+  endtask
+
+  task automatic read_all_registers();
+    bus_clear();
+    for (int i = 0; i <= 5; i++) begin
+      bus_read(8'(4 * i), 3'd2, i > 0);
+    end
+    bus_go();
+  endtask
+
+  // Polls STATUS until UPDATING is clear. After a configuration write the first read must still show it set.
+  task automatic wait_update(input bit expect_set);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      register_read(ADDR_STATUS, value);
+      if (polls == 0 && expect_set && !value[8]) begin
+        fail("UPDATING clear in the first STATUS read after a configuration write");
+      end
+      polls = polls + 1;
+    end while (value[8] && polls < POLL_LIMIT && !run_over);
+    if (value[8]) begin
+      fail($sformatf("UPDATING still set after %0d STATUS reads", POLL_LIMIT));
+    end
+  endtask
+
+  // Checks the sticky flags once traffic has stopped, then clears them with write-1-to-clear
+  task automatic check_status();
+    logic [31:0] value;
+    logic [1:0]  flags;
+    repeat (STATUS_SETTLE) @(posedge hclk);
+    register_read(ADDR_STATUS, value);
+    flags = value[1:0];
+    if (value[8]) begin
+      fail("UPDATING set with no configuration write pending");
+    end
+    if ((status_must & ~flags) != 0) begin
+      fail($sformatf("STATUS flags %02b miss %02b, which events since the last clear set (1 OVERFLOW, 2 SATURATED)",
+                     flags, status_must));
+    end
+    if ((flags & ~(status_must | status_may)) != 0) begin
+      fail($sformatf("STATUS flags %02b set, no event since the last clear sets %02b", flags,
+                     flags & ~(status_must | status_may)));
+    end
+    if (flags != 0) begin
+      status_must = flags;
+      status_may = 2'b00;
+      register_write(ADDR_STATUS, 32'h0000_0000);
+      register_read(ADDR_STATUS, value);
+      if (value[1:0] != flags) begin
+        fail($sformatf("writing 0 to STATUS changed its flags from %02b to %02b", flags, value[1:0]));
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (flags[b]) begin
+          bus_clear();
+          bus_write(ADDR_STATUS, (random_value() & 32'hffff_ff00) | (32'h1 << b), 3'd0, 1'b0);
+          bus_read(ADDR_STATUS, 3'd2, 1'b0);
+          bus_go();
+          flags[b] = 1'b0;
+          if (status_value[1:0] != flags) begin
+            fail($sformatf("STATUS flags %02b after a write of 1 to bit %0d, expected %02b", status_value[1:0], b,
+                           flags));
+          end
+        end
+      end
+      w1c_checked = w1c_checked + 1;
+    end
+    status_must = 2'b00;
+    status_may = 2'b00;
+  endtask
+
+  // Checks that STATUS holds no flag at all, as after hresetn
+  task automatic check_status_clear();
+    logic [31:0] value;
+    register_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("STATUS flags %02b after hresetn, expected none", value[1:0]));
+    end
+  endtask
+
+  // SEQUENCING
+  task automatic wait_quiet();
+    while ((play_next < play_released || outstanding_count > 0) && !run_over) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sweep();
+    @(negedge clk);
+    while ((!rst_n || !sweep_done) && !run_over) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_last_track(input int entry);
+    while (play_next <= entry && !run_over) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic bit config_differs(input int ev);
+    return register_model[1] != 32'(event_peak(ev)) || register_model[2] != 32'(event_merge(ev)) ||
+           register_model[3] != 32'(event_split(ev)) || register_model[4] != 32'(event_vertex(ev));
+  endfunction
+
+  // Writes the registers that differ from the event's configuration. With a decoy, every changed register is first
+  // written with another value, and the real values are written while that update is in flight.
+  task automatic apply_config(input int ev, input bit decoy);
+    logic [31:0] target [5];
+    logic [31:0] value;
+    int          changed;
+    target[1] = 32'(event_peak(ev));
+    target[2] = 32'(event_merge(ev));
+    target[3] = 32'(event_split(ev));
+    target[4] = 32'(event_vertex(ev));
+    changed = 0;
+    for (int i = 1; i <= 4; i++) begin
+      if (register_model[i] != target[i]) begin
+        changed = changed + 1;
+      end
+    end
+    if (changed == 0) begin
+      return;
+    end
+    if (decoy) begin
+      bus_clear();
+      for (int i = 1; i <= 4; i++) begin
+        if (register_model[i] != target[i]) begin
+          bus_write(8'(4 * i), ~target[i] & register_mask(i), 3'd2, 1'b0);
+        end
+      end
+      bus_read(ADDR_STATUS, 3'd2, 1'b0);
+      bus_go();
+      if (!status_value[8]) begin
+        fail("UPDATING clear right after a configuration write");
+      end
+    end
+    bus_clear();
+    for (int i = 1; i <= 4; i++) begin
+      if (register_model[i] != target[i]) begin
+        bus_write(8'(4 * i), target[i], 3'd2, 1'b0);
+      end
+    end
+    bus_go();
+    wait_update(1'b1);
+  endtask
+
+  // Plays case events in order, writing the registers before each event whose configuration differs
+  task automatic play_events(input int first, input int count, input bit isolate, input bit decoy,
+                             input int spacing);
+    for (int ev = first; ev < first + count && !run_over; ev++) begin
+      if (config_differs(ev)) begin
+        wait_quiet();
+        check_status();
+        apply_config(ev, decoy);
+        batch = batch + 1;
+      end
+      release_entry(ev, 1'b0, spacing);
+      if (isolate) begin
+        wait_quiet();
+        check_status();
+        batch = batch + 1;
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Picks the next unused case event. A candidate for a zero entry must expect a nonzero count, so that a stale
+  // configuration shows, and must set no flag.
+  function automatic int take_event(input int first, input int count, input bit zero_candidate);
+    for (int ev = first; ev < first + count; ev++) begin
+      if (!event_used[ev] && (!zero_candidate || (event_count(ev) != 0 && event_flags(ev) == 2'b00))) begin
+        return ev;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic play_one(input int first, input int count, input bit zero);
+    int ev;
+    ev = take_event(first, count, zero);
+    if (ev < 0) begin
+      fatal($sformatf("case '%s' has too few events%s for this run", test_name,
+                      zero ? " with a nonzero count and no flag" : ""));
+      return;
+    end
+    release_entry(ev, zero, 0);
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.35);
+    rst_n = 1'b1;
+  endtask
+
+  // The AHB system changes hresetn like its other outputs, a little after an hclk edge
+  task automatic bus_reset_assert();
+    @(posedge hclk);
+    #2.0;
+    hresetn = 1'b0;
+    model_reset();
+  endtask
+
+  task automatic bus_reset_release();
+    @(posedge hclk);
+    #2.0;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic power_up();
+    model_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge clk);
+    engine_on = 1'b1;
+    note_progress();
+    repeat (3) @(posedge hclk);
+    bus_reset_release();
+    repeat (2) @(posedge hclk);
+    core_reset_release();
+    wait_sweep();
+  endtask
+
+  // RUNS
+  int case_first = 0;
+  int case_count = 0;
+
+  task automatic run_workload();
+    receiver = READY_HIGH;
+    report_latency = 1'b1;
+    report_interval = 1'b1;
+    limit_latency = 1'b1;
+    limit_interval = 1'b1;
+    // The case is played twice back to back, which gives a few tens of thousands of cycles of traffic for power
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int ev = case_first; ev < case_first + case_count; ev++) begin
+        if (config_differs(ev)) begin
+          wait_quiet();
+          check_status();
+          apply_config(ev, 1'b0);
+          batch = batch + 1;
+        end
+        release_entry(ev, 1'b0, ev == case_first && pass > 0 && case_count > 1 ? event_spacing(case_first + 1) : -1);
+      end
+    end
+    wait_quiet();
+    check_status();
+  endtask
+
+  task automatic run_stalls();
+    int paced;
+    // R2 phase: a receiver that raises res_ready only after it sees res_valid, events every 252 cycles
+    paced = case_count / 3;
+    if (paced < 4) begin
+      paced = case_count < 4 ? case_count : 4;
+    end
+    r2_check = 1'b1;
+    play_events(case_first, paced, 1'b0, 1'b0, 252);
+    r2_check = 1'b0;
+    $display("receiver after valid: %0d stall cycles, %0d track slots lost", r2_stalls, r2_lost_slots);
+    if (r2_lost_slots > r2_stalls) begin
+      fail($sformatf("receiver after valid: %0d track slots lost for %0d stall cycles", r2_lost_slots, r2_stalls));
+    end
+    check_status();
+
+    // Random ready with long stalls, gaps in the tracks, and stalls placed on track and trk_last transfers
+    batch = batch + 1;
+    receiver = READY_RANDOM;
+    ready_stay_percent = 70;
+    stall_stay_percent = 60;
+    long_stall_per_mille = 8;
+    gaps_on = 1'b1;
+    directed_on = 1'b1;
+    play_events(case_first + paced, case_count - paced, 1'b0, 1'b0, -1);
+    directed_on = 1'b0;
+    gaps_on = 1'b0;
+    receiver = READY_HIGH;
+    check_status();
+    $display("directed: stall as a track transfers %0d, as trk_last transfers %0d; result taken as a track transfers %0d, as trk_last transfers %0d; %0d holds given up",
+             scenario_hits[0], scenario_hits[1], scenario_hits[2], scenario_hits[3], hold_giveups);
+    for (int i = 0; i < 4; i++) begin
+      if (scenario_hits[i] == 0) begin
+        fail($sformatf("directed stall scenario %0d never occurred", i));
+      end
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int          mark;
+    int          zero_event;
+
+    // rst_n alone in mid-traffic
+    receiver = READY_HIGH;
+    for (int i = 0; i < 8; i++) begin
+      play_one(case_first, case_count, 1'b0);
+    end
+    while (!run_over && !(play_next >= 2 && play_next < play_released && entry_tracks >= 3 && outstanding_count >= 1)) begin
+      if (play_next >= play_released) begin
+        fatal("no cycle with tracks flowing and a result outstanding to place rst_n in");
+      end
+      @(negedge clk);
+    end
+    mark = entries_aborted;
+    core_reset_assert();
+    wait_cycles(2);
+    bus_clear();
+    bus_read(ADDR_ID, 3'd2, 1'b0);
+    bus_read(ADDR_PEAK, 3'd2, 1'b0);
+    bus_write(ADDR_STATUS, 32'h0, 3'd2, 1'b0);
+    bus_read(ADDR_VERTEX, 3'd2, 1'b0);
+    bus_go();
+    wait_cycles(20);
+    core_reset_release();
+    if (entries_aborted - mark < 2) begin
+      fail($sformatf("rst_n cut only %0d events", entries_aborted - mark));
+    end
+    wait_sweep();
+    wait_quiet();
+    if (first_cycle_takes == 0) begin
+      fail("no track was taken in the first cycle trk_ready was high after rst_n");
+    end
+    for (int i = 0; i < 2; i++) begin
+      play_one(case_first, case_count, 1'b0);
+    end
+    wait_quiet();
+    check_status();
+
+    // hresetn alone after an even number of updates
+    register_write(ADDR_PEAK, PEAK_MAX);
+    wait_update(1'b1);
+    register_write(ADDR_SPLIT, 32'd0);
+    wait_update(1'b1);
+    batch = batch + 1;
+    play_one(case_first, case_count, 1'b1);
+    wait_quiet();
+    check_status();
+    bus_reset_assert();
+    repeat (2) @(posedge hclk);
+    // A write while hresetn is low must not be taken
+    bus_blind = 1'b1;
+    bus_clear();
+    bus_write(ADDR_VERTEX, 32'h0000_0123, 3'd2, 1'b0);
+    bus_go();
+    bus_blind = 1'b0;
+    repeat (2) @(posedge hclk);
+    bus_reset_release();
+    read_all_registers();
+    check_status_clear();
+    wait_update(1'b0);
+    batch = batch + 1;
+    for (int i = 0; i < 2; i++) begin
+      play_one(case_first, case_count, 1'b0);
+    end
+    wait_quiet();
+    check_status();
+
+    // A write, then a read, in the first hclk cycle after hresetn
+    bus_reset_assert();
+    repeat (3) @(posedge hclk);
+    bus_reset_release();
+    bus_clear();
+    bus_write(ADDR_SPLIT, 32'd7, 3'd2, 1'b0);
+    bus_read(ADDR_SPLIT, 3'd2, 1'b0);
+    bus_go();
+    register_write(ADDR_SPLIT, 32'd12);
+    wait_update(1'b1);
+    bus_reset_assert();
+    repeat (3) @(posedge hclk);
+    bus_reset_release();
+    bus_clear();
+    bus_read(ADDR_ID, 3'd2, 1'b0);
+    bus_read(ADDR_PEAK, 3'd2, 1'b1);
+    bus_go();
+    wait_update(1'b0);
+    batch = batch + 1;
+    play_one(case_first, case_count, 1'b0);
+    wait_quiet();
+    check_status();
+
+    // hresetn while the block is stalled, after an odd number of updates
+    register_write(ADDR_PEAK, PEAK_MAX);
+    wait_update(1'b1);
+    register_write(ADDR_MERGE, 32'd9);
+    wait_update(1'b1);
+    register_write(ADDR_SPLIT, 32'd3);
+    wait_update(1'b1);
+    batch = batch + 1;
+    receiver = READY_HOLD;
+    play_one(case_first, case_count, 1'b1);
+    while (!res_valid && !run_over) begin
+      @(negedge clk);
+      note_progress();
+    end
+    wait_cycles(3);
+    play_one(case_first, case_count, 1'b0);
+    bus_reset_assert();
+    repeat (3) @(posedge hclk);
+    bus_reset_release();
+    read_all_registers();
+    check_status_clear();
+    register_write(ADDR_PEAK, 32'd300);
+    register_write(ADDR_STATUS, 32'h0);
+    wait_update(1'b1);
+    wait_cycles(10);
+    if (!res_valid || res_ready) begin
+      fail("the stall ended before the update after hresetn was checked");
+    end
+    receiver = READY_HIGH;
+    wait_quiet();
+    check_status();
+
+    // hresetn released while rst_n is still low
+    core_reset_assert();
+    bus_reset_assert();
+    repeat (4) @(posedge hclk);
+    bus_reset_release();
+    bus_clear();
+    bus_write(ADDR_PEAK, PEAK_MAX, 3'd2, 1'b0);
+    bus_read(ADDR_PEAK, 3'd2, 1'b0);
+    bus_go();
+    wait_cycles(10);
+    core_reset_release();
+    wait_sweep();
+    batch = batch + 1;
+    play_one(case_first, case_count, 1'b1);
+    wait_quiet();
+
+    // rst_n alone with a register away from its reset value: the slave keeps it, the core loads it again
+    core_reset_assert();
+    wait_cycles(4);
+    register_read(ADDR_PEAK, value);
+    wait_cycles(10);
+    core_reset_release();
+    wait_sweep();
+    batch = batch + 1;
+    play_one(case_first, case_count, 1'b1);
+    wait_quiet();
+    register_write(ADDR_PEAK, 32'd300);
+    wait_update(1'b1);
+    check_status();
+
+    // The rest of the case with its own configuration
+    batch = batch + 1;
+    zero_event = take_event(case_first, case_count, 1'b0);
+    while (zero_event >= 0 && !run_over) begin
+      release_entry(zero_event, 1'b0, -1);
+      zero_event = take_event(case_first, case_count, 1'b0);
+    end
+    wait_quiet();
+    check_status();
+    if (sweeps_checked < 4) begin
+      fail($sformatf("only %0d clear sweeps seen", sweeps_checked));
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int          scan_event;
+    int          extra_first;
+    int          extra_count;
+    int          flagged;
+
+    // Identifier, reset values and unmapped addresses
+    read_all_registers();
+    wait_update(1'b0);
+    bus_clear();
+    bus_read(8'h18, 3'd2, 1'b0);
+    bus_read(8'h1c, 3'd2, 1'b0);
+    bus_read(8'h40, 3'd2, 1'b0);
+    bus_read(8'h80, 3'd2, 1'b0);
+    bus_read(8'hc4, 3'd2, 1'b0);
+    bus_read(8'hfc, 3'd2, 1'b0);
+    bus_read(8'h05, 3'd0, 1'b0);
+    bus_read(8'h12, 3'd1, 1'b0);
+    bus_read(8'h03, 3'd0, 1'b0);
+    bus_go();
+    bus_clear();
+    bus_write(8'h18, 32'hffff_ffff, 3'd2, 1'b0);
+    bus_write(8'h7c, 32'hffff_ffff, 3'd2, 1'b0);
+    bus_write(8'hfc, 32'hffff_ffff, 3'd2, 1'b0);
+    bus_write(ADDR_ID, 32'h0000_0000, 3'd2, 1'b0);
+    bus_write(ADDR_STATUS, 32'hffff_ffff, 3'd2, 1'b0);
+    bus_read(8'h18, 3'd2, 1'b0);
+    bus_read(8'hfc, 3'd2, 1'b0);
+    bus_go();
+    read_all_registers();
+    if (status_value != 0) begin
+      fail($sformatf("STATUS 0x%08h after writes of ones to it and to unmapped addresses", status_value));
+    end
+
+    // All ones and zeros, which also show the unused bits
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      bus_clear();
+      for (int i = 1; i <= 4; i++) begin
+        bus_write(8'(4 * i), pattern == 0 ? 32'hffff_ffff : 32'h0, 3'd2, i > 1);
+      end
+      bus_go();
+      wait_update(1'b1);
+      read_all_registers();
+    end
+
+    // Byte and halfword lanes, and sizes above a word
+    for (int i = 1; i <= 4; i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bus_clear();
+        bus_write(8'(4 * i + lane), random_value(), 3'd0, 1'b0);
+        bus_read(8'(4 * i), 3'd2, 1'b0);
+        bus_go();
+      end
+      for (int half = 0; half < 2; half++) begin
+        bus_clear();
+        bus_write(8'(4 * i + 2 * half), random_value(), 3'd1, 1'b0);
+        bus_read(8'(4 * i), 3'd2, 1'b0);
+        bus_go();
+      end
+      bus_clear();
+      bus_write(8'(4 * i), random_value(), 3'd3, 1'b0);
+      bus_read(8'(4 * i), 3'd2, 1'b0);
+      bus_go();
+    end
+    wait_update(1'b1);
+
+    // Back-to-back writes as a burst, two writes to one register, and a read right after a write
+    bus_clear();
+    for (int i = 1; i <= 4; i++) begin
+      bus_write(8'(4 * i), random_value(), 3'd2, i > 1);
+    end
+    for (int i = 1; i <= 4; i++) begin
+      bus_read(8'(4 * i), 3'd2, i > 1);
+    end
+    bus_go();
+    for (int i = 1; i <= 4; i++) begin
+      bus_clear();
+      bus_write(8'(4 * i), random_value(), 3'd2, 1'b0);
+      bus_write(8'(4 * i), random_value(), 3'd2, 1'b0);
+      bus_read(8'(4 * i), 3'd2, 1'b0);
+      bus_write(8'(4 * i), random_value(), 3'd2, 1'b0);
+      bus_read(8'(4 * i), 3'd2, 1'b0);
+      bus_go();
+    end
+
+    // Address phases that must not be taken: hsel low, IDLE and BUSY, and one held while another slave waits
+    bus_clear();
+    bus_other(OTHER_SLAVE, 1'b1, ADDR_PEAK, 0);
+    bus_other(IDLE_SLOT, 1'b1, ADDR_MERGE, 0);
+    bus_other(BUSY_SLOT, 1'b1, ADDR_SPLIT, 0);
+    bus_other(OTHER_SLAVE, 1'b1, ADDR_VERTEX, 3);
+    bus_write(ADDR_VERTEX, 32'h0002_a5a5, 3'd2, 1'b0);
+    bus_other(OTHER_SLAVE, 1'b0, ADDR_PEAK, 2);
+    bus_read(ADDR_VERTEX, 3'd2, 1'b0);
+    bus_go();
+    read_all_registers();
+    wait_update(1'b0);
+
+    // Back to the reset values before traffic
+    bus_clear();
+    bus_write(ADDR_PEAK, 32'd300, 3'd2, 1'b0);
+    bus_write(ADDR_MERGE, 32'd4, 3'd2, 1'b1);
+    bus_write(ADDR_SPLIT, 32'd12, 3'd2, 1'b1);
+    bus_write(ADDR_VERTEX, 32'd1000, 3'd2, 1'b1);
+    bus_go();
+    wait_update(1'b1);
+    check_status();
+
+    // The case, each configuration written through a decoy update
+    scan_event = -1;
+    for (int ev = case_first; ev < case_first + case_count; ev++) begin
+      if (scan_event < 0 && event_count(ev) != 0 && event_peak(ev) != 16'hffff) begin
+        scan_event = ev;
+      end
+    end
+    if (scan_event < 0) begin
+      fail("no event in the case with a nonzero count for the write during a scan");
+    end
+    for (int ev = case_first; ev < case_first + case_count && !run_over; ev++) begin
+      if (config_differs(ev) || ev == scan_event) begin
+        wait_quiet();
+        check_status();
+        apply_config(ev, 1'b1);
+        batch = batch + 1;
+      end
+      release_entry(ev, 1'b0, -1);
+      if (ev == scan_event) begin
+        // A write once the event's scan has begun must not reach this event
+        wait_last_track(play_released - 1);
+        wait_cycles(30);
+        register_write(ADDR_PEAK, PEAK_MAX);
+        wait_quiet();
+        wait_update(1'b0);
+      end
+    end
+    wait_quiet();
+    check_status();
+
+    // STATUS write-1-to-clear needs a flag. Without one in this case, the first flagged event of the edges case is used.
+    if (w1c_checked == 0) begin
+      load_case("edges", extra_first, extra_count);
+      flagged = -1;
+      for (int ev = extra_first; ev < extra_first + extra_count; ev++) begin
+        if (flagged < 0 && event_flags(ev) != 2'b00) begin
+          flagged = ev;
+        end
+      end
+      if (flagged < 0) begin
+        fail("no event sets a STATUS flag, so write-1-to-clear is untested");
+      end else begin
+        play_events(flagged, 1, 1'b1, 1'b0, -1);
+      end
+    end
+    if (w1c_checked == 0) begin
+      fail("STATUS write-1-to-clear was not exercised");
+    end
+  endtask
+
+  task automatic run_case(input bit isolate, input bit stress);
+    if (stress) begin
+      receiver = READY_RANDOM;
+      ready_stay_percent = 85;
+      stall_stay_percent = 50;
+      long_stall_per_mille = 2;
+      gaps_on = 1'b1;
+    end else begin
+      receiver = READY_HIGH;
+    end
+    play_events(case_first, case_count, isolate, 1'b0, -1);
+    check_status();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=<case> given");
+      $finish;
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0003);
+    for (int i = 0; i < 8; i++) begin
+      void'(random_value());
+    end
+
+    load_case(test_name, case_first, case_count);
+    cycle_limit = 50000 + 4 * track_total + 1500 * event_total;
+    if (test_name == "workload") begin
+      cycle_limit = 2 * cycle_limit;
+    end
+    if (test_name == "stalls") begin
+      receiver = READY_AFTER_VALID;
+    end
+    #1;
+    power_up();
+
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "stalls") begin
+      run_stalls();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else if (test_name == "registers") begin
+      run_registers();
+    end else if (test_name == "edges") begin
+      limit_latency = 1'b1;
+      run_case(1'b1, 1'b0);
+    end else if (test_name == "latency") begin
+      report_latency = 1'b1;
+      print_latency = 1'b1;
+      limit_latency = 1'b1;
+      run_case(1'b0, 1'b0);
+    end else if (test_name == "fast" || test_name == "random") begin
+      run_case(1'b0, test_name == "random");
+    end else begin
+      fatal($sformatf("unknown test '%s'", test_name));
+    end
+
+    // Any result after the last event is one too many
+    wait_cycles(TAIL_CYCLES);
+    if (outstanding_count != 0) begin
+      fail($sformatf("%0d results missing at the end", outstanding_count));
+    end
+
+    $display("%0d tracks, %0d results, %0d events cut by rst_n, %0d stall cycles", tracks_sent, results_received,
+             entries_aborted, stall_cycles);
+    if (report_latency) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (report_interval) begin
+      $display("FIGURE event_cycles %0d", interval_max);
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE traffic_start_ns %0d", int'(traffic_start_ns));
+      $display("FIGURE traffic_end_ns %0d", int'(traffic_end_ns));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (limit_latency && latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles (event %0d, %0d tracks) above %0d", latency_max, latency_max_entry,
+                     event_length[play_event[latency_max_entry]], LATENCY_LIMIT));
+    end
+    if (limit_interval && interval_max > LATENCY_LIMIT) begin
+      fail($sformatf("%0d cycles between the first tracks of two events, above %0d", interval_max, LATENCY_LIMIT));
+    end
+    if (tracks_sent == 0 || results_received == 0) begin
+      fail("no traffic");
+    end
+    if (!run_over) begin
+      run_over = 1'b1;
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+      end
+      $finish;
+    end
+  end
+
+endmodule
