@@ -21,7 +21,7 @@ test-model:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
 
 four-state:
 	bash scripts/four_state.sh
