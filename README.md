@@ -33,6 +33,8 @@ Open:
   check is to be brought to it.
 - the flow (`flow/`, `constraints/`) is drafted and was run only on a
   stand-in netlist; no placed result of the real design exists yet.
+- the two flops of `vtx_reset_sync` are clocked by `clk` directly, not
+  through an always-enabled clock gate as every other core register is.
 - mutants, coverage, the four-state simulation and everything after placement.
 
 ## Tools
