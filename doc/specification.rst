@@ -420,6 +420,70 @@ SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
 bypasses the reset synchronizer. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are stitched.
 
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The outline is sized from the synthesized netlist at a starting utilization
+of 53% and an aspect ratio of 1.3 to 1. ``flow/outline.tcl`` computes it from
+the synthesis database, so the outline follows the netlist until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis, ABC buffers left out
+     - 523,986 um2 (``PEAK_DEPTH`` = 40)
+   * - eight SRAMs of 702.83 x 136.97 um
+     - 770,133 um2
+   * - core, at 53%
+     - 1783.68 x 1372.14 um
+   * - die, with a 10.08 um margin
+     - 1803.84 x 1392.30 um (2.511 mm2)
+   * - spine between the SRAM columns
+     - 378.0 um
+
+Buffer 0 of every bank sits flush with the west core edge and buffer 1 flush
+with the east edge. From south to north the core holds a 60 um band for the
+clock root, the reset synchronizer and the scan pins, the bank 0 row (MX, pins
+up), a 130 um channel, the bank 1 row (R0, pins down), a middle band of about
+394 um, the bank 2 row (MX), a second 130 um channel, the bank 3 row (R0) and a
+110 um band for ``vtx_regs``. Every SRAM has a 5 um placement blockage on each
+side that is not flush with the core edge.
+
+Pins are placed by interface. The track port is on the west edge and the
+result port on the east edge, both beside the middle band. The AHB port is on
+the north edge over the spine, ``clk`` and ``rst_n`` are in the southwest
+corner, and the scan pins are spread along the south edge, one pair below the
+strip of the core that its chain covers.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters in the southwest corner. The tree is built after placement
+with clusters of at most eight sinks, because the Liberty fanout limit of 8
+binds clock nets too. Every sink sits below exactly one clock gate, so every
+branch has the same gate depth. The targets at the slow corner are an
+insertion delay of at most 2.7 ns and a skew of at most 0.6 ns over every
+core sink, the SRAM clock pins included, and every register on a port path
+within 500 ps of the mean arrival. ``hclk`` gets its own small tree from the
+north edge. The constraints are read again after the tree, so that port
+budgets count from the mean clock arrival, and only then is timing repaired.
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rails on Metal1 join TopMetal1 straps, 4 um wide at a
+60 um pitch, that run north to south and are the block's supply pins.
+Metal5 straps, 3 um wide at an 18 um pitch, run east to west over each SRAM,
+cross its Metal4 supply pins and climb to TopMetal1. ``VDDARRAY!`` joins
+``VDD``. TopMetal2 is left to the chip. Static IR drop must stay within 3% of
+each rail at the slow corner, fed where the chip's TopMetal2 straps are
+expected to land.
+
 Budgets
 -------
 

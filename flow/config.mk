@@ -51,6 +51,20 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export VTX_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+# Decap cells break rule M1.b, so filling uses fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

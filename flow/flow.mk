@@ -6,10 +6,14 @@ FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-always
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-always
 flow-synth: $(FLOW_BUILD)/synth.odb
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-place: $(FLOW_BUILD)/place.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-grt: $(FLOW_BUILD)/grt.odb
+flow-route: $(FLOW_BUILD)/route.odb
+flow-final: $(FLOW_BUILD)/final.odb
 
 # STAGE SETTINGS
 # Each stage's share of the ORFS variables is written on every run but keeps its
@@ -45,6 +49,26 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.setting
     flow/pins.tcl flow/scan_stitch.tcl
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# CLOCK TREE
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl constraints/vtx_func.sdc
+	$(FLOW_ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.settings flow/fastroute.tcl
+	$(FLOW_ORFS) do-grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE AND FILL CELLS
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.settings
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# FINAL REPORT AND GDS
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings
+	$(FLOW_ORFS) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $@
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(FLOW_BUILD)/place.odb

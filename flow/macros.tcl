@@ -17,7 +17,11 @@ foreach {bank y orientation} [plan_rows $core_ly $core_uy $sram_height $row_heig
 }
 
 # SRAM COLUMNS
-# Event buffer 0 is flush with the west core edge and buffer 1 with the east edge
+# Event buffer 0 is flush with the west core edge and buffer 1 with the east
+# edge. The east column is pulled back onto the 0.48 um track grid, so that the
+# SRAM pins of both columns sit alike on the tracks.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set east_x [expr {$core_lx + floor(($core_ux - $core_lx - $sram_width) / $site_width) * $site_width}]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram} continue
@@ -27,7 +31,7 @@ foreach inst [$block getInsts] {
     error "SRAM $name does not fit the plan as bank $bank, buffer $buffer"
   }
   lappend placed "$bank,$buffer"
-  set x [expr {$buffer == 0 ? $core_lx : $core_ux - $sram_width}]
+  set x [expr {$buffer == 0 ? $core_lx : $east_x}]
   place_macro -macro_name $name -location [list $x $row_y($bank)] -orientation $row_orientation($bank) -exact
   $inst setPlacementStatus FIRM
   puts [format "SRAM %s: bank %d, buffer %d, %s at (%.2f, %.2f)" $name $bank $buffer $row_orientation($bank) $x $row_y($bank)]

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
 
 proc center {object} {
   set box [$object getBBox]
@@ -22,11 +22,16 @@ proc net_driver {net} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} { return "" }
-    set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
-    if {$cell eq "" || ![get_property $cell is_buffer]} { return $driver }
+    if {![is_buffer [[$driver getInst] getMaster]]} { return $driver }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+# Each corner has its own Liberty view of a cell; the first one answers
+proc is_buffer {master} {
+  set cells [get_lib_cells -quiet */[$master getName]]
+  return [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
 }
 
 proc new_buffer {name x y} {
@@ -161,7 +166,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set buffer [new_buffer "scan_out_buffer_$chain" $x $y]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
-  } elseif {$driver ne "" && [get_property [get_lib_cells */[[[$driver getInst] getMaster] getName]] is_buffer]} {
+  } elseif {$driver ne "" && [is_buffer [[$driver getInst] getMaster]]} {
     set input [[$driver getInst] findITerm A]
     set tie [[net_driver [$input getNet]] getInst]
     if {[[$tie getMaster] getName] ni $tie_masters} {

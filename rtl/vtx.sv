@@ -49,6 +49,7 @@ module vtx #(
   vtx_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_n)
   );

@@ -2,9 +2,12 @@ include = "signoff/vtx.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/vtx/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/vtx/base/6_final.odb"
+synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/vtx/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/vtx/base/6_final.gds"
 
 # MODES

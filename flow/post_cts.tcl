@@ -1,0 +1,14 @@
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(VTX_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
