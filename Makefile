@@ -26,6 +26,10 @@ function:
 four-state:
 	bash scripts/four_state.sh
 
+# EARLY SIGN-OFF OF THE PLACED DESIGN
+early: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
 # CONTINUOUS INTEGRATION
 test: check-generated test-model function four-state
 

@@ -303,8 +303,11 @@ pipeline may still fill, leave room for every entry that the row can add, so
 a write never finds the list full. The scan may therefore pause, but the list
 never waits for anything but the stall.
 
-``PEAK_DEPTH`` is a parameter of ``vtx``, 32 to 48. It was set by trial
-synthesis to bring the block nearest 31,000 placed cells (see the README).
+``PEAK_DEPTH`` is a parameter of ``vtx``, 32 to 48, and is set to 32. Every
+step of eight slots adds about 1,600 cells, and the placed block holds about
+39,000 cells at 32, so 32 is the setting nearest 31,000 placed cells. The
+excess is mostly tie cells, one for each register without a reset, because
+every flop of the library has a reset pin.
 
 Merge passes and output
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,8 +325,13 @@ Stall
 
 The stall is ``res_valid & ~res_ready``. It freezes the whole core domain in
 the cycle it arrives: it is in the enable of every core clock gate except the
-always-enabled ones, and it holds ``MEN``, ``REN`` and ``WEN`` of all eight
-SRAMs low. An SRAM keeps its data out when it is not read, so a frozen capture
+always-enabled ones and the peak-list slots, and it holds ``MEN``, ``REN`` and
+``WEN`` of all eight SRAMs low. A slot is written only while it is free, from
+registers and a tail pointer that the stall freezes, so a slot written again
+in every stall cycle takes the same entry and nothing reads it before the
+stall ends. Leaving the stall out of the slot enables takes the 32 slot gates
+off the stall path, which missed its gating checks by up to 0.48 ns after the
+clock tree. An SRAM keeps its data out when it is not read, so a frozen capture
 stage takes the right data after the stall. A receiver that waits for
 ``res_valid`` before it raises ``res_ready`` never stalls the block.
 
@@ -436,21 +444,21 @@ the synthesis database, so the outline follows the netlist until RTL freeze.
    * - quantity
      - value
    * - standard cells after synthesis, ABC buffers left out
-     - 523,986 um2 (``PEAK_DEPTH`` = 40)
+     - 489,814 um2 (``PEAK_DEPTH`` = 32)
    * - eight SRAMs of 702.83 x 136.97 um
      - 770,133 um2
    * - core, at 53%
-     - 1783.68 x 1372.14 um
+     - 1759.20 x 1353.24 um
    * - die, with a 10.08 um margin
-     - 1803.84 x 1392.30 um (2.511 mm2)
+     - 1779.36 x 1373.40 um (2.444 mm2)
    * - spine between the SRAM columns
-     - 378.0 um
+     - 353.5 um
 
 Buffer 0 of every bank sits flush with the west core edge and buffer 1 flush
 with the east edge. From south to north the core holds a 60 um band for the
 clock root, the reset synchronizer and the scan pins, the bank 0 row (MX, pins
 up), a 130 um channel, the bank 1 row (R0, pins down), a middle band of about
-394 um, the bank 2 row (MX), a second 130 um channel, the bank 3 row (R0) and a
+375 um, the bank 2 row (MX), a second 130 um channel, the bank 3 row (R0) and a
 110 um band for ``vtx_regs``. Every SRAM has a 5 um placement blockage on each
 side that is not flush with the core edge.
 

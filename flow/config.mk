@@ -52,9 +52,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Liberty's fanout limit of 8 binds the tree too. Buffers 100 um apart gave
+# ten levels above the gates and 3.5 ns of insertion; 300 um apart with
+# balanced levels gave 2.0 to 2.5 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 300 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export VTX_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl

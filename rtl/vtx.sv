@@ -1,6 +1,6 @@
 // Pileup vertex estimator: z density from track kernels, peak finding and vertex count.
 module vtx #(
-  parameter int PEAK_DEPTH = 40
+  parameter int PEAK_DEPTH = 32
 ) (
   // CORE CLOCK AND RESET
   input  logic        clk,

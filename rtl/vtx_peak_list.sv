@@ -89,9 +89,11 @@ module vtx_peak_list #(
   for (genvar s = 0; s < PEAK_DEPTH; s++) begin : g_slot
     logic slot_clk;
 
+    // A free slot may be written again in every stall cycle with the same
+    // entry, so the stall is left out of its enable
     vtx_clock_gate slot_gate (
       .clk         (clk),
-      .enable      (run & slot_write[s]),
+      .enable      (slot_write[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

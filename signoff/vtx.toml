@@ -35,3 +35,25 @@ reason = "scan chains are stitched by location after global placement"
 what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the slave has no wait states and never answers ERROR"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_acknowledge", "u_regs.status_request", "u_regs.status_acknowledge"]
+reason = "four-phase handshake levels, each through a two-flop vtx_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_held_peak_threshold", "u_regs.config_held_merge_distance", "u_regs.config_held_split_width", "u_regs.config_held_vertex_threshold"]
+reason = "held configuration, stable while config_request is high; the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_held_overflow", "u_regs.status_held_saturated", "u_regs.status_held_core_reset"]
+reason = "held status, stable while status_request is high; the AHB side takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two flops of vtx_reset_sync"
