@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vtx.toml
 
-.PHONY: all test ci generated check-generated test-model function four-state early signoff clean
+.PHONY: all test ci generated check-generated test-model function four-state four-state-bad scan-shift scan-shift-bad early signoff clean
 
 all: test
 
@@ -26,6 +26,17 @@ function:
 four-state:
 	bash scripts/four_state.sh
 
+# Each own check must fail on its bad input
+four-state-bad:
+	! bash scripts/four_state.sh --bad
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+scan-shift:
+	bash scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb
+
+scan-shift-bad:
+	! bash scripts/scan_shift.sh --bad $(FLOW_RESULTS)/3_place.odb
+
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
@@ -41,4 +52,4 @@ clean:
 include flow/flow.mk
 
 ci-steps:
-	@echo check-generated test-model function
+	@echo check-generated test-model function four-state four-state-bad

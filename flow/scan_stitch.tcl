@@ -1,3 +1,7 @@
+# The flow sources hooks inside a procedure, and the procedures below share
+# these names
+global block dbu buffer_master first_stage
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
