@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vtx.toml
 
-.PHONY: all test ci generated check-generated test-model function four-state four-state-bad scan-shift scan-shift-bad early signoff clean
+.PHONY: all test ci generated check-generated test-model function four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad early signoff clean
 
 all: test
 
@@ -36,6 +36,22 @@ scan-shift:
 
 scan-shift-bad:
 	! bash scripts/scan_shift.sh --bad $(FLOW_RESULTS)/3_place.odb
+
+# OWN PHYSICAL CHECKS
+floorplan-check: $(FLOW_BUILD)/place.odb
+	bash tests/checks/run_check.sh floorplan $(FLOW_BUILD)/place.odb
+
+clock-check:
+	bash tests/checks/run_check.sh clock $(FLOW_RESULTS)/4_cts.odb
+
+hold-share:
+	bash tests/checks/run_check.sh hold_share $(FLOW_RESULTS)/6_final.odb
+
+utilization:
+	bash tests/checks/run_check.sh utilization $(FLOW_RESULTS)/6_final.odb
+
+checks-bad: $(FLOW_BUILD)/place.odb
+	bash tests/checks/demo.sh
 
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.odb

@@ -47,6 +47,7 @@ export PDN_TCL = $(VTX_FLOW)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(VTX_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(VTX_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(VTX_FLOW)/connect.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -66,6 +67,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/connect.tcl
 
 # FINISHING
 # Decap cells break rule M1.b, so filling uses fill cells alone

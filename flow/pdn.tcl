@@ -6,17 +6,7 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 
-# global_connect skips dont_touch cells, such as the RTL's delay cells, so
-# their hold is lifted while the supplies are joined
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held { $inst setDoNotTouch 1 }
+source [file join [file dirname [info script]] connect.tcl]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -8,6 +8,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] connect.tcl]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,312 @@
+# TARGETS
+set max_insertion 2.7                       ;# ns, clk, slow corner
+set max_skew 0.6                            ;# ns, clk
+set max_window 0.5                          ;# ns, port registers and SRAM clock pins from the mean
+set port_patterns {trk_* res_*}
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# RESULTS
+set passed 0
+set failed 0
+
+proc item {name figure limit ok} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name $figure $limit"
+  } else {
+    incr ::failed
+    puts "FAIL $name $figure $limit"
+  }
+}
+
+proc detail {text} {
+  puts "    $text"
+}
+
+proc guarded {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    item $name error - 0
+    detail $message
+  }
+}
+
+proc finish {} {
+  puts "SUMMARY check_clock: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0}]
+}
+
+# LOAD
+# Slow corner only. The functional constraints are read with the scan and
+# test inputs held at 0 (VTX_SCAN_FREE off) and the clocks propagated.
+foreach name {VTX_CHECK_DB SLOW_LIB_FILES PLATFORM_DIR} {
+  if {![info exists ::env($name)]} {
+    item input_$name unset - 0
+    finish
+  }
+}
+set sdc_file [file normalize [file join [file dirname [info script]] .. constraints vtx_func.sdc]]
+
+if {[catch {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(VTX_CHECK_DB)
+  set ::env(VTX_SCAN_FREE) 0
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} message]} {
+  item load error - 0
+  detail $message
+  finish
+}
+set block [ord::get_db_block]
+
+# A routed database is extracted, any other is estimated from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+guarded parasitics {
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set parasitics extracted
+  } else {
+    estimate_parasitics -placement
+    set parasitics placement
+  }
+  item parasitics $parasitics none 1
+}
+
+# SINKS
+# Register clock pins, the SRAM clock pins among them, reached from the clock
+# port through buffers, inverters and clock gates. A clock gate is a cell that
+# takes the clock on a CLOCK pin and is not a register.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set register_pin([sta::sta_to_db_pin $pin]) $pin
+}
+
+proc pass_through {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {![info exists ::pass_cell($name)]} {
+    set cell [get_lib_cells -quiet */$name]
+    set ::pass_cell($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+  }
+  return [expr {$::pass_cell($name) || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+# Fills sinks(clock) with {iterm levels} and others(clock) with stray loads
+proc trace_clock {clock} {
+  set ::sinks($clock) {}
+  set ::others($clock) {}
+  set port [$::block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no clock port $clock"
+  }
+  set front [list [list [$port getNet] 0]]
+  set visited {}
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net levels
+      if {[dict exists $visited $net]} continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        if {[info exists ::register_pin($iterm)]} {
+          lappend ::sinks($clock) [list $iterm $levels]
+          set ::sink_levels($clock,$iterm) $levels
+          lappend ::sink_pins([$iterm getInst]) $iterm
+        } elseif {[pass_through $iterm]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$levels + 1}]]
+            }
+          }
+        } else {
+          lappend ::others($clock) $iterm
+        }
+      }
+    }
+    set front $next
+  }
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Measures one clock and leaves arrival(iterm) and the figures in stats(clock,*)
+proc measure {clock} {
+  trace_clock $clock
+  set count [llength $::sinks($clock)]
+  set stray [llength $::others($clock)]
+  set unreached 0
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![info exists ::sink_levels($clock,$iterm)]} {
+      incr unreached
+      if {$unreached <= 5} {
+        detail "$clock register pin [get_full_name $pin] is not reached through buffers and gates"
+      }
+    }
+  }
+  foreach iterm [lrange $::others($clock) 0 4] {
+    detail "$clock reaches [pin_name $iterm], which is neither a register nor a buffer, inverter or gate"
+  }
+  item ${clock}_sinks $count "all_registers" [expr {$count > 0 && $stray == 0 && $unreached == 0}]
+  if {$count == 0} {
+    error "$clock has no sinks"
+  }
+
+  set sum 0.0
+  set latest ""
+  set earliest ""
+  set min_levels ""
+  set max_levels ""
+  foreach entry $::sinks($clock) {
+    lassign $entry iterm levels
+    set value [get_property $::register_pin($iterm) arrival_max_rise]
+    if {![string is double -strict $value]} {
+      error "no arrival at [pin_name $iterm]"
+    }
+    set ::arrival($iterm) $value
+    set sum [expr {$sum + $value}]
+    if {$latest eq "" || $value > $::arrival($latest)} { set latest $iterm }
+    if {$earliest eq "" || $value < $::arrival($earliest)} { set earliest $iterm }
+    if {$min_levels eq "" || $levels < $min_levels} { set min_levels $levels }
+    if {$max_levels eq "" || $levels > $max_levels} { set max_levels $levels }
+  }
+  set ::stats($clock,mean) [expr {$sum / $count}]
+  set ::stats($clock,max) $::arrival($latest)
+  set ::stats($clock,min) $::arrival($earliest)
+  set ::stats($clock,latest) [pin_name $latest]
+  set ::stats($clock,earliest) [pin_name $earliest]
+  set ::stats($clock,levels) [list $min_levels $max_levels]
+  foreach entry $::sinks($clock) {
+    lassign $entry iterm levels
+    if {$levels == $min_levels} { set ::stats($clock,shallow) [pin_name $iterm] }
+    if {$levels == $max_levels} { set ::stats($clock,deep) [pin_name $iterm] }
+  }
+}
+
+# CORE CLOCK
+guarded clk {
+  measure clk
+  set insertion $stats(clk,max)
+  set skew [expr {$stats(clk,max) - $stats(clk,min)}]
+  item clk_insertion_max_ns [format %.3f $insertion] [format <=%.2f $max_insertion] [expr {$insertion <= $max_insertion}]
+  detail "latest $stats(clk,latest)"
+  item clk_insertion_min_ns [format %.3f $stats(clk,min)] none 1
+  detail "earliest $stats(clk,earliest)"
+  item clk_mean_arrival_ns [format %.3f $stats(clk,mean)] none 1
+  item clk_skew_ns [format %.3f $skew] [format <=%.2f $max_skew] [expr {$skew <= $max_skew}]
+
+  # The bar applies to late arrivals at every sink. The spread of the late
+  # maximum over the early minimum adds the OCV derates and is given for the record.
+  set early ""
+  foreach entry $sinks(clk) {
+    set value [get_property $register_pin([lindex $entry 0]) arrival_min_rise]
+    if {$early eq "" || $value < $early} { set early $value }
+  }
+  item clk_skew_late_early_ns [format %.3f [expr {$insertion - $early}]] none 1
+  lassign $stats(clk,levels) low high
+  item clk_levels $low..$high equal [expr {$low == $high}]
+  if {$low != $high} {
+    detail "$low levels to $stats(clk,shallow), $high to $stats(clk,deep)"
+    set histogram [dict create]
+    foreach entry $sinks(clk) {
+      dict incr histogram [lindex $entry 1]
+    }
+    detail "sinks by level: [join [lmap level [lsort -integer [dict keys $histogram]] { string cat $level: [dict get $histogram $level] }] {, }]"
+  }
+}
+
+# PORT REGISTERS
+# Registers that start or end a path to or from the track and result ports,
+# and every SRAM clock pin, because the stall reaches the SRAM enables
+guarded clk_port_window {
+  if {![info exists stats(clk,mean)]} {
+    error "no clk sinks to compare with"
+  }
+  set ports [get_ports $port_patterns]
+  if {[llength $ports] == 0} {
+    error "no ports match $port_patterns"
+  }
+  set instances {}
+  foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend instances [[sta::sta_to_db_pin $pin] getInst]
+  }
+  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    lappend instances [[sta::sta_to_db_pin $pin] getInst]
+  }
+  set watched {}
+  set left_out [dict create]
+  foreach inst [lsort -unique $instances] {
+    set found 0
+    if {[info exists sink_pins($inst)]} {
+      foreach iterm $sink_pins($inst) {
+        if {[info exists sink_levels(clk,$iterm)]} {
+          lappend watched $iterm
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      dict incr left_out [[$inst getMaster] getName]
+    }
+  }
+  set srams 0
+  foreach entry $sinks(clk) {
+    set iterm [lindex $entry 0]
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+      lappend watched $iterm
+      incr srams
+    }
+  }
+  set watched [lsort -unique $watched]
+  if {$srams != 16} {
+    detail "$srams SRAM clock pins on clk, the plan has 16"
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm $watched {
+    set offset [expr {$arrival($iterm) - $stats(clk,mean)}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $iterm
+    }
+  }
+  item clk_port_registers [llength $watched] ">0" [expr {[llength $watched] > $srams && $srams == 16}]
+  detail "$srams SRAM clock pins among them"
+  dict for {master count} $left_out {
+    detail "$count port path ends on $master left out, not being registers"
+  }
+  item clk_port_window_ns [format %.3f [expr {abs($worst)}]] [format <=%.2f $max_window] [expr {abs($worst) <= $max_window}]
+  if {$worst_pin ne ""} {
+    detail [format "%s at %.3f ns, %+.3f ns from the mean" [pin_name $worst_pin] $arrival($worst_pin) $worst]
+  }
+}
+
+# AHB CLOCK
+guarded hclk {
+  measure hclk
+  item hclk_insertion_max_ns [format %.3f $stats(hclk,max)] none 1
+  item hclk_skew_ns [format %.3f [expr {$stats(hclk,max) - $stats(hclk,min)}]] none 1
+  lassign $stats(hclk,levels) low high
+  item hclk_levels $low..$high none 1
+}
+
+finish

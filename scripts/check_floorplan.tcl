@@ -1,0 +1,638 @@
+# TARGETS
+# Outline, bands and keep-out of the floorplan plan. The check keeps its own
+# copy, so that a drift of the flow settings shows up here as a failure.
+set target_utilization 53.0                 ;# percent
+set utilization_tolerance 1.0               ;# percent points
+set target_aspect 1.3
+set aspect_tolerance 0.02                   ;# relative
+set south_band 60.0                         ;# um, core edge to the row 0 SRAMs
+set channel_band 130.0
+set north_band 110.0
+set min_keepout 5.0                         ;# um on every SRAM side off the core edge
+set corner_reach 100.0                      ;# um from the southwest corner for clk and rst_n
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set min_layer Metal2
+set max_layer Metal5
+
+# RESULTS
+set passed 0
+set failed 0
+
+proc item {name figure limit ok} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name $figure $limit"
+  } else {
+    incr ::failed
+    puts "FAIL $name $figure $limit"
+  }
+}
+
+proc detail {text} {
+  puts "    $text"
+}
+
+# A check that stops with an error is a failure, never a pass
+proc guarded {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    item $name error - 0
+    detail $message
+  }
+}
+
+proc finish {} {
+  puts "SUMMARY check_floorplan: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0}]
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# INPUTS
+foreach name {VTX_CHECK_DB LIB_FILES VTX_BUILD} {
+  if {![info exists ::env($name)]} {
+    item input_$name unset - 0
+    finish
+  }
+}
+if {[info exists ::env(VTX_CHECK_OUTLINE)]} {
+  set outline_file $::env(VTX_CHECK_OUTLINE)
+} else {
+  set outline_file $::env(VTX_BUILD)/outline.mk
+}
+set rtl_dir [file normalize [file join [file dirname [info script]] .. rtl]]
+
+if {[catch {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(VTX_CHECK_DB)
+} message]} {
+  item read_database error - 0
+  detail $message
+  finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getRows]] == 0} {
+  item read_database no_rows - 0
+  finish
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+
+# OUTLINE
+guarded starting_utilization {
+  set outline [open $outline_file]
+  while {[gets $outline line] >= 0} {
+    if {[regexp {^\s*export\s+(VTX_CELL_AREA|VTX_SRAM_AREA)\s*=\s*([0-9.eE+-]+)\s*$} $line -> name value]} {
+      set synthesized($name) $value
+    }
+  }
+  close $outline
+  foreach name {VTX_CELL_AREA VTX_SRAM_AREA} {
+    if {![info exists synthesized($name)]} {
+      error "$name missing from $outline_file"
+    }
+  }
+  set utilization [expr {100.0 * ($synthesized(VTX_CELL_AREA) + $synthesized(VTX_SRAM_AREA)) / ($core_width * $core_height)}]
+  item starting_utilization [format %.2f $utilization] \
+    [format %.2f..%.2f [expr {$target_utilization - $utilization_tolerance}] [expr {$target_utilization + $utilization_tolerance}]] \
+    [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
+}
+
+guarded aspect {
+  set limit [format %.3f..%.3f [expr {$target_aspect * (1 - $aspect_tolerance)}] [expr {$target_aspect * (1 + $aspect_tolerance)}]]
+  set aspect [expr {$core_width / $core_height}]
+  item core_aspect [format %.3f $aspect] $limit [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  item die_aspect [format %.3f $aspect] $limit [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}]
+}
+
+# SRAM PLACEMENT
+# Bank b sits in row b, buffer 0 flush with the west core edge and buffer 1
+# with the east edge. Rows 0 and 2 face their pins up (MX), rows 1 and 3 down (R0).
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+item sram_count [llength $srams] ==8 [expr {[llength $srams] == 8}]
+
+guarded sram_placement {
+  set sram_width [um [[[ord::get_db] findMaster $sram_master] getWidth]]
+  set sram_height [um [[[ord::get_db] findMaster $sram_master] getHeight]]
+  set row_edge(0) $south_band
+  set row_edge(1) [expr {$south_band + $sram_height + $channel_band}]
+  set row_edge(2) [expr {$core_height - $north_band - 2 * $sram_height - $channel_band}]
+  set row_edge(3) [expr {$core_height - $north_band - $sram_height}]
+  array set row_orientation {0 MX 1 R0 2 MX 3 R0}
+
+  set fixed 0
+  set oriented 0
+  set column_error 0.0
+  set row_error 0.0
+  set seen {}
+  foreach inst $srams {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[(\d+)\\?\].*g_buffer\\?\[(\d+)\\?\]} $name -> bank buffer] || $bank > 3 || $buffer > 1} {
+      error "cannot tell bank and buffer of $name"
+    }
+    if {"$bank,$buffer" in $seen} {
+      error "two SRAMs for bank $bank, buffer $buffer"
+    }
+    lappend seen "$bank,$buffer"
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set status [$inst getPlacementStatus]
+    set orientation [$inst getOrient]
+    set expected_x [expr {$buffer == 0 ? $core_lx : $core_ux - $sram_width}]
+    set expected_y [expr {$core_ly + $row_edge($bank)}]
+    set dx [expr {abs($x - $expected_x)}]
+    set dy [expr {abs($y - $expected_y)}]
+    set column_error [expr {max($column_error, $dx)}]
+    set row_error [expr {max($row_error, $dy)}]
+    if {$status in {FIRM LOCKED}} {
+      incr fixed
+    }
+    if {$orientation eq $row_orientation($bank)} {
+      incr oriented
+    }
+    if {$status ni {FIRM LOCKED} || $orientation ne $row_orientation($bank) || $dx > $site_width || $dy > $row_height / 2 + 0.005} {
+      detail [format "bank %d buffer %d: %s at (%.2f, %.2f) %s, plan (%.2f, %.2f) %s" \
+        $bank $buffer $status $x $y $orientation $expected_x $expected_y $row_orientation($bank)]
+    }
+  }
+  item sram_fixed $fixed/[llength $srams] FIRM_or_LOCKED [expr {$fixed == 8 && [llength $srams] == 8}]
+  item sram_column_error_um [format %.2f $column_error] [format <=%.2f $site_width] [expr {$column_error <= $site_width}]
+  # Rows snap to the nearest standard-cell row
+  set row_limit [expr {$row_height / 2 + 0.005}]
+  item sram_row_error_um [format %.2f $row_error] [format <=%.2f $row_limit] [expr {$row_error <= $row_limit}]
+  item sram_orientation $oriented/[llength $srams] MX_R0_MX_R0 [expr {$oriented == 8 && [llength $srams] == 8}]
+}
+
+guarded sram_legal {
+  set outside 0
+  set overlaps 0
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      incr outside
+      detail "[$inst getName] leaves the core"
+    }
+  }
+  for {set i 0} {$i < [llength $srams]} {incr i} {
+    set a [[lindex $srams $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $srams]} {incr j} {
+      set b [[lindex $srams $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        incr overlaps
+        detail "[[lindex $srams $i] getName] overlaps [[lindex $srams $j] getName]"
+      }
+    }
+  }
+  item sram_outside_core $outside ==0 [expr {$outside == 0}]
+  item sram_overlaps $overlaps ==0 [expr {$overlaps == 0}]
+}
+
+# The placer's own legality check covers the standard cells against the rows,
+# each other and the SRAMs
+guarded placement_legal {
+  if {[catch {check_placement} message]} {
+    item placement_legal violations none 0
+    detail $message
+  } else {
+    item placement_legal clean none 1
+  }
+}
+
+guarded unplaced {
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+      if {$unplaced <= 10} {
+        detail "[$inst getName] is not placed"
+      }
+    }
+  }
+  item unplaced_instances $unplaced ==0 [expr {$unplaced == 0}]
+}
+
+# KEEP-OUTS
+# A hard placement blockage or a halo must clear min_keepout on every side of
+# an SRAM that is off the core edge. A gap narrower than a site or a row
+# counts as flush, because no cell fits into it.
+guarded keepouts {
+  set keepout [expr {round($min_keepout * $dbu)}]
+  set site_dbu [$site getWidth]
+  set row_dbu [$site getHeight]
+  set smallest ""
+  set short 0
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set best -1
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set area [$blockage getBBox]
+      if {[$area xMin] > [$box xMin] || [$area yMin] > [$box yMin] || [$area xMax] < [$box xMax] || [$area yMax] < [$box yMax]} continue
+      set margins {}
+      if {[$box xMin] - [$core xMin] >= $site_dbu} { lappend margins [expr {[$box xMin] - [$area xMin]}] }
+      if {[$core xMax] - [$box xMax] >= $site_dbu} { lappend margins [expr {[$area xMax] - [$box xMax]}] }
+      if {[$box yMin] - [$core yMin] >= $row_dbu} { lappend margins [expr {[$box yMin] - [$area yMin]}] }
+      if {[$core yMax] - [$box yMax] >= $row_dbu} { lappend margins [expr {[$area yMax] - [$box yMax]}] }
+      set best [expr {max($best, [tcl::mathfunc::min {*}$margins])}]
+    }
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set best [expr {max($best, min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]))}]
+    }
+    if {$best < $keepout} {
+      incr short
+      detail [format "%s: keep-out %s" [$inst getName] [expr {$best < 0 ? "missing" : [format "%.2f um" [um $best]]}]]
+    }
+    if {$smallest eq "" || $best < $smallest} {
+      set smallest $best
+    }
+  }
+  if {$smallest eq ""} {
+    item sram_keepout_um none [format >=%.2f $min_keepout] 0
+  } else {
+    set figure missing
+    if {$smallest >= 0} {
+      set figure [format %.2f [um $smallest]]
+    }
+    item sram_keepout_um $figure [format >=%.2f $min_keepout] [expr {$short == 0 && [llength $srams] == 8}]
+  }
+}
+
+# PIN SIDES
+guarded pin_sides {
+  set sram_width [um [[[ord::get_db] findMaster $sram_master] getWidth]]
+  set spine_lx [expr {$core_lx + $sram_width}]
+  set spine_ux [expr {$core_ux - $sram_width}]
+  set die_lx [um [$die xMin]]
+  set die_ly [um [$die yMin]]
+  set die_ux [um [$die xMax]]
+  set die_uy [um [$die yMax]]
+  set total [dict create track 0 result 0 ahb 0 clock 0 test 0]
+  set wrong [dict create track 0 result 0 ahb 0 clock 0 test 0]
+  set strays 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    switch -glob -- $name {
+      trk_*   { set interface track }
+      res_*   { set interface result }
+      h*      { set interface ahb }
+      clk - rst_n { set interface clock }
+      scan_* - test_mode { set interface test }
+      default {
+        incr strays
+        detail "$name belongs to no interface"
+        continue
+      }
+    }
+    dict incr total $interface
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] == 0} {
+      dict incr wrong $interface
+      detail "$name has no pin shape"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set sides {}
+    if {[um [$box xMin]] <= $die_lx} { lappend sides west }
+    if {[um [$box xMax]] >= $die_ux} { lappend sides east }
+    if {[um [$box yMin]] <= $die_ly} { lappend sides south }
+    if {[um [$box yMax]] >= $die_uy} { lappend sides north }
+    switch $interface {
+      track  { set ok [expr {"west" in $sides}] }
+      result { set ok [expr {"east" in $sides}] }
+      ahb    { set ok [expr {"north" in $sides && $x > $spine_lx && $x < $spine_ux}] }
+      clock  {
+        set ok [expr {("south" in $sides && $x - $die_lx <= $corner_reach)
+                      || ("west" in $sides && $y - $die_ly <= $corner_reach)}]
+      }
+      test   { set ok [expr {"south" in $sides}] }
+    }
+    if {!$ok} {
+      dict incr wrong $interface
+      detail [format "%s at (%.2f, %.2f) on %s" $name $x $y [expr {[llength $sides] ? [join $sides /] : "no edge"}]]
+    }
+  }
+  foreach {interface limit} {track west result east ahb north_over_spine clock southwest test south} {
+    set count [dict get $total $interface]
+    set good [expr {$count - [dict get $wrong $interface]}]
+    item pins_$interface $good/$count $limit [expr {$count > 0 && $good == $count}]
+  }
+  item pins_without_interface $strays ==0 [expr {$strays == 0}]
+}
+
+# ROUTING LAYERS
+guarded routing_layers {
+  set settings {}
+  foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    lappend settings [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
+  }
+  item routing_layers [join $settings -] $min_layer-$max_layer [expr {$settings eq [list $min_layer $max_layer]}]
+
+  set tech [[ord::get_db] getTech]
+  set low [[$tech findLayer $min_layer] getRoutingLevel]
+  set high [[$tech findLayer $max_layer] getRoutingLevel]
+  set outside 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level < $low || $level > $high} {
+          incr outside
+          detail "[$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  item signal_pin_layers_outside $outside ==0 [expr {$outside == 0}]
+
+  # TopMetal2 is left to the chip
+  set top [$tech findLayer TopMetal2]
+  set shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$box getTechLayer]
+        }
+        if {$layer eq $top} { incr shapes }
+      }
+    }
+  }
+  item topmetal2_shapes $shapes ==0 [expr {$shapes == 0}]
+}
+
+# SUPPLY PINS
+guarded supply_pins {
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 10} {
+          detail "[$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "unconnected" : "on [$net getName]"}]"
+        }
+      }
+    }
+  }
+  item supply_pins_open $open ==0 [expr {$open == 0}]
+}
+
+# SCAN CHAINS
+proc is_buffer {master} {
+  set name [$master getName]
+  if {![info exists ::buffer_cell($name)]} {
+    set cell [get_lib_cells -quiet */$name]
+    set ::buffer_cell($name) [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  }
+  return $::buffer_cell($name)
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Loads of a net seen through buffers, as {pin iterm} or {port bterm}
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer [$inst getMaster]]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[loads $next]
+      }
+    } else {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set key [$net getName]
+    if {[info exists ::clock_port_of($key)]} break
+    lappend path $key
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set driver [list port [$bterm getName]] }
+    }
+    if {$driver ne ""} {
+      set ::clock_port_of($key) [lindex $driver 1]
+      break
+    }
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set source [$candidate getInst] }
+    }
+    if {$source eq "NULL"} {
+      set ::clock_port_of($key) undriven
+      break
+    }
+    set inputs {}
+    set clock_input NULL
+    foreach candidate [$source getITerms] {
+      if {![$candidate isInputSignal] && [[$candidate getMTerm] getSigType] ne "CLOCK"} continue
+      if {[[$candidate getMTerm] getIoType] ne "INPUT"} continue
+      lappend inputs $candidate
+      if {[[$candidate getMTerm] getSigType] eq "CLOCK"} { set clock_input $candidate }
+    }
+    if {$clock_input eq "NULL" && [llength $inputs] == 1} {
+      set clock_input [lindex $inputs 0]
+    }
+    if {$clock_input eq "NULL"} {
+      set ::clock_port_of($key) "logic:[$source getName]"
+      break
+    }
+    set net [$clock_input getNet]
+  }
+  if {$net eq "NULL"} {
+    set result unconnected
+  } else {
+    set result $::clock_port_of([$net getName])
+  }
+  foreach key $path {
+    set ::clock_port_of($key) $result
+  }
+  return $result
+}
+
+# First stages of the synchronizers, by instance name from the RTL: the
+# register of vtx_sync that samples its d input, in every vtx_sync instance
+set first_stages {}
+guarded synchronizer_stages {
+  set source [open $rtl_dir/vtx_sync.sv]
+  set text [read $source]
+  close $source
+  if {![regexp {(\w+)\s*<=\s*d\s*;} $text -> first_register]} {
+    error "no register samples d in vtx_sync.sv"
+  }
+  set sync_names {}
+  foreach file [glob -directory $rtl_dir *.sv] {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    foreach {-> name} [regexp -all -inline {\mvtx_sync\M\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+      lappend sync_names $name
+    }
+  }
+  if {[llength $sync_names] == 0} {
+    error "no vtx_sync instance in the RTL"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    foreach name $sync_names {
+      if {[regexp [format {(^|\.)%s\.%s(\$|\\?\[|$)} $name $first_register] [$inst getName]]} {
+        lappend first_stages $inst
+        break
+      }
+    }
+  }
+  item synchronizer_first_stages [llength $first_stages] ">=[llength [lsort -unique $sync_names]]" \
+    [expr {[llength $first_stages] >= [llength [lsort -unique $sync_names]]}]
+}
+
+guarded scan_chains {
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend scan_flops $inst
+    }
+  }
+  foreach inst $scan_flops {
+    set chain_of($inst) {}
+  }
+  set ends_on_first_stage 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [expr {$chain < 7 ? "clk" : "hclk"}]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      item scan_chain_$chain no_ports $clock 0
+      continue
+    }
+    set net [$scan_in getNet]
+    set order {}
+    set problem ""
+    while {$problem eq ""} {
+      set next {}
+      set reached_out 0
+      foreach load [loads $net] {
+        lassign $load kind object
+        if {$kind eq "port"} {
+          if {$object eq $scan_out} {
+            set reached_out 1
+          } elseif {[string match scan_out* [$object getName]]} {
+            set problem "reaches [$object getName]"
+          }
+        } elseif {[[$object getMTerm] getName] eq "SCD"} {
+          lappend next [$object getInst]
+        }
+      }
+      if {$problem ne ""} break
+      if {$reached_out && [llength $next] == 0} break
+      if {[llength $next] != 1} {
+        set from [expr {[llength $order] ? [[lindex $order end] getName] : "scan_in\[$chain\]"}]
+        set problem [expr {[llength $next] ? "forks after $from" : "ends after $from"}]
+        break
+      }
+      set inst [lindex $next 0]
+      if {[llength $chain_of($inst)]} {
+        set problem "loops at [$inst getName]"
+        break
+      }
+      lappend chain_of($inst) $chain
+      lappend order $inst
+      set net [output_net $inst]
+      if {$net eq "NULL"} {
+        set problem "ends at [$inst getName], Q unconnected"
+      }
+    }
+    set foreign 0
+    foreach inst $order {
+      set port [clock_port [$inst findITerm CLK]]
+      if {$port ne $clock} {
+        incr foreign
+        if {$foreign <= 5} {
+          detail "chain $chain: [$inst getName] clocked from $port"
+        }
+      }
+    }
+    foreach inst [lsort -unique [list [lindex $order 0] [lindex $order end]]] {
+      if {$inst ne "" && $inst in $first_stages} {
+        incr ends_on_first_stage
+        detail "chain $chain ends on synchronizer first stage [$inst getName]"
+      }
+    }
+    if {$problem ne ""} {
+      detail "chain $chain $problem"
+    }
+    if {$foreign} {
+      detail "chain $chain: $foreign flops not on $clock"
+    }
+    item scan_chain_$chain [llength $order] ${clock}_only [expr {$problem eq "" && $foreign == 0 && [llength $order] > 0}]
+  }
+
+  set missing 0
+  foreach inst $scan_flops {
+    if {[llength $chain_of($inst)] == 0} {
+      incr missing
+      if {$missing <= 10} {
+        detail "[$inst getName] is on no chain"
+      }
+    }
+  }
+  set count [llength $scan_flops]
+  item scan_flops_on_chains [expr {$count - $missing}]/$count all [expr {$count > 0 && $missing == 0}]
+  item scan_chain_ends_on_synchronizer $ends_on_first_stage ==0 [expr {$ends_on_first_stage == 0}]
+}
+
+finish

@@ -1,0 +1,181 @@
+read_db $::env(VTX_BREAK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fault $::env(VTX_BREAK)
+
+proc sram {bank buffer} {
+  set inst [$::block findInst "g_bank\\\[$bank\\\].u_bank.g_buffer\\\[$buffer\\\].u_sram.u_macro"]
+  if {$inst eq "NULL"} {
+    error "no SRAM for bank $bank, buffer $buffer"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The flop whose scan input hangs on a net, if any
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Puts a new cell of the given master in front of one input pin
+proc insert_before {iterm master name} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set location [[$iterm getInst] getLocation]
+  $inst setLocation [lindex $location 0] [lindex $location 1]
+  $inst setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set new_net [odb::dbNet_create $::block ${name}_net]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $new_net
+  foreach supply {VDD VSS} {
+    [$inst findITerm $supply] connect [$::block findNet $supply]
+  }
+  return $inst
+}
+
+switch $fault {
+  sram_moved {
+    # Bank 1, buffer 0 leaves its row by 20 um
+    set inst [sram 1 0]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 20 * $dbu}]
+    $inst setPlacementStatus FIRM
+  }
+  sram_flipped {
+    # Bank 0, buffer 1 turns its pins away from the channel
+    set inst [sram 0 1]
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] [expr {$origin_y + $y - [[$inst getBBox] yMin]}]
+    $inst setPlacementStatus FIRM
+  }
+  keepout_removed {
+    set box [[sram 2 1] getBBox]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+  }
+  pin_moved {
+    # trk_valid goes to the north edge
+    place_pin -pin_name trk_valid -layer Metal2 -location {900.0 1392.3} -force_to_die_boundary
+  }
+  supply_cut {
+    # The supplies of every cell are joined first, so the one cut below
+    # is the only open pin
+    global_connect
+    set inst [$block findInst {u_input.trk_ready$_DFF_PN0_}]
+    if {$inst eq "NULL"} {
+      error "no trk_ready flop"
+    }
+    [$inst findITerm VDD] disconnect
+  }
+  chain_cut {
+    # The scan input of the 100th flop of chain 3 is left open
+    set net [[$block findBTerm {scan_in[3]}] getNet]
+    set net [output_net [[lindex [$net getITerms] 0] getInst]]
+    for {set i 0} {$i < 100} {incr i} {
+      set flop [scan_load $net]
+      set net [output_net $flop]
+    }
+    puts "opening SCD of [$flop getName]"
+    [$flop findITerm SCD] disconnect
+  }
+  chain_end_on_synchronizer {
+    # The first stage of the status request synchronizer moves from inside
+    # chain 7 to its end, so the chain stays whole
+    set first [$block findInst {u_regs.u_status_request_sync.meta$_DFF_PN0_}]
+    if {$first eq "NULL"} {
+      error "no status request synchronizer"
+    }
+    set before [[$first findITerm SCD] getNet]
+    set after [scan_load [output_net $first]]
+    set out_buffer [$block findInst scan_out_buffer_7]
+    set last_net [[$out_buffer findITerm A] getNet]
+    if {$after eq "NULL" || $out_buffer eq "NULL"} {
+      error "synchronizer already ends chain 7"
+    }
+    [$after findITerm SCD] disconnect
+    [$after findITerm SCD] connect $before
+    [$first findITerm SCD] disconnect
+    [$first findITerm SCD] connect $last_net
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect [output_net $first]
+  }
+  chain_wrong_domain {
+    # The 10th flop of chain 7 (hclk) moves behind the first flop of chain 0 (clk)
+    set net [[$block findBTerm {scan_in[7]}] getNet]
+    set net [output_net [[lindex [$net getITerms] 0] getInst]]
+    for {set i 0} {$i < 10} {incr i} {
+      set flop [scan_load $net]
+      set net [output_net $flop]
+    }
+    set before [[$flop findITerm SCD] getNet]
+    set after [scan_load [output_net $flop]]
+    [$after findITerm SCD] disconnect
+    [$after findITerm SCD] connect $before
+
+    set net [[$block findBTerm {scan_in[0]}] getNet]
+    set first [scan_load [output_net [[lindex [$net getITerms] 0] getInst]]]
+    set second [scan_load [output_net $first]]
+    [$flop findITerm SCD] disconnect
+    [$flop findITerm SCD] connect [output_net $first]
+    [$second findITerm SCD] disconnect
+    [$second findITerm SCD] connect [output_net $flop]
+    puts "moved [$flop getName] into chain 0"
+  }
+  clock_delay {
+    # Four delay cells in front of one SRAM clock pin
+    set pin [[sram 3 1] findITerm A_CLK]
+    for {set i 0} {$i < 4} {incr i} {
+      insert_before $pin sg13g2_dlygate4sd3_1 clock_delay_$i
+    }
+  }
+  hold_buffers {
+    # A resizer-style hold buffer in front of every flop's D input
+    set count 0
+    foreach inst [$block getInsts] {
+      set d [$inst findITerm D]
+      if {[$inst findITerm SCD] eq "NULL" || $d eq "NULL" || [$d getNet] eq "NULL"} continue
+      insert_before $d sg13g2_buf_4 hold[expr {900000 + [incr count]}]
+    }
+    puts "hold buffers added: $count"
+  }
+  delay_cells {
+    # Delay cells under names of no convention, in front of every flop's D input
+    set count 0
+    foreach inst [$block getInsts] {
+      set d [$inst findITerm D]
+      if {[$inst findITerm SCD] eq "NULL" || $d eq "NULL" || [$d getNet] eq "NULL"} continue
+      insert_before $d sg13g2_dlygate4sd3_1 eco_delay_[incr count]
+    }
+    puts "delay cells added: $count"
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+
+write_db $::env(VTX_BREAK_OUT)
+puts "wrote $::env(VTX_BREAK_OUT) with fault $fault"
