@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vtx.toml
 
-.PHONY: all test ci generated check-generated test-model function four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad early signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad early signoff clean
 
 all: test
 
@@ -22,6 +22,12 @@ test-model:
 # FUNCTION
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 four-state:
 	bash scripts/four_state.sh
@@ -62,10 +68,21 @@ test: check-generated test-model function four-state
 
 ci: test
 
+# WHOLE SIGN-OFF
+# Builds to GDS, then runs every own script and the sign-off command, and fails
+# at the end if any of them failed
+OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization
+
+signoff: $(FLOW_BUILD)/final.odb
+	failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(SIGNOFF) run $(CONFIG) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
 
 ci-steps:
-	@echo check-generated test-model function four-state four-state-bad
+	@echo check-generated test-model function mutants coverage four-state four-state-bad

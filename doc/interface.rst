@@ -223,6 +223,11 @@ started by an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high.
      - read
      - a configuration write has not yet reached the core
 
+After a single write while no update is in flight, ``UPDATING`` clears
+within 8 ``hclk`` cycles at the nominal clocks: one to launch the request, two
+to synchronize it into the core, one core cycle to load it, and two to
+synchronize the acknowledge back, with a cycle of margin on each side.
+
 Unused bits read as zero. Writes to unused bits, to ``ID`` and to unmapped
 addresses are ignored, and unmapped addresses read as zero.
 
@@ -251,8 +256,9 @@ Conflicts and ordering
    * - a status event in the core in the cycle that software clears that flag
      - the flag stays set
    * - a stall in the cycle a track transfers
-     - the track is kept in the skid buffer; ``trk_ready`` falls in the next
-       cycle
+     - the track is kept in the skid buffer; ``trk_ready`` falls at the edge
+       at which the skid buffer becomes full, so at most two tracks transfer
+       during one stall
    * - a stall in the cycle ``trk_last`` transfers
      - as above; the event ends normally after the stall
    * - ``res_ready`` high in the cycle a result appears

@@ -11,6 +11,7 @@ module vtx_tb;
   localparam int SWEEP_LIMIT    = 160;   // sweep, reset synchronizer and a margin
   localparam int STATUS_SETTLE  = 32;    // hclk cycles for a status crossing to land
   localparam int POLL_LIMIT     = 400;
+  localparam int SETTLE_LIMIT   = 8;     // hclk cycles from a write to UPDATING clear, crossing idle
   localparam int HOLD_LIMIT     = 600;
   localparam int PROGRESS_LIMIT = 8000;
   localparam int ERROR_LIMIT    = 20;
@@ -182,6 +183,7 @@ module vtx_tb;
   int           event_first  [MAX_EVENTS];
   int           event_length [MAX_EVENTS];
   bit           event_used   [MAX_EVENTS];
+  string        event_label  [MAX_EVENTS];
   int           track_total = 0;
   int           event_total = 0;
 
@@ -284,6 +286,7 @@ module vtx_tb;
         event_first[ev]  = start;
         event_length[ev] = i - start + 1;
         event_used[ev]   = 1'b0;
+        event_label[ev]  = $sformatf("%s line %0d", name, ev - event_total + 1);
         ev    = ev + 1;
         start = i + 1;
       end
@@ -298,10 +301,273 @@ module vtx_tb;
         return;
       end
     end
+    for (int i = event_total; i < event_total + count; i++) begin
+      if (model_of(i) != event_word[i][117:80]) begin
+        fatal($sformatf("case '%s': the bench's model gives event %0d another result than the case file", name,
+                        i - event_total));
+        return;
+      end
+    end
     track_total = track_total + tracks;
     event_total = event_total + count;
     $display("case %s: %0d events, %0d tracks", name, count, tracks);
   endtask
+
+  // REFERENCE MODEL
+  // The bench computes the result of the events that it builds itself. Every case event is also run through this
+  // model as it is loaded, and any difference from the case file stops the run, since the model is then wrong.
+  localparam int BINS        = 1024;
+  localparam int LIST_DEPTH  = 32;       // smallest accepted PEAK_DEPTH, used for events of up to 32 kept peaks
+  localparam int BIN_MAX     = 65535;
+  localparam int WEIGHT_MAX  = 262143;
+
+  // Kernel taps of the specification, by class, offset and bin b-3 to b+3
+  localparam int TAPS [4][4][7] = '{
+    '{'{ 1, 33, 188, 228,  59,  3,  0}, '{ 0, 17, 141, 250,  96,  8,  0},
+      '{ 0,  8,  96, 250, 141, 17,  0}, '{ 0,  3,  59, 228, 188, 33,  1}},
+    '{'{ 8, 58, 164, 184,  82, 15,  1}, '{ 4, 39, 138, 195, 110, 24,  2},
+      '{ 2, 24, 110, 195, 138, 39,  4}, '{ 1, 15,  82, 184, 164, 58,  8}},
+    '{'{24, 74, 134, 143,  90, 34,  7}, '{17, 59, 121, 147, 106, 45, 11},
+      '{11, 45, 106, 147, 121, 59, 17}, '{ 7, 34,  90, 143, 134, 74, 24}},
+    '{'{40, 75, 106, 110,  84, 48, 20}, '{32, 66, 100, 112,  93, 57, 26},
+      '{26, 57,  93, 112, 100, 66, 32}, '{20, 48,  84, 110, 106, 75, 40}}
+  };
+
+  typedef struct {
+    int position;
+    int height;
+    int weight;
+    int valley;
+    int width;
+    bit joined;
+    bit split;
+  } peak_t;
+
+  int    model_bins [BINS];
+  int    model_hill [BINS];
+  int    model_above [BINS + 1];
+  peak_t model_peaks [$];
+  peak_t model_emitted [$];
+  int    model_kept = 0;
+  bit    model_saturated = 1'b0;
+
+  function automatic int model_height(input int index);
+    if (index < 0 || index >= BINS) begin
+      return 0;
+    end
+    return model_bins[index];
+  endfunction
+
+  function automatic void model_density(input int first, input int count);
+    logic [11:0] position;
+    int          bin;
+    int          total;
+    model_saturated = 1'b0;
+    foreach (model_bins[i]) begin
+      model_bins[i] = 0;
+    end
+    for (int t = first; t < first + count; t++) begin
+      position = track_word[t][11:0] ^ 12'h800;
+      for (int k = 0; k < 7; k++) begin
+        bin = int'(position[11:2]) + k - 3;
+        if (bin >= 0 && bin < BINS) begin
+          total = model_bins[bin]
+                + ((TAPS[track_word[t][19:18]][position[1:0]][k] * int'(track_word[t][17:12]) + 8) >> 4);
+          if (total > BIN_MAX) begin
+            model_saturated = 1'b1;
+            total = BIN_MAX;
+          end
+          model_bins[bin] = total;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_find_peaks(input int threshold);
+    int    hills;
+    int    step;
+    int    run_end;
+    int    previous;
+    int    valley;
+    bit    falling;
+    peak_t peak;
+
+    // Hills, each from the bin after one valley point to the next valley point
+    hills = 0;
+    falling = 1'b0;
+    for (int i = 0; i <= BINS; i++) begin
+      model_above[i] = 0;
+    end
+    for (int i = 0; i < BINS; i++) begin
+      step = model_bins[i] - model_height(i - 1);
+      if (step < 0) begin
+        falling = 1'b1;
+      end else if (step > 0) begin
+        if (falling) begin
+          hills = hills + 1;
+        end
+        falling = 1'b0;
+      end
+      model_hill[i] = hills;
+      if (model_bins[i] > threshold) begin
+        model_above[hills] = model_above[hills] + 1;
+      end
+    end
+
+    // Maxima above the threshold
+    model_peaks.delete();
+    previous = -1;
+    for (int i = 0; i < BINS; i++) begin
+      if (model_bins[i] <= model_height(i - 1) || model_bins[i] <= threshold) begin
+        continue;
+      end
+      run_end = i + 1;
+      while (run_end < BINS && model_bins[run_end] == model_bins[i]) begin
+        run_end = run_end + 1;
+      end
+      if (model_height(run_end) >= model_bins[i]) begin
+        continue;
+      end
+      valley = BIN_MAX;
+      for (int k = (model_peaks.size() == 0) ? -1 : previous + 1; k < i; k++) begin
+        if (model_height(k) < valley) begin
+          valley = model_height(k);
+        end
+      end
+      peak.position = i;
+      peak.height   = model_bins[i];
+      peak.weight   = model_height(i - 1) + model_bins[i] + model_height(i + 1);
+      peak.valley   = valley;
+      peak.width    = model_above[model_hill[i]] > 255 ? 255 : model_above[model_hill[i]];
+      peak.joined   = 1'b0;
+      peak.split    = 1'b0;
+      model_peaks.push_back(peak);
+      previous = i;
+    end
+    model_kept = model_peaks.size();
+    while (model_peaks.size() > LIST_DEPTH) begin
+      void'(model_peaks.pop_back());
+    end
+  endfunction
+
+  function automatic peak_t model_emit(input peak_t peak, input int split_width);
+    peak_t marked;
+    marked = peak;
+    if (!peak.joined && !peak.split && peak.width > split_width) begin
+      marked.split = 1'b1;
+    end
+    return marked;
+  endfunction
+
+  function automatic void model_merge_pass(input int distance, input int split_width);
+    peak_t pending;
+    peak_t joined;
+    bit    holding;
+    model_emitted.delete();
+    holding = 1'b0;
+    foreach (model_peaks[i]) begin
+      if (!holding) begin
+        pending = model_peaks[i];
+        holding = 1'b1;
+      end else if (!pending.split && !model_peaks[i].split && model_peaks[i].position - pending.position < distance &&
+                   2 * model_peaks[i].valley > (pending.height < model_peaks[i].height ? pending.height
+                                                                                       : model_peaks[i].height)) begin
+        joined = model_peaks[i].height > pending.height ? model_peaks[i] : pending;
+        joined.weight = pending.weight + model_peaks[i].weight > WEIGHT_MAX ? WEIGHT_MAX
+                                                                            : pending.weight + model_peaks[i].weight;
+        joined.valley = pending.valley;
+        joined.joined = 1'b1;
+        model_emitted.push_back(model_emit(joined, split_width));
+        holding = 1'b0;
+      end else begin
+        model_emitted.push_back(model_emit(pending, split_width));
+        pending = model_peaks[i];
+      end
+    end
+    if (holding) begin
+      model_emitted.push_back(model_emit(pending, split_width));
+    end
+    model_peaks = model_emitted;
+  endfunction
+
+  // Expected flags, count, z0 and weight (bits 117:80 of an event word) for the tracks and the four register values
+  function automatic logic [37:0] model_event(input int first, input int count, input logic [15:0] peak_threshold,
+                                              input logic [7:0] merge_distance, input logic [7:0] split_width,
+                                              input logic [17:0] vertex_threshold);
+    int          vertices;
+    int          weight;
+    int          lead_weight;
+    logic [9:0]  lead_position;
+    logic [11:0] z0;
+    model_density(first, count);
+    model_find_peaks(int'(peak_threshold));
+    for (int pass = 0; pass < 4; pass++) begin
+      model_merge_pass(int'(merge_distance), int'(split_width));
+    end
+    vertices = 0;
+    lead_weight = -1;
+    lead_position = '0;
+    foreach (model_peaks[i]) begin
+      weight = model_peaks[i].split ? model_peaks[i].weight >> 1 : model_peaks[i].weight;
+      if (weight > int'(vertex_threshold)) begin
+        vertices = vertices + (model_peaks[i].split ? 2 : 1);
+        if (weight > lead_weight) begin
+          lead_weight = weight;
+          lead_position = 10'(model_peaks[i].position);
+        end
+      end
+    end
+    z0 = {~lead_position[9], lead_position[8:0], 2'b10};
+    if (vertices == 0) begin
+      return {model_saturated, model_kept > LIST_DEPTH, 6'd0, 12'd0, 18'd0};
+    end
+    return {model_saturated, model_kept > LIST_DEPTH, 6'(vertices > 63 ? 63 : vertices), z0, 18'(lead_weight)};
+  endfunction
+
+  function automatic logic [37:0] model_of(input int ev);
+    return model_event(event_first[ev], event_length[ev], event_peak(ev), event_merge(ev), event_split(ev),
+                       event_vertex(ev));
+  endfunction
+
+  // BUILT EVENTS
+  // Directed events are appended to the case data like a case, with the expected result from the model
+  int build_first = 0;
+
+  function automatic void build_track(input int bin, input int offset, input int resolution, input int weight);
+    if (track_total >= MAX_TRACKS) begin
+      fatal("track array overflow while building an event");
+      return;
+    end
+    track_word[track_total] = {11'd0, 1'b0, 2'(resolution), 6'(weight), 12'(4 * bin + offset - 2048)};
+    track_total = track_total + 1;
+  endfunction
+
+  function automatic void build_event(input string name, input logic [15:0] peak_threshold,
+                                      input logic [7:0] merge_distance, input logic [7:0] split_width,
+                                      input logic [17:0] vertex_threshold, input int spacing);
+    logic [37:0] expected;
+    if (track_total == build_first || event_total >= MAX_EVENTS) begin
+      fatal($sformatf("event '%s' has no track or does not fit", name));
+      return;
+    end
+    track_word[track_total - 1][20] = 1'b1;
+    event_first[event_total]  = build_first;
+    event_length[event_total] = track_total - build_first;
+    event_used[event_total]   = 1'b0;
+    event_label[event_total]  = {"built ", name};
+    expected = model_event(build_first, track_total - build_first, peak_threshold, merge_distance, split_width,
+                           vertex_threshold);
+    if (model_kept > LIST_DEPTH) begin
+      fatal($sformatf("event '%s' keeps %0d peaks, so its result would depend on PEAK_DEPTH", name, model_kept));
+      return;
+    end
+    event_word[event_total] = {10'd0, expected, 16'(spacing), 14'd0, vertex_threshold, split_width, merge_distance,
+                               peak_threshold};
+    $display("built event %s: %0d tracks, %0d kept peaks, count %0d, z0 %0d, weight %0d", name,
+             track_total - build_first, model_kept, expected[35:30], $signed(expected[29:18]), expected[17:0]);
+    event_total = event_total + 1;
+    build_first = track_total;
+  endfunction
 
   // PLAY LIST
   // Every event offered is an entry. A zero entry runs with PEAK_THRESHOLD at 65535, which no bin can exceed, so it
@@ -373,7 +639,8 @@ module vtx_tb;
 
   bit          previous_rst_n = 1'b0;
   bit          previous_stall = 1'b0;
-  bit          previous_stall_track = 1'b0;
+  int          stall_run_tracks = 0;   // tracks taken in the current run of stall cycles
+  int          stall_run_most = 0;
   logic [35:0] previous_result = '0;
   logic [1:0]  stall_history = 2'b00;
 
@@ -428,6 +695,7 @@ module vtx_tb;
     logic [11:0] z0;
     logic [17:0] weight;
     int          latency;
+    string       setting;
     if (outstanding.size() == 0) begin
       fail($sformatf("result (count %0d, z0 %0d, weight %0d) with no event outstanding",
                      res_count, $signed(res_z0), res_weight));
@@ -440,8 +708,12 @@ module vtx_tb;
     z0     = play_zero[entry] ? 12'd0 : event_z0(ev);
     weight = play_zero[entry] ? 18'd0 : event_weight(ev);
     if (res_count != count || res_z0 != z0 || res_weight != weight) begin
-      fail($sformatf("event %0d (case line %0d, %0d tracks%s): result count %0d, z0 %0d, weight %0d, expected %0d, %0d, %0d",
-                     entry, ev + 1, event_length[ev], play_zero[entry] ? ", PEAK_THRESHOLD 65535" : "",
+      setting = "";
+      if (play_zero[entry]) begin
+        setting = ", PEAK_THRESHOLD 65535";
+      end
+      fail($sformatf("event %0d (%s, %0d tracks%s): result count %0d, z0 %0d, weight %0d, expected %0d, %0d, %0d",
+                     entry, event_label[ev], event_length[ev], setting,
                      res_count, $signed(res_z0), res_weight, count, $signed(z0), weight));
     end
     latency = edge_number - last_edge[entry];
@@ -540,9 +812,6 @@ module vtx_tb;
             fail("result fields changed during a stall");
           end
         end
-        if (previous_stall_track && trk_ready) begin
-          fail("trk_ready still high in the cycle after a stall in which a track transferred");
-        end
       end
 
       // TRACK OFFER
@@ -632,6 +901,20 @@ module vtx_tb;
         check_result(edge_number);
       end
 
+      // STALL RUN
+      // The skid buffer takes at most two tracks over a run of stall cycles, whatever its length
+      if (!stall) begin
+        stall_run_tracks = 0;
+      end else if (track_transfer) begin
+        stall_run_tracks = stall_run_tracks + 1;
+        if (stall_run_tracks > stall_run_most) begin
+          stall_run_most = stall_run_tracks;
+        end
+        if (stall_run_tracks > 2) begin
+          fail($sformatf("%0d tracks taken in one run of stall cycles, above two", stall_run_tracks));
+        end
+      end
+
       // TRACK DRIVE
       junk = random_value();
       trk_valid = offer;
@@ -687,7 +970,6 @@ module vtx_tb;
 
       stall_history = {stall_history[0], stall};
       previous_stall = stall;
-      previous_stall_track = stall && track_transfer;
       previous_result = {res_count, res_z0, res_weight};
       after_valid_armed = rst_n && res_valid && !ready;
       previous_rst_n = rst_n;
@@ -1330,6 +1612,8 @@ module vtx_tb;
 
   task automatic run_registers();
     logic [31:0] value;
+    int          settle;
+    int          settle_max;
     int          scan_event;
     int          extra_first;
     int          extra_count;
@@ -1427,6 +1711,39 @@ module vtx_tb;
     read_all_registers();
     wait_update(1'b0);
 
+    // UPDATING after a single write that finds the crossing idle, sampled by a STATUS read in every hclk cycle.
+    // The launch takes one hclk cycle, the request synchronizer and the acknowledge four core cycles at most (under
+    // three hclk cycles), the acknowledge synchronizer three and the read one, which gives the limit of eight.
+    settle_max = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_cycles(40 + random_below(7));
+      bus_clear();
+      bus_write(ADDR_PEAK, random_value() & PEAK_MAX, 3'd2, 1'b0);
+      for (int i = 0; i < 15; i++) begin
+        bus_read(ADDR_STATUS, 3'd2, i > 0);
+      end
+      bus_go();
+      // Transfer 0 is the write, and read i is transfer i + 1
+      if (!ahb.read_data[1][8]) begin
+        fail("UPDATING clear in the STATUS read right after a configuration write");
+      end
+      settle = 16;
+      for (int i = 14; i >= 0; i--) begin
+        if (!ahb.read_data[i + 1][8]) begin
+          settle = i + 1;
+        end
+      end
+      if (settle > settle_max) begin
+        settle_max = settle;
+      end
+    end
+    $display("UPDATING cleared at most %0d hclk cycles after a write to an idle crossing", settle_max);
+    if (settle_max > SETTLE_LIMIT) begin
+      fail($sformatf("UPDATING still set %0d hclk cycles after a write to an idle crossing, above %0d", settle_max,
+                     SETTLE_LIMIT));
+    end
+    wait_update(1'b0);
+
     // Back to the reset values before traffic
     bus_clear();
     bus_write(ADDR_PEAK, 32'd300, 3'd2, 1'b0);
@@ -1487,6 +1804,58 @@ module vtx_tb;
     end
   endtask
 
+  // DIRECTED EVENTS
+  int directed_first = 0;
+  int directed_count = 0;
+
+  task automatic build_directed();
+    directed_first = event_total;
+    build_first = track_total;
+
+    // Two small hills one untouched row apart. The zero row fed for the gap closes the first hill, so each is
+    // exactly SPLIT_WIDTH wide and neither is split.
+    build_track(8 * 40 + 4, 3, 3, 1);
+    build_track(8 * 42 + 3, 0, 3, 1);
+    build_event("gap row", 16'd0, 8'd4, 8'd7, 18'd0, 0);
+
+    // A joined pair of nearly equal heights, where the higher peak gives the position
+    build_track(909, 1, 2, 13);
+    build_track(905, 0, 3, 35);
+    build_track(908, 3, 0, 5);
+    build_event("close heights", 16'd0, 8'd8, 8'd255, 18'd0, 0);
+
+    // A low peak next to a high one, with a valley just under half the low peak, so the pair is not joined
+    build_track(694, 3, 0, 60);
+    build_track(690, 0, 2, 6);
+    build_event("valley test", 16'd20, 8'd8, 8'd255, 18'd0, 0);
+
+    // A flat plateau of 270 bins is one hill whose width saturates at 255
+    for (int bin = 300; bin < 570; bin++) begin
+      build_track(bin, 2, 3, 63);
+    end
+    build_event("wide plateau", 16'd300, 8'd4, 8'd12, 18'd1000, 0);
+
+    // A long event of weak tracks that ends in a cluster of narrow tracks on every other bin, which keeps four peaks
+    // a row. The next event starts with such a cluster while the list still holds the first one's peaks, so its scan
+    // waits for room before each row, and then crosses a broad plateau that spans several row boundaries.
+    for (int row = 0; row < 90; row++) begin
+      build_track(8 * row + 4, 0, 0, 1);
+    end
+    for (int bin = 800; bin < 800 + 56; bin += 2) begin
+      build_track(bin, 0, 0, 63);
+    end
+    build_event("long then dense", 16'd100, 8'd4, 8'd12, 18'd0, 0);
+    for (int bin = 160; bin < 192; bin += 2) begin
+      build_track(bin, 0, 0, 63);
+    end
+    for (int bin = 194; bin < 218; bin++) begin
+      build_track(bin, 2, 3, 63);
+    end
+    build_event("dense then plateau", 16'd100, 8'd4, 8'd12, 18'd0, 0);
+
+    directed_count = event_total - directed_first;
+  endtask
+
   task automatic run_case(input bit isolate, input bit stress);
     if (stress) begin
       receiver = READY_RANDOM;
@@ -1516,6 +1885,9 @@ module vtx_tb;
     end
 
     load_case(test_name, case_first, case_count);
+    if (test_name == "edges") begin
+      build_directed();
+    end
     cycle_limit = 50000 + 4 * track_total + 1500 * event_total;
     if (test_name == "workload") begin
       cycle_limit = 2 * cycle_limit;
@@ -1537,6 +1909,8 @@ module vtx_tb;
     end else if (test_name == "edges") begin
       limit_latency = 1'b1;
       run_case(1'b1, 1'b0);
+      play_events(directed_first, directed_count, 1'b0, 1'b0, -1);
+      check_status();
     end else if (test_name == "latency") begin
       report_latency = 1'b1;
       print_latency = 1'b1;
@@ -1554,8 +1928,8 @@ module vtx_tb;
       fail($sformatf("%0d results missing at the end", outstanding_count));
     end
 
-    $display("%0d tracks, %0d results, %0d events cut by rst_n, %0d stall cycles", tracks_sent, results_received,
-             entries_aborted, stall_cycles);
+    $display("%0d tracks, %0d results, %0d events cut by rst_n, %0d stall cycles, at most %0d tracks in one stall",
+             tracks_sent, results_received, entries_aborted, stall_cycles, stall_run_most);
     if (report_latency) begin
       $display("FIGURE latency_cycles %0d", latency_max);
     end
