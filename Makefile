@@ -85,4 +85,4 @@ clean:
 include flow/flow.mk
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad
+	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check

@@ -492,6 +492,20 @@ cross its Metal4 supply pins and climb to TopMetal1. ``VDDARRAY!`` joins
 each rail at the slow corner, fed where the chip's TopMetal2 straps are
 expected to land.
 
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+- The chip is expected to run TopMetal2 straps east to west over the block in
+  VDD and VSS pairs at a 100 um pitch, VDD centred 50 um above each multiple
+  of 100 um in the block's y and VSS on the multiples. Sign-off feeds each
+  rail at every crossing of such a strap with one of the block's TopMetal1
+  straps of the same net (``signoff/vtx.power.toml``, written by
+  ``scripts/power_sources.py``). Another strap plan needs that file again.
+- No signal or clock wire of the block is above Metal5, so TopMetal2 is free
+  over the whole block.
+- ``clk`` and ``rst_n`` enter in the southwest corner. The chip's jitter
+  cleaner should sit there.
+
 Budgets
 -------
 

@@ -48,7 +48,8 @@ export PDN_TCL = $(VTX_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(VTX_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(VTX_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(VTX_FLOW)/connect.tcl
-export PLACE_DENSITY = 0.60
+# The middle band holds the scan, peak list and merge at about 65% of its area
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -56,8 +57,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Liberty's fanout limit of 8 binds the tree too. Buffers 100 um apart gave
 # ten levels above the gates and 3.5 ns of insertion; 300 um apart with
 # balanced levels gave 2.0 to 2.5 ns.
+# Clock nets get no double-spacing rule: global route spent its rounds dropping
+# the rule net by net where the spine was full.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 300 -balance_levels
+  -distance_between_buffers 300 -balance_levels -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export VTX_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl
@@ -67,7 +70,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/connect.tcl
+# Overflow left by global route goes to the detailed router rather than
+# stopping the run, so that every later check runs; it is reported per run
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # FINISHING
 # Decap cells break rule M1.b, so filling uses fill cells alone

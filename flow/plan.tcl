@@ -4,9 +4,14 @@ set ::plan(aspect) 1.3
 set ::plan(margin) 10.08                    ;# die edge to core edge, on the 0.48 and 0.42 um track grids
 
 # BANDS FROM SOUTH TO NORTH
+# The channels hold about 50,000 um2 of bank logic each and the north band
+# about 20,000 um2 of register logic. With 130 um channels and a 110 um north
+# band the middle band was too small for the 555,000 um2 of scan, peak list,
+# merge and kernel logic, which spilled north through the spine and crossed
+# the bank 2 row with 1,250 nets against about 1,070 vertical tracks.
 set ::plan(south) 60.0
-set ::plan(channel) 130.0
-set ::plan(north) 110.0
+set ::plan(channel) 100.0
+set ::plan(north) 60.0
 set ::plan(min_middle) 200.0
 set ::plan(min_spine) 200.0
 

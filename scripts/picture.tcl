@@ -1,10 +1,15 @@
 # Layout and congestion pictures of a database, for the run records.
-# openroad -gui -exit scripts/picture.tcl, with QT_QPA_PLATFORM=offscreen and
-# VTX_PICTURE_DB, VTX_PICTURE_OUT (file stem) set.
-read_db $::env(VTX_PICTURE_DB)
+# openroad -no_init -exit scripts/picture.tcl, with QT_QPA_PLATFORM=offscreen
+# and VTX_PICTURE_DB, VTX_PICTURE_OUT (file stem) set. The script reads the
+# database, then runs itself again inside the GUI, where the pictures are drawn.
+if {![info exists ::picture_in_gui]} {
+  read_db $::env(VTX_PICTURE_DB)
+  set ::picture_in_gui 1
+  gui::show "source [file normalize [info script]]" false
+} else {
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 1200.0}]
+set resolution [expr {$height / 900.0}]
 
 gui::clear_highlights -1
 gui::clear_selections
@@ -28,11 +33,19 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_placement.png
 
 # CONGESTION
-# Routing congestion after global route, else the placement's RUDY estimate
+# Routing congestion once the design is routed, else the RUDY estimate
 gui::set_display_controls "Layers/*" visible false
-if {[[ord::get_db_block] getGCellGrid] ne "NULL"} {
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 } else {
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 }
 save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_congestion.png
+}

@@ -1,4 +1,4 @@
-include = "signoff/vtx.limits.toml"
+include = ["signoff/vtx.limits.toml", "signoff/vtx.power.toml"]
 design = "design.json"
 patience = 4
 

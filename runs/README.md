@@ -1,0 +1,15 @@
+# Runs
+
+Each row is one flow run on this machine at 8 threads, slow corner unless
+stated. WNS and TNS are setup figures in ns from the flow's own reports
+(placement with ideal clocks, later stages with the tree and placement or
+global-route parasitics). The records (.rst) give the cause and the fix.
+
+| run | commit | stage reached | WNS | TNS | hold WNS | overflow | DRC | std-cell area (um2) | record |
+|---|---|---|---|---|---|---|---|---|---|
+| depth 40, first placement | 012b490 | placement | -0.354 | -2.83 | -0.44 (before repair) | not routed | not routed | 719,531 | 01_first_placement.rst |
+| depth 40, stock tree | 012b490 | clock tree | -0.55 | -50.42 | +0.05 | not routed | not routed | not read | 03_clock_tree.rst |
+| depth 32 | 2006306 | placement | -0.137 | -2.36 | -0.39 (before repair) | not routed | not routed | 669,969 | 02_peak_depth_32.rst |
+| depth 32, tree 300 um | 2006306 (slot enables not yet changed) | global route, stopped | -0.48 (tree) | -5.96 (tree) | +0.05 | 6,421 after 20 iterations | not routed | 764,864 (tree) | 04_global_route_overflow.rst |
+| depth 32, slot enables without stall | 2006306 | clock tree | +0.05 | 0.00 | +0.05 | not routed | not routed | not read | 03_clock_tree.rst |
+| same, density 0.8 | 2006306 | placement | not read | not read | not read | not routed | not routed | not read | 04_global_route_overflow.rst |
