@@ -6,8 +6,8 @@ set utilization_tolerance 1.0               ;# percent points
 set target_aspect 1.3
 set aspect_tolerance 0.02                   ;# relative
 set south_band 60.0                         ;# um, core edge to the row 0 SRAMs
-set channel_band 130.0
-set north_band 110.0
+set channel_band 100.0                       ;# um, sized to the bank logic (run record 04)
+set north_band 60.0
 set min_keepout 5.0                         ;# um on every SRAM side off the core edge
 set corner_reach 100.0                      ;# um from the southwest corner for clk and rst_n
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
