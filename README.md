@@ -1,51 +1,90 @@
 # Emerson-VTX
 
 Emerson-VTX is the pileup vertex estimator of a Level-1 track-trigger
-correlator chip: tracks fill a 1,024-bin z density through Gaussian kernels,
+correlator chip. Tracks fill a 1,024-bin z density through Gaussian kernels,
 the density's peaks are found, merged and split, and the vertex count with
 the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
 macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The design is not signed off. No layout exists yet, so there is no picture.
+The design is not signed off. The specification is `doc/specification.rst`,
+the ports and registers are in `doc/interface.rst`, and the review findings
+with their fixes are in `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
+Figures come from the run named in each row. Flow figures are at the slow
+corner.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| latency, workload | at most 252 cycles | 111 | bench run `workload`, commit c3d176c |
-| latency, worst directed pair | at most 252 cycles | 158 | bench run `latency`, commit c3d176c |
-| event interval | at most 252 cycles | 252 | bench run `workload`, commit c3d176c |
-| cells | about 31,000 placed | 23,521 at trial synthesis (PEAK_DEPTH 40, Yosys `synth`, not the flow) | commit c3d176c |
-| setup, skew, insertion, hold share, IR drop, DRC, LVS | see the specification | not run | no layout yet |
+| latency, workload | at most 252 cycles | 111 | bench run `workload`, commit 9eef29d |
+| latency, worst directed pair | at most 252 cycles | 158 | bench run `latency`, commit 9eef29d |
+| event interval | at most 252 cycles | 252 | bench run `workload`, commit 9eef29d |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants`, commit 9eef29d |
+| coverage | 90% lines and branches | 100% lines, 99.56% branches | `make coverage`, commit 9eef29d |
+| cells | about 31,000 placed | 39,039 placed at `PEAK_DEPTH` 32 (8,262 of them tie cells) | `make flow-place`, commit 2006306 |
+| placed setup, `clk` | WNS no worse than -0.36 ns | -0.137 ns | `make flow-place`, commit 2006306 |
+| setup after the clock tree | met | +0.03 ns (0.05 ns margin kept) | `make flow-cts`, commit 0782508 |
+| starting utilization, aspect | 53%, 1.3:1 | 53.07%, 1.304 | `make floorplan-check`, commit 0782508 |
+| clock insertion delay | at most 2.7 ns | 2.379 ns | `make clock-check`, commit 0782508 |
+| clock skew | at most 0.6 ns | 0.425 ns (0.612 ns late less early, derates in) | `make clock-check`, commit 0782508 |
+| port-register window | within 500 ps of the mean | 60 ps | `make clock-check`, commit 0782508 |
+| equal clock depth to every sink | equal | 8 to 13 levels, missed | `make clock-check`, commit 0782508 |
+| global route overflow | none | 185 | `make flow-grt`, commit 0782508 |
+
+The cell count stays above 31,000 at the lowest accepted `PEAK_DEPTH`
+because every flop of the library has a reset pin, so each register without
+a reset gets its own tie cell, and placement repair adds about 4,000
+buffers. Cells by unit at synthesis (`scripts/cells_by_unit.py` on a
+hierarchical synthesis): scan 11,261, peak list 6,883 at depth 40, merge
+3,857, banks 3,860 for four, kernel 2,905, registers 742, output 473,
+input 210.
 
 ## State
 
-Closed: the specification, interface and design review (`doc/`), the
-reference model with its unit tests and generated cases, the RTL of every
-unit and the integrated top, and the testbench, of which 10 of 12 items pass
-on the integrated top.
+Closed:
+- specification, interface, design review table, reference model with its
+  unit tests and generated cases;
+- RTL of every unit and the integrated top;
+- testbench: `signoff run --only lock,design,bench` passes 12 of 12 items, and
+  mutants and coverage pass their bars;
+- four-state simulation (`make four-state`) and scan shift simulation
+  (`scripts/scan_shift.sh`), each seen to fail on a bad input;
+- constraints for `func` and `shift`, which pass the early sign-off of the
+  placed design (`make early`);
+- flow through placement and the clock tree on the designed floorplan, with
+  scan swapped before the grid and eight chains stitched by location; the own
+  floorplan check passes 34 of 34 items.
 
 Open:
-- bench runs `stalls` and `resets` fail one check: `trk_ready` stays high in
-  the cycle after a stall in which a track transferred into an empty skid
-  buffer. The specification now allows that (the buffer is not full) and the
-  check is to be brought to it.
-- the flow (`flow/`, `constraints/`) is drafted and was run only on a
-  stand-in netlist; no placed result of the real design exists yet.
-- the two flops of `vtx_reset_sync` are clocked by `clk` directly, not
-  through an always-enabled clock gate as every other core register is.
-- mutants, coverage, the four-state simulation and everything after placement.
+- global route leaves 185 overflow for the detailed router, and the full
+  route, GDS and a whole sign-off run are in progress (see `runs/README.md`);
+- clock sinks sit at 8 to 13 gate and buffer levels, not at one depth; the
+  placed trunk from the southwest pin is not built, and the stock tree
+  builder runs from the pin;
+- bank fences (`flow/fences.tcl`) diverged in global placement and are not
+  used;
+- incremental repair after global route is skipped, because its incremental
+  global route did not end in 20 minutes;
+- four mutants survive, each listed with its reason in `runs/` and the
+  testbench: two scan `first_row` mutants that only add a cycle of latency,
+  an output `is_peak` mutant that is equivalent at the ports, and a hill-stage
+  clock-gate enable stuck on.
 
 ## Tools
 
 Required: `signoff` (the sign-off command of this machine; only SIGNOFF PASS
-is signed off), Yosys with read_slang, Verilator, Icarus Verilog,
-OpenROAD-flow-scripts and OpenROAD, Python 3, and the IHP SG13G2 PDK under
-`$PDK_ROOT`.
+is signed off), Yosys with read_slang, Verilator, Icarus Verilog 13,
+OpenROAD-flow-scripts and OpenROAD, KLayout, Python 3, and the IHP SG13G2 PDK
+under `$PDK_ROOT`.
 
 ## Test
 
     bash .ci/run
 
-runs `make check-generated test-model function`.
+runs every target that `make ci-steps` prints: generated files, model tests,
+the bench, mutants and coverage through `signoff`, the four-state simulation
+and its bad input, and the flow through placement with the early sign-off and
+the floorplan check. `make signoff` builds to GDS and runs the whole sign-off
+and the own scripts.
