@@ -2,6 +2,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vtx.toml
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad early signoff clean
 
@@ -82,7 +85,6 @@ signoff: $(FLOW_BUILD)/final.odb
 clean:
 	rm -rf build/*
 
-include flow/flow.mk
 
 ci-steps:
 	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check

@@ -70,8 +70,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Incremental global route after repair ran over 20 minutes without ending,
-# so timing is repaired after the tree only and read again at sign-off
+# Incremental global route after repair tried for over 20 minutes to clear the
+# overflow that is left to the detailed router, so timing is repaired after
+# the tree only and read again at sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/connect.tcl
