@@ -18,12 +18,13 @@ flow-final: $(FLOW_BUILD)/final.odb
 # STAGE SETTINGS
 # Each stage's share of the ORFS variables is written on every run but keeps its
 # date unless a value changed, so an edit to config.mk restarts only the stages
-# that read it.
+# that read it. RESULTS_V and YOSYS_DEPENDENCIES follow the files already built,
+# so they are left out.
 $(FLOW_BUILD)/%.settings: flow-always
 	@mkdir -p $(@D)
 	@$(FLOW_ORFS) vars > /dev/null
 	@$(FLOW_HOME)/scripts/non_stage_variables.py $* \
-	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^VTX_(CELL|SRAM)_AREA$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new
+	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan.settings: $(FLOW_BUILD)/outline.mk
