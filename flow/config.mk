@@ -74,6 +74,10 @@ export MAX_ROUTING_LAYER = Metal5
 # overflow that is left to the detailed router, so timing is repaired after
 # the tree only and read again at sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at global route reroutes its diodes' nets inside the tool,
+# where the overflow left to the detailed router held it for over 15 minutes;
+# antennas are repaired after detailed routing instead
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/connect.tcl
 # Overflow left by global route goes to the detailed router rather than
