@@ -32,6 +32,9 @@ corner.
 | port-register window | within 500 ps of the mean | 60 ps | `make clock-check`, commit 0782508 |
 | equal clock depth to every sink | equal | 8 to 13 levels, missed | `make clock-check`, commit 0782508 |
 | global route overflow | none | 185 | `make flow-grt`, commit 0782508 |
+| setup at global route | met | -4.53 ns, TNS -115 ns (no repair there); -2.76 ns, TNS -16.7 ns with repair | flow's global-route report, commit fc1286d, and a copy with repair at global route |
+| hold at global route | met | -1.44 ns | same |
+| detailed route | no violation | 2 markers left after 64 iterations, 101 antenna violations before repair | `make flow-route`, commit fc1286d |
 
 The cell count stays above 31,000 at the lowest accepted `PEAK_DEPTH`
 because every flop of the library has a reset pin, so each register without
@@ -58,8 +61,15 @@ Closed:
   floorplan check passes 34 of 34 items.
 
 Open:
-- global route leaves 185 overflow for the detailed router, and the full
-  route, GDS and a whole sign-off run are in progress (see `runs/README.md`);
+- global route leaves 185 overflow for the detailed router. Bank logic that
+  the placer puts in the middle band below an SRAM row reaches its SRAM pins
+  only around the row through the spine, so with global-route parasitics the
+  slow corner misses setup by up to 4.5 ns and hold by up to 1.4 ns (SRAM
+  address pins behind weak buffers, and a gated clock net with 1.7 ns of
+  slew). Fencing the banks into their channels is the next step; the first
+  attempt diverged in global placement;
+- GDS and a whole sign-off run of the first routed database are in progress
+  (see `runs/README.md`);
 - clock sinks sit at 8 to 13 gate and buffer levels, not at one depth; the
   placed trunk from the southwest pin is not built, and the stock tree
   builder runs from the pin;

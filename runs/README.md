@@ -13,3 +13,7 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | depth 32, tree 300 um | 2006306 (slot enables not yet changed) | global route, stopped | -0.48 (tree) | -5.96 (tree) | +0.05 | 6,421 after 20 iterations | not routed | 764,864 (tree) | 04_global_route_overflow.rst |
 | depth 32, slot enables without stall | 2006306 | clock tree | +0.05 | 0.00 | +0.05 | not routed | not routed | not read | 03_clock_tree.rst |
 | same, density 0.8 | 2006306 | placement | not read | not read | not read | not routed | not routed | not read | 04_global_route_overflow.rst |
+| bands 100/60, density 0.7 | 0782508 | clock tree | +0.03 | 0.00 | +0.05 | not routed | not routed | not read | 05_bands_and_global_route.rst |
+| same, global route without repair | fc1286d | global route | -4.53 | -115.2 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
+| same, global route with repair | fc1286d, SKIP_INCREMENTAL_REPAIR=0 | global route | -2.76 | -16.66 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
+| same, detailed route | fc1286d | detailed route, antenna repair running | not read | not read | not read | 185 | 2 before antenna repair | not read | 07_first_route.rst |
