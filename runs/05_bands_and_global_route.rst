@@ -38,3 +38,8 @@ with hierarchical synthesis so that every cell carries its unit's name. The
 global placer diverged at once in both regions (GPL-0305, overflow stuck at
 1.23), at the skip-IO step and again at the main step. ``flow/fences.tcl``
 stays in the repository, unused by the flow, for a later attempt.
+
+Pictures of this placement (``scripts/picture.tcl``): ``place_placement.png``
+and ``place_congestion.png`` (the placement's congestion estimate). The
+second shows the pin strips of the channels and the spine as the busiest
+regions.

@@ -9,7 +9,7 @@ if {![info exists ::picture_in_gui]} {
 } else {
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 900.0}]
+set resolution [expr {$height / 640.0}]
 
 gui::clear_highlights -1
 gui::clear_selections

@@ -11,6 +11,8 @@ The design is not signed off. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, and the review findings
 with their fixes are in `doc/design_review.rst`. Run records are in `runs/`.
 
+![Placed design, commit 0782508: SRAM rows of banks 3 and 2 at the top, 1 and 0 at the bottom, scan, peak list and merge in the middle band and the spine](runs/place_placement.png)
+
 ## Targets and results
 
 Figures come from the run named in each row. Flow figures are at the slow
