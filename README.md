@@ -36,7 +36,14 @@ corner.
 | global route overflow | none | 185 | `make flow-grt`, commit 0782508 |
 | setup at global route | met | -4.53 ns, TNS -115 ns (no repair there); -2.76 ns, TNS -16.7 ns with repair | flow's global-route report, commit fc1286d, and a copy with repair at global route |
 | hold at global route | met | -1.44 ns | same |
-| detailed route | no violation | 2 markers left after 64 iterations, 101 antenna violations before repair | `make flow-route`, commit fc1286d |
+| detailed route | no violation | 2 Metal5 shorts of one net left | `make flow-final`, commit fc1286d |
+| setup, signed-off layout | met in both modes | -3.238 ns at slow, 204 endpoints | `signoff run`, commit 697e18c (runs/08) |
+| hold | met at every corner | -1.386 ns slow, -0.907 typical, -0.610 fast | same |
+| slew, capacitance, fanout | within limits | 221, 46 and 13 pins over at slow | same |
+| LVS | clean | one short (the same net) | same |
+| gate-level simulation, equivalence, crossings, grid, IR drop, antennas, power | pass | pass | same |
+| scan shift through every chain | pass | pass, 871 to 872 flops on clk, 138 on hclk | `make scan-shift`, commit 697e18c |
+| hold-buffer share | under 8% | 0.43% | `make hold-share`, commit 697e18c |
 
 The cell count stays above 31,000 at the lowest accepted `PEAK_DEPTH`
 because every flop of the library has a reset pin, so each register without
@@ -70,8 +77,9 @@ Open:
   address pins behind weak buffers, and a gated clock net with 1.7 ns of
   slew). Fencing the banks into their channels is the next step; the first
   attempt diverged in global placement;
-- GDS and a whole sign-off run of the first routed database are in progress
-  (see `runs/README.md`);
+- the first whole sign-off run (runs/08) fails slack, electrical, clocks,
+  routing, LVS and structure; every failing item stands in `signoff/pending`
+  with its figure. Its DRC had not finished when this was written;
 - clock sinks sit at 8 to 13 gate and buffer levels, not at one depth; the
   placed trunk from the southwest pin is not built, and the stock tree
   builder runs from the pin;

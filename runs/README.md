@@ -16,4 +16,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | bands 100/60, density 0.7 | 0782508 | clock tree | +0.03 | 0.00 | +0.05 | not routed | not routed | not read | 05_bands_and_global_route.rst |
 | same, global route without repair | fc1286d | global route | -4.53 | -115.2 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
 | same, global route with repair | fc1286d, SKIP_INCREMENTAL_REPAIR=0 | global route | -2.76 | -16.66 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
-| same, detailed route | fc1286d | detailed route, antenna repair running | not read | not read | not read | 185 | 2 before antenna repair | not read | 07_first_route.rst |
+| same, to GDS, whole sign-off | fc1286d (run at 697e18c) | GDS and sign-off | -3.238 | -157.9 | -1.386 slow, -0.610 fast | 185 | 2 router markers (Metal5 shorts); DRC deck see record | 756,286 | 08_first_signoff.rst |
