@@ -6,34 +6,8 @@ set port_patterns {trk_* res_*}
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # RESULTS
-set passed 0
-set failed 0
-
-proc item {name figure limit ok} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name $figure $limit"
-  } else {
-    incr ::failed
-    puts "FAIL $name $figure $limit"
-  }
-}
-
-proc detail {text} {
-  puts "    $text"
-}
-
-proc guarded {name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    item $name error - 0
-    detail $message
-  }
-}
-
-proc finish {} {
-  puts "SUMMARY check_clock: $::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+set check_name check_clock
+source [file join [file dirname [info script]] check_results.tcl]
 
 # LOAD
 # Slow corner only. The functional constraints are read with the scan and

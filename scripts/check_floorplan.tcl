@@ -15,35 +15,9 @@ set min_layer Metal2
 set max_layer Metal5
 
 # RESULTS
-set passed 0
-set failed 0
+set check_name check_floorplan
+source [file join [file dirname [info script]] check_results.tcl]
 
-proc item {name figure limit ok} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name $figure $limit"
-  } else {
-    incr ::failed
-    puts "FAIL $name $figure $limit"
-  }
-}
-
-proc detail {text} {
-  puts "    $text"
-}
-
-# A check that stops with an error is a failure, never a pass
-proc guarded {name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    item $name error - 0
-    detail $message
-  }
-}
-
-proc finish {} {
-  puts "SUMMARY check_floorplan: $::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]

@@ -1,25 +1,6 @@
 # RESULTS
-set passed 0
-set failed 0
-
-proc item {name figure limit ok} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name $figure $limit"
-  } else {
-    incr ::failed
-    puts "FAIL $name $figure $limit"
-  }
-}
-
-proc detail {text} {
-  puts "    $text"
-}
-
-proc finish {} {
-  puts "SUMMARY check_utilization: $::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+set check_name check_utilization
+source [file join [file dirname [info script]] check_results.tcl]
 
 # INPUTS
 if {![info exists ::env(VTX_CHECK_DB)]} {
