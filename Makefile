@@ -6,7 +6,7 @@ CONFIG := signoff/vtx.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad early signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
 
 all: test
 
@@ -41,7 +41,7 @@ four-state-bad:
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 scan-shift:
-	bash scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb
+	bash scripts/scan_shift.sh $(FLOW_FINAL)/6_final.odb
 
 scan-shift-bad:
 	! bash scripts/scan_shift.sh --bad $(FLOW_RESULTS)/3_place.odb
@@ -54,10 +54,24 @@ clock-check:
 	bash tests/checks/run_check.sh clock $(FLOW_RESULTS)/4_cts.odb
 
 hold-share:
-	bash tests/checks/run_check.sh hold_share $(FLOW_RESULTS)/6_final.odb
+	bash tests/checks/run_check.sh hold_share $(FLOW_FINAL)/6_final.odb
 
 utilization:
-	bash tests/checks/run_check.sh utilization $(FLOW_RESULTS)/6_final.odb
+	bash tests/checks/run_check.sh utilization $(FLOW_FINAL)/6_final.odb
+
+# FROZEN OUTLINE
+# outline-freeze writes flow/outline.mk from this build's netlist, at RTL
+# freeze only; outline-check fails when the netlist gives another outline, and
+# outline-check-bad shows it failing on a changed core
+outline-freeze: $(FLOW_BUILD)/outline.mk
+	cp $< flow/outline.mk
+
+outline-check: $(FLOW_BUILD)/outline.mk
+	bash scripts/outline_check.sh flow/outline.mk $<
+
+outline-check-bad:
+	sed 's/^export CORE_AREA = .*/export CORE_AREA = 10.08 10.08 1769.28 1367.10/' flow/outline.mk > $(FLOW_BUILD)/outline-bad.mk
+	! bash scripts/outline_check.sh flow/outline.mk $(FLOW_BUILD)/outline-bad.mk
 
 checks-bad: $(FLOW_BUILD)/place.odb
 	bash tests/checks/demo.sh
@@ -87,4 +101,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check
+	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad

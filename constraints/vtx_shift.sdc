@@ -28,6 +28,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The cells' Liberty fanout limit of 8, stated for repair, which left nets with
+# a fanout of 37 without it (runs/08)
+set_max_fanout 8 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ahb [at_mean_arrival hclk]

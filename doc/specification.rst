@@ -436,7 +436,13 @@ Floorplan
 
 The outline is sized from the synthesized netlist at a starting utilization
 of 53% and an aspect ratio of 1.3 to 1. ``flow/outline.tcl`` computes it from
-the synthesis database, so the outline follows the netlist until RTL freeze.
+the synthesis database and writes ``flow/outline.mk``.
+
+RTL freeze: the RTL is frozen at commit 2006306, its last change, and the
+outline below is frozen with it. ``flow/outline.mk`` holds the outline of the
+frozen netlist, and ``make outline-check`` fails when a build's netlist gives
+another. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -444,23 +450,32 @@ the synthesis database, so the outline follows the netlist until RTL freeze.
    * - quantity
      - value
    * - standard cells after synthesis, ABC buffers left out
-     - 489,814 um2 (``PEAK_DEPTH`` = 32)
+     - 489,884 um2 (``PEAK_DEPTH`` = 32)
    * - eight SRAMs of 702.83 x 136.97 um
      - 770,133 um2
    * - core, at 53%
-     - 1759.20 x 1353.24 um
+     - 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32)
    * - die, with a 10.08 um margin
-     - 1779.36 x 1373.40 um (2.444 mm2)
+     - 1779.36 x 1373.40 um, 2,443,773 um2
    * - spine between the SRAM columns
      - 353.5 um
 
 Buffer 0 of every bank sits flush with the west core edge and buffer 1 flush
 with the east edge. From south to north the core holds a 60 um band for the
 clock root, the reset synchronizer and the scan pins, the bank 0 row (MX, pins
-up), a 130 um channel, the bank 1 row (R0, pins down), a middle band of about
-375 um, the bank 2 row (MX), a second 130 um channel, the bank 3 row (R0) and a
-110 um band for ``vtx_regs``. Every SRAM has a 5 um placement blockage on each
-side that is not flush with the core edge.
+up), a 100 um channel, the bank 1 row (R0, pins down), a middle band of about
+485 um, the bank 2 row (MX), a second 100 um channel, the bank 3 row (R0) and a
+60 um band for ``vtx_regs``. Every SRAM has a 5 um placement blockage on each
+side that is not flush with the core edge. The channels and the north band are
+narrower than first planned (130 and 110 um), because the middle band could
+not hold the scan, peak list, merge and kernel logic (runs/04 and 05).
+
+The SRAMs block Metal1 to Metal4, which the placer's wire length does not
+see. Each bank's registers and clock gates are therefore held in the bank's
+half of its channel (``flow/anchor.tcl``): the capture registers of data-out
+bit i at the pin of bit i, the SRAM and capture clock gates at the SRAM clock
+pins, and the other registers at the x of a first placement. Global placement
+then runs again around them, and they are freed for legalization and repair.
 
 Pins are placed by interface. The track port is on the west edge and the
 result port on the east edge, both beside the middle band. The AHB port is on

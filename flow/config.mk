@@ -33,8 +33,10 @@ export ABC_AREA = 1
 export SYNTH_CANONICALIZE_TCL = $(VTX_FLOW)/synth_keep.tcl
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA follow the synthesized area until RTL freeze
--include $(VTX_BUILD)/outline.mk
+# DIE_AREA and CORE_AREA, frozen with the RTL: flow/outline.mk is written by
+# flow/outline.tcl from the frozen netlist, and 'make outline-check' holds the
+# netlist of each build to it
+include $(VTX_FLOW)/outline.mk
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(VTX_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(VTX_FLOW)/fastroute.tcl
@@ -46,7 +48,7 @@ export PDN_TCL = $(VTX_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(VTX_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(VTX_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(VTX_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(VTX_FLOW)/connect.tcl
 # The middle band holds the scan, peak list and merge at about 65% of its area
 export PLACE_DENSITY = 0.70
@@ -70,10 +72,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Incremental global route after repair tried for over 20 minutes to clear the
-# overflow that is left to the detailed router, so timing is repaired after
-# the tree only and read again at sign-off
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair with global-route parasitics, once the bank anchors keep the SRAM nets
+# out of the detours that hid them from the estimate at placement (runs/09)
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair at global route reroutes its diodes' nets inside the tool,
 # where the overflow left to the detailed router held it for over 15 minutes;
 # antennas are repaired after detailed routing instead

@@ -3,16 +3,19 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/base
 FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
+# The routed design after the ECO, and everything made from it
+FLOW_FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/eco
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-always
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-check flow-always
 flow-synth: $(FLOW_BUILD)/synth.odb
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-place: $(FLOW_BUILD)/place.odb
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-grt: $(FLOW_BUILD)/grt.odb
 flow-route: $(FLOW_BUILD)/route.odb
+flow-eco: $(FLOW_BUILD)/eco.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 # STAGE SETTINGS
@@ -27,14 +30,14 @@ $(FLOW_BUILD)/%.settings: flow-always
 	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/floorplan.settings: $(FLOW_BUILD)/outline.mk
+$(FLOW_BUILD)/floorplan.settings: flow/outline.mk
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.settings $(FLOW_RTL) constraints/vtx_func.sdc flow/synth_keep.tcl
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_synth.odb $@
 
-# The outline follows the synthesized area until RTL freeze
+# The outline of this build's netlist, for the check against the frozen one
 $(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb flow/outline.tcl flow/plan.tcl
 	VTX_SYNTH_DB=$(abspath $<) VTX_OUTLINE=$(abspath $@) $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
 
@@ -47,12 +50,12 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.set
 
 # PLACEMENT
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.settings \
-    flow/pins.tcl flow/scan_stitch.tcl
+    flow/pins.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl constraints/vtx_func.sdc
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl flow/clock_fanout.tcl constraints/vtx_func.sdc
 	$(FLOW_ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
@@ -66,10 +69,19 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.settings
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# ECO ON THE ROUTED DATABASE
+# In a flow variant of its own, so that the routed database stays as it was
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL)/5_0_eco_in.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_0_eco_in.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_FINAL)/5_route.odb $@
+
 # FINAL REPORT AND GDS
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings
-	$(FLOW_ORFS) do-finish do-gds
-	cp $(FLOW_RESULTS)/6_final.odb $@
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.settings
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	cp $(FLOW_FINAL)/6_final.odb $@
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(FLOW_BUILD)/place.odb

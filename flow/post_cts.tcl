@@ -2,6 +2,7 @@
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 source $::env(VTX_SDC)
+source [file join [file dirname [info script]] clock_fanout.tcl]
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -33,7 +33,7 @@ foreach name {VTX_CHECK_DB LIB_FILES VTX_BUILD} {
 if {[info exists ::env(VTX_CHECK_OUTLINE)]} {
   set outline_file $::env(VTX_CHECK_OUTLINE)
 } else {
-  set outline_file $::env(VTX_BUILD)/outline.mk
+  set outline_file [file normalize [file join [file dirname [info script]] .. flow outline.mk]]
 }
 set rtl_dir [file normalize [file join [file dirname [info script]] .. rtl]]
 

@@ -9,11 +9,8 @@ if {![info exists ::env(VTX_CHECK_DB)]} {
 }
 if {[info exists ::env(VTX_CHECK_OUTLINE)]} {
   set outline_file $::env(VTX_CHECK_OUTLINE)
-} elseif {[info exists ::env(VTX_BUILD)]} {
-  set outline_file $::env(VTX_BUILD)/outline.mk
 } else {
-  item input_VTX_BUILD unset - 0
-  finish
+  set outline_file [file normalize [file join [file dirname [info script]] .. flow outline.mk]]
 }
 
 if {[catch {read_db $::env(VTX_CHECK_DB)} message]} {

@@ -1,0 +1,4 @@
+# After global placement: bank anchors (which place once more), then the scan
+# chains, stitched by the final locations
+source [file join $::env(VTX_FLOW) anchor.tcl]
+source [file join $::env(VTX_FLOW) scan_stitch.tcl]
