@@ -6,8 +6,9 @@
 # - repair_design, then setup and hold repair with the flow's margins;
 # - cells that were there before stay locked while new and resized cells are
 #   legalized;
-# - the wires of every net whose pins changed, moved or are new are removed,
-#   and incremental global routing and detailed routing route them again;
+# - the wires of every net whose pins changed, moved or are new, and of the
+#   nets at SRAM and port pins, are removed, and incremental global routing
+#   and detailed routing route them again;
 # - fill cells and supply connections are put back.
 # Input 5_0_eco_in.odb and .sdc, output 5_route.odb and .sdc, in this flow
 # variant's results; the flow's finishing steps take it from there.
@@ -93,6 +94,18 @@ foreach net [$block getNets] {
       set inst_name [$inst getName]
       if {![dict exists $before_inst $inst_name]
           || [dict get $before_inst $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  # Wires at SRAM and port pins, which are off the track grid, come back from
+  # the database with short diagonal jogs that the detailed router refuses
+  # to read (DRT-1010), so those nets are routed again as well
+  if {!$touched && [llength [$net getBTerms]] > 0} { set touched 1 }
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         set touched 1
         break
       }

@@ -53,5 +53,21 @@ in their channels and limits the tree builder's branch fanout to 8, and
 the last violations are then to be fixed by a scripted ECO on the routed
 database.
 
+The DRC of that run had not ended when the session stopped. It was run again
+on the same GDS on its own (``signoff run signoff/vtx.toml --only drc``):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 7792 s
+           fail pending/*: nothing fails under the pending row vtx:drc:*: remove the row
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+So the layout has no DRC violation in the decks that were run; the only
+failing item is the stale pending row, which was then removed. The SRAMs are
+checked as black boxes, and density is not checked by this command. The two
+flat decks of the maximal rule set took 1 h 36 min and 2 h 6 min, single
+threaded, which sets the length of a whole sign-off run of this block.
+
 Pictures: ``final_layout.png``, ``final_placement.png`` and
 ``final_congestion.png``.

@@ -4,12 +4,12 @@ patience = 4
 
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vtx/$variant/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/vtx/eco/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/vtx/$variant/6_final.gds"
 
 # MODES
 [[mode]]
