@@ -6,9 +6,8 @@
 # - repair_design, then setup and hold repair with the flow's margins;
 # - cells that were there before stay locked while new and resized cells are
 #   legalized;
-# - the wires of every net whose pins changed, moved or are new, and of the
-#   nets at SRAM and port pins, are removed, and incremental global routing
-#   and detailed routing route them again;
+# - incremental global routing routes the touched nets again, every signal
+#   wire is removed, and detailed routing routes all nets from the guides;
 # - fill cells and supply connections are put back.
 # Input 5_0_eco_in.odb and .sdc, output 5_route.odb and .sdc, in this flow
 # variant's results; the flow's finishing steps take it from there.
@@ -83,41 +82,21 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-set dirty {}
+# Removing only the touched nets' wires failed twice: the detailed router
+# refused the wires left at off-grid SRAM and port pins (DRT-1010), and with
+# those removed too it met 440,000 violations against the wires that stayed
+# (runs/10). So every signal wire is removed, and the detailed router routes
+# all nets again from the incremental global route's guides, which keep the
+# routes of untouched nets.
+set dirty 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [eco_net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $before_inst $inst_name]
-          || [dict get $before_inst $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  # Wires at SRAM and port pins, which are off the track grid, come back from
-  # the database with short diagonal jogs that the detailed router refuses
-  # to read (DRT-1010), so those nets are routed again as well
-  if {!$touched && [llength [$net getBTerms]] > 0} { set touched 1 }
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} { lappend dirty $net }
-}
-foreach net $dirty {
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [eco_net_pins $net]} { incr dirty }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $dirty] nets to route again"
+puts "eco: $dirty nets with new or changed pins; every signal wire removed"
 
 global_route -end_incremental -allow_congestion
 set additional_args {}
@@ -126,9 +105,13 @@ append_env_var additional_args OR_SEED -or_seed 1
 append_env_var additional_args OR_K -or_k 1
 append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$additional_args
-if {[repair_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$additional_args
+  incr rounds
 }
 check_antennas
 

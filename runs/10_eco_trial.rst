@@ -27,10 +27,30 @@ does not yet:
   well (3,735 nets): the router's first pass reported 440,262 violations and
   439,306 after the next, and the run was stopped.
 
+Third trial, on the routed database of step C (the layout signed off in
+record 11), with every signal wire removed after the edits and all nets
+routed again from the incremental global route's guides (``flow/eco.tcl`` of
+the commit after 6bc34b2):
+
+.. code-block:: text
+
+   eco: before repair, extracted        WNS -0.568  TNS -32.089  hold +0.014
+   repair_design: 6 slew, 7 fanout, 7 capacitance; 13 buffers in 20 nets
+   setup repair:  100 endpoints, ends at +0.111 ns
+   hold repair:   97 endpoints, 97 hold buffers, ends at +0.050 ns
+   detailed route from the guides: 16,710 violations at first, 0 at the end;
+                  antenna rounds, then 0
+   eco: after repair and routing, extracted
+                                        WNS -1.026  TNS -35.210  hold +0.044
+
+The electrical misses fell (the flow's report: 11 slew, 7 capacitance and 1
+fanout pin against 23 lines before), but setup came out worse than before
+the ECO: routing every net again gives other parasitics than those that the
+repair was judged on, so the repair did not carry over. This layout is not
+used.
+
 So the ECO stage is not in the chain to the final database (``flow/flow.mk``
 builds it as ``flow-eco`` only), and sign-off reads the routed database
-without it. Not tried yet, and next: removing every wire and routing all nets
-again from the incremental global route's guides, and finding why the
-remaining wires conflict with the new ones (the stock fill cells were removed
-before the edits and the unchanged cells locked; the supply connections were
-not yet rebuilt at the time of routing).
+without it. Still open: a metal-only or truly incremental reroute, for which
+the cause of the 440,000 violations of the second trial (wires kept beside
+new ones) must be found first.

@@ -17,3 +17,7 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | same, global route without repair | fc1286d | global route | -4.53 | -115.2 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
 | same, global route with repair | fc1286d, SKIP_INCREMENTAL_REPAIR=0 | global route | -2.76 | -16.66 | -1.44 | 185 | not routed | not read | 07_first_route.rst |
 | same, to GDS, whole sign-off | fc1286d (run at 697e18c) | GDS and sign-off | -3.238 | -157.9 | -1.386 slow, -0.610 fast | 185 | 2 router markers (Metal5 shorts); DRC deck see record | 756,286 | 08_first_signoff.rst |
+| anchors step A (bank registers at first-placement x) | df5cce3 (earlier state of flow/anchor.tcl) | global route | +0.044 (repair) | not read | not read | 2,395 | not routed | not read | 09_bank_anchors.rst |
+| anchors step B (registers across the spine, pin cells, requests, row compare) | df5cce3 (earlier state) | GDS | -2.73 (global route report), -2.27 finish | -93.87 finish | -0.012 finish | 33 | 0 | not read | 09_bank_anchors.rst |
+| step B, ECO trials | df5cce3, then 6bc34b2 (flow/eco.tcl of each) | ECO, stopped in routing | +0.108 after repair | not read | +0.050 after repair | not read | DRT-1010, then 440,262 | not read | 10_eco_trial.rst |
+| anchors step C (keep-outs, spine moves) | df5cce3 | GDS and whole sign-off | -0.22 (global route), -0.57 finish; sign-off -1.185 | -1.91 (global route), -32.09 finish; sign-off -102.4 | met at every corner (sign-off) | 0 | 0 | 764,628 | 09_bank_anchors.rst, 11_anchored_signoff.rst |
