@@ -66,8 +66,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export VTX_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off reads 1.12 times the nominal wire capacitance at the slow corner,
+# and missed setup by 1.185 ns with 51 slew and 9 capacitance pins over after
+# repair to 0.05 ns on the nominal (runs/11); with these margins global route
+# ended at 0.00 ns WNS and 0 TNS in place of -0.22 and -1.91 ns
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -33,6 +33,22 @@ Sign-off items (the tool's own lines, shortened):
    FAIL  clocks       16 of 17: only the stale clock-slew row
    FAIL  routing      6 of 7: only the stale row
    FAIL  lvs          10 of 11: only the stale shorts row
+   PASS  drc          3 of 3 items passed, 6998 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   PASS  goals        2 of 2
+   N/A   rebuilt, frozen, levels, faults, record (18 figures written to runs/signoff.csv)
+   SIGNOFF FAIL vtx (not signed off): 23 passed; failed: routing, lvs, slack,
+   clocks; open: structure, electrical
+
+The run's own figures: setup slack -1.1851 ns, hold slack +0.015 ns, cell
+area 765,560 um2, wire length 2,607 mm, power 37.758 mW, 26,901 timed
+endpoints. Routing, LVS and clocks failed only on their pending rows, which
+no longer fail; those rows, and the hold row, were then removed. The
+constant output ``res_z0[0]`` (a bin centre is 4b + 2 in z0 units) is now
+under ``[[allow]]``. With the pending list as it now stands, the misses of
+this layout are setup at the slow corner and the electrical items, plus the
+own clock-depth check.
 
 Against record 08: setup from -3.238 to -1.185 ns (204 to 160 endpoints,
 TNS 157.9 to 102.4 ns), hold from -1.386 ns to met at every corner, slew
@@ -64,3 +80,45 @@ Own scripts on the same database:
 
 Pictures: ``anchored_final_layout.png``, ``anchored_final_placement.png``,
 ``anchored_final_congestion.png``.
+
+Next step tried: the sign-off's wire capacitance in the flow
+-------------------------------------------------------------
+
+Sign-off reads the extraction rules' capacitance times 1.12 at the slow
+corner, the flow the platform's nominal values. A copy of the flow from
+global placement, with the platform's layer values rescaled by corner (1.12
+at slow, 0.88 at fast, through ``LAYER_PARASITICS_FILE``), was judged at the
+tree and at global route:
+
+.. code-block:: text
+
+   after the tree       setup -0.19 ns, TNS -16.30 ns (step C: +0.06 ns)
+   anchor spine moves   670 cells (step C: 88); 139 nets round an SRAM row
+   global route         Total 1398109 519115 37.13% 13 / 10 / 11859
+                        (step C: 355594, 25.43%, no overflow)
+
+The second placement came out with more nets round the rows, and global
+route with 46% more demand and 11,859 overflow, so the run was stopped at
+global route and the change was not kept. The sizing of the misses above
+for the sign-off's capacitance stays open, to be tried in repair alone
+(after the tree and at global route) rather than in placement.
+
+Next step tried: repair margins
+-------------------------------
+
+A copy of the flow from the same global placement with ``SLEW_MARGIN = 20``,
+``CAP_MARGIN = 20`` and ``SETUP_SLACK_MARGIN = 0.3`` (hold margin unchanged),
+set on make's command line:
+
+.. code-block:: text
+
+   after the tree       setup +0.23 ns, TNS 0, hold +0.05 ns
+   global route         Total 1398109 356171 25.48% 0 / 0 / 0
+                        setup repair: 285 endpoints, ends at +0.306 ns
+                        hold repair: 209 endpoints, 11 hold buffers, +0.050 ns
+                        final report: WNS 0.00 ns, TNS 0.00 ns
+                        (step C: WNS -0.22 ns, TNS -1.91 ns)
+   design area          1,535,975 um2 (65%), as step C
+
+This is kept as the next run's settings. It was in detailed routing when
+this record was written; its sign-off figures are not in this record.

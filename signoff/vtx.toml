@@ -65,6 +65,11 @@ names = ["hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[27]", "
 reason = "bits 18 to 31 of every register read as zero except ID 0x56545801, whose zero bits there are constant"
 
 [[allow]]
+what = "constant_output"
+names = ["res_z0[0]"]
+reason = "res_z0 is a bin centre, four times the bin plus two in z0 units, so its bit 0 is always zero (block specification, Output)"
+
+[[allow]]
 what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"

@@ -11,86 +11,112 @@ The design is not signed off. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, and the review findings
 with their fixes are in `doc/design_review.rst`. Run records are in `runs/`.
 
-![Placed design, commit 0782508: SRAM rows of banks 3 and 2 at the top, 1 and 0 at the bottom, scan, peak list and merge in the middle band and the spine](runs/place_placement.png)
+RTL freeze: the RTL is frozen at commit 2006306, its last change, with the
+outline: core 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32), die
+1779.36 x 1373.40 um, die area 2,443,773 um2, at a starting utilization of
+53% and 1.3:1 (`flow/outline.mk`, held by `make outline-check`). An RTL
+change after the freeze needs a reason from a report, a review or a failing
+test, named in its commit and in `runs/`.
+
+![Routed design, flow of commit df5cce3: bank logic in the channels across the spine, kernel and scan at the spine, Metal5 channel traffic in pink](runs/anchored_final_layout.png)
 
 ## Targets and results
 
 Figures come from the run named in each row. Flow figures are at the slow
-corner.
+corner. "Sign-off" is `signoff run signoff/vtx.toml` at commit 6bc34b2 on
+the routed database of the flow of commit df5cce3 (bank anchors, record 09);
+the block is flat, so its own timing is the flat timing.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | latency, workload | at most 252 cycles | 111 | bench run `workload`, commit 9eef29d |
 | latency, worst directed pair | at most 252 cycles | 158 | bench run `latency`, commit 9eef29d |
 | event interval | at most 252 cycles | 252 | bench run `workload`, commit 9eef29d |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants`, commit 9eef29d |
-| coverage | 90% lines and branches | 100% lines, 99.56% branches | `make coverage`, commit 9eef29d |
-| cells | about 31,000 placed | 39,039 placed at `PEAK_DEPTH` 32 (8,262 of them tie cells) | `make flow-place`, commit 2006306 |
-| placed setup, `clk` | WNS no worse than -0.36 ns | -0.137 ns | `make flow-place`, commit 2006306 |
-| setup after the clock tree | met | +0.03 ns (0.05 ns margin kept) | `make flow-cts`, commit 0782508 |
-| starting utilization, aspect | 53%, 1.3:1 | 53.07%, 1.304 | `make floorplan-check`, commit 0782508 |
-| clock insertion delay | at most 2.7 ns | 2.379 ns | `make clock-check`, commit 0782508 |
-| clock skew | at most 0.6 ns | 0.425 ns (0.612 ns late less early, derates in) | `make clock-check`, commit 0782508 |
-| port-register window | within 500 ps of the mean | 60 ps | `make clock-check`, commit 0782508 |
-| equal clock depth to every sink | equal | 8 to 13 levels, missed | `make clock-check`, commit 0782508 |
-| global route overflow | none | 185 | `make flow-grt`, commit 0782508 |
-| setup at global route | met | -4.53 ns, TNS -115 ns (no repair there); -2.76 ns, TNS -16.7 ns with repair | flow's global-route report, commit fc1286d, and a copy with repair at global route |
-| hold at global route | met | -1.44 ns | same |
-| detailed route | no violation | 2 Metal5 shorts of one net left | `make flow-final`, commit fc1286d |
-| setup, signed-off layout | met in both modes | -3.238 ns at slow, 204 endpoints | `signoff run`, commit 697e18c (runs/08) |
-| hold | met at every corner | -1.386 ns slow, -0.907 typical, -0.610 fast | same |
-| slew, capacitance, fanout | within limits | 221, 46 and 13 pins over at slow | same |
-| LVS | clean | one short (the same net) | same |
-| gate-level simulation, equivalence, crossings, grid, IR drop, antennas, power | pass | pass | same |
-| scan shift through every chain | pass | pass, 871 to 872 flops on clk, 138 on hclk | `make scan-shift`, commit 697e18c |
-| hold-buffer share | under 8% | 0.43% | `make hold-share`, commit 697e18c |
+| bench | every run passes | 12 of 12 | sign-off, commit 6bc34b2 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors listed) | sign-off, commit 6bc34b2 |
+| coverage | 90% lines and branches | 100% lines, 99.56% branches | `make coverage`, commit 9eef29d; pass in sign-off, commit 6bc34b2 |
+| cells | about 31,000 placed | 42,067 standard cells after routing (about 8,000 of them tie cells) | `make utilization`, commit df5cce3 flow |
+| starting utilization, aspect | 53%, 1.3:1 | 53.08%, 1.304 | `make utilization`, `make floorplan-check`, commit df5cce3 flow |
+| clock insertion delay | at most 2.7 ns | 2.528 ns | `make clock-check` on the tree of the commit df5cce3 flow |
+| clock skew | at most 0.6 ns | 0.510 ns (0.702 ns late less early, derates in) | same |
+| port-register window | within 500 ps of the mean | 183 ps | same |
+| equal clock depth to every sink | equal | 8 to 15 levels, missed | same |
+| global route overflow | none | 0 | flow of commit df5cce3 (runs/09) |
+| detailed route | no violation | 0 | same |
+| setup, sign-off | met in both modes | -1.185 ns at slow, 160 of 12,972 endpoints, TNS -102.4 ns | sign-off, commit 6bc34b2 |
+| hold | met at every corner | met | same |
+| slew, capacitance, fanout | within limits | 51 slew and 9 capacitance pins over at slow, fanout met | same |
+| clock slew | within limits | met | same |
+| routing | clean | pass | same |
+| gate-level simulation, equivalence, crossings, grid, IR drop, antennas, power, macros, placement | pass | pass | same |
+| LVS | clean | pass (SRAMs as black boxes) | same |
+| DRC | clean | pass, 3 of 3 items in 6,998 s (SRAMs as black boxes, density not checked by the command) | same |
+| scan shift through every chain | pass | pass, 8 chains, 936 bits each | `make scan-shift`, commit df5cce3 flow |
+| four-state simulation (own script) | pass | pass, 922 values checked, 0 errors | `make four-state`, same |
+| hold-buffer share | under 8% | 0.95% (441 cells, 7,230 um2) | `make hold-share`, same |
 
 The cell count stays above 31,000 at the lowest accepted `PEAK_DEPTH`
 because every flop of the library has a reset pin, so each register without
-a reset gets its own tie cell, and placement repair adds about 4,000
-buffers. Cells by unit at synthesis (`scripts/cells_by_unit.py` on a
-hierarchical synthesis): scan 11,261, peak list 6,883 at depth 40, merge
-3,857, banks 3,860 for four, kernel 2,905, registers 742, output 473,
-input 210.
+a reset gets its own tie cell, and repair adds about 4,000 buffers. Cells by
+unit at synthesis (`scripts/cells_by_unit.py` on a hierarchical synthesis):
+scan 11,261, peak list 6,883 at depth 40, merge 3,857, banks 3,860 for four,
+kernel 2,905, registers 742, output 473, input 210.
 
 ## State
 
 Closed:
 - specification, interface, design review table, reference model with its
   unit tests and generated cases;
-- RTL of every unit and the integrated top;
-- testbench: `signoff run --only lock,design,bench` passes 12 of 12 items, and
-  mutants and coverage pass their bars;
+- RTL of every unit and the integrated top; RTL freeze with the outline;
+- testbench: 12 of 12 runs, and mutants and coverage pass their bars;
 - four-state simulation (`make four-state`) and scan shift simulation
-  (`scripts/scan_shift.sh`), each seen to fail on a bad input;
-- constraints for `func` and `shift`, which pass the early sign-off of the
-  placed design (`make early`);
-- flow through placement and the clock tree on the designed floorplan, with
-  scan swapped before the grid and eight chains stitched by location; the own
-  floorplan check passes 34 of 34 items.
+  (`make scan-shift`), each seen to fail on a bad input;
+- constraints for `func` and `shift`, with the cells' fanout limit;
+- flow to GDS: scan swapped before the grid and eight chains stitched by
+  location; bank, request and row-compare registers anchored so that nets
+  between the channels and the middle band run through the spine
+  (`flow/anchor.tcl`, runs/09); a buffer level under clock roots with more
+  than eight loads; repair at global route; no global-route overflow and no
+  detailed-route violation;
+- a whole sign-off run on the routed GDS, both modes and all three corners
+  (runs/11), verdict SIGNOFF FAIL: lock, design, size, bench, coverage,
+  mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, antenna,
+  power, ir, corners, parasitics, sdc, constrained, exceptions, drc and goals
+  pass; routing, LVS and clock slew pass every item but their then stale
+  pending rows (since removed); hold is met at every corner.
 
-Open:
-- global route leaves 185 overflow for the detailed router. Bank logic that
-  the placer puts in the middle band below an SRAM row reaches its SRAM pins
-  only around the row through the spine, so with global-route parasitics the
-  slow corner misses setup by up to 4.5 ns and hold by up to 1.4 ns (SRAM
-  address pins behind weak buffers, and a gated clock net with 1.7 ns of
-  slew). Fencing the banks into their channels is the next step; the first
-  attempt diverged in global placement;
-- the first whole sign-off run (runs/08) fails slack, electrical, clocks,
-  routing, LVS and structure; every failing item stands in `signoff/pending`
-  with its figure. Its DRC had not finished when this was written;
-- clock sinks sit at 8 to 13 gate and buffer levels, not at one depth; the
+Open (each failing sign-off item stands in `signoff/pending` with its
+figure):
+- setup at the slow corner, -1.185 ns over 160 endpoints. The worst paths
+  are kernel and scan control nets driven by small cells over long wires
+  (a `sg13g2_nor3_1` with 2.8 ns of slew on 144 fF); repair used the
+  platform's nominal wire capacitance, and sign-off reads 1.12 times the
+  extraction rules' at the slow corner. Two next steps were judged at global
+  route (runs/11): the sign-off's capacitance factors in the placer's and
+  repair's wire model (rejected: 11,859 overflow), and repair margins of 20%
+  on slew and capacitance and 0.3 ns on setup (kept for the next run: no
+  overflow, setup 0.00 ns and TNS 0 in the global-route report, against
+  -0.22 and -1.91 ns); a layout with the margins was being routed when this
+  was written;
+- 51 slew and 9 capacitance violations at slow (worst an SRAM address pin,
+  0.92 ns against 0.595 ns, and two placement buffers on 422 and 399 fF);
+- the ECO stage on the routed database (`flow/eco.tcl`, `make flow-eco`):
+  its repair on extracted parasitics reaches +0.11 ns, but the first two
+  trials could not route its changes into the routed database, and the
+  third, which routes all nets again from the guides, came out at -1.026 ns
+  against -0.568 ns before it (ORFS extraction, runs/10), so it is not used;
+- clock sinks sit at 8 to 15 gate and buffer levels, not at one depth; the
   placed trunk from the southwest pin is not built, and the stock tree
   builder runs from the pin;
-- bank fences (`flow/fences.tcl`) diverged in global placement and are not
-  used;
-- incremental repair after global route is skipped, because its incremental
-  global route did not end in 20 minutes;
+- `res_z0[0]`, a constant output, had no `[[allow]]` entry in the run of
+  commit 6bc34b2; it is now listed (a bin centre is 4b + 2 in z0 units), not
+  yet seen by a run;
+- density is not checked by the sign-off command's DRC, and the SRAMs are
+  checked as black boxes in DRC and LVS;
 - four mutants survive, each listed with its reason in `runs/` and the
   testbench: two scan `first_row` mutants that only add a cycle of latency,
-  an output `is_peak` mutant that is equivalent at the ports, and a hill-stage
-  clock-gate enable stuck on.
+  an output `is_peak` mutant that is equivalent at the ports, and a
+  hill-stage clock-gate enable stuck on.
 
 ## Tools
 
