@@ -120,5 +120,23 @@ set on make's command line:
                         (step C: WNS -0.22 ns, TNS -1.91 ns)
    design area          1,535,975 um2 (65%), as step C
 
-This is kept as the next run's settings. It was in detailed routing when
-this record was written; its sign-off figures are not in this record.
+This is kept as the next run's settings (``flow/config.mk`` of commit
+7f70227). The layout was then routed (0 violations after an antenna round;
+the flow's finish report, nominal extraction: WNS 0.00, TNS 0.00 ns), and a
+partial sign-off ran on it, ``signoff run signoff/vtx.toml --only
+slack,electrical,clocks -D variant=margins`` (SIGNOFF PARTIAL by rule; the
+tool printed FAIL for the groups run), at commit 7f70227:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19: 7 slew pins over at slow (worst 2.674 ns
+                      against 2.507 ns), 2 capacitance pins (330 fF); typical
+                      and fast clean
+   FAIL  slack        40 of 42: setup -0.45508 ns at slow, 122 of 12972
+                      endpoints, 28.04 ns in all; hold -0.006357 ns at fast on
+                      one endpoint (bank 1 a3_word[1] to SRAM B_ADDR[1])
+   PASS  clocks       16 of 16
+
+Against the whole run above: setup -1.185 to -0.455 ns, TNS 102.4 to
+28.0 ns, slew pins 51 to 7, capacitance pins 9 to 2, with one new hold miss
+of 6 ps at fast. No whole run has been made of this layout.

@@ -96,8 +96,10 @@ figure):
   repair's wire model (rejected: 11,859 overflow), and repair margins of 20%
   on slew and capacitance and 0.3 ns on setup (kept for the next run: no
   overflow, setup 0.00 ns and TNS 0 in the global-route report, against
-  -0.22 and -1.91 ns); a layout with the margins was being routed when this
-  was written;
+  -0.22 and -1.91 ns). Its routed layout, in a partial sign-off (slack,
+  electrical, clocks) at commit 7f70227, misses setup by 0.455 ns over 122
+  endpoints (TNS 28.0 ns), has 7 slew and 2 capacitance pins over at slow,
+  and misses hold by 6 ps at one endpoint at fast; no whole run of it yet;
 - 51 slew and 9 capacitance violations at slow (worst an SRAM address pin,
   0.92 ns against 0.595 ns, and two placement buffers on 422 and 399 fF);
 - the ECO stage on the routed database (`flow/eco.tcl`, `make flow-eco`):

@@ -22,4 +22,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | step B, ECO trials | df5cce3, then 6bc34b2 (flow/eco.tcl of each) | ECO, stopped in routing | +0.108 after repair | not read | +0.050 after repair | not read | DRT-1010, then 440,262 | not read | 10_eco_trial.rst |
 | anchors step C (keep-outs, spine moves) | df5cce3 | GDS and whole sign-off | -0.22 (global route), -0.57 finish; sign-off -1.185 | -1.91 (global route), -32.09 finish; sign-off -102.4 | met at every corner (sign-off) | 0 | 0 | 764,628 | 09_bank_anchors.rst, 11_anchored_signoff.rst |
 | step C, sign-off wire capacitance in the flow's RC | 9a5f807 with LAYER_PARASITICS_FILE (not kept) | global route, stopped | -0.19 (tree) | -16.30 (tree) | +0.05 (tree) | 11,859 | not routed | not read | 11_anchored_signoff.rst |
-| step C, repair margins 20% slew and capacitance, 0.3 ns setup | 9a5f807 with the margins on make's line | global route (detailed route running) | 0.00 (global route report) | 0.00 | +0.05 (repair) | 0 | not yet | not read | 11_anchored_signoff.rst |
+| step C, repair margins 20% slew and capacitance, 0.3 ns setup | 9a5f807 with the margins on make's line (as 7f70227) | GDS, partial sign-off | 0.00 (global route, finish); sign-off -0.455 | 0.00; sign-off -28.04 | -0.006 fast (sign-off) | 0 | 0 | not read | 11_anchored_signoff.rst |
