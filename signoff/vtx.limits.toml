@@ -108,3 +108,8 @@ max = 252
 [[goal]]
 figure = "bench_event_cycles"
 max = 252
+
+# Outline frozen with the RTL: die 1779.36 x 1373.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 2443774
