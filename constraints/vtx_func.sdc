@@ -37,6 +37,13 @@ set_load 0.010 [all_outputs]
 # a fanout of 37 without it (runs/08)
 set_max_fanout 8 [current_design]
 
+# Transition limits that the flow repairs against: the cells' Liberty limit
+# (2.51 ns at slow) let a long net keep an edge of a third of the period
+# (2.79 ns on a kernel request net, runs/11); one nanosecond on data and half
+# of one on clocks
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ahb [at_mean_arrival hclk]

@@ -94,3 +94,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # FINISHING
 # Decap cells break rule M1.b, so filling uses fill cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The final report's timing per corner with sign-off's RC scale and mode
+export POST_FINAL_REPORT_TCL = $(VTX_FLOW)/final_corners.tcl

@@ -8,6 +8,11 @@ FLOW_FINAL = $(FLOW_RESULTS)
 FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/eco
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+# From the clock tree on, wires are estimated and extracted with sign-off's RC
+# corners (flow/layer_rc.tcl); synthesis, floorplan and placement keep the
+# platform's nominal values
+FLOW_RC = flow/layer_rc.tcl
+FLOW_ORFS_RC = $(FLOW_ORFS) LAYER_PARASITICS_FILE=$(abspath $(FLOW_RC))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-check flow-always
 flow-synth: $(FLOW_BUILD)/synth.odb
@@ -56,23 +61,23 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.setting
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl flow/clock_fanout.tcl constraints/vtx_func.sdc
-	$(FLOW_ORFS) do-cts
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl flow/clock_fanout.tcl constraints/vtx_func.sdc $(FLOW_RC)
+	$(FLOW_ORFS_RC) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # GLOBAL ROUTE
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.settings flow/route_layers.tcl flow/connect.tcl
-	$(FLOW_ORFS) do-grt
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.settings flow/route_layers.tcl flow/connect.tcl $(FLOW_RC)
+	$(FLOW_ORFS_RC) do-grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 # DETAILED ROUTE AND FILL CELLS
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.settings
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS_RC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # FINAL REPORT AND GDS
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings
-	$(FLOW_ORFS) do-finish do-gds
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/final_corners.tcl $(FLOW_RC)
+	$(FLOW_ORFS_RC) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
 # ECO ON THE ROUTED DATABASE (not in the chain to final.odb)
