@@ -86,7 +86,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # antennas are repaired after detailed routing instead
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VTX_FLOW)/global_route_post.tcl
 # Overflow left by global route goes to the detailed router rather than
 # stopping the run, so that every later check runs; it is reported per run
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -66,7 +66,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/p
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # GLOBAL ROUTE
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.settings flow/route_layers.tcl flow/connect.tcl $(FLOW_RC)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.settings flow/route_layers.tcl flow/connect.tcl flow/global_route_post.tcl $(FLOW_RC)
 	$(FLOW_ORFS_RC) do-grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
