@@ -527,45 +527,88 @@ Budgets
 Event latency
 ~~~~~~~~~~~~~
 
-Cycles are counted from the edge at which an event's last track transfers.
-The figures are the pipeline depths of the RTL.
+We count from the edge ``T`` at which an event's last track transfers to the
+edge at which its result transfers with ``res_ready`` high. The figures are
+the pipeline depths of the RTL. With no stall, and no event that waits for
+its buffer, they give the exact edge of every result.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
+     - edge
    * - skid buffer and kernel stages K1 to K3, request in A0
-     - 4
+     - ``T + 4``
    * - A0 to the write of A3, and ``fill_done``
-     - 4
-   * - configuration entry, then one row a cycle (``R`` rows)
-     - 1 + ``R``
-   * - peak finder, from the last row read to the end entry in the list
-     - 6
-   * - list, four passes and output, to ``res_valid``
-     - 7 to 11, plus one for each entry queued ahead in the list
+     - ``T + 8``
+   * - buffer full
+     - ``T + 9``
+   * - configuration token, when the scan is idle
+     - ``T + 10``
+   * - one token a cycle for each touched row, each gap and the final row
+     - ``T + 10 + R``
+   * - the entries of a token written to the list
+     - 7 after the token
+   * - end entry read by pass 1
+     - 1 after its write, plus ``Q``
+   * - end entry out of pass 4
+     - 4 + ``H`` after its read
+   * - ``res_valid`` high, then the result transfers
+     - 1 and 2 after pass 4
 
-``R`` is the number of touched rows plus one for each gap and one for the end,
-at most 129. A full event therefore has a latency of about
-``4 + 4 + 1 + 129 + 6 + 11 = 155`` cycles plus its queue ``Q``, which is
-small unless many peaks sit in the last rows.
+``R`` is the number of touched rows plus one for each gap and one for the
+final row, at most 129. Pass 1 reads one entry a cycle in list order, and
+``Q`` is the number of entries still queued ahead of the end entry when it
+is written. A pass holds a peak until the next entry arrives, to test the
+join, and emits at most one entry a cycle, so an entry that arrives while
+another is held waits one cycle. ``H`` (0 to 4) counts the passes in which
+the end entry waits. An event that finds the back end idle therefore gives
+its result at ``T + 24 + R + Q + H``, and a full event at most
+``153 + Q + H`` cycles after its last track.
 
-The worst case is a short event B of ``L`` tracks right after a full event A,
-since B's scan must wait until A's scan has read its last row, about 138
-cycles after A's last track. Each track of B touches at most two rows and
-leaves at most one gap, so ``R_B <= min(129, 3L + 1)``. B's latency is then
-about::
+The scan waits for room in the list by a credit of slots, which starts at
+``PEAK_DEPTH``. Each token takes the slots that it could fill when it is
+issued:
 
-    138 + R_B + 17 + Q - L
+- A row token takes 4, and is issued only when the credit is at least 4.
+- The final token takes 2, for the last peak and the end entry, or 3 when
+  the next event's configuration token goes with it.
+- A configuration token alone takes 1, and a gap row none.
 
-which is largest near ``L = 43``, at about ``238 + Q`` cycles. The bound of
-252 therefore holds while fewer than about 14 entries of A and B queue ahead
-of B's end entry in the list. It can be missed only when the full event puts
-many kept peaks into its last rows and the short event spreads its tracks
-over every other row. The ``latency`` run of the testbench holds the cases of
-the design review to the bound, and any case that misses is listed with its
-figure.
+Slots come back in three ways:
+
+- Those that a row or the final token leaves unused return 4 edges after
+  the token, when the hill stage knows which hills close.
+- Those of peaks past the event's limit return 7 edges after the token.
+- Each entry that pass 1 reads returns its slot at the edge of the read.
+
+A gap row is fed only between two touched rows of one event. There is none
+before an event's first row, because the configuration token already feeds
+zeros, so a first row that waits for room is read in the first cycle that
+the credit allows. When rows wait for room, the result edge follows from
+these rules cycle by cycle and not from a closed formula. The ``edges`` run
+of the testbench replays them over all of its events at ``PEAK_DEPTH`` = 32
+and holds every result to its edge exactly. Its directed events include a
+long event whose last rows fill the list, followed by an event whose first
+row waits exactly one cycle for room, chosen so that a first read issued one
+cycle later shows in the result.
+
+The worst case is a short event B of ``L`` tracks right after a full event
+A, since B's scan must wait until A's scan has read its last row, at
+``T_A + 138``. B's configuration token then goes with A's final token at
+``T_A + 139``. Each track of B touches at most two rows and leaves at most
+one gap, so ``R_B <= min(129, 3L + 1)``. When none of B's rows waits for
+room, B's latency is::
+
+    153 + R_B + Q + H - L
+
+which is largest at ``L = 43``, at ``239 + Q + H`` cycles, and at most
+``243 + Q``. The bound of 252 therefore holds while at most 9 entries of A
+and B queue ahead of B's end entry in the list. It can be missed only when
+the full event puts many kept peaks into its last rows and the short event
+spreads its tracks over every other row. The ``latency`` run of the
+testbench holds the cases of the design review to the bound, and any case
+that misses is listed with its figure.
 
 Events start every 252 cycles, and a buffer is free again when its scan has
 read and cleared its last row, at most about 140 cycles after its last

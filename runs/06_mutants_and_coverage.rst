@@ -30,3 +30,7 @@ Survivors, each beyond a test at the ports:
 
 The one branch not reached is the ``test_mode`` bypass of
 ``vtx_reset_sync``, which functional runs hold at 0.
+
+A later bench holds every result of the ``edges`` run to its exact edge and
+catches 20 and 26, and the argument for 91 is written out in full (record
+"Exact result edges in the edges run").

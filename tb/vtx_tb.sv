@@ -578,6 +578,7 @@ module vtx_tb;
   int play_batch   [MAX_ENTRIES];
   int first_edge   [MAX_ENTRIES];
   int last_edge    [MAX_ENTRIES];
+  int result_edge  [MAX_ENTRIES];
   int play_released = 0;
   int play_next = 0;
   int batch = 0;
@@ -603,6 +604,7 @@ module vtx_tb;
     play_batch[play_released]    = batch;
     first_edge[play_released]    = 0;
     last_edge[play_released]     = 0;
+    result_edge[play_released]   = 0;
     play_released = play_released + 1;
   endtask
 
@@ -717,6 +719,7 @@ module vtx_tb;
                      res_count, $signed(res_z0), res_weight, count, $signed(z0), weight));
     end
     latency = edge_number - last_edge[entry];
+    result_edge[entry] = edge_number;
     if (latency > latency_max) begin
       latency_max = latency;
       latency_max_entry = entry;
@@ -1853,8 +1856,419 @@ module vtx_tb;
     end
     build_event("dense then plateau", 16'd100, 8'd4, 8'd12, 18'd0, 0);
 
+    // The same long event ending in 30 narrow tracks, then two narrow tracks and 30 rows of weak ones. The second
+    // event's first row waits exactly one cycle for list room, and the pair is chosen so that a first read issued one
+    // cycle later shows in its result. Another vertex threshold starts the pair on an idle back end.
+    for (int row = 0; row < 90; row++) begin
+      build_track(8 * row + 4, 0, 0, 1);
+    end
+    for (int bin = 800; bin < 800 + 60; bin += 2) begin
+      build_track(bin, 0, 0, 63);
+    end
+    build_event("long then narrow", 16'd100, 8'd4, 8'd12, 18'd1, 0);
+    build_track(160, 0, 0, 63);
+    build_track(162, 0, 0, 63);
+    for (int row = 30; row < 60; row++) begin
+      build_track(8 * row + 4, 0, 0, 1);
+    end
+    build_event("narrow then weak rows", 16'd100, 8'd4, 8'd12, 18'd1, 0);
+
     directed_count = event_total - directed_first;
   endtask
+
+  // BACK END REPLAY
+  // The edges run holds every result to the edge at which the scan, peak-list and merge-pass rules of the
+  // specification put it. The replay applies those rules cycle by cycle to the whole run, starting from the edges at
+  // which the last tracks transferred. It covers no stall and no event that waits for its buffer, and fails on either.
+  localparam int LIST_SLOTS   = 32;   // PEAK_DEPTH as the block is set
+  localparam int ROW_SLOTS    = 4;    // entries that one row can add
+  localparam int PASSES       = 4;
+  localparam int FULL_EDGES   = 9;    // last track to a full buffer
+  localparam int HILL_EDGES   = 4;    // token to the return of the slots that its row leaves unused
+  localparam int WRITE_EDGES  = 7;    // token to its entries in the list
+  localparam int RESULT_EDGES = 2;    // end entry out of pass 4 to the result transfer
+  localparam int FREE_EDGES   = 2;    // last row read to its buffer free
+
+  localparam int TOKEN_READ   = 1;
+  localparam int TOKEN_GAP    = 2;
+  localparam int TOKEN_FINAL  = 4;
+  localparam int TOKEN_CONFIG = 8;
+
+  localparam int KIND_PEAK    = 0;
+  localparam int KIND_CONFIG  = 1;
+  localparam int KIND_END     = 2;
+
+  // Per play entry: its touched rows, the kept peaks whose hills close in each row, the peak that the final token
+  // closes, and its list of peaks before the passes
+  int    replay_row_first  [MAX_ENTRIES];
+  int    replay_row_count  [MAX_ENTRIES];
+  int    replay_final      [MAX_ENTRIES];
+  int    replay_peak_first [MAX_ENTRIES];
+  int    replay_expected   [MAX_ENTRIES];
+  int    replay_last_read  [MAX_ENTRIES];
+  int    replay_row        [$];
+  int    replay_kept       [$];
+  peak_t replay_peak       [$];
+
+  // List entries in flight, and the state of each pass
+  int    entry_kind  [$];
+  int    entry_owner [$];
+  peak_t entry_data  [$];
+  int    pass_out      [PASSES];
+  int    pass_pending  [PASSES];
+  int    pass_distance [PASSES];
+  int    pass_split    [PASSES];
+
+  function automatic int new_entry(input int kind, input int owner, input peak_t data);
+    entry_kind.push_back(kind);
+    entry_owner.push_back(owner);
+    entry_data.push_back(data);
+    return entry_kind.size() - 1;
+  endfunction
+
+  function automatic void replay_profile(input int entry);
+    int          ev;
+    logic [15:0] threshold;
+    logic [11:0] position;
+    int          first_pair;
+    bit          touched [BINS / 8];
+    int          row_kept [BINS / 8];
+    int          step;
+    bit          rose;
+    bit          falling;
+    bit          kept;
+    int          closes;
+    ev = play_event[entry];
+    threshold = play_zero[entry] ? 16'hffff : event_peak(ev);
+    model_density(event_first[ev], event_length[ev]);
+    model_find_peaks(int'(threshold));
+    replay_peak_first[entry] = replay_peak.size();
+    foreach (model_peaks[i]) begin
+      replay_peak.push_back(model_peaks[i]);
+    end
+
+    // Each track requests the four bin pairs from bin b-3
+    foreach (touched[r]) begin
+      touched[r] = 1'b0;
+      row_kept[r] = 0;
+    end
+    for (int t = event_first[ev]; t < event_first[ev] + event_length[ev]; t++) begin
+      position = track_word[t][11:0] ^ 12'h800;
+      first_pair = (int'(position[11:2]) - 3) >>> 1;
+      for (int q = first_pair; q < first_pair + 4; q++) begin
+        if (q >= 0 && q < BINS / 2) begin
+          touched[q >> 2] = 1'b1;
+        end
+      end
+    end
+
+    // A hill closes at the first rise after a fall, and the last hill at the final token
+    rose = 1'b0;
+    falling = 1'b0;
+    kept = 1'b0;
+    for (int i = 0; i < BINS; i++) begin
+      step = model_bins[i] - model_height(i - 1);
+      if (step > 0) begin
+        if (falling && kept) begin
+          row_kept[i >> 3] = row_kept[i >> 3] + 1;
+        end
+        kept = model_bins[i] > int'(threshold);
+        falling = 1'b0;
+        rose = 1'b1;
+      end else if (step < 0) begin
+        falling = 1'b1;
+      end
+    end
+    replay_final[entry] = int'(rose && kept);
+
+    closes = 0;
+    replay_row_first[entry] = replay_row.size();
+    foreach (touched[r]) begin
+      if (touched[r]) begin
+        replay_row.push_back(r);
+        replay_kept.push_back(row_kept[r]);
+        closes = closes + row_kept[r];
+      end
+    end
+    replay_row_count[entry] = replay_row.size() - replay_row_first[entry];
+    if (closes + replay_final[entry] != model_kept) begin
+      fatal($sformatf("replay: event %0d closes %0d kept hills in its touched rows, the model keeps %0d peaks", entry,
+                      closes + replay_final[entry], model_kept));
+    end
+  endfunction
+
+  // One cycle of a pass with the entry at its input (-1 for none). A peak is held until the next entry arrives, and
+  // the pass emits one entry a cycle, so an entry that arrives while another is held waits one cycle.
+  function automatic int replay_pass(input int pass, input int incoming);
+    int    held;
+    int    emitted;
+    bit    held_peak;
+    bit    incoming_peak;
+    peak_t first;
+    peak_t second;
+    peak_t joined;
+    held = pass_pending[pass];
+    held_peak = held >= 0 && entry_kind[held] == KIND_PEAK;
+    incoming_peak = incoming >= 0 && entry_kind[incoming] == KIND_PEAK;
+    emitted = -1;
+    if (held_peak && incoming_peak) begin
+      first = entry_data[held];
+      second = entry_data[incoming];
+    end
+    if (held_peak && incoming_peak && !first.split && !second.split
+        && second.position - first.position < pass_distance[pass]
+        && 2 * second.valley > (first.height < second.height ? first.height : second.height)) begin
+      joined = second.height > first.height ? second : first;
+      joined.weight = first.weight + second.weight > WEIGHT_MAX ? WEIGHT_MAX : first.weight + second.weight;
+      joined.valley = first.valley;
+      joined.joined = 1'b1;
+      emitted = new_entry(KIND_PEAK, -1, joined);
+      pass_pending[pass] = -1;
+    end else if (held >= 0 && (incoming >= 0 || !held_peak)) begin
+      emitted = held;
+      if (held_peak) begin
+        first = model_emit(entry_data[held], pass_split[pass]);
+        if (first.split != entry_data[held].split) begin
+          emitted = new_entry(KIND_PEAK, -1, first);
+        end
+      end
+      pass_pending[pass] = incoming;
+    end else if (held < 0 && incoming >= 0 && !incoming_peak) begin
+      emitted = incoming;
+    end else if (held < 0 && incoming_peak) begin
+      pass_pending[pass] = incoming;
+    end
+    if (incoming >= 0 && entry_kind[incoming] == KIND_CONFIG) begin
+      pass_distance[pass] = entry_data[incoming].position;
+      pass_split[pass] = entry_data[incoming].width;
+    end
+    return emitted;
+  endfunction
+
+  function automatic void check_result_edges();
+    int    token_kind  [WRITE_EDGES];   // stage s holds the token issued s edges before
+    int    token_kept  [WRITE_EDGES];
+    int    token_owner [WRITE_EDGES];
+    int    token_start [WRITE_EDGES];   // the entry whose scan a configuration token starts
+    int    list [$];
+    int    written_peaks [MAX_ENTRIES];
+    int    credit;
+    int    count;
+    int    room;
+    int    clock_edge;
+    int    scanning;
+    int    row_index;
+    int    next_start;
+    int    expected_row;
+    int    resolved;
+    int    matched;
+    int    room_waits;
+    int    read_entry;
+    int    kind;
+    int    kept;
+    int    owner;
+    int    reserve;
+    int    refund;
+    int    writes;
+    int    written;
+    int    row;
+    bit    first_row;
+    bit    final_due;
+    bit    next_full;
+    bit    pop;
+    peak_t data;
+
+    if (stall_cycles != 0) begin
+      fail($sformatf("replay: %0d stall cycles in the run, and the replay covers none", stall_cycles));
+      return;
+    end
+    replay_row.delete();
+    replay_kept.delete();
+    replay_peak.delete();
+    entry_kind.delete();
+    entry_owner.delete();
+    entry_data.delete();
+    for (int e = 0; e < play_released; e++) begin
+      if (result_edge[e] == 0) begin
+        fail($sformatf("replay: event %0d has no result", e));
+        return;
+      end
+      replay_profile(e);
+      replay_expected[e] = 0;
+      replay_last_read[e] = 0;
+      written_peaks[e] = 0;
+    end
+
+    credit = LIST_SLOTS;
+    count = 0;
+    room = LIST_SLOTS;
+    scanning = -1;
+    row_index = 0;
+    next_start = 0;
+    expected_row = 0;
+    first_row = 1'b0;
+    final_due = 1'b0;
+    read_entry = -1;
+    for (int s = 0; s < WRITE_EDGES; s++) begin
+      token_kind[s] = 0;
+      token_kept[s] = 0;
+      token_owner[s] = -1;
+      token_start[s] = -1;
+    end
+    for (int p = 0; p < PASSES; p++) begin
+      pass_out[p] = -1;
+      pass_pending[p] = -1;
+      pass_distance[p] = 0;
+      pass_split[p] = 0;
+    end
+    resolved = 0;
+    room_waits = 0;
+    clock_edge = last_edge[0];
+    while (resolved < play_released) begin
+      if (clock_edge > cycle) begin
+        fail($sformatf("replay: %0d of %0d results still missing at the end of the run", play_released - resolved,
+                       play_released));
+        return;
+      end
+
+      // Output unit
+      if (pass_out[PASSES - 1] >= 0 && entry_kind[pass_out[PASSES - 1]] == KIND_END) begin
+        replay_expected[entry_owner[pass_out[PASSES - 1]]] = clock_edge + RESULT_EDGES;
+        resolved = resolved + 1;
+      end
+
+      // Passes, each fed by the one before, and pass 1 by the list
+      for (int p = PASSES - 1; p >= 0; p--) begin
+        pass_out[p] = replay_pass(p, p == 0 ? read_entry : pass_out[p - 1]);
+      end
+
+      // Pass 1 reads one entry a cycle
+      pop = count != 0;
+      read_entry = pop ? list.pop_front() : -1;
+
+      // Entries of the oldest token in z order, and peaks past the event's limit returned
+      kind = token_kind[WRITE_EDGES - 1];
+      kept = token_kept[WRITE_EDGES - 1];
+      owner = token_owner[WRITE_EDGES - 1];
+      writes = 0;
+      refund = 0;
+      if ((kind & (TOKEN_READ | TOKEN_FINAL)) != 0) begin
+        written = kept < room ? kept : room;
+        room = room - written;
+        refund = kept - written;
+        writes = written;
+        repeat (written) begin
+          list.push_back(new_entry(KIND_PEAK, owner, replay_peak[replay_peak_first[owner] + written_peaks[owner]]));
+          written_peaks[owner] = written_peaks[owner] + 1;
+        end
+      end
+      if ((kind & TOKEN_FINAL) != 0) begin
+        list.push_back(new_entry(KIND_END, owner, data));
+        writes = writes + 1;
+      end
+      if ((kind & TOKEN_CONFIG) != 0) begin
+        data.position = int'(event_merge(play_event[token_start[WRITE_EDGES - 1]]));
+        data.width = int'(event_split(play_event[token_start[WRITE_EDGES - 1]]));
+        list.push_back(new_entry(KIND_CONFIG, -1, data));
+        writes = writes + 1;
+        room = LIST_SLOTS;
+      end
+
+      // Slots that a row or the last hill leaves unused
+      kind = token_kind[HILL_EDGES - 1];
+      kept = token_kept[HILL_EDGES - 1];
+      if ((kind & TOKEN_READ) != 0) begin
+        refund = refund + ROW_SLOTS - kept;
+      end else if ((kind & TOKEN_FINAL) != 0) begin
+        refund = refund + 1 - kept;
+      end
+
+      // Scan issue
+      kind = 0;
+      kept = 0;
+      owner = scanning;
+      reserve = 0;
+      if (scanning >= 0 && row_index < replay_row_count[scanning]) begin
+        row = replay_row[replay_row_first[scanning] + row_index];
+        if (!first_row && row != expected_row) begin
+          kind = TOKEN_GAP;
+          expected_row = row;
+        end else if (credit >= ROW_SLOTS) begin
+          kind = TOKEN_READ;
+          kept = replay_kept[replay_row_first[scanning] + row_index];
+          reserve = ROW_SLOTS;
+          first_row = 1'b0;
+          expected_row = row + 1;
+          row_index = row_index + 1;
+          if (row_index == replay_row_count[scanning]) begin
+            final_due = 1'b1;
+            replay_last_read[scanning] = clock_edge + 1;
+          end
+        end else begin
+          room_waits = room_waits + 1;
+        end
+      end else begin
+        next_full = next_start < play_released && clock_edge >= last_edge[next_start] + FULL_EDGES;
+        if (final_due && next_full && credit >= 3) begin
+          kind = TOKEN_FINAL | TOKEN_CONFIG;
+          reserve = 3;
+        end else if (final_due && credit >= 2) begin
+          kind = TOKEN_FINAL;
+          reserve = 2;
+        end else if (!final_due && next_full && credit >= 1) begin
+          kind = TOKEN_CONFIG;
+          reserve = 1;
+        end
+        if ((kind & TOKEN_FINAL) != 0) begin
+          kept = replay_final[scanning];
+          final_due = 1'b0;
+        end
+        if ((kind & TOKEN_CONFIG) != 0) begin
+          scanning = next_start;
+          next_start = next_start + 1;
+          row_index = 0;
+          first_row = 1'b1;
+        end
+      end
+
+      credit = credit - reserve + refund + int'(pop);
+      count = count + writes - int'(pop);
+      for (int s = WRITE_EDGES - 1; s > 0; s--) begin
+        token_kind[s] = token_kind[s - 1];
+        token_kept[s] = token_kept[s - 1];
+        token_owner[s] = token_owner[s - 1];
+        token_start[s] = token_start[s - 1];
+      end
+      token_kind[0] = kind;
+      token_kept[0] = kept;
+      token_owner[0] = owner;
+      token_start[0] = (kind & TOKEN_CONFIG) != 0 ? scanning : -1;
+      clock_edge = clock_edge + 1;
+    end
+
+    // The first track of each event must find its buffer free, as the replay assumes
+    for (int e = 2; e < play_released; e++) begin
+      if (replay_last_read[e - 2] + FREE_EDGES > first_edge[e] + 1) begin
+        fail($sformatf("replay: event %0d waits for its buffer, which the replay does not cover", e));
+      end
+    end
+
+    matched = 0;
+    for (int e = 0; e < play_released; e++) begin
+      if (result_edge[e] == replay_expected[e]) begin
+        matched = matched + 1;
+      end else begin
+        fail($sformatf("event %0d (%s): result %0d cycles after its last track, the scan and list rules give %0d",
+                       e, event_label[play_event[e]], result_edge[e] - last_edge[e],
+                       replay_expected[e] - last_edge[e]));
+      end
+    end
+    $display("replay: %0d of %0d results at the edge that the scan and list rules give, %0d cycles of waiting for list room",
+             matched, play_released, room_waits);
+    if (room_waits == 0) begin
+      fail("replay: no row waited for list room");
+    end
+  endfunction
 
   task automatic run_case(input bit isolate, input bit stress);
     if (stress) begin
@@ -1911,6 +2325,7 @@ module vtx_tb;
       run_case(1'b1, 1'b0);
       play_events(directed_first, directed_count, 1'b0, 1'b0, -1);
       check_status();
+      check_result_edges();
     end else if (test_name == "latency") begin
       report_latency = 1'b1;
       print_latency = 1'b1;

@@ -1,0 +1,148 @@
+Exact result edges in the edges run
+===================================
+
+Two mutants of ``first_row`` in ``vtx_scan`` (20 and 26 of the draw)
+survived the bench of the mutants and coverage record. Each clears
+``first_row`` when an event's first row waits for list room, so the scan
+feeds a gap row after the configuration token and reads the first row one
+cycle late. The result is unchanged, and the bench held latency only to the
+bound of 252 cycles.
+
+An exact check on the directed events then in the ``edges`` run would not
+have caught them either. In "dense then plateau" the first row waits one
+cycle, but the later rows wait for room as well, and those waits absorb the
+late first read. The mutant delays the first read only when the wait is
+exactly one cycle. With a longer wait the gap row takes a cycle in which
+the read waits anyway.
+
+Changes
+-------
+
+- The latency section of the specification (Emerson-VTX block
+  specification, Budgets, Event latency) now gives the exact edge of each
+  step, the slot credit by which the scan waits for room, and the rule that
+  an entry arriving at a pass that holds another waits one cycle.
+- The bench replays those rules cycle by cycle over every event of the
+  ``edges`` run, from the edges at which the last tracks transferred, with
+  the density and peaks of its own model and ``PEAK_DEPTH`` = 32. Every
+  result must transfer at the replayed edge. The replay fails when the run
+  has a stall, when an event waits for its buffer, or when no row waits for
+  room.
+- Two directed events were added to the ``edges`` run. "long then narrow"
+  fills the list with 29 peaks at the end of a long scan, and the first row
+  of "narrow then weak rows" then waits exactly one cycle for room.
+
+The first replay took the pass delay from the model's pending peaks alone.
+On pairs in which a configuration entry reached a pass that still held the
+previous end entry, it was 4 cycles early, one for each pass. The pass rule
+in the specification now covers any held entry. During development the
+replay was compared with the RTL on all 23 results of the ``edges`` run and
+on 1,232 two-event pairs from a sweep of cluster sizes and row counts (not
+committed), 870 of them with rows that wait for room. No result differed.
+
+Runs
+----
+
+.. code-block:: text
+
+   signoff run signoff/vtx.toml --only lock,design,bench --out build/signoff/h1-function -j 4
+   PASS  bench        12 of 12 items passed, 43 s
+   replay: 23 of 23 results at the edge that the scan and list rules give, 22 cycles of waiting for list room
+
+   signoff run signoff/vtx.toml --only mutants --out build/signoff/h1-mutants -j 4
+   PASS  mutants      2 of 2 items passed, 185 s
+   all      29 of 30 caught
+   control  18 of 20 caught (1 set aside)
+
+   signoff run signoff/vtx.toml --only coverage --out build/signoff/h1-coverage -j 4
+   lines 100 % (776 of 776), branches 99.556 % (224 of 225)
+
+The mutants were also run on a copy of the checkout with the committed
+bench, for the figures before. Coverage was not run again on it, and its
+figures are those of the mutants and coverage record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - committed bench
+     - this bench
+   * - mutants, all
+     - 27 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 18 of 20
+   * - survivors
+     - 3, 20, 26, 91, 100
+     - 3, 91, 100
+   * - lines, branches
+     - 100 %, 99.556 %
+     - 100 %, 99.556 %
+   * - ``edges`` results held to their edge
+     - none
+     - 23 of 23
+
+Mutants 20 and 26 now fail the ``edges`` run, each with this line:
+
+.. code-block:: text
+
+   ERROR at 32970000 ps, cycle 4625: event 22 (built narrow then weak rows): result 140 cycles after its last track, the scan and list rules give 139
+
+We also saw the check fire on the unchanged RTL once, with the last step of
+the replay set one cycle too long in a copy of the bench that was not kept:
+
+.. code-block:: text
+
+   ERROR at 32958000 ps, cycle 4624: event 0 (edges line 1): result 31 cycles after its last track, the scan and list rules give 32
+
+Mutant 3 (bit 8 of kernel increment 6 stuck at 0) survived both runs
+here. The largest tap of increment 6 is 40, so the increment is at most
+``(40 * 63 + 8) >> 4 = 158`` and bit 8 is always zero. The whole sign-off
+run of the anchored layout record proved it equivalent and drew another in
+its place. In the two runs above its proof left an empty log, so the command did
+not decide it, and it counts as a survivor.
+
+Mutant 91 is equivalent at the ports
+------------------------------------
+
+Mutant 91 makes the output unit treat every valid entry as a peak, whatever
+its kind. No port can tell:
+
+- A configuration entry behaves as before, because in both registers that
+  the peak test enables (the count and the leader) the configuration branch
+  comes first.
+- An end entry now also enables those two registers, which can load a count
+  and a leader that include it. The result register loads at that same edge
+  from the values before it, so the event's result is unchanged, and
+  ``res_valid`` depends only on the end entry and ``res_ready``.
+- The next entry to reach the output unit after an end entry is the next
+  event's configuration entry, because the scan writes each event's
+  configuration entry before its rows and its end entry after them, and the
+  list and passes keep their order (Emerson-VTX block specification, Micro-architecture, Scan,
+  Peak list, and Merge passes and output). It clears the count and the lead
+  weight before any later peak or end entry. A leftover lead position is
+  read only when the count is not zero, and then a peak after the
+  configuration entry has led and loaded its own position.
+- After ``rst_n`` the first entry at the output unit is again a
+  configuration entry, and stall cycles freeze both designs alike.
+
+In this RTL the mutant changes no register value at all. The end entry
+leaves the scan with every field zero and is never marked split, so its
+vertex weight of 0 is above no threshold, and the count and leader load
+their own values. The command's proof does not decide it in its time, so it
+stays a survivor in the figures.
+
+Not checked
+-----------
+
+- Only the ``edges`` run is held to exact edges. The other runs keep the
+  bound of 252 cycles, and the replay covers no stall and no wait for a
+  buffer.
+- The replay holds at ``PEAK_DEPTH`` = 32 only. At another depth the room
+  waits change.
+- The step depths come from the pipeline of the RTL as the specification
+  lists it. The replay checks that the RTL keeps to them and to the room and
+  pass rules, not that those depths are the only right ones.
+- Mutant 100, the hill-stage clock-gate enable stuck on, still survives.
+- The gate-level runs of the bench were not repeated.
