@@ -184,9 +184,13 @@ proc anchor_banks {} {
   # CELLS AT THE SRAM PINS
   set anchor_cells {}
   set placed [dict create]
+  # Tie cells of the SRAMs' unused inputs go two rows further out, since one
+  # that the placer put across an SRAM row was moved to the spine and drove
+  # a 540 um net to its BIST pin
   foreach key $srams {
     lassign [split $key ,] bank buffer
     set count 0
+    set tie_count 0
     foreach iterm [$sram($bank,$buffer) getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
@@ -195,15 +199,20 @@ proc anchor_banks {} {
         if {![$other isOutputSignal]} continue
         set inst [$other getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+        if {[$master isBlock]} continue
         if {[dict exists $placed [$inst getName]]} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
-        $inst setLocation [anchor_snap $x [$core xMin] $site_width] \
-          [anchor_row_y $bank [expr {3 + $count % 3}] $row_height]
+        if {[string match sg13g2_tie* [$master getName]]} {
+          set row [expr {7 + $tie_count % 2}]
+          incr tie_count
+        } else {
+          set row [expr {3 + $count % 3}]
+          incr count
+        }
+        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank $row $row_height]
         dict set placed [$inst getName] 1
         lappend anchor_cells $inst
-        incr count
       }
     }
   }
