@@ -5,6 +5,7 @@ CONFIG := signoff/vtx.toml
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
 
@@ -101,4 +102,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad
+	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad

@@ -73,3 +73,13 @@ reason = "res_z0 is a bin centre, four times the bin plus two in z0 units, so it
 what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"
+
+# HAND-OFF VIEWS
+# Committed copies of the abstract and the timing views, built by make handoff
+[[rebuilt]]
+committed = "views/vtx.lef"
+built = "build/handoff/vtx.lef"
+
+[[rebuilt]]
+committed = "views/vtx_*.lib"
+built = "build/handoff/vtx_*.lib"

@@ -1,0 +1,483 @@
+Emerson-VTX integration notes
+=============================
+
+Emerson-VTX is a flat hard macro of 1779.36 x 1373.40 um in IHP SG13G2,
+placed once on the correlator chip. It takes tracks on its west edge,
+returns one result per event on its east edge, and is programmed over an
+AHB-Lite slave on its north edge. The core clock ``clk`` runs at 140.28 MHz
+(7.128 ns) and ``hclk`` at 80 MHz, asynchronous to each other. Signals use
+Metal2 to Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is free
+for the chip. Function, ports and registers are given in :doc:`specification`
+and :doc:`interface`.
+
+The block is not signed off. These notes and the views describe its best
+routed layout so far, the layout of the repair-margins run (run record
+*Whole sign-off run of the anchored layout*, section *Next step tried: repair
+margins*), whose partial sign-off ran at commit 7f70227. Figures taken from
+the views were measured by the hand-off run of run record *Hand-off views*.
+Figures that sign-off measures come from the latest sign-off run that
+measured them, named at each. All of them will change with the closing run.
+
+Views
+-----
+
+``make handoff`` builds every view from one final routed database, the
+flow's by default. ``HANDOFF_RESULTS`` points it at another results folder,
+such as the ECO stage's once that stage is used. The views land in
+``build/handoff``, and ``make views`` copies the LEF and both Liberty views
+into ``views/``, where sign-off's rebuilt check holds them equal to a new
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``vtx.gds``
+     - the flow's GDS, with the SRAMs' layout merged from the kit
+   * - abstract
+     - ``vtx.lef``, committed
+     - pins on their layers and edges, VDD and VSS as TopMetal1 straps,
+       obstructions over the whole die on Metal1 to Metal5 and TopMetal1,
+       cut back from every pin by that layer's spacing, and nothing on TopMetal2
+   * - timing
+     - ``vtx_slow_1p08V_125C.lib``, ``vtx_fast_1p32V_m40C.lib``, committed
+     - the functional mode at each corner, one corner per session
+   * - netlist
+     - ``vtx.v``
+     - every cell with a function, without supplies
+   * - netlist with physical cells
+     - ``vtx.physical.v``
+     - also the fill, decap and antenna cells, with their supply pins
+   * - parasitics
+     - ``vtx.slow.spef``, ``vtx.fast.spef``
+     - one extraction with the flow's rules, capacitance scaled to 1.12
+       (max RC) and 0.88 (min RC) by its ``*C_UNIT`` line, as sign-off reads it
+   * - constraints
+     - ``vtx_func.CORNER.sdc``, ``vtx_shift.CORNER.sdc``
+     - each mode as sign-off reads it, with every port delay counted from the
+       clock port (see `Port timing`_)
+
+``make port-check`` holds the LEF, both Liberty views and the netlist to the
+same 29 ports (165 bits) with the same directions and widths, and VDD and VSS
+as supply pins of the LEF and both views. ``make port-check-views`` does the
+same for the committed views against the RTL, without a layout.
+
+Pins
+----
+
+Pins are 0.20 x 0.72 um rectangles at the die edge, on Metal3 on the west and
+east edges and on Metal2 on the north and south edges. Positions are pin
+centres, measured from the die's lower left corner. The scan pins are fixed.
+The flow's pin placer puts every other pin again in each run, within its
+interface's region: the middle band on the west and east edges, the spine on
+the north edge, the first 40 um of the core's south edge for ``clk`` and
+``rst_n``, and the next 120 um for ``scan_en`` and ``test_mode``. Those
+positions can therefore move with the closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - direction
+     - layer
+     - position (um)
+   * - south, southwest corner
+     - ``clk``
+     - in
+     - Metal2
+     - x 48.48
+   * - south, southwest corner
+     - ``rst_n``
+     - in
+     - Metal2
+     - x 49.44
+   * - south
+     - ``scan_en``, ``test_mode``
+     - in
+     - Metal2
+     - x 128.16, 169.44
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Metal2
+     - see `Scan`_
+   * - west
+     - ``trk_z0[11:0]``, ``trk_weight[5:0]``, ``trk_class[1:0]``,
+       ``trk_last``, ``trk_valid``
+     - in
+     - Metal3
+     - y 887.46 to 905.94
+   * - west
+     - ``trk_ready``
+     - out
+     - Metal3
+     - y 905.10
+   * - east
+     - ``res_z0[11:0]``
+     - out
+     - Metal3
+     - y 467.46 to 623.70
+   * - east
+     - ``res_weight[17:0]``, ``res_count[5:0]``
+     - out
+     - Metal3
+     - y 624.54 to 721.98
+   * - east
+     - ``res_ready``, ``res_valid``
+     - in, out
+     - Metal3
+     - y 722.82, 723.66
+   * - north
+     - ``hclk``
+     - in
+     - Metal2
+     - x 739.68
+   * - north
+     - ``hrdata[31:0]``, ``hready``, ``hreadyout``, ``hresetn``, ``hresp``,
+       ``hsel``, ``hsize[2:0]``, ``hwrite``, ``haddr[7:0]``
+     - in, out
+     - Metal2
+     - x 732.96 to 798.24
+   * - north
+     - ``hwdata[31:0]``, ``htrans[1:0]``
+     - in
+     - Metal2
+     - x 779.04 to 1045.92
+
+``clk`` and ``rst_n`` sit in the southwest corner, beside the chip's jitter
+cleaner and link receivers.
+
+Clocks and resets
+-----------------
+
+Port budgets count from the block's mean register arrival, so the chip's
+registers on the port paths should take their clock about as late after the
+block's clock pin as that mean. The Liberty views carry the earliest and latest
+register as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
+pin, without derates and with an ideal edge at the pin. Sign-off's mean
+arrival, against which the port budgets count, includes the ``sg13g2_buf_4``
+that drives the clock port in the constraints and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest and latest register, rising (views)
+     - mean arrival (sign-off)
+   * - ``clk``
+     - slow
+     - 1.517 to 1.979 ns
+     - 2.037 ns
+   * - ``clk``
+     - fast
+     - 0.696 to 0.905 ns
+     - 0.888 ns
+   * - ``hclk``
+     - slow
+     - 0.644 to 0.660 ns
+     - 0.738 ns
+   * - ``hclk``
+     - fast
+     - 0.279 to 0.292 ns
+     - 0.311 ns
+
+The mean arrivals and the port windows are from the partial sign-off at
+commit 7f70227. Registers on port paths lie within 117 ps of the mean of
+``clk`` and 8 ps of that of ``hclk`` at slow (limit 500 ps), and the skew over
+all ``clk`` sinks is 0.463 ns (limit 0.6 ns).
+
+Each reset may be asserted alone, and the other domain keeps running
+(:doc:`interface`, section Resets):
+
+- ``rst_n`` alone resets the core domain. Events in flight are lost without a
+  result, both event buffers are cleared in 128 cycles, and ``trk_ready`` and
+  ``res_valid`` stay low until the sweep ends. The AHB slave keeps its
+  registers and keeps answering. ``rst_n`` is asserted asynchronously and
+  released through the two flops of ``vtx_reset_sync`` on ``clk``, so the
+  chip may release it at any time while ``clk`` runs. Its paths are bounded by
+  one core period from the port with clock latency ignored, and have no hold
+  relation. The views carry it as a setup arc to ``clk`` (-0.765 ns at slow),
+  and the chip's constraints should give it the same bound of one core
+  period instead.
+- ``hresetn`` alone returns the registers to their reset values, and no
+  transfer is taken while it is low. On release the AHB side sends one update,
+  and the core takes the reset values at the next scan that starts after it.
+  ``hresetn`` is the asynchronous reset of the ``hclk`` registers of
+  ``vtx_regs`` with no synchronizer, because one would lose a transfer in the
+  first cycle after release. Its release must therefore come from an ``hclk``
+  register of the AHB system and meet the north budget of 5.6 ns. The views
+  carry it as setup and hold arcs to ``hclk`` (1.554 and 0.122 ns at slow).
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. Inputs
+are driven by ``sg13g2_buf_4`` and outputs load 10 fF. Every input but
+``res_ready`` and the resets goes straight to a register, and every output
+comes from a register. ``res_ready`` feeds the stall, which reaches every
+clock-gate enable and the MEN, REN and WEN pins of the eight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - setup, hold or clock to output (views, slow)
+     - same (views, fast)
+     - least port slack with derates (slow, fast)
+   * - track input
+     - 2.85 ns in
+     - setup at most 0.621 ns, hold at most 1.269 ns
+     - 0.130 ns, 0.597 ns
+     - setup 1.119 and 2.926 ns, hold 0.515 and 0.151 ns
+   * - ``trk_ready``
+     - 2.85 ns out
+     - 2.434 to 2.462 ns
+     - 1.057 to 1.068 ns
+     - max 3.621 and 3.879 ns, min 0.327 and 0.111 ns
+   * - result output
+     - 3.55 ns out
+     - 2.238 to 2.368 ns
+     - 0.998 to 1.050 ns
+     - max 3.020 and 3.197 ns, min 0.141 and 0.054 ns
+   * - ``res_ready``
+     - 3.2 ns in
+     - setup 1.258 ns, hold 0.846 ns
+     - 0.420 ns, 0.470 ns
+     - setup 0.160 and 2.296 ns, hold 0.927 and 0.274 ns
+   * - AHB inputs
+     - 5.6 ns in
+     - setup at most 2.076 ns, hold at most 0.186 ns
+     - 0.750 ns, 0.092 ns
+     - setup 3.518 and 5.384 ns, hold 0.421 and 0.134 ns
+   * - AHB outputs
+     - 5.6 ns out
+     - 1.185 to 1.439 ns
+     - 0.499 to 0.597 ns
+     - max 5.783 and 6.219 ns, min 0.376 and 0.129 ns
+
+The figures are from the hand-off run. Setup and hold are against an ideal
+edge at the clock pin and hold no uncertainty. The port slacks are the
+block's flat timing with the boundary constraints and the mode's derates,
+without drivers. Every port meets its budget at both corners. The setup
+misses of the block (see `Known limitations`_) are all inside it.
+
+The Liberty views model only the paths between ports and registers. The
+eight SRAMs are inside the block, no SRAM pin reaches its edge, and their
+paths appear in no arc. Inside the block they were timed as black boxes by
+the kit's Liberty. The views hold the functional mode alone, with
+``scan_en`` and ``test_mode`` at 0, so those two pins have no arc and the
+shift mode is timed by its constraints only.
+
+Each view was timed against the block at its corner in the hand-off run.
+Without derates, every setup and hold time and every clock to output time of
+the views agrees with the block's flat timing within 0.7 ps at slow and
+0.6 ps at fast. The views hold no derates, because the timing model leaves
+them out:
+
+- With the chip's 5% derates on the block instance, clock to output agrees
+  within 1 ps.
+- Setup and hold times of the inputs then come out smaller than the block's
+  own timing with derates, by up to 190 ps of setup and 133 ps of hold at slow
+  (80 and 59 ps at fast). The chip must keep that margin on its paths into the
+  block, or hold its launch to the port budgets of the boundary constraints,
+  which sign-off checks with derates.
+
+The boundary constraints, ``vtx_func.CORNER.sdc`` and ``vtx_shift.CORNER.sdc``,
+are each mode as sign-off reads it with the port delays moved to the clock
+ports. Each delay that counts from a register's clock arrival gets that
+arrival at the corner added (inputs) or taken off (outputs), late for
+``-max`` and early for ``-min``. The track input's 2.85 ns, for example,
+reads 4.989 ns from the ``clk`` edge at slow and 3.782 ns at fast.
+
+Power
+-----
+
+VDD and VSS are 4 um TopMetal1 straps that run the whole height of the die
+at a 60 um pitch, and are the block's supply pins. VDD straps are centred at
+x = 50.08 + 60k um (29 straps, up to 1730.08 um) and VSS straps at
+x = 20.08 + 60k um (30 straps, up to 1760.08 um). The standard-cell rails on
+Metal1 join them, and Metal5 straps over each SRAM join its Metal4 supply
+pins to them. ``VDDARRAY!`` joins VDD.
+
+The chip's TopMetal2 straps are expected to run east to west in VDD and VSS
+pairs at a 100 um pitch, VDD centred at y = 50 + 100k um and VSS at
+y = 100k um. Static IR drop was analysed with each rail fed at every crossing
+of such a strap with a block strap of the same net (406 points on VDD, 390 on
+VSS, listed in ``signoff/vtx.power.toml``). Another strap plan needs that
+file written again by ``scripts/power_sources.py`` and the drop analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop at slow
+     - left of the 3% for the chip
+   * - VDD
+     - 0.589 mV (0.055%)
+     - 2.945% (31.8 mV of 32.4 mV)
+   * - VSS
+     - 0.704 mV (0.065%)
+     - 2.935% (31.7 mV of 32.4 mV)
+
+The drops come from the whole sign-off at commit 6bc34b2 on the layout of the
+anchor run before the repair margins, since no later run analysed the grid.
+The grid is the same in both layouts. The two levels' drops add, so the
+chip's own drop to its TopMetal2 straps above the block must stay within
+what is left.
+
+The workload run (``+test=workload``, one event every 252 cycles) draws
+37.76 mW at slow in that same sign-off: 29.35 mW internal, 8.36 mW switching
+and 0.06 mW leakage, of which 13.87 mW is the clocks and 9.49 mW the SRAMs.
+That is 35 mA at 1.08 V. Glitch power is left out, because the activity comes
+from a simulation without cell delays.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, stitched by location after
+placement. No chain ends on a synchronizer's first stage and no chain is
+inverted. Lengths are from ``scripts/scan_chains.py`` on the handed-off
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk``
+     - 871
+     - 135.84
+     - 140.64
+   * - 1
+     - ``clk``
+     - 871
+     - 386.88
+     - 391.68
+   * - 2
+     - ``clk``
+     - 871
+     - 638.40
+     - 643.20
+   * - 3
+     - ``clk``
+     - 872
+     - 889.92
+     - 894.72
+   * - 4
+     - ``clk``
+     - 871
+     - 1140.96
+     - 1145.76
+   * - 5
+     - ``clk``
+     - 871
+     - 1392.48
+     - 1397.28
+   * - 6
+     - ``clk``
+     - 872
+     - 1643.52
+     - 1648.32
+   * - 7
+     - ``hclk``
+     - 138
+     - 919.68
+     - 924.48
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz
+(40 ns), with 30% of the period for the tester on every port. ``scan_en``
+drives the test enable of every clock gate and holds the SRAMs' MEN pins
+low, so shifting never writes the arrays. ``test_mode`` bypasses the reset
+synchronizer, so that ``rst_n`` reaches the core flops directly. Both are 0
+in functional mode, where sign-off holds them by case analysis.
+
+The SRAMs are outside the chains. Each is tied as its datasheet asks, in
+``vtx_sram``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - tied to
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_BIST_EN``, ``B_BIST_EN`` and every other BIST input
+     - 0
+   * - ``A_BM``, ``B_BM`` (bit masks)
+     - all ones
+   * - ``A_WEN``, ``A_DIN`` (port A only reads)
+     - 0
+   * - ``B_REN`` (port B only writes)
+     - 0
+   * - ``A_ADDR[7]``, ``B_ADDR[7]``
+     - 0, so the upper 128 words are spare
+
+Chip checks
+-----------
+
+The block's sign-off leaves the following to the chip:
+
+- DRC with the SRAMs' full layout. The block's DRC read the SRAMs as black
+  boxes and did not check density.
+- LVS with the SRAMs' full netlists from the kit. The block's LVS also read
+  them as black boxes. ``vtx.physical.v`` holds every cell with its supply
+  pins.
+- Density fill over the block. The block holds fill cells but no metal or
+  active fill, and its obstructions cover only routing.
+- Antennas across the block's edge. The abstract has no antenna values, so
+  the chip's router and antenna check do not see the gates behind the block's
+  input pins. We suggest a diode cell (``sg13g2_antennanp``) beside each of
+  the block's inputs and beside each gate that a block output drives, and an
+  antenna check on the merged GDS.
+- TopMetal2 straps over the block on the plan of `Power`_, or the drop
+  analysis again for another plan.
+- Flat timing of the chip with ``vtx.v`` and the SPEF of each corner, because
+  the views hold no derates.
+
+Known limitations
+-----------------
+
+Every item that fails sign-off stands in ``signoff/pending``. Its rows, with
+their figures from the whole sign-off at commit 6bc34b2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - on the handed-off layout (partial sign-off at 7f70227)
+   * - setup, functional mode, slow
+     - -1.185 ns, 160 of 12,972 endpoints, 102.4 ns in all
+     - -0.455 ns, 122 endpoints, 28.04 ns in all
+   * - slew, capacitance and fanout
+     - 51 slew pins (worst SRAM ``A_ADDR[6]``, 0.917 ns against 0.595 ns)
+       and 9 capacitance pins (422 fF against 300 fF) at slow, 1 slew and 7
+       capacitance pins at typical, 3 capacitance pins at fast
+     - 7 slew pins (2.674 ns against 2.507 ns) and 2 capacitance pins
+       (330 fF) at slow, typical and fast clean
+   * - clock levels (own clock script)
+     - sinks at 8 to 15 gate and buffer levels, not one depth
+     - not measured again
+
+The handed-off layout also misses hold by 6 ps at fast at one endpoint,
+bank 1 ``a3_word[1]`` to SRAM ``B_ADDR[1]``, which no pending row lists yet,
+because only the partial sign-off has seen it. Further limits:
+
+- The views carry no derates (see `Port timing`_), and there is no view at
+  the typical corner.
+- The fast SRAM Liberty of the kit is at -55 C. The block's fast corner, its
+  view and sign-off use it with the standard cells at -40 C.
+- The SPEF files keep the extraction's values and scale them by their
+  ``*C_UNIT`` line, so a reader must honour that line.
+- The ECO stage is not used, so the views come from the flow's final
+  database.

@@ -1,0 +1,86 @@
+# HAND-OFF VIEWS
+# Built from one final routed database, the flow's by default.
+# HANDOFF_RESULTS points at the ECO stage's results once that stage is used.
+HANDOFF_RESULTS ?= $(FLOW_FINAL)
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_MODES = func shift
+HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_%.lib)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode).%.sdc))
+HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,block view block_ocv view_ocv,$(HANDOFF)/timing/$(kind).$(corner).txt))
+HANDOFF_RUN = $(FLOW_ORFS) WORK_HOME=$(abspath $(HANDOFF)/work) NUM_CORES=2 \
+  HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) HANDOFF_DIR=$(abspath $(HANDOFF)) run
+# The flow's short corner name (slow, fast) of a full one
+handoff_corner = $(firstword $(subst _, ,$(1)))
+
+VIEWS_LIBERTY = $(HANDOFF_CORNERS:%=views/vtx_%.lib)
+
+# The timing model's constraints stay for the chip's own checks of the views
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_func_model.%.sdc)
+
+.PHONY: handoff views port-check port-check-views port-check-bad view-timing
+
+handoff: $(HANDOFF)/vtx.gds $(HANDOFF)/vtx.lef $(HANDOFF)/vtx.physical.v $(HANDOFF_LIBERTY) $(HANDOFF_SDC) port-check view-timing
+
+# GDS
+# The flow's GDS already holds the SRAMs' layout
+$(HANDOFF)/vtx.gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT, NETLISTS AND PARASITICS
+$(HANDOFF)/vtx.lef $(HANDOFF)/vtx.v $(HANDOFF)/vtx.physical.v $(HANDOFF)/vtx.slow.spef $(HANDOFF)/vtx.fast.spef &: \
+    $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl flow/layer_rc.tcl
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_layout
+
+# CONSTRAINTS AT THE BOUNDARY
+# Each mode at each corner, and for the timing model the functional mode
+# without driving cells
+$(HANDOFF)/vtx_func.%.sdc $(HANDOFF)/vtx_func_model.%.sdc: $(HANDOFF)/vtx.slow.spef constraints/vtx_func.sdc flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) HANDOFF_MODE=func HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_func_$*
+
+$(HANDOFF)/vtx_shift.%.sdc: $(HANDOFF)/vtx.slow.spef constraints/vtx_shift.sdc flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) HANDOFF_MODE=shift HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_shift_$*
+
+# LIBERTY
+# One session for each corner, which also times the block at its ports
+$(HANDOFF)/vtx_%.lib $(HANDOFF)/timing/block.%.txt $(HANDOFF)/timing/block_ocv.%.txt: $(HANDOFF)/vtx_func_model.%.sdc flow/handoff_liberty.tcl scripts/view_timing_report.tcl
+	$(HANDOFF_RUN) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/handoff_liberty.tcl) RUN_LOG_NAME_STEM=handoff_liberty_$*
+
+# VIEWS AGAINST THE BLOCK
+$(HANDOFF)/timing/view.%.txt $(HANDOFF)/timing/view_ocv.%.txt: $(HANDOFF)/vtx_%.lib $(HANDOFF)/vtx.lef $(HANDOFF)/vtx.v scripts/view_timing.tcl scripts/view_timing_report.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_RUN) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath scripts/view_timing.tcl) RUN_LOG_NAME_STEM=view_timing_$*
+
+view-timing: $(HANDOFF_TIMING)
+	$(PYTHON) scripts/view_timing.py --out $(HANDOFF)/timing/comparison.txt $(HANDOFF_TIMING)
+
+port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v
+	$(PYTHON) scripts/port_check.py --lef $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY:%=--liberty %) --verilog $(HANDOFF)/vtx.v
+
+# COMMITTED VIEWS
+# Copied from the hand-off build; sign-off's rebuilt check holds them equal
+views: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY)
+	mkdir -p views
+	cp $^ views/
+
+# The committed views against the RTL's ports, which needs no layout
+port-check-views:
+	$(PYTHON) scripts/port_check.py --lef views/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+
+# Each bad copy must fail: a pin of the LEF turned round, and a bit gone from
+# one Liberty bus
+port-check-bad:
+	mkdir -p build/port-check
+	sed '/^  PIN trk_last$$/,/^  END trk_last$$/s/DIRECTION INPUT/DIRECTION OUTPUT/' views/vtx.lef > build/port-check/vtx.lef
+	! cmp -s views/vtx.lef build/port-check/vtx.lef
+	! $(PYTHON) scripts/port_check.py --lef build/port-check/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	sed '/^    pin("res_z0\[5\]") {$$/,/^    }$$/d' views/vtx_fast_1p32V_m40C.lib > build/port-check/vtx_fast_1p32V_m40C.lib
+	! cmp -s views/vtx_fast_1p32V_m40C.lib build/port-check/vtx_fast_1p32V_m40C.lib
+	! $(PYTHON) scripts/port_check.py --lef views/vtx.lef --liberty views/vtx_slow_1p08V_125C.lib \
+	  --liberty build/port-check/vtx_fast_1p32V_m40C.lib --verilog rtl/vtx.sv
