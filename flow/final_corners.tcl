@@ -34,11 +34,18 @@ foreach corner [get_scenes] {
   }
 }
 close $fh
+
+# WORST ENDPOINTS
+set fh [open $::vtx_corner_report a]
 foreach corner [get_scenes] {
-  foreach mm {max min} {
-    report_checks -scenes $corner -path_delay $mm -format end -group_path_count 10 \
-      -endpoint_path_count 1 -digits 3 >> $::vtx_corner_report
+  foreach {check mm} {setup max hold min} {
+    foreach path [find_timing_paths -scenes $corner -path_delay $mm -sort_by_slack \
+        -group_path_count 50 -endpoint_path_count 1] {
+      puts $fh [format "endpoint %s %s %s %.4f" $corner $check \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
   }
 }
+close $fh
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::vtx_corner_report
 puts "final_corners: $::vtx_corner_report written"
