@@ -5,13 +5,14 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 
-# The flow ends each incremental global route without -allow_congestion, which
-# stops the run on the overflow that is passed to the detailed router on
-# purpose (GRT-0116), so the flag is added to those calls
+# The flow starts and ends each incremental global route without
+# -allow_congestion, which stops the run on the overflow that is passed to the
+# detailed router on purpose (GRT-0116 at the end, GRT-0232 when a repair
+# between the two reroutes a net), so the flag is added to those calls
 if {[info commands ::vtx_global_route] eq ""} {
   rename ::global_route ::vtx_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    if {("-start_incremental" in $args || "-end_incremental" in $args) && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     ::vtx_global_route {*}$args
