@@ -7,7 +7,7 @@ CONFIG := signoff/vtx.toml
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
 
 all: test
 
@@ -51,8 +51,13 @@ scan-shift-bad:
 floorplan-check: $(FLOW_BUILD)/place.odb
 	bash tests/checks/run_check.sh floorplan $(FLOW_BUILD)/place.odb
 
+# The final tree, extracted with sign-off's RC corners
 clock-check:
-	bash tests/checks/run_check.sh clock $(FLOW_RESULTS)/4_cts.odb
+	bash tests/checks/run_check.sh clock $(FLOW_FINAL)/6_final.odb LAYER_PARASITICS_FILE=$(abspath $(FLOW_RC))
+
+# Four delay cells in front of one SRAM clock pin must fail the skew
+clock-check-bad:
+	bash tests/checks/demo.sh clock_delay
 
 hold-share:
 	bash tests/checks/run_check.sh hold_share $(FLOW_FINAL)/6_final.odb

@@ -496,6 +496,13 @@ within 500 ps of the mean arrival. ``hclk`` gets its own small tree from the
 north edge. The constraints are read again after the tree, so that port
 budgets count from the mean clock arrival, and only then is timing repaired.
 
+The skew limit holds for two figures, both with the 5% derates in. One is the
+spread of the late insertion delay over every core sink. The other is the
+timer's skew between the launching and the capturing register of each path,
+late against early arrival with the common path pessimism removed. Clock
+gates are not sinks, so the enable check of a gate, which takes the clock
+ahead of its branch, counts in neither.
+
 Power grid
 ~~~~~~~~~~
 

@@ -2,6 +2,7 @@
 set max_insertion 2.7                       ;# ns, clk, slow corner
 set max_skew 0.6                            ;# ns, clk
 set max_window 0.5                          ;# ns, port registers and SRAM clock pins from the mean
+set pair_paths 5                            ;# setup and hold paths kept per endpoint
 set port_patterns {trk_* res_*}
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -21,15 +22,21 @@ foreach name {VTX_CHECK_DB SLOW_LIB_FILES PLATFORM_DIR} {
 set sdc_file [file normalize [file join [file dirname [info script]] .. constraints vtx_func.sdc]]
 
 if {[catch {
+  define_corners slow
   foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
   }
   read_db $::env(VTX_CHECK_DB)
   set ::env(VTX_SCAN_FREE) 0
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Sign-off's RC corner where the flow gives it (flow/layer_rc.tcl)
+  if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
 } message]} {
   item load error - 0
   detail $message
@@ -47,7 +54,10 @@ foreach net [$block getNets] {
 }
 guarded parasitics {
   if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The timer reads extracted parasitics only from a SPEF file
+    # Sign-off's capacitance scale per corner, from flow/layer_rc.tcl
+    file mkdir $::env(OBJECTS_DIR)
+    ::vtx_rc::extract_and_read [file join $::env(OBJECTS_DIR) check_clock.spef]
     set parasitics extracted
   } else {
     estimate_parasitics -placement
@@ -82,17 +92,20 @@ proc trace_clock {clock} {
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "no clock port $clock"
   }
-  set front [list [list [$port getNet] 0]]
+  set front [list [list [$port getNet] 0 "" ""]]
   set visited {}
   while {[llength $front]} {
     set next {}
     foreach entry $front {
-      lassign $entry net levels
+      lassign $entry net levels parent driver
       if {[dict exists $visited $net]} continue
       dict set visited $net 1
+      set ::parent_net($net) $parent
+      set ::driver_pin($net) $driver
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
         if {[info exists ::register_pin($iterm)]} {
           lappend ::sinks($clock) [list $iterm $levels]
           set ::sink_levels($clock,$iterm) $levels
@@ -100,7 +113,7 @@ proc trace_clock {clock} {
         } elseif {[pass_through $iterm]} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [list [$output getNet] [expr {$levels + 1}]]
+              lappend next [list [$output getNet] [expr {$levels + 1}] $net $output]
             }
           }
         } else {
@@ -174,22 +187,25 @@ proc measure {clock} {
 guarded clk {
   measure clk
   set insertion $stats(clk,max)
-  set skew [expr {$stats(clk,max) - $stats(clk,min)}]
+  set spread [expr {$stats(clk,max) - $stats(clk,min)}]
   item clk_insertion_max_ns [format %.3f $insertion] [format <=%.2f $max_insertion] [expr {$insertion <= $max_insertion}]
   detail "latest $stats(clk,latest)"
   item clk_insertion_min_ns [format %.3f $stats(clk,min)] none 1
   detail "earliest $stats(clk,earliest)"
   item clk_mean_arrival_ns [format %.3f $stats(clk,mean)] none 1
-  item clk_skew_ns [format %.3f $skew] [format <=%.2f $max_skew] [expr {$skew <= $max_skew}]
+  item clk_insertion_spread_ns [format %.3f $spread] [format <=%.2f $max_skew] [expr {$spread <= $max_skew}]
 
-  # The bar applies to late arrivals at every sink. The spread of the late
-  # maximum over the early minimum adds the OCV derates and is given for the record.
+  # Late maximum less early minimum over every sink, no pair or common path
+  # taken into account, for the record
   set early ""
   foreach entry $sinks(clk) {
-    set value [get_property $register_pin([lindex $entry 0]) arrival_min_rise]
+    set iterm [lindex $entry 0]
+    set value [get_property $register_pin($iterm) arrival_min_rise]
+    set early_arrival($iterm) $value
     if {$early eq "" || $value < $early} { set early $value }
   }
   item clk_skew_late_early_ns [format %.3f [expr {$insertion - $early}]] none 1
+
   lassign $stats(clk,levels) low high
   item clk_levels $low..$high equal [expr {$low == $high}]
   if {$low != $high} {
@@ -200,6 +216,86 @@ guarded clk {
     }
     detail "sinks by level: [join [lmap level [lsort -integer [dict keys $histogram]] { string cat $level: [dict get $histogram $level] }] {, }]"
   }
+}
+
+# REGISTER PAIR SKEW
+# Skew between the launching and capturing sink of each path, derates in and
+# common path pessimism removed. Pairs come from the worst setup and hold
+# paths of every endpoint. Clock gate enables are left out, because a gate
+# takes the clock ahead of its branch by design.
+proc clock_chain {net} {
+  if {![info exists ::chain($net)]} {
+    if {$::parent_net($net) eq ""} {
+      set ::chain($net) [list $net]
+    } else {
+      set ::chain($net) [concat [clock_chain $::parent_net($net)] [list $net]]
+    }
+  }
+  return $::chain($net)
+}
+
+# Late less early arrival at the last pin that both sinks' clock paths share
+proc common_pessimism {launch capture} {
+  set first [clock_chain [$launch getNet]]
+  set second [clock_chain [$capture getNet]]
+  set common ""
+  foreach a $first b $second {
+    if {$a ne $b} break
+    set common $a
+  }
+  set driver $::driver_pin($common)
+  if {$driver eq ""} { return 0.0 }
+  if {![info exists ::pessimism($driver)]} {
+    set pin [get_pins [pin_name $driver]]
+    set ::pessimism($driver) [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+  }
+  return $::pessimism($driver)
+}
+
+guarded clk_skew_ns {
+  if {![info exists stats(clk,max)]} {
+    error "no clk sinks to measure"
+  }
+  set pairs [dict create]
+  foreach delay {max min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+        -endpoint_path_count $pair_paths -unique_paths_to_endpoint] {
+      # The data path's pins run back from the endpoint through the
+      # launching register to the clock port
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} continue
+      set pins [[$path path] pins]
+      set index [lsearch -exact $pins $start]
+      if {$index < 0 || $index + 1 >= [llength $pins]} continue
+      set launch [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
+      if {![info exists sink_levels(clk,$launch)]} continue
+      set target [$path target_clk_path]
+      if {$target eq "NULL" || $target eq ""} continue
+      set capture [sta::sta_to_db_pin [$target pin]]
+      if {![info exists sink_levels(clk,$capture)]} continue
+      dict set pairs "$launch $capture" 1
+    }
+  }
+  if {[dict size $pairs] == 0} {
+    error "no register to register path on clk"
+  }
+  set worst ""
+  foreach pair [dict keys $pairs] {
+    lassign $pair launch capture
+    set credit [common_pessimism $launch $capture]
+    set setup [expr {$arrival($launch) - $early_arrival($capture) - $credit}]
+    set hold [expr {$arrival($capture) - $early_arrival($launch) - $credit}]
+    foreach {check value} [list setup $setup hold $hold] {
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+        set worst_pair [list $check $launch $capture $credit]
+      }
+    }
+  }
+  item clk_skew_ns [format %.3f $worst] [format <=%.2f $max_skew] [expr {$worst <= $max_skew}]
+  lassign $worst_pair check launch capture credit
+  detail [format "%s, launch %s, capture %s, common path credit %.3f ns" $check [pin_name $launch] [pin_name $capture] $credit]
+  detail "[dict size $pairs] launch and capture pairs"
 }
 
 # PORT REGISTERS
