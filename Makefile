@@ -92,13 +92,14 @@ test: check-generated test-model function four-state
 ci: test
 
 # WHOLE SIGN-OFF
-# Builds to GDS, then runs every own script and the sign-off command, and fails
-# at the end if any of them failed
+# Builds to GDS, then runs every own script, the hand-off views and the
+# sign-off command, and fails at the end if any of them failed
 OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization outline-check
 
 signoff: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(SIGNOFF) run $(CONFIG) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -1,127 +1,228 @@
-# ECO ON THE ROUTED DATABASE
-# Repairs what is left after detailed routing with the parasitics of the routed
-# wires, then routes again only the nets that the repair touched:
-# - the routed database is read with the constraints of the built tree;
-# - parasitics come from extraction of the routed wires (the flow's RCX rules);
-# - repair_design, then setup and hold repair with the flow's margins;
-# - cells that were there before stay locked while new and resized cells are
-#   legalized;
-# - incremental global routing routes the touched nets again, every signal
-#   wire is removed, and detailed routing routes all nets from the guides;
-# - fill cells and supply connections are put back.
-# Input 5_0_eco_in.odb and .sdc, output 5_route.odb and .sdc, in this flow
-# variant's results; the flow's finishing steps take it from there.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_eco_in.odb 5_0_eco_in.sdc
-set ::clock_tree_built 1
-source $::env(VTX_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source $::env(FASTROUTE_TCL)
 source [file join $::env(VTX_FLOW) route_layers.tcl]
-
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
-
-proc eco_report {label} {
-  puts "eco: $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
 set block [ord::get_db_block]
-eco_extract 5_0_eco_in
-eco_report "before repair, extracted"
 
-# STATE BEFORE THE EDITS
-set before_inst [dict create]
-foreach inst [$block getInsts] {
-  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# PARASITICS
+# Fill cells go before the estimate: removing them after it stopped the next
+# repair_design with EST-0104 once they had been joined to the supplies
+remove_fillers
+
+# Nets that the repair creates or changes get the placement estimate, every
+# other net keeps its extracted wires from the SPEF read over it
+estimate_parasitics -placement
+
+# extract_parasitics rewrites every wire of the database that it runs on as an
+# ordered tree and drops the router's patch rectangles. The detailed router
+# then misreads the kept wires (DRT-1010 at the off-grid SRAM and port pins,
+# 440,000 violations with those nets removed), and a database written after it
+# has lost its patches. So each extraction runs in a session of its own on a
+# written copy, and this session only reads the SPEF.
+set extract_script [file join $::env(OBJECTS_DIR) 5_4_eco_extract.tcl]
+set fh [open $extract_script w]
+puts $fh {source $::env(SCRIPTS_DIR)/load.tcl}
+puts $fh {load_design $::env(VTX_ECO_DB).odb 5_0_eco_in.sdc}
+puts $fh {::vtx_rc::extract_and_read $::env(RESULTS_DIR)/$::env(VTX_ECO_DB).spef}
+close $fh
+
+proc eco_measure {round name} {
+  set ::env(VTX_ECO_DB) $name
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::extract_script \
+    >& $::env(LOG_DIR)/5_4_eco_extract_$round.log
+
+  # Functional mode, extracted wires per corner
+  set ::vtx_corner_spef $::env(RESULTS_DIR)/$name.spef
+  set ::vtx_corner_report $::env(REPORTS_DIR)/5_4_eco_$round.rpt
+  source [file join $::env(VTX_FLOW) final_corners.tcl]
+  set result [dict create \
+    setup [sta::worst_slack -scene slow -max] \
+    setup_tns [sta::total_negative_slack -scene slow -max] \
+    hold [sta::worst_slack -scene fast -min] \
+    hold_tns [sta::total_negative_slack -scene fast -min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+
+  # Test inputs free, which covers the shift paths
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  dict set result hold_free [sta::worst_slack -min]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  puts [format "eco: round %d, setup at slow WNS %.3f TNS %.3f, hold at fast WNS %.3f TNS %.3f, hold with scan free %.3f, slew %d, capacitance %d, fanout %d" \
+    $round {*}[lmap key {setup setup_tns hold hold_tns hold_free slew capacitance fanout} {dict get $result $key}]]
+  dict set result slack [expr {min([dict get $result setup], [dict get $result hold_free])}]
+  dict set result electrical [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout]}]
+  return $result
 }
+
+# The better round misses setup or hold by less, then has fewer slew,
+# capacitance and fanout violations, then more slack; slack within 5 ps counts
+# as equal
+proc eco_better {a b} {
+  set miss_a [expr {min(0.0, [dict get $a slack])}]
+  set miss_b [expr {min(0.0, [dict get $b slack])}]
+  if {abs($miss_a - $miss_b) >= 0.005} {
+    return [expr {$miss_a > $miss_b}]
+  }
+  if {[dict get $a electrical] != [dict get $b electrical]} {
+    return [expr {[dict get $a electrical] < [dict get $b electrical]}]
+  }
+  return [expr {[dict get $a slack] >= [dict get $b slack] + 0.005}]
+}
+
+proc eco_inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
   return [lsort $pins]
 }
-set before_net [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_net [$net getName] [eco_net_pins $net]
-}
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
-# LEGALIZE ONLY NEW AND CHANGED CELLS
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_inst $name]} continue
-  lassign [dict get $before_inst $name] master location orient
-  if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# BEFORE THE ECO
+set start [clock seconds]
+set results(0) [eco_measure 0 5_0_eco_in]
+dict set results(0) drc 0
+set best 0
+
+# ROUNDS
+# Rounds go on while each is better than the one before, and the best one
+# without routing or antenna violations is kept
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set round_start [clock seconds]
+  remove_fillers
+  set before_inst [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_inst [$inst getName] [eco_inst_state $inst]
   }
+  set before_net [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_net [$net getName] [eco_net_pins $net]
+  }
+
+  # Repair
+  # The margins cover only the reroute of the touched nets, since every other
+  # net is judged on its extracted wires
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+  # Hold is repaired with the test inputs free, as in the flow, so that the
+  # shift paths are repaired too
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Legalize new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_inst $name] && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Touched nets
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [eco_net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $before_inst $inst_name] || [dict get $before_inst $inst_name] ne [eco_inst_state $inst]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $name
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  set fh [open $::env(REPORTS_DIR)/5_4_eco_nets_$round.txt w]
+  puts $fh [join $touched "\n"]
+  close $fh
+  puts "eco: round $round, [llength $touched] nets rerouted, [expr {[dict size $before_net] - [llength $touched]}] kept"
+
+  # Route
+  file delete $drc_report
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  # Global route ends this session's incremental runs with some congestion,
+  # which the detailed router clears, so the diode reroute is allowed it too
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas -allow_congestion
+    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+    incr antenna_rounds
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
+  set drc 0
+  if {[file exists $drc_report]} {
+    set fh [open $drc_report]
+    set drc [regexp -all -line {^violation type} [read $fh]]
+    close $fh
+  }
+  if {![design_is_routed]} {
+    error "eco: round $round left unrouted nets"
+  }
+
+  # Supplies and fill
+  source [file join $::env(VTX_FLOW) connect.tcl]
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+
+  write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+  set results($round) [eco_measure $round 5_4_eco_$round]
+  dict set results($round) drc $drc
+  puts [format "eco: round %d, %d routing violations, %d antenna nets, %d antenna rounds, %d s" \
+    $round $drc $antennas $antenna_rounds [expr {[clock seconds] - $round_start}]]
+
+  if {$drc == 0 && $antennas == 0 && [eco_better $results($round) $results($best)]} {
+    set best $round
+  }
+  set clean [expr {[dict get $results($round) slack] >= 0 && [dict get $results($round) electrical] == 0}]
+  if {$drc > 0 || $clean || ![eco_better $results($round) $results([expr {$round - 1}])]} break
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Removing only the touched nets' wires failed twice: the detailed router
-# refused the wires left at off-grid SRAM and port pins (DRT-1010), and with
-# those removed too it met 440,000 violations against the wires that stayed
-# (runs/10). So every signal wire is removed, and the detailed router routes
-# all nets again from the incremental global route's guides, which keep the
-# routes of untouched nets.
-set dirty 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [eco_net_pins $net]} { incr dirty }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $dirty nets with new or changed pins; every signal wire removed"
-
-global_route -end_incremental -allow_congestion
-set additional_args {}
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$additional_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$additional_args
-  incr rounds
-}
-check_antennas
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_extract 5_route_eco
-eco_report "after repair and routing, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# OUTPUT
+# With no better round the routed database passes through unchanged
+set kept [expr {$best == 0 ? "5_0_eco_in" : "5_4_eco_$best"}]
+puts "eco: round $best kept ($kept), [expr {[clock seconds] - $start}] s in all"
+file copy -force $::env(RESULTS_DIR)/$kept.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(REPORTS_DIR)/5_4_eco_$best.rpt $::env(REPORTS_DIR)/5_4_eco.rpt

@@ -3,9 +3,9 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/base
 FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
-# The final design, and the ECO variant beside it
-FLOW_FINAL = $(FLOW_RESULTS)
+# The final design comes from the ECO stage, in a variant of its own
 FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/eco
+FLOW_FINAL = $(FLOW_ECO)
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 # From the clock tree on, wires are estimated and extracted with sign-off's RC
@@ -76,20 +76,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.settings
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # FINAL REPORT AND GDS
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/final_corners.tcl $(FLOW_RC)
-	$(FLOW_ORFS_RC) do-finish do-gds
-	cp $(FLOW_RESULTS)/6_final.odb $@
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.settings flow/final_corners.tcl $(FLOW_RC)
+	$(FLOW_ORFS_RC) FLOW_VARIANT=eco do-finish do-gds
+	cp $(FLOW_ECO)/6_final.odb $@
 
-# ECO ON THE ROUTED DATABASE (not in the chain to final.odb)
+# ECO ON THE ROUTED DATABASE
 # In a flow variant of its own, so that the routed database stays as it was.
-# Its first trial left the detailed router with 440,000 violations on the
-# incremental reroute and was stopped (runs/10), so sign-off reads the
-# database without it.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl
+# Repair on extracted wires in rounds, each routing only the nets that it
+# touched (runs/13).
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl \
+    flow/final_corners.tcl flow/route_layers.tcl constraints/vtx_func.sdc $(FLOW_RC)
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_0_eco_in.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_0_eco_in.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_ORFS_RC) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_ECO)/5_route.odb $@
 
 # FLOORPLAN AND SCAN CHECK

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
