@@ -20,7 +20,34 @@ test, named in its commit and in `runs/`.
 
 ![Routed design, flow of commit df5cce3: bank logic in the channels across the spine, kernel and scan at the spine, Metal5 channel traffic in pink](runs/anchored_final_layout.png)
 
-## Targets and results
+## Latest results
+
+The layout of the RC-corner trial with the ECO stage (runs/16; flow settings
+of commit 9265352 from the tree on, on the placement of the margins run) is
+the best routed database so far. On it, at commit 9265352:
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup, sign-off | met in both modes | +0.232 ns at slow | `signoff run --only slack,electrical,clocks,routing,antenna` |
+| hold, sign-off | met at every corner | +0.051 ns at fast | same |
+| slew, capacitance, fanout | within Liberty and the constraints (1.0 ns data transition) | met at every corner | same |
+| clocks, routing, antennas | pass | pass | same |
+| clock insertion delay | at most 2.7 ns | 2.683 ns | `make clock-check`, extracted at sign-off's RC |
+| clock skew, spread of insertion | at most 0.6 ns | 0.678 ns, missed | same |
+| clock skew, register pairs with CRPR | at most 0.6 ns | 0.717 ns, missed | same |
+| equal clock depth | equal | 9 to 15 levels, missed | same |
+| hold-buffer share | under 8% | 1.19% (557 cells) | `make hold-share` |
+| utilization | 53% starting | 53.08% starting, 65.16% final, 42,594 standard cells | `make utilization` |
+| scan shift | every chain | 8 chains, 0 errors | `make scan-shift` |
+| mutants | bars of the specification | 29 of 30 (bench of runs/12) | `make mutants`, commit 4e0ee3b |
+| hand-off views | agree with the block | within 1 ps | `make handoff`, runs/14 |
+
+DRC, LVS and the remaining groups of sign-off were not run on this layout.
+The flow's per-corner report equals sign-off's slack to the picosecond
+(runs/16). The closing `make signoff` from one clean checkout has not been
+completed (runs/16, section Closing build), so release 1.0 is not made.
+
+## Targets and results (whole sign-off of runs/11)
 
 Figures come from the run named in each row. Flow figures are at the slow
 corner. "Sign-off" is `signoff run signoff/vtx.toml` at commit 6bc34b2 on

@@ -23,3 +23,9 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | anchors step C (keep-outs, spine moves) | df5cce3 | GDS and whole sign-off | -0.22 (global route), -0.57 finish; sign-off -1.185 | -1.91 (global route), -32.09 finish; sign-off -102.4 | met at every corner (sign-off) | 0 | 0 | 764,628 | 09_bank_anchors.rst, 11_anchored_signoff.rst |
 | step C, sign-off wire capacitance in the flow's RC | 9a5f807 with LAYER_PARASITICS_FILE (not kept) | global route, stopped | -0.19 (tree) | -16.30 (tree) | +0.05 (tree) | 11,859 | not routed | not read | 11_anchored_signoff.rst |
 | step C, repair margins 20% slew and capacitance, 0.3 ns setup | 9a5f807 with the margins on make's line (as 7f70227) | GDS, partial sign-off | 0.00 (global route, finish); sign-off -0.455 | 0.00; sign-off -28.04 | -0.006 fast (sign-off) | 0 | 0 | not read | 11_anchored_signoff.rst |
+| RC corners from the tree on, transition limits, second repair (placement of the margins run) | c44094e to ac743b2 | GDS, partial sign-off | +0.03 (global route); sign-off +0.254 | 0.00 | +0.013 fast (sign-off) | 0 | 0 | not read | 16_rc_corners.rst |
+| same, ECO stage, three rounds | 9265352 (flow/eco.tcl with the round order of record 16) | GDS, partial sign-off | sign-off +0.232 | 0.00 | +0.051 fast (sign-off) | 0 | 0 | not read | 13_eco_stage.rst, 16_rc_corners.rst |
+| ECO stage on the margins layout | 9265352 | ECO, four rounds | +0.160 (stage's extraction) | 0.00 | +0.050 | not read | 0 | not read | 13_eco_stage.rst |
+| closing build from a clean checkout, one tie cell a pin | 4d6f310, global route again at fd6da9f | detailed route, stopped before the ECO | not read | not read | not read | 39 at the first global route pass | 0 | not read | 16_rc_corners.rst |
+| shared tie cells | fd6da9f with VTX_TIE_SHARE=1 | global route first pass, stopped | not read | not read | not read | 27 at the first pass | not routed | not read | 16_rc_corners.rst |
+| trunk and equal clock depth | e665792 scripts, not in the flow | global route | +0.134 | 0.00 | +0.046 fast | 0 | not routed | not read | 15_clock_tree.rst |
