@@ -112,40 +112,31 @@ Closed:
   pass; routing, LVS and clock slew pass every item but their then stale
   pending rows (since removed); hold is met at every corner.
 
-Open (each failing sign-off item stands in `signoff/pending` with its
-figure):
-- setup at the slow corner, -1.185 ns over 160 endpoints. The worst paths
-  are kernel and scan control nets driven by small cells over long wires
-  (a `sg13g2_nor3_1` with 2.8 ns of slew on 144 fF); repair used the
-  platform's nominal wire capacitance, and sign-off reads 1.12 times the
-  extraction rules' at the slow corner. Two next steps were judged at global
-  route (runs/11): the sign-off's capacitance factors in the placer's and
-  repair's wire model (rejected: 11,859 overflow), and repair margins of 20%
-  on slew and capacitance and 0.3 ns on setup (kept for the next run: no
-  overflow, setup 0.00 ns and TNS 0 in the global-route report, against
-  -0.22 and -1.91 ns). Its routed layout, in a partial sign-off (slack,
-  electrical, clocks) at commit 7f70227, misses setup by 0.455 ns over 122
-  endpoints (TNS 28.0 ns), has 7 slew and 2 capacitance pins over at slow,
-  and misses hold by 6 ps at one endpoint at fast; no whole run of it yet;
-- 51 slew and 9 capacitance violations at slow (worst an SRAM address pin,
-  0.92 ns against 0.595 ns, and two placement buffers on 422 and 399 fF);
-- the ECO stage on the routed database (`flow/eco.tcl`, `make flow-eco`):
-  its repair on extracted parasitics reaches +0.11 ns, but the first two
-  trials could not route its changes into the routed database, and the
-  third, which routes all nets again from the guides, came out at -1.026 ns
-  against -0.568 ns before it (ORFS extraction, runs/10), so it is not used;
-- clock sinks sit at 8 to 15 gate and buffer levels, not at one depth; the
-  placed trunk from the southwest pin is not built, and the stock tree
-  builder runs from the pin;
-- `res_z0[0]`, a constant output, had no `[[allow]]` entry in the run of
-  commit 6bc34b2; it is now listed (a bin centre is 4b + 2 in z0 units), not
-  yet seen by a run;
+Closed since the whole run of runs/11:
+- the flow times from the clock tree on with sign-off's RC corners, and its
+  per-corner final report equals sign-off's slack (runs/16);
+- transition limits of 1.0 ns on data and 0.5 ns on clocks in both modes;
+- the ECO stage is in the chain (runs/13), and cleared setup, hold, slew and
+  capacitance on the RC-corner layout (runs/16);
+- the bench holds every result of the edges run to its exact edge, and the
+  two scan `first_row` mutants are caught (runs/12);
+- hand-off views, port check and integration notes (runs/14,
+  `doc/integration.rst`).
+
+Open (own-script misses stand in `signoff/pending` under keys of their own):
+- the closing `make signoff` from one clean checkout at one commit has not
+  been completed, so no whole sign-off covers the layout above and release
+  1.0 is not made (runs/16);
+- clock skew: 0.678 ns spread of insertion and 0.717 ns register-pair skew
+  against 0.6 ns, and sinks at 9 to 15 levels; the trunk with equal depth
+  (13 levels) missed insertion and spread at sign-off's capacitance (runs/15);
+- shared tie cells lowered global-route overflow from 39 to 27 but were not
+  routed, and are not in the flow (runs/16);
 - density is not checked by the sign-off command's DRC, and the SRAMs are
   checked as black boxes in DRC and LVS;
-- four mutants survive, each listed with its reason in `runs/` and the
-  testbench: two scan `first_row` mutants that only add a cycle of latency,
-  an output `is_peak` mutant that is equivalent at the ports, and a
-  hill-stage clock-gate enable stuck on.
+- mutants: 29 of 30 caught; the hill-stage clock-gate enable mutant
+  survives, and the `is_peak` mutant is equivalent at the ports (written
+  argument in runs/12).
 
 ## Tools
 
