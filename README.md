@@ -134,9 +134,10 @@ Open (own-script misses stand in `signoff/pending` under keys of their own):
   routed, and are not in the flow (runs/16);
 - density is not checked by the sign-off command's DRC, and the SRAMs are
   checked as black boxes in DRC and LVS;
-- mutants: 29 of 30 caught; the hill-stage clock-gate enable mutant
-  survives, and the `is_peak` mutant is equivalent at the ports (written
-  argument in runs/12).
+- mutants: the group passes at 29 of 30; mutants 3 (equivalent, whose proof
+  left an empty log in this draw), 91 (`is_peak`, equivalent at the ports,
+  argument in runs/12) and 100 (hill-stage clock-gate enable) are listed as
+  survivors.
 
 ## Tools
 
