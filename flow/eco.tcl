@@ -105,8 +105,11 @@ dict set results(0) drc 0
 set best 0
 
 # ROUNDS
-# Rounds go on while each is better than the one before, and the best one
-# without routing or antenna violations is kept
+# Rounds go on until one is clean, and the best one without routing or
+# antenna violations is kept. A round that is worse than the one before does
+# not end the ECO, since the next round repairs on the extracted wires of the
+# nets that it added (a fanout repair on the stall net, sized on the
+# placement estimate, missed setup by 64 ps once routed).
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set round_start [clock seconds]
@@ -216,7 +219,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set best $round
   }
   set clean [expr {[dict get $results($round) slack] >= 0 && [dict get $results($round) electrical] == 0}]
-  if {$drc > 0 || $clean || ![eco_better $results($round) $results([expr {$round - 1}])]} break
+  if {$drc > 0 || $clean} break
 }
 
 # OUTPUT
