@@ -30,6 +30,11 @@ puts $fh {::vtx_rc::extract_and_read $::env(RESULTS_DIR)/$::env(VTX_ECO_DB).spef
 close $fh
 
 proc eco_measure {round name} {
+  # Placement estimates under the SPEF, as in the first round. Left on global
+  # route estimates, the next round's repair_design stopped with RSZ-0074 on
+  # a net whose guides predated the last round's edits.
+  estimate_parasitics -placement
+
   set ::env(VTX_ECO_DB) $name
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::extract_script \
     >& $::env(LOG_DIR)/5_4_eco_extract_$round.log
@@ -57,6 +62,28 @@ proc eco_measure {round name} {
   dict set result slack [expr {min([dict get $result setup], [dict get $result hold_free])}]
   dict set result electrical [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout]}]
   return $result
+}
+
+# Input pins still over their slew limit get a buffer at the pin. An SRAM
+# address pin behind an o21ai_1 kept 0.65 ns against its 0.60 ns limit through
+# two rounds of repair_design, because the slew comes from the gate's input.
+proc eco_buffer_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_slew_ -net_name eco_slew_net_
+    incr count
+  }
+  puts "eco: $count input pins over their slew limit buffered"
 }
 
 # The better round misses setup or hold by less, then has fewer slew,
@@ -135,6 +162,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  eco_buffer_slew_pins
 
   # Legalize new and resized cells
   set locked {}
