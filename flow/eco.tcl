@@ -29,6 +29,42 @@ puts $fh {load_design $::env(VTX_ECO_DB).odb 5_0_eco_in.sdc}
 puts $fh {::vtx_rc::extract_and_read $::env(RESULTS_DIR)/$::env(VTX_ECO_DB).spef}
 close $fh
 
+# Sign-off holds register clock pins to 150 ps at the typical corner, which
+# the flow does not load. On the closing build the one pin over it read 365 ps
+# at typical and 625 ps at slow, and pins at 0.25 ns at slow passed, so the
+# ECO holds clock sinks to 0.30 ns at slow.
+set ::eco_clock_slew 0.30
+proc eco_clock_sinks_over {} {
+  set over {}
+  foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max_rise] > $::eco_clock_slew} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+# A clock sink over that slew gets a sg13g2_buf_16 at its driver, which then
+# drives the long wire (a clock gate with a single register 573 um away)
+proc eco_buffer_clock_sinks {} {
+  set loads [dict create]
+  foreach pin [eco_clock_sinks_over] {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+    dict lappend loads [get_full_name $net] $pin
+  }
+  dict for {name pins} $loads {
+    set driver [lindex [get_pins -of_objects [dict get $nets $name] -filter "direction==output"] 0]
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_ -net_name eco_clock_net_
+  }
+  puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns buffered"
+}
+
 proc eco_measure {round name} {
   # Placement estimates under the SPEF, as in the first round. Left on global
   # route estimates, the next round's repair_design stopped with RSZ-0074 on
@@ -50,17 +86,20 @@ proc eco_measure {round name} {
     hold_tns [sta::total_negative_slack -scene fast -min] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    fanout [sta::max_fanout_violation_count] \
+    clock_slew [llength [eco_clock_sinks_over]]]
 
   # Test inputs free, which covers the shift paths
   unset_case_analysis [get_ports {scan_en test_mode}]
   dict set result hold_free [sta::worst_slack -min]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-  puts [format "eco: round %d, setup at slow WNS %.3f TNS %.3f, hold at fast WNS %.3f TNS %.3f, hold with scan free %.3f, slew %d, capacitance %d, fanout %d" \
-    $round {*}[lmap key {setup setup_tns hold hold_tns hold_free slew capacitance fanout} {dict get $result $key}]]
+  puts [format "eco: round %d, setup at slow WNS %.3f TNS %.3f, hold at fast WNS %.3f TNS %.3f, hold with scan free %.3f, slew %d, capacitance %d, fanout %d, clock pins over %.2f ns %d" \
+    $round {*}[lmap key {setup setup_tns hold hold_tns hold_free slew capacitance fanout} {dict get $result $key}] \
+    $::eco_clock_slew [dict get $result clock_slew]]
   dict set result slack [expr {min([dict get $result setup], [dict get $result hold_free])}]
-  dict set result electrical [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout]}]
+  dict set result electrical [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout] \
+    + [dict get $result clock_slew]}]
   return $result
 }
 
@@ -155,6 +194,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The margins cover only the reroute of the touched nets, since every other
   # net is judged on its extracted wires
   global_route -start_incremental
+  eco_buffer_clock_sinks
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
   # Hold is repaired with the test inputs free, as in the flow, so that the
