@@ -196,7 +196,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   eco_buffer_clock_sinks
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+  # Buffer removal deletes a net inside the incremental route. A round that
+  # had removed one buffer stopped with signal 11 in the reroute.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
   # Hold is repaired with the test inputs free, as in the flow, so that the
   # shift paths are repaired too
   unset_case_analysis [get_ports {scan_en test_mode}]
