@@ -45,8 +45,10 @@ proc eco_clock_sinks_over {} {
   return $over
 }
 
-# A clock sink over that slew gets a sg13g2_buf_16 at its driver, which then
-# drives the long wire (a clock gate with a single register 573 um away)
+# A clock sink over that slew gets a sg13g2_buf_16 beside it (a clock gate
+# with a single register 573 um away). Placed at the gate instead, the buffer
+# took the slow edge off the gate's output and brought the register 0.20 ns
+# earlier, which broke the skew limit.
 proc eco_buffer_clock_sinks {} {
   set loads [dict create]
   foreach pin [eco_clock_sinks_over] {
@@ -55,10 +57,15 @@ proc eco_buffer_clock_sinks {} {
     dict lappend loads [get_full_name $net] $pin
   }
   dict for {name pins} $loads {
-    set driver [lindex [get_pins -of_objects [dict get $nets $name] -filter "direction==output"] 0]
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($x)}]]
+    set y [ord::dbu_to_microns [expr {round($y)}]]
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
       -buffer_name eco_clock_ -net_name eco_clock_net_
   }
