@@ -4,16 +4,16 @@ vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
 vtx,bench_traffic_end_ns,215879
 vtx,bench_traffic_start_ns,1041
-vtx,cell_area_um2,765559
+vtx,cell_area_um2,780822
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
-vtx,excepted_endpoints,1284
+vtx,excepted_endpoints,1292
 vtx,exceptions,16
-vtx,hold_slack_ns,0.015026
+vtx,hold_slack_ns,0.050425
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,37.7583
-vtx,setup_slack_ns,-1.18514
+vtx,power_mw,38.1191
+vtx,setup_slack_ns,0.412776
 vtx,synth_cells,29951
-vtx,timed_endpoints,26901
-vtx,wire_length_um,2.60701e+06
+vtx,timed_endpoints,26905
+vtx,wire_length_um,2.71565e+06

@@ -18,34 +18,35 @@ outline: core 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32), die
 change after the freeze needs a reason from a report, a review or a failing
 test, named in its commit and in `runs/`.
 
-![Routed design, flow of commit df5cce3: bank logic in the channels across the spine, kernel and scan at the spine, Metal5 channel traffic in pink](runs/anchored_final_layout.png)
+![Final routed layout of the first closing build (flow of commit 4dc2680): bank logic in the channels across the spine, kernel and scan at the spine, Metal5 channel traffic in pink](runs/closing_layout.png)
 
-## Latest results
+## Closing run
 
-The layout of the RC-corner trial with the ECO stage (runs/16; flow settings
-of commit 9265352 from the tree on, on the placement of the margins run) is
-the best routed database so far. On it, at commit 9265352:
+The first closing build ran from a clean checkout at commit 93ab813, and its
+ECO stage again at commit 4dc2680 (runs/18). `make signoff` then ran in that
+checkout at commit 21c4606, which adds only the views built from it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, sign-off | met in both modes | +0.232 ns at slow | `signoff run --only slack,electrical,clocks,routing,antenna` |
-| hold, sign-off | met at every corner | +0.051 ns at fast | same |
-| slew, capacitance, fanout | within Liberty and the constraints (1.0 ns data transition) | met at every corner | same |
-| clocks, routing, antennas | pass | pass | same |
-| clock insertion delay | at most 2.7 ns | 2.683 ns | `make clock-check`, extracted at sign-off's RC |
-| clock skew, spread of insertion | at most 0.6 ns | 0.678 ns, missed | same |
-| clock skew, register pairs with CRPR | at most 0.6 ns | 0.717 ns, missed | same |
-| equal clock depth | equal | 9 to 15 levels, missed | same |
-| hold-buffer share | under 8% | 1.19% (557 cells) | `make hold-share` |
-| utilization | 53% starting | 53.08% starting, 65.16% final, 42,594 standard cells | `make utilization` |
-| scan shift | every chain | 8 chains, 0 errors | `make scan-shift` |
-| mutants | bars of the specification | 29 of 30 (bench of runs/12) | `make mutants`, commit 4e0ee3b |
-| hand-off views | agree with the block | within 1 ps | `make handoff`, runs/14 |
+| setup | met in both modes | +0.413 ns at slow, TNS 0 | flow report and `signoff` slack, 42 of 42 items |
+| hold | met at every corner | +0.050 ns at fast, TNS 0 | same |
+| slew, capacitance, fanout | within Liberty and the constraints | met | `signoff` electrical, 19 of 19 |
+| clock-pin slew | at most 150 ps at typical | 365 ps on one pin (`u_output.res_valid`), missed | `signoff` clocks |
+| clock insertion delay | at most 2.7 ns | 2.531 ns | `make clock-check`, extracted at sign-off's RC |
+| clock skew, spread of insertion | at most 0.6 ns | 0.517 ns | same |
+| clock skew, register pairs with CRPR | at most 0.6 ns | 0.548 ns | same |
+| equal clock depth | equal | 7 to 13 levels, missed | same |
+| port-register window | within 500 ps of the mean | 215 ps | same |
+| hold-buffer share | under 8% | 0.94% (451 cells) | `make hold-share` |
+| cells, utilization | about 31,000 placed; 53% starting | 43,105 standard cells; 53.08% starting, 65.31% final | `make utilization` |
+| scan shift, four-state, floorplan, outline | pass | pass | own scripts |
+| global route, detailed route | no overflow, no violation | 39 overflows after the first pass, 0 violations | flow logs |
+| LVS, routing, antennas, IR drop, grid, equivalence, gate-level simulation, crossings, bench, coverage, mutants | pass | pass | `signoff`, same run |
+| DRC | clean | pass, 3 of 3 items in 7,775 s (SRAMs as black boxes) | same |
 
-DRC, LVS and the remaining groups of sign-off were not run on this layout.
-The flow's per-corner report equals sign-off's slack to the picosecond
-(runs/16). The closing `make signoff` from one clean checkout has not been
-completed (runs/16, section Closing build), so release 1.0 is not made.
+The verdict of that run is SIGNOFF FAIL, on the clocks group alone (29 groups passed; `runs/excerpts/closing_signoff.txt`). The ECO stage now buffers such a
+clock pin beside its register (commit 63a1582), and a second build from the
+same routed database is in runs/18 with what was measured on it.
 
 ## Targets and results (whole sign-off of runs/11)
 
@@ -116,20 +117,25 @@ Closed since the whole run of runs/11:
 - the flow times from the clock tree on with sign-off's RC corners, and its
   per-corner final report equals sign-off's slack (runs/16);
 - transition limits of 1.0 ns on data and 0.5 ns on clocks in both modes;
-- the ECO stage is in the chain (runs/13), and cleared setup, hold, slew and
-  capacitance on the RC-corner layout (runs/16);
+- the ECO stage is in the chain (runs/13) and, after the fixes of runs/18,
+  met setup, hold, slew, capacitance and fanout on the closing build;
+- a closing build from a clean checkout, with a whole `make signoff` and its
+  `--record` (runs/18, runs/signoff.csv); setup, hold, electrical, clock
+  insertion and both skew figures are met there;
 - the bench holds every result of the edges run to its exact edge, and the
   two scan `first_row` mutants are caught (runs/12);
 - hand-off views, port check and integration notes (runs/14,
-  `doc/integration.rst`).
+  `doc/integration.rst`), rebuilt from the closing build.
 
 Open (own-script misses stand in `signoff/pending` under keys of their own):
-- the closing `make signoff` from one clean checkout at one commit has not
-  been completed, so no whole sign-off covers the layout above and release
-  1.0 is not made (runs/16);
-- clock skew: 0.678 ns spread of insertion and 0.717 ns register-pair skew
-  against 0.6 ns, and sinks at 9 to 15 levels; the trunk with equal depth
-  (13 levels) missed insertion and spread at sign-off's capacitance (runs/15);
+- sign-off's clock-pin slew on `u_output.res_valid` (365 ps at typical
+  against 150 ps) in the closing run, so the block is not signed off and
+  release 1.0 is not made; the ECO fix is in the flow, and its build is
+  in runs/18;
+- equal clock depth: sinks at 7 to 13 levels. A trunk on Metal4 and Metal5
+  with every sink at 11 levels reads 2.020 ns insertion, 0.288 ns spread and
+  0.345 ns skew at global route with sign-off's capacitance (runs/17). It
+  has not been through a closing run;
 - shared tie cells lowered global-route overflow from 39 to 27 but were not
   routed, and are not in the flow (runs/16);
 - density is not checked by the sign-off command's DRC, and the SRAMs are
@@ -137,7 +143,8 @@ Open (own-script misses stand in `signoff/pending` under keys of their own):
 - mutants: the group passes at 29 of 30; mutants 3 (equivalent, whose proof
   left an empty log in this draw), 91 (`is_peak`, equivalent at the ports,
   argument in runs/12) and 100 (hill-stage clock-gate enable) are listed as
-  survivors.
+  survivors;
+- the two hand-off Tcl scripts share an 11-line load preamble.
 
 ## Tools
 
@@ -155,3 +162,15 @@ the bench, mutants and coverage through `signoff`, the four-state simulation
 and its bad input, and the flow through placement with the early sign-off and
 the floorplan check. `make signoff` builds to GDS and runs the whole sign-off
 and the own scripts.
+
+## Hand-off views
+
+    make handoff
+
+builds, from the final database of the ECO stage, the GDS, the abstract LEF,
+Liberty at slow and fast (one corner a session), the netlists with and
+without physical cells, SPEF at both corners and the boundary SDC of each
+mode, in `build/handoff/`, and checks the ports and the views' timing against
+the block. `make views` copies the LEF and the Liberty files into `views/`,
+where sign-off's rebuilt check holds them equal to a new build.
+`doc/integration.rst` gives pins, clocks, budgets and supplies.

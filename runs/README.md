@@ -29,3 +29,5 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build from a clean checkout, one tie cell a pin | 4d6f310, global route again at fd6da9f | detailed route, stopped before the ECO | not read | not read | not read | 39 at the first global route pass | 0 | not read | 16_rc_corners.rst |
 | shared tie cells | fd6da9f with VTX_TIE_SHARE=1 | global route first pass, stopped | not read | not read | not read | 27 at the first pass | not routed | not read | 16_rc_corners.rst |
 | trunk and equal clock depth | e665792 scripts, not in the flow | global route | +0.134 | 0.00 | +0.046 fast | 0 | not routed | not read | 15_clock_tree.rst |
+| first closing build, clean checkout | 93ab813 to detailed route, ECO stage at 4dc2680 | GDS and whole sign-off at 21c4606 | +0.413 (final report and sign-off) | 0.00 | +0.050 fast | 39 at the first pass | 0 | 780,196 | 18_closing_runs.rst |
+| same routed database, clock-slew buffer at the gate | c8e2f53, ea0f303 | GDS, clock check | +0.264 (final report) | 0.00 | +0.050 fast | as above | 0 | not read | 18_closing_runs.rst |
