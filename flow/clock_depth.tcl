@@ -54,8 +54,57 @@ proc clock_depth_deepest {net level} {
   return $deepest
 }
 
-proc clock_depth_pad {net level added target} {
+# The one register below a clock gate that drives nothing else, or empty
+proc clock_depth_lone_register {load} {
+  lassign $load iterm child
+  if {$child eq "" || [[$iterm getInst] findITerm GCLK] eq "NULL"} { return "" }
+  set below [clock_depth_loads $child]
+  if {[llength $below] != 1} { return "" }
+  lassign [lindex $below 0] register grandchild
+  if {$grandchild ne ""} { return "" }
+  return $register
+}
+
+# A chain of buffers at the loads' centre: the first drives the loads, each
+# further one the buffer before
+proc clock_depth_chain {loads count} {
   global clock_depth_buffer clock_depth_count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set location [list [expr {$sx / [llength $loads] / $dbu}] [expr {$sy / [llength $loads] / $dbu}]]
+  set input [lindex $loads 0 0]
+  for {set step 0} {$step < $count} {incr step} {
+    set name clock_depth_$clock_depth_count
+    if {$step > 0} {
+      set pins [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+    }
+    insert_buffer -net [get_nets [[$input getNet] getName]] -load_pins $pins -buffer_cell $clock_depth_buffer \
+      -location $location -buffer_name $name -net_name $name
+    [$input getNet] setSigType CLOCK
+    set buffer [[[$input getNet] getFirstOutput] getInst]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    incr clock_depth_count
+  }
+}
+
+proc clock_depth_pad {net level added target} {
   set groups [dict create]
   foreach load [clock_depth_loads $net] {
     lassign $load iterm child
@@ -65,44 +114,21 @@ proc clock_depth_pad {net level added target} {
       set depth $::clock_depth_below($child)
     }
     if {$depth < 0} continue
-    dict lappend groups [expr {$target - $added - $depth}] $load
+    set shortfall [expr {$target - $added - $depth}]
+    # A lone register's padding goes between its gate and the register, so
+    # that the gate drives a buffer as every other gate does. Above the gate,
+    # with the register as the gate's only load, the branch was 0.26 to
+    # 0.35 ns ahead of the mean (runs/15).
+    set register [clock_depth_lone_register $load]
+    if {$shortfall > 0 && $register ne ""} {
+      clock_depth_chain [list [list $register ""]] $shortfall
+      continue
+    }
+    dict lappend groups $shortfall $load
   }
   dict for {shortfall loads} $groups {
     if {$shortfall > 0} {
-      set pins {}
-      set sx 0.0
-      set sy 0.0
-      foreach load $loads {
-        set iterm [lindex $load 0]
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lassign [$iterm getAvgXY] ok x y
-        if {!$ok} {
-          set box [[$iterm getInst] getBBox]
-          set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {$sx / [llength $loads] / $dbu}] [expr {$sy / [llength $loads] / $dbu}]]
-      # The first buffer drives the loads, each further one the buffer before
-      set input [lindex $loads 0 0]
-      for {set step 0} {$step < $shortfall} {incr step} {
-        set name clock_depth_$clock_depth_count
-        if {$step > 0} {
-          set pins [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
-        }
-        insert_buffer -net [get_nets [[$input getNet] getName]] -load_pins $pins -buffer_cell $clock_depth_buffer \
-          -location $location -buffer_name $name -net_name $name
-        [$input getNet] setSigType CLOCK
-        set buffer [[[$input getNet] getFirstOutput] getInst]
-        set input ""
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isInputSignal]} { set input $iterm }
-        }
-        incr clock_depth_count
-      }
+      clock_depth_chain $loads $shortfall
     }
     foreach load $loads {
       lassign $load iterm child

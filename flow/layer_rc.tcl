@@ -52,6 +52,16 @@ proc ::vtx_rc::apply {file} {
 
 ::vtx_rc::apply [file join $::env(PLATFORM_DIR) setRC.tcl]
 
+# CLOCK WIRES
+# Where the clock tree routes on its own layers (flow/clock_routing.tcl),
+# clock wires are estimated with those layers' values, already scaled above
+if {[info exists ::env(VTX_CLOCK_LAYERS)] && $::env(VTX_CLOCK_LAYERS) ne ""} {
+  foreach corner [get_scenes] {
+    set_wire_rc -clock -layers $::env(VTX_CLOCK_LAYERS) -corner $corner
+  }
+  puts "vtx_rc: clock wires as $::env(VTX_CLOCK_LAYERS)"
+}
+
 # ROUTED PARASITICS
 proc ::vtx_rc::extract_and_read {spef} {
   define_process_corner -ext_model_index 0 X

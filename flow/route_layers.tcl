@@ -18,3 +18,9 @@ if {[info commands ::vtx_global_route] eq ""} {
     ::vtx_global_route {*}$args
   }
 }
+
+# Clock nets that drive no register route on the clock layers, where the
+# clock tree asks for them (flow/clock_routing.tcl)
+if {[info exists ::env(VTX_CLOCK_LAYERS)] && $::env(VTX_CLOCK_LAYERS) ne ""} {
+  set_routing_layers -clock [join $::env(VTX_CLOCK_LAYERS) -]
+}
