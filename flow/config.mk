@@ -59,10 +59,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Liberty's fanout limit of 8 binds the tree too. Buffers 100 um apart gave
 # ten levels above the gates and 3.5 ns of insertion; 300 um apart with
 # balanced levels gave 2.0 to 2.5 ns.
-# Clock nets get no double-spacing rule: global route spent its rounds dropping
-# the rule net by net where the spine was full.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 300 -balance_levels -apply_ndr none
+# The trunk is placed by a script of its own, and the tree builder works below
+# it and below each clock gate (runs/15, runs/17). Its delay buffers are off,
+# since flow/clock_depth.tcl gives every sink the same depth. Its repair of the
+# nets above its roots is off too: it moved the second trunk buffer to the tap
+# and buffered the trunk straight across the west SRAM column.
+export PRE_CTS_TCL = $(VTX_FLOW)/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 300 -apply_ndr none -delay_buffer_derate 0
+# Clock nets that drive no register route on Metal4 and Metal5, where the
+# platform's values, and so global route's estimate, give a quarter to a half
+# of the lower metals' resistance. The trunk also gets double width and
+# spacing (flow/clock_routing.tcl). The tree builder's own spacing rule stays
+# off: global route spent its rounds dropping it net by net where the spine
+# was full.
+export VTX_CLOCK_LAYERS = Metal4 Metal5
 export SKIP_CTS_REPAIR_TIMING = 1
 export VTX_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl

@@ -61,7 +61,8 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.setting
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/post_cts.tcl flow/clock_fanout.tcl constraints/vtx_func.sdc $(FLOW_RC)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/clock_trunk.tcl flow/post_cts.tcl \
+    flow/clock_fanout.tcl flow/clock_depth.tcl flow/clock_gate_buffers.tcl flow/clock_routing.tcl constraints/vtx_func.sdc $(FLOW_RC)
 	$(FLOW_ORFS_RC) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 

@@ -3,6 +3,9 @@
 set ::clock_tree_built 1
 source $::env(VTX_SDC)
 source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] clock_depth.tcl]
+source [file join [file dirname [info script]] clock_gate_buffers.tcl]
+source [file join [file dirname [info script]] clock_routing.tcl]
 estimate_parasitics -placement
 
 # TIMING REPAIR
