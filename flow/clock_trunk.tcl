@@ -4,9 +4,10 @@
 # the trunk, and below every clock gate, and on nothing else.
 set trunk_buffer sg13g2_buf_16
 # The trunk routes on Metal4 and Metal5 at double width (flow/clock_routing.tcl),
-# so two buffers carry it. On the lower metals four buffers 495 um apart took
-# 0.78 ns to the tap, where six 297 um apart took 0.90 ns.
-set trunk_spacing 750                       ;# um
+# so one buffer beside the pin drives it to the tap. On the lower metals four
+# buffers 495 um apart took 0.78 ns to the tap, where six 297 um apart took
+# 0.90 ns.
+set trunk_spacing 1500                      ;# um
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -48,8 +49,9 @@ set middle_y [expr {($middle_low + $middle_high) / 2.0 / $dbu}]
 
 # BUFFER LOCATIONS
 # One buffer beside the pin, then equal steps of at most the spacing along
-# the band and the spine. The last step ends at the tap, where the tree
-# builder puts the root buffer of its tree, so no trunk buffer goes there.
+# the band and the spine, the last step ending at the tap. The tree builder
+# moves the tap's buffer to the root of its tree whatever its location, to
+# (908, 688) from a trial location in the south band (runs/17).
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set corners [list [list $pin_x $south_y] [list $spine_x $south_y] [list $spine_x $middle_y]]
@@ -62,7 +64,7 @@ foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
 }
 set steps [expr {int(ceil($length / $trunk_spacing))}]
 set locations [list [lindex $corners 0]]
-for {set step 1} {$step < $steps} {incr step} {
+for {set step 1} {$step <= $steps} {incr step} {
   set distance [expr {$length * $step / $steps}]
   foreach leg $legs {
     lassign $leg from to leg_length

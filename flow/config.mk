@@ -62,8 +62,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The trunk is placed by a script of its own, and the tree builder works below
 # it and below each clock gate (runs/15, runs/17). Its delay buffers are off,
 # since flow/clock_depth.tcl gives every sink the same depth. Its repair of the
-# nets above its roots is off too: it moved the second trunk buffer to the tap
-# and buffered the trunk straight across the west SRAM column.
+# nets above its roots is off too: it buffered the trunk straight across the
+# west SRAM column, where Metal4 is blocked.
 export PRE_CTS_TCL = $(VTX_FLOW)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 300 -apply_ndr none -delay_buffer_derate 0
