@@ -128,8 +128,10 @@ Open (own-script misses stand in `signoff/pending` under keys of their own):
   been completed, so no whole sign-off covers the layout above and release
   1.0 is not made (runs/16);
 - clock skew: 0.678 ns spread of insertion and 0.717 ns register-pair skew
-  against 0.6 ns, and sinks at 9 to 15 levels; the trunk with equal depth
-  (13 levels) missed insertion and spread at sign-off's capacitance (runs/15);
+  against 0.6 ns, and sinks at 9 to 15 levels, on the last routed layout; the
+  flow now builds a trunk on Metal4 and Metal5 with every sink at 11 levels,
+  which at global route and sign-off's capacitance reads 2.020 ns, 0.288 ns
+  and 0.345 ns (runs/17), not yet routed;
 - shared tie cells lowered global-route overflow from 39 to 27 but were not
   routed, and are not in the flow (runs/16);
 - density is not checked by the sign-off command's DRC, and the SRAMs are

@@ -29,3 +29,5 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build from a clean checkout, one tie cell a pin | 4d6f310, global route again at fd6da9f | detailed route, stopped before the ECO | not read | not read | not read | 39 at the first global route pass | 0 | not read | 16_rc_corners.rst |
 | shared tie cells | fd6da9f with VTX_TIE_SHARE=1 | global route first pass, stopped | not read | not read | not read | 27 at the first pass | not routed | not read | 16_rc_corners.rst |
 | trunk and equal clock depth | e665792 scripts, not in the flow | global route | +0.134 | 0.00 | +0.046 fast | 0 | not routed | not read | 15_clock_tree.rst |
+| trunk on Metal4 and Metal5, first trial (rule on 46 nets, root repair on) | f73f619 scripts, earlier rule and trunk settings | global route, stopped | +0.24 (tree) | 0.00 (tree) | +0.05 (tree) | about 40, rules dropped net by net | not routed | not read | 17_clock_trunk.rst |
+| trunk on Metal4 and Metal5, in the flow | f73f619 (private settings), 8a68795 and da70638 wired | global route | +0.03 | 0.00 | +0.05 fast | 40 at the first pass | not routed | 774,163 | 17_clock_trunk.rst |
