@@ -1,11 +1,13 @@
 # CLOCK TRUNK
 # Buffers placed from the clk pin along the south band to the spine and up the
 # spine to the middle of the middle band. The tree builder then works below
-# the last of them, the tap, and below every clock gate, and on nothing else.
+# the trunk, and below every clock gate, and on nothing else.
 set trunk_buffer sg13g2_buf_16
-# Four buffers 495 um apart bring the clock to the tap in 0.78 ns, where six
-# 297 um apart took 0.90 ns
-set trunk_spacing 500                       ;# um
+# The trunk routes on Metal4 and Metal5 at double width (flow/clock_routing.tcl),
+# so one buffer beside the pin drives it to the tap. On the lower metals four
+# buffers 495 um apart took 0.78 ns to the tap, where six 297 um apart took
+# 0.90 ns.
+set trunk_spacing 1500                      ;# um
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -47,7 +49,9 @@ set middle_y [expr {($middle_low + $middle_high) / 2.0 / $dbu}]
 
 # BUFFER LOCATIONS
 # One buffer beside the pin, then equal steps of at most the spacing along
-# the band and the spine, the last step ending at the tap
+# the band and the spine, the last step ending at the tap. The tree builder
+# moves the tap's buffer to the root of its tree whatever its location, to
+# (908, 688) from a trial location in the south band (runs/17).
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set corners [list [list $pin_x $south_y] [list $spine_x $south_y] [list $spine_x $middle_y]]

@@ -31,3 +31,5 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | trunk and equal clock depth | e665792 scripts, not in the flow | global route | +0.134 | 0.00 | +0.046 fast | 0 | not routed | not read | 15_clock_tree.rst |
 | first closing build, clean checkout | 93ab813 to detailed route, ECO stage at 4dc2680 | GDS and whole sign-off at 21c4606 | +0.413 (final report and sign-off) | 0.00 | +0.050 fast | 39 at the first pass | 0 | 780,196 | 18_closing_runs.rst |
 | same routed database, clock-slew buffer at the gate | c8e2f53, ea0f303 | GDS, clock check | +0.264 (final report) | 0.00 | +0.050 fast | as above | 0 | not read | 18_closing_runs.rst |
+| trunk on Metal4 and Metal5, first trial (rule on 46 nets, root repair on) | f73f619 scripts, earlier rule and trunk settings | global route, stopped | +0.24 (tree) | 0.00 (tree) | +0.05 (tree) | about 40, rules dropped net by net | not routed | not read | 17_clock_trunk.rst |
+| trunk on Metal4 and Metal5, in the flow | f73f619 (private settings), 8a68795 and da70638 wired | global route | +0.03 | 0.00 | +0.05 fast | 40 at the first pass | not routed | 774,163 | 17_clock_trunk.rst |
