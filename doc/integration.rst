@@ -10,13 +10,15 @@ Metal2 to Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is free
 for the chip. Function, ports and registers are given in :doc:`specification`
 and :doc:`interface`.
 
-The block is not signed off. These notes and the views describe its best
-routed layout so far, the layout of the repair-margins run (run record
-*Whole sign-off run of the anchored layout*, section *Next step tried: repair
-margins*), whose partial sign-off ran at commit 7f70227. Figures taken from
-the views were measured by the hand-off run of run record *Hand-off views*.
-Figures that sign-off measures come from the latest sign-off run that
-measured them, named at each. All of them will change with the closing run.
+The block is not signed off. The committed views come from the final
+database of the closing build (run record *Closing runs*, views of commit
+433edb8), whose ECO buffers the one clock pin over sign-off's slew limit.
+The clock and port figures in the tables below were measured on the earlier
+repair-margins layout (run record *Whole sign-off run of the anchored
+layout*, section *Next step tried: repair margins*, partial sign-off at
+commit 7f70227) and have not been measured again on the closing build.
+Figures taken from the views were measured by the hand-off run of run record
+*Hand-off views*.
 
 Views
 -----

@@ -149,3 +149,94 @@ The whole sign-off of the first closing build ended:
 
 ``runs/signoff.csv`` holds that run's figures, and
 ``runs/excerpts/closing_signoff.txt`` every group's line.
+
+Second closing build
+--------------------
+
+The second build took the first one's routed database and ran the ECO stage
+of commit 63a1582 on it in a clean checkout. Only ``flow/eco.tcl`` differs
+from the first build's inputs, and the stage settings were held equal, so
+every earlier stage was kept. Round 1 buffered the clock pin and one SRAM
+input pin, and round 2 was clean:
+
+.. code-block:: text
+
+   eco: round 1, setup at slow WNS -0.057 TNS -0.114, hold at fast WNS 0.050 TNS 0.000,
+        hold with scan free 0.050, slew 0, capacitance 0, fanout 0, clock pins over 0.30 ns 0
+   eco: round 2, setup at slow WNS 0.288 TNS 0.000, hold at fast WNS 0.049 TNS 0.000,
+        hold with scan free 0.049, slew 0, capacitance 0, fanout 0, clock pins over 0.30 ns 0
+   eco: round 2 kept (5_4_eco_2), 1496 s in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - buffer at the gate
+     - buffer beside the register
+   * - setup WNS at slow (ns)
+     - +0.413
+     - +0.264
+     - +0.288
+   * - hold WNS at fast (ns)
+     - +0.050
+     - +0.050
+     - +0.049
+   * - ``u_output.res_valid`` clock arrival (ns)
+     - 2.048
+     - 1.851
+     - not printed (the earliest sink is now another, at 2.015)
+   * - insertion, latest (ns)
+     - 2.531
+     - 2.532
+     - 2.532
+   * - spread of insertion (ns)
+     - 0.517
+     - 0.681
+     - 0.517
+   * - register-pair skew (ns)
+     - 0.548
+     - 0.728
+     - 0.532
+   * - levels
+     - 7 to 13
+     - 8 to 13
+     - 8 to 13
+   * - hold buffers, share
+     - 451, 0.94%
+     - not read
+     - 450, 0.94%
+   * - standard cells, final utilization
+     - 43,105, 65.31%
+     - not read
+     - 43,106, 65.31%
+
+Scan shift (8 chains), four-state, floorplan, outline and utilization
+checks pass on the second build. The views of its final database are
+committed at 433edb8.
+
+Sign-off of the second build ran at commit 433edb8, with every group but
+DRC, and recorded its figures in ``runs/signoff.csv``
+(``runs/excerpts/closing2_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 279 s
+   PASS  lvs          10 of 10 items passed, 859 s
+   SIGNOFF PARTIAL vtx (not signed off): 29 passed; not applicable: record; not run: frozen, drc, levels, faults
+
+Open
+----
+
+- No whole ``make signoff`` has run on the second build, so DRC has not
+  been run on it and the block is not signed off. Its layout differs from
+  the first build's, whose DRC was clean, by the ECO's edits: 131 nets
+  rerouted in round 1 and 14 in round 2.
+- The second build kept the first build's stages up to detailed routing by
+  holding the checkout's file dates below the built databases and the stage
+  settings equal. A clean rebuild at one commit has not been run for it.
+- Equal clock depth is missed (8 to 13 levels). The trunk of run record 17
+  is now in the flow and has not been through a closing run.
+- The clock gate of ``u_output.res_valid`` still drives 573 um of wire with a
+  0.625 ns edge at slow, now into the ECO's buffer, which sign-off's clock-pin
+  check does not read. The trunk's padding puts a buffer below that gate.

@@ -44,9 +44,21 @@ checkout at commit 21c4606, which adds only the views built from it.
 | LVS, routing, antennas, IR drop, grid, equivalence, gate-level simulation, crossings, bench, coverage, mutants | pass | pass | `signoff`, same run |
 | DRC | clean | pass, 3 of 3 items in 7,775 s (SRAMs as black boxes) | same |
 
-The verdict of that run is SIGNOFF FAIL, on the clocks group alone (29 groups passed; `runs/excerpts/closing_signoff.txt`). The ECO stage now buffers such a
-clock pin beside its register (commit 63a1582), and a second build from the
-same routed database is in runs/18 with what was measured on it.
+The verdict of that run is SIGNOFF FAIL, on the clocks group alone (29 groups
+passed; `runs/excerpts/closing_signoff.txt`).
+
+The ECO stage now buffers such a clock pin beside its register (commit
+63a1582). A second build ran that ECO stage on the same routed database, and
+its views are committed at 433edb8. There, setup is +0.288 ns at slow and
+hold +0.049 ns at fast, clock insertion 2.532 ns, spread 0.517 ns and skew
+0.532 ns, levels 8 to 13, hold-buffer share 0.94%, 43,106 standard cells.
+`signoff run --only` every group but DRC, with `--record`, gave SIGNOFF
+PARTIAL with 29 groups passed, clocks 16 of 16
+(`runs/excerpts/closing2_signoff.txt`). DRC and a whole `make signoff` have
+not run on it (runs/18).
+
+The flow at the head of the repository also builds the clock trunk of
+runs/17, which has not been through a closing run.
 
 ## Targets and results (whole sign-off of runs/11)
 
@@ -119,20 +131,21 @@ Closed since the whole run of runs/11:
 - transition limits of 1.0 ns on data and 0.5 ns on clocks in both modes;
 - the ECO stage is in the chain (runs/13) and, after the fixes of runs/18,
   met setup, hold, slew, capacitance and fanout on the closing build;
-- a closing build from a clean checkout, with a whole `make signoff` and its
-  `--record` (runs/18, runs/signoff.csv); setup, hold, electrical, clock
-  insertion and both skew figures are met there;
+- a closing build from a clean checkout, with a whole `make signoff`
+  (runs/18); setup, hold, electrical, DRC, LVS, clock insertion and both
+  skew figures are met there. `runs/signoff.csv` holds the second build's
+  recorded figures;
 - the bench holds every result of the edges run to its exact edge, and the
   two scan `first_row` mutants are caught (runs/12);
 - hand-off views, port check and integration notes (runs/14,
   `doc/integration.rst`), rebuilt from the closing build.
 
 Open (own-script misses stand in `signoff/pending` under keys of their own):
-- sign-off's clock-pin slew on `u_output.res_valid` (365 ps at typical
-  against 150 ps) in the closing run, so the block is not signed off and
-  release 1.0 is not made; the ECO fix is in the flow, and its build is
-  in runs/18;
-- equal clock depth: sinks at 7 to 13 levels. A trunk on Metal4 and Metal5
+- no whole `make signoff` has passed: the first closing run failed on one
+  clock pin's slew (365 ps at typical against 150 ps), and the second
+  build, which fixes it, has had every group but DRC (runs/18). So the block
+  is not signed off and release 1.0 is not made;
+- equal clock depth: sinks at 8 to 13 levels. A trunk on Metal4 and Metal5
   with every sink at 11 levels reads 2.020 ns insertion, 0.288 ns spread and
   0.345 ns skew at global route with sign-off's capacitance (runs/17). It
   has not been through a closing run;
