@@ -260,3 +260,27 @@ Open
 - The first trial (rule on all 46 nets above the gates, root repair on) was
   stopped at global route and has no figures there.
 - Not measured: the shift mode, the typical corner and the routed clock slew.
+
+Routed trial
+------------
+
+A trial build of the flow with the trunk (commit 9901363, which is b10e06f
+with the ECO's later commits; 4 threads, not a closing run) ran from a
+clean checkout to the final database. Detailed routing ended with 0
+violations. The ECO found 4 clock pins over 0.30 ns at slow, hold at
+-0.050 ns and 23 slew pins, and its round 2 was clean. On the final
+database, at sign-off's RC:
+
+.. code-block:: text
+
+   slow   setup WNS    0.114 ns  TNS     0.000 ns
+   fast   hold  WNS    0.050 ns  TNS     0.000 ns
+   PASS clk_insertion_max_ns 2.220 <=2.70
+   PASS clk_insertion_spread_ns 0.450 <=0.60
+   FAIL clk_levels 11..12 equal
+   PASS clk_skew_ns 0.446 <=0.60
+   PASS clk_port_window_ns 0.171 <=0.50
+
+The ECO's clock-slew buffers add a level below the sinks that they drive, so
+equal depth is missed by one level there. Sign-off has not run on this
+build.

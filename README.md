@@ -145,10 +145,11 @@ Open (own-script misses stand in `signoff/pending` under keys of their own):
   clock pin's slew (365 ps at typical against 150 ps), and the second
   build, which fixes it, has had every group but DRC (runs/18). So the block
   is not signed off and release 1.0 is not made;
-- equal clock depth: sinks at 8 to 13 levels. A trunk on Metal4 and Metal5
-  with every sink at 11 levels reads 2.020 ns insertion, 0.288 ns spread and
-  0.345 ns skew at global route with sign-off's capacitance (runs/17). It
-  has not been through a closing run;
+- equal clock depth: sinks at 8 to 13 levels on the closing builds. The
+  trunk of runs/17, now in the flow, routed in a trial build (4 threads,
+  commit 9901363): insertion 2.220 ns, spread 0.450 ns, skew 0.446 ns, 6,047
+  sinks at 11 levels and 68 at 12 behind the ECO's clock-slew buffers, setup
+  +0.114 ns, hold +0.050 ns. It has not been through sign-off;
 - shared tie cells lowered global-route overflow from 39 to 27 but were not
   routed, and are not in the flow (runs/16);
 - density is not checked by the sign-off command's DRC, and the SRAMs are
