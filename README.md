@@ -158,7 +158,8 @@ Open (own-script misses stand in `signoff/pending` under keys of their own):
   left an empty log in this draw), 91 (`is_peak`, equivalent at the ports,
   argument in runs/12) and 100 (hill-stage clock-gate enable) are listed as
   survivors;
-- the two hand-off Tcl scripts share an 11-line load preamble.
+- the two hand-off Tcl scripts share an 11-line load preamble, and the two
+  clock analysis scripts share a 7-line one with `scripts/check_clock.tcl`.
 
 ## Tools
 
