@@ -29,48 +29,8 @@ puts $fh {load_design $::env(VTX_ECO_DB).odb 5_0_eco_in.sdc}
 puts $fh {::vtx_rc::extract_and_read $::env(RESULTS_DIR)/$::env(VTX_ECO_DB).spef}
 close $fh
 
-# Sign-off holds register clock pins to 150 ps at the typical corner, which
-# the flow does not load. On the closing build the one pin over it read 365 ps
-# at typical and 625 ps at slow, and pins at 0.25 ns at slow passed, so the
-# ECO holds clock sinks to 0.30 ns at slow.
-set ::eco_clock_slew 0.30
-proc eco_clock_sinks_over {} {
-  set over {}
-  foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {[get_property $pin slew_max_rise] > $::eco_clock_slew} {
-      lappend over $pin
-    }
-  }
-  return $over
-}
-
-# A clock sink over that slew gets a sg13g2_buf_16 beside it (a clock gate
-# with a single register 573 um away). Placed at the gate instead, the buffer
-# took the slow edge off the gate's output and brought the register 0.20 ns
-# earlier, which broke the skew limit.
-proc eco_buffer_clock_sinks {} {
-  set loads [dict create]
-  foreach pin [eco_clock_sinks_over] {
-    set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] $net
-    dict lappend loads [get_full_name $net] $pin
-  }
-  dict for {name pins} $loads {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-    }
-    set x [ord::dbu_to_microns [expr {round($x)}]]
-    set y [ord::dbu_to_microns [expr {round($y)}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_ -net_name eco_clock_net_
-  }
-  puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns buffered"
-}
+# Clock sinks over their slew, and their repair
+source [file join $::env(VTX_FLOW) eco_clock.tcl]
 
 proc eco_measure {round name} {
   # Placement estimates under the SPEF, as in the first round. Left on global
