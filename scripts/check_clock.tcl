@@ -19,18 +19,10 @@ foreach name {VTX_CHECK_DB SLOW_LIB_FILES PLATFORM_DIR} {
     finish
   }
 }
-set sdc_file [file normalize [file join [file dirname [info script]] .. constraints vtx_func.sdc]]
 
 if {[catch {
-  define_corners slow
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  read_db $::env(VTX_CHECK_DB)
-  set ::env(VTX_SCAN_FREE) 0
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
+  source [file join [file dirname [info script]] load_slow.tcl]
+  vtx_load_slow $::env(VTX_CHECK_DB)
   # Sign-off's RC corner where the flow gives it (flow/layer_rc.tcl)
   if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
     source $::env(LAYER_PARASITICS_FILE)

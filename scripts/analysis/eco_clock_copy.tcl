@@ -7,15 +7,8 @@
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # LOAD
-define_corners slow
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-read_db $::env(VTX_CHECK_DB)
-set ::env(VTX_SCAN_FREE) 0
-set ::clock_tree_built 1
-read_sdc [file join $root constraints vtx_func.sdc]
-set_propagated_clock [all_clocks]
+source [file join $root scripts load_slow.tcl]
+vtx_load_slow $::env(VTX_CHECK_DB)
 source [file join $root flow layer_rc.tcl]
 estimate_parasitics -placement
 

@@ -21,15 +21,8 @@ set targets [string range $text 0 [string first "\n# RESULTS\n" $text]]
 eval $targets
 
 # LOAD
-define_corners slow
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-read_db $::env(VTX_CHECK_DB)
-set ::env(VTX_SCAN_FREE) 0
-set ::clock_tree_built 1
-read_sdc [file join $scripts .. constraints vtx_func.sdc]
-set_propagated_clock [all_clocks]
+source [file join $scripts load_slow.tcl]
+vtx_load_slow $::env(VTX_CHECK_DB)
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
