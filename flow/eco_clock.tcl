@@ -84,5 +84,15 @@ proc eco_buffer_clock_sinks {} {
     puts "eco: clock net $name, [llength $pins] sinks moved to a copy of [[$driver getInst] getName] at the same depth"
     incr copies
   }
+  # Instances and nets made through odb leave the estimator's state behind:
+  # the next repair_design stopped with EST-0104. So the placement estimate is
+  # made again and, in the ECO, the extracted wires read over it again, as in
+  # eco_measure; the copy's net keeps its estimate.
+  if {$copies > 0} {
+    estimate_parasitics -placement
+    if {[info exists ::vtx_corner_spef]} {
+      ::vtx_rc::read_scaled $::vtx_corner_spef
+    }
+  }
   puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns: $copies driven by a copy of their driver, $inserted buffered"
 }
