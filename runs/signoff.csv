@@ -4,16 +4,16 @@ vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
 vtx,bench_traffic_end_ns,215879
 vtx,bench_traffic_start_ns,1041
-vtx,cell_area_um2,780860
+vtx,cell_area_um2,775680
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
 vtx,excepted_endpoints,1292
 vtx,exceptions,16
-vtx,hold_slack_ns,0.049419
+vtx,hold_slack_ns,0.0075
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,38.1338
-vtx,setup_slack_ns,0.287493
+vtx,power_mw,37.756
+vtx,setup_slack_ns,0.131552
 vtx,synth_cells,29951
 vtx,timed_endpoints,26905
-vtx,wire_length_um,2.71577e+06
+vtx,wire_length_um,2.71132e+06
