@@ -10,25 +10,30 @@ Metal2 to Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is free
 for the chip. Function, ports and registers are given in :doc:`specification`
 and :doc:`interface`.
 
-The block is not signed off. The committed views come from the final
-database of the closing build (run record *Closing runs*, views of commit
-433edb8), whose ECO buffers the one clock pin over sign-off's slew limit.
-The clock and port figures in the tables below were measured on the earlier
-repair-margins layout (run record *Whole sign-off run of the anchored
-layout*, section *Next step tried: repair margins*, partial sign-off at
-commit 7f70227) and have not been measured again on the closing build.
-Figures taken from the views were measured by the hand-off run of run record
-*Hand-off views*.
+The block is signed off. These notes describe the closing build of run
+record *Closing run with the clock trunk*, whose ``make signoff`` gave
+SIGNOFF PASS at commit 0c78108 and whose release run gave SIGNOFF PASS at
+commit 7159229 (release 1.0). It was built from a clean checkout
+with the flow of commit 480c127, which routes the clock trunk on Metal4 and
+Metal5 and whose ECO stage moves slow clock sinks to a copy of their driver.
+The committed views of commit 0c78108 come from its final database.
+
+Every figure below was measured again on this build. Pin positions come from
+the abstract, clock tree paths and port timing from the views and the
+hand-off run's timing reports, and mean arrivals, port windows, skew, static
+IR drop and power from a sign-off of every group but DRC and LVS at commit
+7159229. Clock depth and scan lengths come from our own checks on the final
+database. No figure is left from the earlier repair-margins layout. The
+whole sign-off run, with DRC and LVS, gave the same figures.
 
 Views
 -----
 
-``make handoff`` builds every view from one final routed database, the
-flow's by default. ``HANDOFF_RESULTS`` points it at another results folder,
-such as the ECO stage's once that stage is used. The views land in
-``build/handoff``, and ``make views`` copies the LEF and both Liberty views
-into ``views/``, where sign-off's rebuilt check holds them equal to a new
-build.
+``make handoff`` builds every view from one final routed database, by
+default the ECO stage's. ``HANDOFF_RESULTS`` points it at another results
+folder. The views land in ``build/handoff``, and ``make views`` copies the
+LEF and both Liberty views into ``views/``, where sign-off's rebuilt check
+holds them equal to a new build.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +81,9 @@ centres, measured from the die's lower left corner. The scan pins are fixed.
 The flow's pin placer puts every other pin again in each run, within its
 interface's region: the middle band on the west and east edges, the spine on
 the north edge, the first 40 um of the core's south edge for ``clk`` and
-``rst_n``, and the next 120 um for ``scan_en`` and ``test_mode``. Those
-positions can therefore move with the closing run.
+``rst_n``, and the next 120 um for ``scan_en`` and ``test_mode``. The
+closing build placed every pin where the earlier layouts had it, and its
+abstract is the one committed with the first views.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +167,10 @@ registers on the port paths should take their clock about as late after the
 block's clock pin as that mean. The Liberty views carry the earliest and latest
 register as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
 pin, without derates and with an ideal edge at the pin. Sign-off's mean
-arrival, against which the port budgets count, includes the ``sg13g2_buf_4``
-that drives the clock port in the constraints and 5% OCV.
+arrival, against which the port budgets count, is the mean over the block's
+registers, SRAMs left out, of each register's arrival midway between early
+and late with 5% OCV. It includes the ``sg13g2_buf_4`` that drives the clock
+port in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -173,25 +181,57 @@ that drives the clock port in the constraints and 5% OCV.
      - mean arrival (sign-off)
    * - ``clk``
      - slow
-     - 1.517 to 1.979 ns
-     - 2.037 ns
+     - 1.629 to 2.006 ns
+     - 1.904 ns
    * - ``clk``
      - fast
-     - 0.696 to 0.905 ns
-     - 0.888 ns
+     - 0.744 to 0.950 ns
+     - 0.873 ns
    * - ``hclk``
      - slow
-     - 0.644 to 0.660 ns
-     - 0.738 ns
+     - 0.650 to 0.659 ns
+     - 0.713 ns
    * - ``hclk``
      - fast
-     - 0.279 to 0.292 ns
-     - 0.311 ns
+     - 0.285 to 0.296 ns
+     - 0.309 ns
 
-The mean arrivals and the port windows are from the partial sign-off at
-commit 7f70227. Registers on port paths lie within 117 ps of the mean of
-``clk`` and 8 ps of that of ``hclk`` at slow (limit 500 ps), and the skew over
-all ``clk`` sinks is 0.463 ns (limit 0.6 ns).
+In the same sign-off, registers on port paths lie within 161 ps of the mean of
+``clk`` and 5 ps of that of ``hclk`` at slow, and within 77 ps and 6 ps at
+fast, against the specification's 500 ps. Sign-off's skew figure for ``clk``
+is 0.378 ns.
+
+Our own clock check reads the final database at slow with the functional
+constraints, so its arrivals are late ones, with the port's driver and the
+5% derate. Its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``hclk``
+     - specification's limit for ``clk``
+   * - sinks and their depth
+     - 6,115, every one at 11 gate and buffer levels
+     - 138, every one at 4 levels
+     - equal depth
+   * - insertion delay
+     - 1.770 to 2.166 ns, mean 1.999 ns
+     - at most 0.752 ns
+     - 2.7 ns
+   * - spread of insertion
+     - 0.396 ns
+     -
+     - 0.6 ns
+   * - skew between launching and capturing registers
+     - 0.404 ns
+     - 0.009 ns
+     - 0.6 ns
+   * - registers on port paths, furthest from the mean
+     - 0.169 ns
+     -
+     - 0.5 ns
 
 Each reset may be asserted alone, and the other domain keeps running
 (:doc:`interface`, section Resets):
@@ -203,7 +243,7 @@ Each reset may be asserted alone, and the other domain keeps running
   released through the two flops of ``vtx_reset_sync`` on ``clk``, so the
   chip may release it at any time while ``clk`` runs. Its paths are bounded by
   one core period from the port with clock latency ignored, and have no hold
-  relation. The views carry it as a setup arc to ``clk`` (-0.765 ns at slow),
+  relation. The views carry it as a setup arc to ``clk`` (-0.981 ns at slow),
   and the chip's constraints should give it the same bound of one core
   period instead.
 - ``hresetn`` alone returns the registers to their reset values, and no
@@ -213,7 +253,7 @@ Each reset may be asserted alone, and the other domain keeps running
   ``vtx_regs`` with no synchronizer, because one would lose a transfer in the
   first cycle after release. Its release must therefore come from an ``hclk``
   register of the AHB system and meet the north budget of 5.6 ns. The views
-  carry it as setup and hold arcs to ``hclk`` (1.554 and 0.122 ns at slow).
+  carry it as setup and hold arcs to ``hclk`` (1.288 and 0.273 ns at slow).
 
 Port timing
 -----------
@@ -234,40 +274,42 @@ clock-gate enable and the MEN, REN and WEN pins of the eight SRAMs.
      - least port slack with derates (slow, fast)
    * - track input
      - 2.85 ns in
-     - setup at most 0.621 ns, hold at most 1.269 ns
-     - 0.130 ns, 0.597 ns
-     - setup 1.119 and 2.926 ns, hold 0.515 and 0.151 ns
+     - setup at most 0.400 ns, hold at most 1.312 ns
+     - 0.051 ns, 0.607 ns
+     - setup 1.489 and 3.024 ns, hold 0.347 and 0.127 ns
    * - ``trk_ready``
      - 2.85 ns out
-     - 2.434 to 2.462 ns
-     - 1.057 to 1.068 ns
-     - max 3.621 and 3.879 ns, min 0.327 and 0.111 ns
+     - 2.421 to 2.446 ns
+     - 1.049 to 1.059 ns
+     - max 3.498 and 3.873 ns, min 0.442 and 0.117 ns
    * - result output
      - 3.55 ns out
-     - 2.238 to 2.368 ns
-     - 0.998 to 1.050 ns
-     - max 3.020 and 3.197 ns, min 0.141 and 0.054 ns
+     - 2.150 to 2.331 ns
+     - 0.969 to 1.023 ns
+     - max 2.919 and 3.210 ns, min 0.184 and 0.041 ns
    * - ``res_ready``
      - 3.2 ns in
-     - setup 1.258 ns, hold 0.846 ns
-     - 0.420 ns, 0.470 ns
-     - setup 0.160 and 2.296 ns, hold 0.927 and 0.274 ns
+     - setup 1.418 ns, hold 0.520 ns
+     - 0.451 ns, 0.329 ns
+     - setup 0.106 and 2.273 ns, hold 1.064 and 0.375 ns
    * - AHB inputs
      - 5.6 ns in
-     - setup at most 2.076 ns, hold at most 0.186 ns
-     - 0.750 ns, 0.092 ns
-     - setup 3.518 and 5.384 ns, hold 0.421 and 0.134 ns
+     - setup at most 1.757 ns, hold at most 0.160 ns
+     - 0.624 ns, 0.084 ns
+     - setup 3.879 and 5.519 ns, hold 0.423 and 0.140 ns
    * - AHB outputs
      - 5.6 ns out
-     - 1.185 to 1.439 ns
-     - 0.499 to 0.597 ns
-     - max 5.783 and 6.219 ns, min 0.376 and 0.129 ns
+     - 1.197 to 1.476 ns
+     - 0.509 to 0.616 ns
+     - max 5.718 and 6.198 ns, min 0.410 and 0.141 ns
 
-The figures are from the hand-off run. Setup and hold are against an ideal
-edge at the clock pin and hold no uncertainty. The port slacks are the
-block's flat timing with the boundary constraints and the mode's derates,
-without drivers. Every port meets its budget at both corners. The setup
-misses of the block (see `Known limitations`_) are all inside it.
+The figures are from the closing build's hand-off run. Setup and hold are
+against an ideal edge at the clock pin and hold no uncertainty. The port
+slacks are the block's flat timing with the boundary constraints and the
+mode's derates, without drivers. Every port meets its budget at both
+corners. The least slack is the setup of ``res_ready`` at slow, and sign-off,
+which also drives the inputs, finds the block's worst setup path there (see
+`Known limitations`_).
 
 The Liberty views model only the paths between ports and registers. The
 eight SRAMs are inside the block, no SRAM pin reaches its edge, and their
@@ -279,23 +321,23 @@ shift mode is timed by its constraints only.
 Each view was timed against the block at its corner in the hand-off run.
 Without derates, every setup and hold time and every clock to output time of
 the views agrees with the block's flat timing within 0.7 ps at slow and
-0.6 ps at fast. The views hold no derates, because the timing model leaves
+0.5 ps at fast. The views hold no derates, because the timing model leaves
 them out:
 
 - With the chip's 5% derates on the block instance, clock to output agrees
   within 1 ps.
 - Setup and hold times of the inputs then come out smaller than the block's
-  own timing with derates, by up to 190 ps of setup and 133 ps of hold at slow
-  (80 and 59 ps at fast). The chip must keep that margin on its paths into the
-  block, or hold its launch to the port budgets of the boundary constraints,
-  which sign-off checks with derates.
+  own timing with derates, by up to 195 ps of setup and 175 ps of hold at slow
+  (76 ps of each at fast), the most at ``res_ready``. The chip must keep that
+  margin on its paths into the block, or hold its launch to the port budgets
+  of the boundary constraints, which sign-off checks with derates.
 
 The boundary constraints, ``vtx_func.CORNER.sdc`` and ``vtx_shift.CORNER.sdc``,
 are each mode as sign-off reads it with the port delays moved to the clock
 ports. Each delay that counts from a register's clock arrival gets that
 arrival at the corner added (inputs) or taken off (outputs), late for
 ``-max`` and early for ``-min``. The track input's 2.85 ns, for example,
-reads 4.989 ns from the ``clk`` edge at slow and 3.782 ns at fast.
+reads 4.849 ns from the ``clk`` edge at slow and 3.767 ns at fast.
 
 Power
 -----
@@ -321,31 +363,29 @@ file written again by ``scripts/power_sources.py`` and the drop analysed again.
      - block's drop at slow
      - left of the 3% for the chip
    * - VDD
-     - 0.589 mV (0.055%)
-     - 2.945% (31.8 mV of 32.4 mV)
+     - 0.633 mV (0.059%)
+     - 2.941% (31.8 mV of 32.4 mV)
    * - VSS
-     - 0.704 mV (0.065%)
-     - 2.935% (31.7 mV of 32.4 mV)
+     - 0.695 mV (0.064%)
+     - 2.936% (31.7 mV of 32.4 mV)
 
-The drops come from the whole sign-off at commit 6bc34b2 on the layout of the
-anchor run before the repair margins, since no later run analysed the grid.
-The grid is the same in both layouts. The two levels' drops add, so the
-chip's own drop to its TopMetal2 straps above the block must stay within
-what is left.
+The drops come from the sign-off of the closing build at commit 7159229. The
+two levels' drops add, so the chip's own drop to its TopMetal2 straps above
+the block must stay within what is left.
 
 The workload run (``+test=workload``, one event every 252 cycles) draws
-37.76 mW at slow in that same sign-off: 29.35 mW internal, 8.36 mW switching
-and 0.06 mW leakage, of which 13.87 mW is the clocks and 9.49 mW the SRAMs.
-That is 35 mA at 1.08 V. Glitch power is left out, because the activity comes
-from a simulation without cell delays.
+37.76 mW at slow in that same sign-off. Of this, 29.23 mW is internal power,
+8.47 mW switching and 0.06 mW leakage, and 13.63 mW goes to the clocks and
+9.49 mW to the SRAMs. That is 35 mA at 1.08 V. Glitch power is left out,
+because the activity comes from a simulation without cell delays.
 
 Scan
 ----
 
 Every flop is a scan flop on one of eight chains, stitched by location after
 placement. No chain ends on a synchronizer's first stage and no chain is
-inverted. Lengths are from ``scripts/scan_chains.py`` on the handed-off
-netlist.
+inverted. Lengths are those that the scan shift check of the closing build
+read from its final netlist, in which every chain shifted without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -449,31 +489,24 @@ The block's sign-off leaves the following to the chip:
 Known limitations
 -----------------
 
-Every item that fails sign-off stands in ``signoff/pending``. Its rows, with
-their figures from the whole sign-off at commit 6bc34b2:
+No item stands on the pending list, and every group of the whole sign-off
+run passed, DRC and LVS included. The least margins are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - figure
-     - on the handed-off layout (partial sign-off at 7f70227)
+   * - check
+     - least slack
+     - path
    * - setup, functional mode, slow
-     - -1.185 ns, 160 of 12,972 endpoints, 102.4 ns in all
-     - -0.455 ns, 122 endpoints, 28.04 ns in all
-   * - slew, capacitance and fanout
-     - 51 slew pins (worst SRAM ``A_ADDR[6]``, 0.917 ns against 0.595 ns)
-       and 9 capacitance pins (422 fF against 300 fF) at slow, 1 slew and 7
-       capacitance pins at typical, 3 capacitance pins at fast
-     - 7 slew pins (2.674 ns against 2.507 ns) and 2 capacitance pins
-       (330 fF) at slow, typical and fast clean
-   * - clock levels (own clock script)
-     - sinks at 8 to 15 gate and buffer levels, not one depth
-     - not measured again
+     - 0.132 ns
+     - ``res_ready`` to the capture clock gate of bank 1, buffer 1
+   * - hold, functional mode, fast
+     - 0.0075 ns
+     - bank 3 ``a3_word[4]`` to SRAM ``B_ADDR[4]``
 
-The handed-off layout also misses hold by 6 ps at fast at one endpoint,
-bank 1 ``a3_word[1]`` to SRAM ``B_ADDR[1]``, which no pending row lists yet,
-because only the partial sign-off has seen it. Further limits:
+No pin is over its slew, capacitance or fanout limit at any corner. Further
+limits:
 
 - The views carry no derates (see `Port timing`_), and there is no view at
   the typical corner.
@@ -481,5 +514,3 @@ because only the partial sign-off has seen it. Further limits:
   view and sign-off use it with the standard cells at -40 C.
 - The SPEF files keep the extraction's values and scale them by their
   ``*C_UNIT`` line, so a reader must honour that line.
-- The ECO stage is not used, so the views come from the flow's final
-  database.
