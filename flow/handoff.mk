@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # Built from one final routed database, the flow's by default.
-# HANDOFF_RESULTS points at the ECO stage's results once that stage is used.
+# HANDOFF_RESULTS points at the ECO stage's results once that stage is used,
+# and HANDOFF at another folder for a second set of views.
 HANDOFF_RESULTS ?= $(FLOW_FINAL)
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_%.lib)
@@ -60,8 +61,12 @@ $(HANDOFF)/timing/view.%.txt $(HANDOFF)/timing/view_ocv.%.txt: $(HANDOFF)/vtx_%.
 view-timing: $(HANDOFF_TIMING)
 	$(PYTHON) scripts/view_timing.py --out $(HANDOFF)/timing/comparison.txt $(HANDOFF_TIMING)
 
-port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v
-	$(PYTHON) scripts/port_check.py --lef $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY:%=--liberty %) --verilog $(HANDOFF)/vtx.v
+# An abstract whose pins the new one must match exactly, none by default
+HANDOFF_REFERENCE_LEF ?=
+
+port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v $(HANDOFF_REFERENCE_LEF)
+	$(PYTHON) scripts/port_check.py --antenna --lef $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY:%=--liberty %) --verilog $(HANDOFF)/vtx.v \
+	  $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))
 
 # COMMITTED VIEWS
 # Copied from the hand-off build; sign-off's rebuilt check holds them equal
@@ -71,16 +76,33 @@ views: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY)
 
 # The committed views against the RTL's ports, which needs no layout
 port-check-views:
-	$(PYTHON) scripts/port_check.py --lef views/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	$(PYTHON) scripts/port_check.py --antenna --lef views/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
 
-# Each bad copy must fail: a pin of the LEF turned round, and a bit gone from
-# one Liberty bus
+# Each bad copy must fail: a pin of the LEF turned round, a bit gone from one
+# Liberty bus, the antenna figure gone from one input and from one output, and
+# one pin moved by a track against the abstract it was copied from. The
+# antenna cases need an abstract with figures, which views/vtx.lef has from
+# release 1.1 on.
+PORT_CHECK_BAD_LEF ?= views/vtx.lef
+PORT_CHECK_BAD_DIR ?= build/port-check
+
 port-check-bad:
-	mkdir -p build/port-check
-	sed '/^  PIN trk_last$$/,/^  END trk_last$$/s/DIRECTION INPUT/DIRECTION OUTPUT/' views/vtx.lef > build/port-check/vtx.lef
-	! cmp -s views/vtx.lef build/port-check/vtx.lef
-	! $(PYTHON) scripts/port_check.py --lef build/port-check/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
-	sed '/^    pin("res_z0\[5\]") {$$/,/^    }$$/d' views/vtx_fast_1p32V_m40C.lib > build/port-check/vtx_fast_1p32V_m40C.lib
-	! cmp -s views/vtx_fast_1p32V_m40C.lib build/port-check/vtx_fast_1p32V_m40C.lib
-	! $(PYTHON) scripts/port_check.py --lef views/vtx.lef --liberty views/vtx_slow_1p08V_125C.lib \
-	  --liberty build/port-check/vtx_fast_1p32V_m40C.lib --verilog rtl/vtx.sv
+	mkdir -p $(PORT_CHECK_BAD_DIR)
+	sed '/^  PIN trk_last$$/,/^  END trk_last$$/s/DIRECTION INPUT/DIRECTION OUTPUT/' $(PORT_CHECK_BAD_LEF) > $(PORT_CHECK_BAD_DIR)/vtx.lef
+	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx.lef
+	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_DIR)/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	sed '/^    pin("res_z0\[5\]") {$$/,/^    }$$/d' views/vtx_fast_1p32V_m40C.lib > $(PORT_CHECK_BAD_DIR)/vtx_fast_1p32V_m40C.lib
+	! cmp -s views/vtx_fast_1p32V_m40C.lib $(PORT_CHECK_BAD_DIR)/vtx_fast_1p32V_m40C.lib
+	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_LEF) --liberty views/vtx_slow_1p08V_125C.lib \
+	  --liberty $(PORT_CHECK_BAD_DIR)/vtx_fast_1p32V_m40C.lib --verilog rtl/vtx.sv
+	sed '/^  PIN trk_valid$$/,/^  END trk_valid$$/{/ANTENNAGATEAREA/d}' $(PORT_CHECK_BAD_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_gate.lef
+	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx_gate.lef
+	! $(PYTHON) scripts/port_check.py --antenna --lef $(PORT_CHECK_BAD_DIR)/vtx_gate.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	sed '/^  PIN res_valid$$/,/^  END res_valid$$/{/ANTENNADIFFAREA/d}' $(PORT_CHECK_BAD_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_diff.lef
+	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx_diff.lef
+	! $(PYTHON) scripts/port_check.py --antenna --lef $(PORT_CHECK_BAD_DIR)/vtx_diff.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	awk '/^  PIN trk_last$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.48; $$5 += 0.48 } /^  END trk_last$$/ { pin = 0 } { print }' \
+	  $(PORT_CHECK_BAD_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
+	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
+	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_DIR)/vtx_moved.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv \
+	  --reference-lef $(PORT_CHECK_BAD_LEF)

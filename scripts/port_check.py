@@ -1,6 +1,8 @@
 import argparse
+import math
 import re
 import sys
+from decimal import Decimal
 from pathlib import Path
 
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
@@ -31,23 +33,83 @@ def collect(pins, source):
     return {name: (direction, tuple(sorted(bits))) for name, (direction, bits) in ports.items()}
 
 
-def read_lef(path):
+# A LEF pin is kept whole for the antenna and reference checks, its shapes as
+# exact decimals
+
+PIN_STATEMENTS = [
+    ("direction", re.compile(r"DIRECTION\s+(\w+)\s*;")),
+    ("use", re.compile(r"USE\s+(\w+)\s*;")),
+    ("shape", re.compile(r"SHAPE\s+\w+\s*;")),
+    ("port", re.compile(r"PORT")),
+    ("port class", re.compile(r"CLASS\s+\w+\s*;")),
+    ("end", re.compile(r"END")),
+    ("layer", re.compile(r"LAYER\s+(\S+)\s*;")),
+    ("rect", re.compile(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")),
+    ("model", re.compile(r"ANTENNAMODEL\s+(OXIDE\d)\s*;")),
+    ("antenna", re.compile(r"(ANTENNA\w+)\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;")),
+]
+
+
+def read_pin(path, name, body):
+    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "gate": [], "diff": []}
+    layer = None
+    model = "OXIDE1"
+    for line in body.splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        for kind, pattern in PIN_STATEMENTS:
+            match = pattern.fullmatch(line)
+            if match:
+                break
+        else:
+            raise ValueError(f"{path}: pin {name}: cannot read '{line}'")
+        if kind in ("direction", "use"):
+            pin[kind] = match.group(1)
+        elif kind == "layer":
+            layer = match.group(1)
+        elif kind == "rect":
+            if layer is None:
+                raise ValueError(f"{path}: pin {name}: RECT before any LAYER")
+            x1, y1, x2, y2 = (Decimal(value) for value in match.groups())
+            pin["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif kind == "model":
+            model = match.group(1)
+        elif kind == "antenna":
+            keyword, value, on_layer = match.groups()
+            figure = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff"}.get(keyword)
+            if figure == "gate" and model != "OXIDE1":
+                continue
+            if figure:
+                pin[figure].append((float(value), on_layer))
+    pin["shapes"].sort()
+    return pin
+
+
+def read_lef_pins(path):
     text = Path(path).read_text()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        pins[match.group(1)] = read_pin(path, match.group(1), match.group(2))
+    if not pins:
+        raise ValueError(f"{path}: no pin found")
+    return pins
+
+
+def read_lef(path):
+    lef_pins = read_lef_pins(path)
     pins = []
     supplies = set()
-    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        name, body = match.group(1), match.group(2)
-        use = re.search(r"\bUSE\s+(\w+)\s*;", body)
-        if use and use.group(1) in ("POWER", "GROUND"):
+    for name, pin in lef_pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
             supplies.add(name)
             continue
-        direction = re.search(r"\bDIRECTION\s+(\w+)\s*;", body)
-        if not direction:
+        if not pin["direction"]:
             raise ValueError(f"{path}: pin {name} has no direction")
-        pins.append((name, direction.group(1).lower()))
+        pins.append((name, pin["direction"].lower()))
     if not pins:
         raise ValueError(f"{path}: no signal pin found")
-    return collect(pins, path), supplies
+    return collect(pins, path), supplies, lef_pins
 
 
 def read_liberty(path):
@@ -110,23 +172,77 @@ def describe(port):
     return f"{direction} [{max(bits)}:{min(bits)}]" if len(bits) == max(bits) - min(bits) + 1 else f"{direction} bits {list(bits)}"
 
 
+# ANTENNA FIGURES
+# Every input states the gate area behind it and every output the diffusion
+# area of its driver, on a layer of the pin's own shapes. An unused input has
+# a gate area of 0.
+
+def antenna_faults(path, pins):
+    faults = []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["direction"] not in ("INPUT", "OUTPUT"):
+            continue
+        figure, keyword = ("gate", "ANTENNAGATEAREA") if pin["direction"] == "INPUT" else ("diff", "ANTENNADIFFAREA")
+        layers = {shape[0] for shape in pin["shapes"]}
+        if not pin[figure]:
+            faults.append(f"{path}: {pin['direction'].lower()} {name} has no {keyword}")
+        for value, layer in pin[figure]:
+            if layer not in layers:
+                faults.append(f"{path}: {name} has its {keyword} on {layer or 'no layer'}, its shapes are on {sorted(layers)}")
+            if not math.isfinite(value) or value < 0 or (figure == "diff" and value == 0):
+                faults.append(f"{path}: {name} has {keyword} {value}")
+    return faults
+
+
+# REFERENCE ABSTRACT
+
+def describe_shape(shape):
+    layer, *corners = shape
+    return f"{layer} ({' '.join(str(value) for value in corners)})"
+
+
+def reference_faults(path, pins, reference_path, reference):
+    faults = []
+    for name in sorted(set(pins) | set(reference)):
+        mine = pins.get(name)
+        theirs = reference.get(name)
+        if mine is None:
+            faults.append(f"{path}: no pin {name}, which {reference_path} has")
+            continue
+        if theirs is None:
+            faults.append(f"{path}: pin {name} is not in {reference_path}")
+            continue
+        for key in ("direction", "use"):
+            if mine[key] != theirs[key]:
+                faults.append(f"{path}: {name} has {key} {mine[key]}, {reference_path} has {theirs[key]}")
+        if mine["shapes"] != theirs["shapes"]:
+            extra = [describe_shape(shape) for shape in mine["shapes"] if shape not in theirs["shapes"]]
+            missing = [describe_shape(shape) for shape in theirs["shapes"] if shape not in mine["shapes"]]
+            faults.append(f"{path}: {name} shapes differ from {reference_path}: only here {extra[:3]}, only there {missing[:3]}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Ports of the LEF, Liberty and Verilog views must agree.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--module", default="vtx")
+    parser.add_argument("--antenna", action="store_true", help="every signal pin of the LEF must have its antenna figure")
+    parser.add_argument("--reference-lef", help="the LEF's pins must have the names, directions, layers and shapes of this one")
     arguments = parser.parse_args()
 
     try:
         views = {}
-        lef_ports, lef_supplies = read_lef(arguments.lef)
+        lef_ports, lef_supplies, lef_pins = read_lef(arguments.lef)
         views[arguments.lef] = lef_ports
         supplies = {arguments.lef: lef_supplies}
         for path in arguments.liberty:
             views[path], supplies[path] = read_liberty(path)
         views[arguments.verilog] = read_verilog(arguments.verilog, arguments.module)
-    except (OSError, ValueError) as error:
+        if arguments.reference_lef:
+            reference_pins = read_lef_pins(arguments.reference_lef)
+    except (OSError, ValueError, ArithmeticError) as error:
         print(f"PORT-CHECK FAIL: {error}")
         return 1
 
@@ -148,13 +264,21 @@ def main():
         if supplies[path] != supplies[arguments.lef]:
             faults.append(f"{path}: supply pins {sorted(supplies[path])}, {arguments.lef} has {sorted(supplies[arguments.lef])}")
 
+    checked = [f"agree in {len(views)} views"]
+    if arguments.antenna:
+        faults += antenna_faults(arguments.lef, lef_pins)
+        checked.append("every signal pin of the LEF has its antenna figure")
+    if arguments.reference_lef:
+        faults += reference_faults(arguments.lef, lef_pins, arguments.reference_lef, reference_pins)
+        checked.append(f"the LEF's {len(lef_pins)} pins equal those of {arguments.reference_lef}")
+
     for fault in faults:
         print(f"  {fault}")
     bits = sum(max(1, len(bits)) for _, bits in views[reference].values())
     if faults:
-        print(f"PORT-CHECK FAIL: {len(faults)} differences between {len(views)} views")
+        print(f"PORT-CHECK FAIL: {len(faults)} fault{'' if len(faults) == 1 else 's'}")
         return 1
-    print(f"PORT-CHECK PASS: {len(views[reference])} ports ({bits} bits) and supplies {sorted(supplies[arguments.lef])} agree in {len(views)} views")
+    print(f"PORT-CHECK PASS: {len(views[reference])} ports ({bits} bits) and supplies {sorted(supplies[arguments.lef])} {'; '.join(checked)}")
     return 0
 
 
