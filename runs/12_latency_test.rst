@@ -133,6 +133,63 @@ vertex weight of 0 is above no threshold, and the count and leader load
 their own values. The command's proof does not decide it in its time, so it
 stays a survivor in the figures.
 
+Mutant 100 is equivalent at the ports
+-------------------------------------
+
+Mutant 100 holds ``r3_valid`` at 1 in the enable of ``hill_gate`` in
+``vtx_scan``, so the hill stage is clocked in every running cycle and not
+only when the compare stage holds a token. The gate clocks two groups of
+registers:
+
+- the hill state ``hill_rising``, ``hill_falling`` and ``hill_kept``, which
+  ``rst_n`` clears;
+- the stage registers ``r4_bin``, ``r4_previous``, ``r4_sum``,
+  ``r4_slot_close``, ``r4_slot_odd``, ``r4_slot_kept``,
+  ``r4_slot_carried``, ``r4_slot_index``, ``r4_above_count``,
+  ``r4_has_rise``, ``r4_last_index``, ``r4_final``, ``r4_config``,
+  ``r4_buffer`` and ``r4_row``, which have no reset.
+
+No port can tell the extra loads apart:
+
+- The compare stage registers (``r3_*``) load only at the running edges
+  that set ``r3_valid``. While ``r3_valid`` is 0 they still hold the last
+  token, and the hill stage took that token at the first running edge after
+  it arrived.
+- The hill state after a token depends only on the state before it and on
+  the token. The last rise or fall of the row sets ``hill_rising`` and
+  ``hill_falling``, the last rise sets ``hill_kept``, a row without one
+  keeps the old values, and a configuration token clears all three. Taking
+  the same token twice gives the same state, so in running operation every
+  extra load writes the value that the hill state already holds.
+- After ``rst_n`` the hill state is zero, but the compare stage keeps a
+  token from before the reset (random contents at power-up), and the mutant
+  can load a state other than zero from it. The first token after ``rst_n``
+  is a configuration token without a final flag, since the scan can only
+  start an event (Emerson-VTX block specification, Micro-architecture,
+  Scan). Its bins and the carried previous bin are zero, so it closes no
+  hill, nothing that it passes on reads the hill state, and it clears the
+  hill state in both designs.
+- The stage registers are read only by the select stage, whose registers
+  load when ``r4_valid`` is 1 in a running cycle. ``r4_valid`` is set at an
+  edge at which ``r3_valid`` was 1, and at that edge the hill stage loaded
+  the same values in both designs, by the two points above. Only stalled
+  edges, at which no gate opens, lie between the two. Every extra load is
+  replaced before the select stage reads it.
+- A stall closes the gate in both designs, and ``scan_en`` opens it in both.
+  The designs differ only when functional clocks follow a shift without
+  ``rst_n``, and then every register holds shifted data in either design.
+  The interface holds ``scan_en`` at 0 in functional mode.
+
+We checked this in simulation on a scratch copy of the RTL, which was not
+committed. A shadow of the mutant's hill state was compared with the real
+one at every token that the hill stage takes, over the eight bench runs
+from eight starts with random register contents. Of 439,959 extra loads,
+68 changed the shadow state, each one at the first edge after a reset.
+The configuration token that followed met a different state 52 times and
+cleared it each time. No other of the 132,639 tokens met a different
+state. The command's proofs do not decide the mutant in their time, so it
+stays a survivor in the figures.
+
 Not checked
 -----------
 

@@ -106,8 +106,9 @@ Open (none of these fails a check of the specification):
 - hold at fast is met by 7.5 ps only, on an SRAM address pin and a scan
   input of banks 2 and 3, where the ECO's 50 ps hold margin did not survive
   the reroute (runs/19);
-- mutants: control mutants 91 (`is_peak`, equivalent at the ports, argument
-  in runs/12) and 100 (hill-stage clock-gate enable) survive and are listed;
+- mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
+  enable) survive and are listed; both are equivalent at the ports, with the
+  arguments in runs/12;
 - the two hand-off Tcl scripts share an 11-line load preamble.
 
 ## Release 1.0
