@@ -48,16 +48,17 @@ done
 bench=tests/scan_shift/vtx_scan_shift_tb.sv
 [ -f "$bench" ] || fail "$bench not found"
 
-build=build/sim/scan_shift
+# VTX_SIM_BUILD gives another folder, for a second layout checked at the same time
+build=${VTX_SIM_BUILD:-build/sim}/scan_shift
 if [ "$bad" = 1 ]; then
-  build=build/sim/scan_shift_bad
+  build=${build}_bad
 fi
 rm -rf "$build"
 mkdir -p "$build"
 start=$SECONDS
 
 # NETLIST
-# A database is written out once as build/sim/NAME.v, NAME without the stage number.
+# A database is written out as NAME.v in the run's folder, NAME without the stage number
 case "$input" in
   *.v)
     netlist=$input
@@ -65,14 +66,11 @@ case "$input" in
   *.odb)
     command -v openroad > /dev/null || fail "openroad not found"
     name=$(basename "$input" .odb)
-    netlist=build/sim/${name#[0-9]_}.v
-    if [ ! -f "$netlist" ] || [ "$input" -nt "$netlist" ]; then
-      rm -f "$netlist"
-      echo "read_db {$input}; write_verilog -remove_cells {} {$netlist}" > "$build/write_netlist.tcl"
-      openroad -no_init -no_splash -threads 2 -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 \
-        || fail "openroad could not write $netlist (log in $build/write_netlist.log)"
-      [ -s "$netlist" ] || fail "openroad wrote no netlist (log in $build/write_netlist.log)"
-    fi
+    netlist=$build/${name#[0-9]_}.v
+    echo "read_db {$input}; write_verilog -remove_cells {} {$netlist}" > "$build/write_netlist.tcl"
+    openroad -no_init -no_splash -threads 2 -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 \
+      || fail "openroad could not write $netlist (log in $build/write_netlist.log)"
+    [ -s "$netlist" ] || fail "openroad wrote no netlist (log in $build/write_netlist.log)"
     ;;
   *)
     fail "$input is neither a .v netlist nor an .odb database"
