@@ -6,6 +6,8 @@ CONFIG := signoff/vtx.toml
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/source.mk
+include eco/flow.mk
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
 
@@ -92,11 +94,16 @@ test: check-generated test-model function four-state
 ci: test
 
 # WHOLE SIGN-OFF
-# Builds to GDS, then runs every own script, the hand-off views and the
-# sign-off command, and fails at the end if any of them failed
+# Builds release 1.0 to GDS, then runs every own script, the hand-off views
+# and the sign-off command on it, while the ECO is made on its database and
+# signed off in the same way (eco/flow.mk). Fails at the end if any of them
+# failed.
 OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization outline-check
 
-signoff: $(FLOW_BUILD)/final.odb
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff
+
+signoff-base: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
@@ -108,4 +115,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad
+	@echo check-generated test-model function eco-function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad
