@@ -97,11 +97,22 @@ ci: test
 # Builds release 1.0 to GDS, then runs every own script, the hand-off views
 # and the sign-off command on it, while the ECO is made on its database and
 # signed off in the same way (eco/flow.mk). Fails at the end if any of them
-# failed.
+# failed; build/logs holds the two logs.
 OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization outline-check
 
-signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff
+# The two sign-offs run side by side, each make serial, since the flow's own
+# make has no order between the steps that one call names. Only the first
+# looks at the flow's stages again, since the ECO's rules take the release 1.0
+# database as built.
+signoff: $(FLOW_BUILD)/final.odb
+	mkdir -p build/logs
+	$(MAKE) --no-print-directory -j1 signoff-base > build/logs/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 eco-signoff > build/logs/eco-signoff.log 2>&1 & eco=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed signoff-base"; \
+	wait $$eco || failed="$$failed eco-signoff"; \
+	tail -n 60 build/logs/signoff-base.log build/logs/eco-signoff.log; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 signoff-base: $(FLOW_BUILD)/final.odb
 	failed=""; \

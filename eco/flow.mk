@@ -1,7 +1,10 @@
 # ECO: RESOLUTION CLASS 3 TAPS
 # The patched copy (eco/source.mk) is synthesized again for the equivalence
 # check, and the logic patch is made on the routed release 1.0 database in a
-# flow variant of its own
+# flow variant of its own. These rules read the release 1.0 database as built
+# (make flow-final) and never remake it, so that they can run beside its own
+# sign-off without both makes writing the stage settings.
+ECO_START = $(FLOW_ECO)/6_final.odb
 ECO_NAME = eco_taps
 ECO_CONFIG = signoff/vtx_$(ECO_NAME).toml
 ECO_DESIGN = build/eco/design.json
@@ -21,9 +24,9 @@ $(ECO_FLOW)/synth.odb: $(ECO_DESIGN)
 # LOGIC PATCH ON THE ROUTED DATABASE
 eco-layout: $(FLOW_BUILD)/$(ECO_NAME).odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_BUILD)/final.odb $(ECO_DESIGN) eco/taps.tcl flow/route_layers.tcl flow/connect.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_START) $(ECO_DESIGN) eco/taps.tcl flow/route_layers.tcl flow/connect.tcl
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_ECO)/6_final.odb $(ECO_RESULTS)/6_0_taps_in.odb
+	cp $(ECO_START) $(ECO_RESULTS)/6_0_taps_in.odb
 	cp $(FLOW_ECO)/6_final.sdc $(ECO_RESULTS)/6_0_taps_in.sdc
 	VTX_TAPS_OLD=$(abspath rtl/vtx_taps_pkg.sv) VTX_TAPS_NEW=$(abspath $(ECO_SRC)/rtl/vtx_taps_pkg.sv) \
 	  $(FLOW_ORFS_RC) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(abspath eco/taps.tcl) RUN_LOG_NAME_STEM=6_0_taps
@@ -50,7 +53,7 @@ eco-checks: $(FLOW_BUILD)/$(ECO_NAME).odb
 # Every gate-level run of the patched bench must pass on the patched copy's
 # netlist and fail on the release 1.0 database's. On the ECO's own database
 # the same judgement fails (eco-bench-base-bad).
-eco-bench-base: $(ECO_FLOW)/synth.odb $(FLOW_BUILD)/final.odb $(ECO_DESIGN)
+eco-bench-base: $(ECO_FLOW)/synth.odb $(ECO_START) $(ECO_DESIGN)
 	-$(SIGNOFF) run $(ECO_CONFIG) --only gatesim -D variant=eco --out build/signoff/eco-bench-base
 	$(PYTHON) eco/bench_on_base.py build/signoff/eco-bench-base/report.json
 
