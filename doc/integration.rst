@@ -18,6 +18,14 @@ with the flow of commit 480c127, which routes the clock trunk on Metal4 and
 Metal5 and whose ECO stage moves slow clock sinks to a copy of their driver.
 The committed views of commit 0c78108 come from its final database.
 
+Release 1.1 changes only the class 3 kernel taps, by an ECO on that routed
+database (run record *ECO for release 1.1*). Its 62 new cells sit in the
+kernel, and ports, pins, outline and clock tree are unchanged. The figures
+of these notes hold for both releases: the release 1.1 Liberty views differ
+from those of 1.0 by at most 0.65 ps, its abstract's pins equal those of
+1.0, and its workload power is 37.79 mW. The release 1.1 views are in
+``views/eco_taps``.
+
 Every figure below was measured again on this build. Pin positions come from
 the abstract, clock tree paths and port timing from the views and the
 hand-off run's timing reports, and mean arrivals, port windows, skew, static
@@ -476,11 +484,14 @@ The block's sign-off leaves the following to the chip:
   pins.
 - Density fill over the block. The block holds fill cells but no metal or
   active fill, and its obstructions cover only routing.
-- Antennas across the block's edge. The abstract has no antenna values, so
-  the chip's router and antenna check do not see the gates behind the block's
-  input pins. We suggest a diode cell (``sg13g2_antennanp``) beside each of
-  the block's inputs and beside each gate that a block output drives, and an
-  antenna check on the merged GDS.
+- Antennas across the block's edge. Each signal pin of the abstract carries
+  its antenna figure from the layout: ``ANTENNAGATEAREA`` on an input, the
+  gate area of every cell pin that its net reaches inside the block, and
+  ``ANTENNADIFFAREA`` on an output, the diffusion area of its driver and of
+  any diode on its net, on the layer of the pin. Fifteen inputs that no gate
+  reads (``htrans[0]`` and ``hwdata[31:18]``) carry a gate area of 0. The
+  chip's router and antenna check should read these figures, and an
+  antenna check on the merged GDS is still advised.
 - TopMetal2 straps over the block on the plan of `Power`_, or the drop
   analysis again for another plan.
 - Flat timing of the chip with ``vtx.v`` and the SPEF of each corner, because

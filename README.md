@@ -8,7 +8,9 @@ macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The block is signed off. `make signoff` on the closing build gave SIGNOFF
-PASS at commit 0c78108, and release 1.0 is commit 7159229 (see below). The
+PASS at commit 0c78108, and release 1.0 is commit 7159229 (see below).
+Release 1.1 changes the class 3 kernel taps by an ECO on the routed 1.0
+database (see Release 1.1). The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their fixes are in
 `doc/design_review.rst`. Run records are in `runs/`.
@@ -96,7 +98,12 @@ Closed:
 - hand-off views, port check and integration notes (runs/14,
   `doc/integration.rst`), rebuilt from the closing build;
 - release 1.0: `signoff run signoff/vtx.toml --release` at commit 7159229,
-  SIGNOFF PASS.
+  SIGNOFF PASS;
+- antenna figures in the abstract: each signal pin carries the gate area
+  behind it (inputs) or the diffusion area at it (outputs), taken from the
+  layout, and the port check fails on a pin without one
+  (`make port-check-bad`);
+- the ECO of release 1.1 and its sign-off configuration (runs/20).
 
 Open (none of these fails a check of the specification):
 - shared tie cells lowered global-route overflow from 39 to 27 but were not
@@ -105,11 +112,23 @@ Open (none of these fails a check of the specification):
   checked as black boxes in DRC and LVS;
 - hold at fast is met by 7.5 ps only, on an SRAM address pin and a scan
   input of banks 2 and 3, where the ECO's 50 ps hold margin did not survive
-  the reroute (runs/19);
+  the reroute (runs/19); release 1.1 keeps both at their 1.0 slack;
 - mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
   enable) survive and are listed; both are equivalent at the ports, with the
   arguments in runs/12;
-- the two hand-off Tcl scripts share an 11-line load preamble.
+- the two hand-off Tcl scripts share an 11-line load preamble;
+- pins: the flow's pin placer places every pin again in each run, so a
+  rebuild with another netlist could move pins that the chip has already
+  routed to. The ECO keeps them (`[frozen]` pins), but the first job that
+  rebuilds the layout must fix the pins first;
+- RTL runs of the bench from random register contents
+  (Verilator's `+verilator+rand+reset+2`) failed for some seeds: seeds 5
+  to 7 in every run ("res_valid high while rst_n is low"), and the edges
+  run's exact latency for seeds 2, 3 and 8. The likely cause, not yet
+  confirmed, is that `rst_n` is low from time 0, so no reset edge is seen.
+  Sign-off's runs and its gate-level runs from random starts pass;
+- the ECO leaves the class 3 part of the old tap logic in place, where it
+  drives only multiplexer inputs that class 3 never selects (runs/20).
 
 ## Release 1.0
 
@@ -132,6 +151,41 @@ over 10,000 cells, its DRC left the kit's extra rules out, and the
 with the sign-off reports of the run in `build/signoff/vtx/` and the
 integration notes in `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 gives resolution class 3 Gaussian taps of sigma 1.6 bins in
+place of 1.8 bins, from the same generator, rounding and scale. It is made as
+an ECO, so that the frozen RTL and scripts still rebuild release 1.0 and the
+chip keeps the block's pins, outline and clock tree (runs/20):
+
+- `eco/taps.patch` holds the RTL, model, specification, case and bench
+  change, and `make` applies it to a copy in `build/eco/src`, where the
+  generated files are made again and compared with the patch;
+- `eco/taps.tcl` patches the routed 1.0 database: 38 tap register bits get a
+  multiplexer that selects the new column while the class is 3, the 62 new
+  cells go into free sites beside them, and only the nets whose pins changed
+  are routed again;
+- `signoff/vtx_eco_taps.toml` signs the ECO off with the same limits, a
+  `[frozen]` table that starts at the 1.0 final database and the ECO's own
+  goals.
+
+| figure | release 1.0 | release 1.1 | target |
+|---|---|---|---|
+| cells added, removed, resized, moved | | 62, 0, 0, 0 | at most 430 added, none moved |
+| nets routed again | | 137 | at most 1,000 |
+| ports, pins, pin order, outline, clock tree, placement | | unchanged | unchanged |
+| setup, func, slow / typical / fast | +0.1316 / +1.5134 / +2.2838 ns | +0.1315 / +1.5134 / +2.2838 ns | met |
+| hold, func, slow / typical / fast | +0.2291 / +0.0886 / +0.0075 ns | +0.2291 / +0.0886 / +0.0075 ns | met |
+| setup, shift, slow / typical / fast | +3.547 / +4.932 / +5.716 ns | +3.547 / +4.932 / +5.716 ns | met |
+| hold, shift, slow / typical / fast | +0.2385 / +0.0885 / +0.0077 ns | +0.2385 / +0.0885 / +0.0077 ns | met |
+| clock insertion, skew, levels | 2.166 ns, 0.404 ns, 11 | 2.166 ns, 0.404 ns, 11 | 2.7 ns, 0.6 ns, equal |
+| power, workload | 37.76 mW | 37.79 mW | |
+| patched bench, gate level | fails 8 of 8 runs | passes 8 of 8 runs | fails on 1.0 |
+
+The slack figures of both columns come from this session's sign-off runs on
+the same rebuilt 1.0 database and on the ECO's; runs/20 says why shift setup
+reads +3.547 ns where runs/19 gave +5.237 ns.
+
 ## Tools
 
 Required: `signoff` (the sign-off command of this machine; only SIGNOFF PASS
@@ -144,10 +198,13 @@ under `$PDK_ROOT`.
     bash .ci/run
 
 runs every target that `make ci-steps` prints: generated files, model tests,
-the bench, mutants and coverage through `signoff`, the four-state simulation
-and its bad input, and the flow through placement with the early sign-off and
-the floorplan check. `make signoff` builds to GDS and runs the whole sign-off
-and the own scripts.
+the bench of release 1.0 and of the ECO's patched copy (`make eco-function`),
+mutants and coverage through `signoff`, the four-state simulation and its bad
+input, the flow through placement with the early sign-off and the floorplan
+check, and the port check of the committed views. `make signoff` builds
+release 1.0 to GDS and runs its whole sign-off and the own scripts, and beside
+it makes the ECO on the 1.0 database and runs the ECO's sign-off, own checks
+and views (`build/logs` holds both logs).
 
 ## Hand-off views
 
@@ -158,5 +215,9 @@ Liberty at slow and fast (one corner a session), the netlists with and
 without physical cells, SPEF at both corners and the boundary SDC of each
 mode, in `build/handoff/`, and checks the ports and the views' timing against
 the block. `make views` copies the LEF and the Liberty files into `views/`,
-where sign-off's rebuilt check holds them equal to a new build.
+where sign-off's rebuilt check holds them equal to a new build. The LEF
+gives each signal pin its antenna figure. `make eco-handoff` builds the views
+of release 1.1 from the ECO's database into `build/handoff-eco_taps/`, where
+the port check also holds the abstract's pins equal to those of `views/vtx.lef`,
+and `make eco-views` copies them into `views/eco_taps/`.
 `doc/integration.rst` gives pins, clocks, budgets and supplies.
