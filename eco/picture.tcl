@@ -33,14 +33,8 @@ set area [lmap value [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [
 gui::clear_highlights -1
 gui::clear_selections
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 select -type Inst -name eco_taps_* -highlight 0
 set width [expr {[lindex $area 2] - [lindex $area 0]}]

@@ -116,7 +116,9 @@ Open (none of these fails a check of the specification):
 - mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
   enable) survive and are listed; both are equivalent at the ports, with the
   arguments in runs/12;
-- the two hand-off Tcl scripts share an 11-line load preamble;
+- the two hand-off Tcl scripts share an 11-line load preamble, and
+  `eco/taps.tcl` repeats the eight lines of detailed-route settings of
+  `flow/eco.tcl`, which as a frozen script stays as it is;
 - pins: the flow's pin placer places every pin again in each run, so a
   rebuild with another netlist could move pins that the chip has already
   routed to. The ECO keeps them (`[frozen]` pins), but the first job that
