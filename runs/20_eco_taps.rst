@@ -160,6 +160,10 @@ Not done
 - The ECO keeps the old tap logic for classes 0 to 2 and does not sweep the
   class 3 part of it, which now drives only multiplexer inputs that class 3
   never selects.
+- Two runs of the ECO on the same 1.0 database, the development build and
+  the clean checkout, wrote the same DEF, but their .odb files differ and the
+  report lists the rerouted nets in another order, because the script sorts
+  the nets it collects by their database handles, not by name.
 - The patch reaches the frozen files by exact context. A later change on
   main to the generators, the model, the bench or the cases stops the patch
   from applying until it is made again.

@@ -17,3 +17,21 @@ vtx,setup_slack_ns,0.131552
 vtx,synth_cells,29951
 vtx,timed_endpoints,26905
 vtx,wire_length_um,2.71132e+06
+vtx-eco_taps,bench_cycles,30646
+vtx-eco_taps,bench_event_cycles,252
+vtx-eco_taps,bench_latency_cycles,111
+vtx-eco_taps,bench_traffic_end_ns,215879
+vtx-eco_taps,bench_traffic_start_ns,1041
+vtx-eco_taps,cell_area_um2,776569
+vtx-eco_taps,core_area_um2,2.37397e+06
+vtx-eco_taps,die_area_um2,2.44377e+06
+vtx-eco_taps,excepted_endpoints,1292
+vtx-eco_taps,exceptions,16
+vtx-eco_taps,hold_slack_ns,0.0075
+vtx-eco_taps,max_delays_ns,7.128
+vtx-eco_taps,period_ns,7.128
+vtx-eco_taps,power_mw,37.7897
+vtx-eco_taps,setup_slack_ns,0.131513
+vtx-eco_taps,synth_cells,30017
+vtx-eco_taps,timed_endpoints,26905
+vtx-eco_taps,wire_length_um,2.71572e+06
