@@ -97,7 +97,7 @@ are unchanged.
      - at most 1,000
 
 Sign-off's worst slack in ns by mode and corner, on the 1.0 database and on
-the ECO's, both from this session's sign-off runs:
+the ECO's, both from the ``make signoff`` at commit f34af4b below:
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,34 @@ clock trunk* gives +5.237 ns for shift setup at slow, and we did not find
 which path that figure came from. Its other figures differ from the 1.0
 column here by at most 4 ps (shift hold at slow, +0.242 against +0.2385 ns).
 
-The whole sign-off of the ECO, its own checks (scan shift, clock, hold
-share, utilization) and its hand-off views ran in ``make signoff``; see the
-README for the verdicts and the commit.
+Sign-off
+--------
+
+``make signoff`` ran at commit f34af4b in a clean checkout with an empty
+build folder. Its release 1.0 flow stages had run there from commit
+0d2cd47, whose flow files are the same, and gave a final database equal
+byte for byte to that of the development build. It then ran the 1.0
+sign-off and the ECO side by side in 75 minutes
+(``runs/excerpts/release11_make_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS vtx: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS vtx-eco_taps: 31 passed; not applicable: levels, faults, record
+
+Both ran DRC with the kit's extra rules (3,681 s and 3,594 s) and LVS (10 of
+10). Every own script passed on both databases, and on the ECO's the clock
+check again gave 11 levels for all 6,115 ``clk`` sinks, 2.166 ns of
+insertion and 0.404 ns of skew, the same as 1.0. The ECO's DEF from the clean
+checkout equals the development build's, and every figure above is the
+same in both. The ECO's ``--record`` added its rows to
+``runs/signoff.csv`` and left 1.0's unchanged.
+
+That record was committed as 0716e41, and
+``signoff run signoff/vtx_eco_taps.toml --release`` there, on the same ECO
+database, gave SIGNOFF PASS with 32 groups in 10 minutes, the kit's extra
+DRC rules left out as the command does for a release of this size
+(``runs/excerpts/release11_signoff.txt``). Release 1.1 is that commit.
 
 Not done
 --------

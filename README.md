@@ -9,8 +9,8 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The block is signed off. `make signoff` on the closing build gave SIGNOFF
 PASS at commit 0c78108, and release 1.0 is commit 7159229 (see below).
-Release 1.1 changes the class 3 kernel taps by an ECO on the routed 1.0
-database (see Release 1.1). The
+Release 1.1, commit 0716e41, changes the class 3 kernel taps by an ECO on
+the routed 1.0 database and is signed off too (see Release 1.1). The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their fixes are in
 `doc/design_review.rst`. Run records are in `runs/`.
@@ -184,9 +184,34 @@ chip keeps the block's pins, outline and clock tree (runs/20):
 | power, workload | 37.76 mW | 37.79 mW | |
 | patched bench, gate level | fails 8 of 8 runs | passes 8 of 8 runs | fails on 1.0 |
 
-The slack figures of both columns come from this session's sign-off runs on
-the same rebuilt 1.0 database and on the ECO's; runs/20 says why shift setup
-reads +3.547 ns where runs/19 gave +5.237 ns.
+Both columns come from one `make signoff` at commit f34af4b in a clean
+checkout, which rebuilt release 1.0 (its flow stages ran there from commit
+0d2cd47, whose flow files are the same), made the ECO on that database and
+signed both off (`runs/excerpts/release11_make_signoff.txt`):
+
+- release 1.0, `signoff/vtx.toml`: SIGNOFF PASS, 30 groups passed, DRC with
+  the kit's extra rules in 3,681 s, LVS 10 of 10, with every own script
+  passing (four-state, scan shift, floorplan, clock, hold share,
+  utilization, outline, port check, view timing);
+- release 1.1, `signoff/vtx_eco_taps.toml`: SIGNOFF PASS, 31 groups passed,
+  `frozen` 6 of 6 and the ECO's goals 6 of 6, DRC with the extra rules in
+  3,594 s, LVS 10 of 10, with the ECO's own scripts passing (scan shift,
+  clock, hold share, utilization, the patched bench on the 1.0 netlist, port
+  check with the 1.0 pins, view timing).
+
+Release 1.1 is commit 0716e41 (tag v1.1), which adds the ECO's sign-off
+record to that of f34af4b. `signoff run signoff/vtx_eco_taps.toml --release`
+there, on the ECO's database of that `make signoff`, gave SIGNOFF PASS with
+32 groups passed, the record within its bounds and `frozen` 6 of 6
+(`runs/excerpts/release11_signoff.txt`); as for release 1.0, the command
+left the kit's extra DRC rules out, and the `make signoff` run ran them and
+passed. The chip receives the views of `make eco-handoff`, the same set as
+for release 1.0 built from the ECO's database, and release 1.0 stays
+reproducible from main with `make`.
+
+Runs/20 says why shift setup reads +3.547 ns where runs/19 gave +5.237 ns.
+The release 1.1 views are in `views/eco_taps/`; they differ from 1.0's only
+in the Liberty timing, by at most 0.65 ps.
 
 ## Tools
 

@@ -37,3 +37,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | trunk in the flow, routed trial | 9901363 (b10e06f with later ECO commits), 4 threads | GDS, clock check | +0.114 (final report) | 0.00 | +0.050 fast | 40 at the first pass | 0 | not read | 17_clock_trunk.rst |
 | closing build with the clock trunk, clean checkout | 06273f5 to detailed route, ECO stage at 480c127 | GDS and whole sign-off at 0c78108 | +0.132 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | 40 at the first pass | 0 | 775,680 (sign-off) | 19_closing_trunk.rst |
 | ECO for release 1.1 on the rebuilt 1.0 database, development build | 052e1ae to f34af4b | GDS, sign-off without DRC and LVS, own checks, views | +0.1315 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | not run (incremental) | 0 | 776,569 (sign-off) | 20_eco_taps.rst |
+| ECO for release 1.1, clean checkout, with release 1.0 rebuilt | 0d2cd47 to GDS of 1.0, ECO and sign-off at f34af4b | GDS of both, whole sign-off of both | +0.1315 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | not run (incremental) | 0 | 776,569 (sign-off) | 20_eco_taps.rst |
