@@ -34,8 +34,13 @@ start and from all ones (``runs/excerpts/eco_taps_bench_on_1.0.txt``):
            fail final/test=workload,cases=cases: fails from seed1, seed2, seed3, ones: BENCH FAIL: 20 errors, first: event 0 (workload line 1, 243 tracks): result count 17, z0 -402, weight 13690, expected 17, -402, 13772
    BENCH-ON-BASE PASS: 8 runs pass on the patched netlist and fail on the release 1.0 netlist
 
-On the ECO's own database the same judgement fails, since its netlist
-passes (``make eco-bench-base-bad``).
+On the ECO's own database the same judgement fails, since every run passes
+there (``make eco-bench-base-bad``, ``runs/excerpts/eco_taps_bench_on_1.0_bad.txt``):
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed, 47 s
+   BENCH-ON-BASE FAIL: 8 faults
 
 Logic patch on the routed database
 ----------------------------------
@@ -185,8 +190,8 @@ Not done
 - The ECO keeps the old tap logic for classes 0 to 2 and does not sweep the
   class 3 part of it, which now drives only multiplexer inputs that class 3
   never selects.
-- Two runs of the ECO on the same 1.0 database, the development build and
-  the clean checkout, wrote the same DEF, but their .odb files differ and the
+- Three runs of the ECO on the same 1.0 database, two in the development
+  build and one in the clean checkout, wrote the same DEF, but their .odb files differ and the
   report lists the rerouted nets in another order, because the script sorts
   the nets it collects by their database handles, not by name.
 - The patch reaches the frozen files by exact context. A later change on

@@ -209,6 +209,8 @@ passed. The chip receives the views of `make eco-handoff`, the same set as
 for release 1.0 built from the ECO's database, and release 1.0 stays
 reproducible from main with `make`.
 
+![The ECO's 62 cells (green) among the kernel's cells, fill hidden, in a 251 x 118 um window](runs/eco_taps_cells.png)
+
 Runs/20 says why shift setup reads +3.547 ns where runs/19 gave +5.237 ns.
 The release 1.1 views are in `views/eco_taps/`; they differ from 1.0's only
 in the Liberty timing, by at most 0.65 ps.
