@@ -6,8 +6,6 @@ CONFIG := signoff/vtx.toml
 
 include flow/flow.mk
 include flow/handoff.mk
-include eco/source.mk
-include eco/flow.mk
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
 
@@ -94,27 +92,11 @@ test: check-generated test-model function four-state
 ci: test
 
 # WHOLE SIGN-OFF
-# Builds release 1.0 to GDS, then runs every own script, the hand-off views
-# and the sign-off command on it, while the ECO is made on its database and
-# signed off in the same way (eco/flow.mk). Fails at the end if any of them
-# failed; build/logs holds the two logs.
+# Builds the release to GDS, then runs every own script, the hand-off views
+# and the sign-off command on it. Fails at the end if any of them failed.
 OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization outline-check
 
-# The two sign-offs run side by side, each make serial, since the flow's own
-# make has no order between the steps that one call names. Only the first
-# looks at the flow's stages again, since the ECO's rules take the release 1.0
-# database as built.
 signoff: $(FLOW_BUILD)/final.odb
-	mkdir -p build/logs
-	$(MAKE) --no-print-directory -j1 signoff-base > build/logs/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory -j1 eco-signoff > build/logs/eco-signoff.log 2>&1 & eco=$$!; \
-	failed=""; \
-	wait $$base || failed="$$failed signoff-base"; \
-	wait $$eco || failed="$$failed eco-signoff"; \
-	tail -n 60 build/logs/signoff-base.log build/logs/eco-signoff.log; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-signoff-base: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
@@ -126,4 +108,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function eco-function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad
+	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad

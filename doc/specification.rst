@@ -65,7 +65,7 @@ increment is 984. Increments for bins outside 0 to 1023 are dropped.
 
 The taps are the share of a Gaussian that falls in each bin, scaled by 512
 and rounded half up. The track sits at ``(o + 0.5) / 4`` of the way across
-bin ``b``. The widths are 0.75, 1.0, 1.35 and 1.8 bins for classes 0 to 3.
+bin ``b``. The widths are 0.75, 1.0, 1.35 and 1.6 bins for classes 0 to 3.
 The table below and the RTL package ``vtx_taps_pkg`` are both written by
 ``model/gen_taps.py``.
 

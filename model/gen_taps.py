@@ -3,7 +3,7 @@ import math
 import pathlib
 import sys
 
-SIGMA_BINS = (0.75, 1.0, 1.35, 1.8)
+SIGMA_BINS = (0.75, 1.0, 1.35, 1.6)
 SCALE = 512
 
 

@@ -29,6 +29,13 @@ class KernelTest(unittest.TestCase):
         self.assertEqual(model.increments(track),
                          [(509, 0), (510, 9), (511, 71), (512, 125), (513, 48), (514, 4), (515, 0)])
 
+    def test_class_3_taps(self):
+        # Class 3 offset 0 taps 34 76 117 122 88 43 15 times 8 over 16: 17 38 58.5 61 44 21.5 7.5
+        track = Track(z0=0, weight=8, resolution=3)
+        self.assertEqual(model.bin_and_offset(0), (512, 0))
+        self.assertEqual(model.increments(track),
+                         [(509, 17), (510, 38), (511, 59), (512, 61), (513, 44), (514, 22), (515, 8)])
+
     def test_largest_increment(self):
         # 250 * 63 / 16 = 984.375
         self.assertEqual(dict(model.increments(Track(z0=1, weight=63, resolution=0)))[512], 984)

@@ -123,6 +123,7 @@ module vtx_tb;
 
   // ERRORS AND END OF RUN
   string test_name = "";
+  string case_folder = "tests/cases";
   int    error_count = 0;
   string first_error = "";
   bit    run_over = 1'b0;
@@ -243,11 +244,11 @@ module vtx_tb;
     int    start;
     first = event_total;
     count = 0;
-    size_path  = {"tests/cases/", name, ".size.hex"};
-    track_path = {"tests/cases/", name, ".tracks.hex"};
-    event_path = {"tests/cases/", name, ".events.hex"};
+    size_path  = {case_folder, "/", name, ".size.hex"};
+    track_path = {case_folder, "/", name, ".tracks.hex"};
+    event_path = {case_folder, "/", name, ".events.hex"};
     if (!file_exists(size_path) || !file_exists(track_path) || !file_exists(event_path)) begin
-      fatal($sformatf("case files of '%s' missing under tests/cases/", name));
+      fatal($sformatf("case files of '%s' missing under %s", name, case_folder));
       return;
     end
 
@@ -329,8 +330,8 @@ module vtx_tb;
       '{ 2, 24, 110, 195, 138, 39,  4}, '{ 1, 15,  82, 184, 164, 58,  8}},
     '{'{24, 74, 134, 143,  90, 34,  7}, '{17, 59, 121, 147, 106, 45, 11},
       '{11, 45, 106, 147, 121, 59, 17}, '{ 7, 34,  90, 143, 134, 74, 24}},
-    '{'{40, 75, 106, 110,  84, 48, 20}, '{32, 66, 100, 112,  93, 57, 26},
-      '{26, 57,  93, 112, 100, 66, 32}, '{20, 48,  84, 110, 106, 75, 40}}
+    '{'{34, 76, 117, 122,  88, 43, 15}, '{26, 65, 109, 125,  99, 53, 20},
+      '{20, 53,  99, 125, 109, 65, 26}, '{15, 43,  88, 122, 117, 76, 34}}
   };
 
   typedef struct {
@@ -2293,6 +2294,7 @@ module vtx_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0003);
     for (int i = 0; i < 8; i++) begin
       void'(random_value());

@@ -7,13 +7,14 @@ the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
 macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The block is signed off. `make signoff` on the closing build gave SIGNOFF
-PASS at commit 0c78108, and release 1.0 is commit 7159229 (see below).
-Release 1.1, commit 0716e41, changes the class 3 kernel taps by an ECO on
-the routed 1.0 database and is signed off too (see Release 1.1). The
-specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with their fixes are in
-`doc/design_review.rst`. Run records are in `runs/`.
+Release 1.0 (commit 7159229, tag v1.0) and release 1.1 (commit 0716e41,
+tag v1.1) are signed off. Release 1.1 changed the class 3 kernel taps by an
+ECO on the routed 1.0 database. Main now carries that change in its source
+and builds release 1.2, a rebuild of the layout for area with the pins of the
+1.1 abstract held, which is not yet signed off. The specification is
+`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
+and the review findings with their fixes are in `doc/design_review.rst`. Run
+records are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 2006306, its last change, with the
 outline: core 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32), die
@@ -116,9 +117,7 @@ Open (none of these fails a check of the specification):
 - mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
   enable) survive and are listed; both are equivalent at the ports, with the
   arguments in runs/12;
-- the two hand-off Tcl scripts share an 11-line load preamble, and
-  `eco/taps.tcl` repeats the eight lines of detailed-route settings of
-  `flow/eco.tcl`, which as a frozen script stays as it is;
+- the two hand-off Tcl scripts share an 11-line load preamble;
 - pins: the flow's pin placer places every pin again in each run, so a
   rebuild with another netlist could move pins that the chip has already
   routed to. The ECO keeps them (`[frozen]` pins), but the first job that
@@ -158,7 +157,7 @@ integration notes in `doc/integration.rst`.
 Release 1.1 gives resolution class 3 Gaussian taps of sigma 1.6 bins in
 place of 1.8 bins, from the same generator, rounding and scale. It is made as
 an ECO, so that the frozen RTL and scripts still rebuild release 1.0 and the
-chip keeps the block's pins, outline and clock tree (runs/20):
+chip keeps the block's pins, outline and clock tree (runs/20). At tag v1.1:
 
 - `eco/taps.patch` holds the RTL, model, specification, case and bench
   change, and `make` applies it to a copy in `build/eco/src`, where the
@@ -205,15 +204,29 @@ there, on the ECO's database of that `make signoff`, gave SIGNOFF PASS with
 32 groups passed, the record within its bounds and `frozen` 6 of 6
 (`runs/excerpts/release11_signoff.txt`); as for release 1.0, the command
 left the kit's extra DRC rules out, and the `make signoff` run ran them and
-passed. The chip receives the views of `make eco-handoff`, the same set as
-for release 1.0 built from the ECO's database, and release 1.0 stays
-reproducible from main with `make`.
+passed. The chip receives the views of `make eco-handoff` at that commit,
+the same set as for release 1.0 built from the ECO's database.
 
 ![The ECO's 62 cells (green) among the kernel's cells, fill hidden, in a 251 x 118 um window](runs/eco_taps_cells.png)
 
 Runs/20 says why shift setup reads +3.547 ns where runs/19 gave +5.237 ns.
-The release 1.1 views are in `views/eco_taps/`; they differ from 1.0's only
-in the Liberty timing, by at most 0.65 ps.
+The release 1.1 views are in `views/release_1.1/`, which stays as the
+reference for the pins of later builds. They differ from 1.0's only in the
+Liberty timing, by at most 0.65 ps.
+
+## Earlier releases
+
+Main builds only the current release. Releases 1.0 and 1.1 are rebuilt from
+their tags in a checkout of their own, with `build/` empty:
+
+    git checkout v1.0 && make signoff      # release 1.0, its sign-off and own scripts
+    make handoff                           # its views, in build/handoff/
+
+    git checkout v1.1 && make signoff      # release 1.0 again, then the ECO on it, both signed off
+    make eco-handoff                       # the 1.1 views, in build/handoff-eco_taps/
+
+At v1.1, `make eco-layout` alone gives the ECO's database,
+`build/flow/eco_taps.odb`, once the 1.0 flow has run.
 
 ## Tools
 
@@ -227,13 +240,11 @@ under `$PDK_ROOT`.
     bash .ci/run
 
 runs every target that `make ci-steps` prints: generated files, model tests,
-the bench of release 1.0 and of the ECO's patched copy (`make eco-function`),
+the bench,
 mutants and coverage through `signoff`, the four-state simulation and its bad
 input, the flow through placement with the early sign-off and the floorplan
-check, and the port check of the committed views. `make signoff` builds
-release 1.0 to GDS and runs its whole sign-off and the own scripts, and beside
-it makes the ECO on the 1.0 database and runs the ECO's sign-off, own checks
-and views (`build/logs` holds both logs).
+check, and the port check of the committed views. `make signoff` builds the release to GDS and
+runs its whole sign-off, the own scripts and the hand-off views.
 
 ## Hand-off views
 
@@ -245,8 +256,5 @@ without physical cells, SPEF at both corners and the boundary SDC of each
 mode, in `build/handoff/`, and checks the ports and the views' timing against
 the block. `make views` copies the LEF and the Liberty files into `views/`,
 where sign-off's rebuilt check holds them equal to a new build. The LEF
-gives each signal pin its antenna figure. `make eco-handoff` builds the views
-of release 1.1 from the ECO's database into `build/handoff-eco_taps/`, where
-the port check also holds the abstract's pins equal to those of `views/vtx.lef`,
-and `make eco-views` copies them into `views/eco_taps/`.
+gives each signal pin its antenna figure.
 `doc/integration.rst` gives pins, clocks, budgets and supplies.
