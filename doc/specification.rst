@@ -483,6 +483,34 @@ the north edge over the spine, ``clk`` and ``rst_n`` are in the southwest
 corner, and the scan pins are spread along the south edge, one pair below the
 strip of the core that its chain covers.
 
+Tie cells
+~~~~~~~~~
+
+Every flop of the library has a reset pin, so each register without a reset
+ties ``RESET_B`` high, and the SRAMs' unused BIST and port B inputs are tied
+too. The flow gives every tied pin a tie cell of its own, about 7,700 cells
+after placement. From release 1.2 the pins of one tie kind share a tie cell
+(``flow/tie_share.tcl``), at most N = 8 pins within D = 50 um of the group's
+first pin:
+
+- N is the Liberty fanout limit of 8, which the constraints also set.
+- The tie cell has no capacitance limit of its own, so the library default
+  of 0.3 pF holds. The tie cell sits at the members' median, at most 2D from
+  any member, so a star of eight arms is at most 16D long. At the slow
+  corner's 1.12 times 0.183 fF/um (Metal3) and 4.83 fF for each ``RESET_B``
+  pin, 0.3 pF allows 1,270 um of wire, which is D = 80 um. We take 50 um to
+  leave room for the router's detours.
+- A gate joined to a wire that does not yet reach the tie cell's diffusion
+  sees the kit's cumulative antenna ratio of 200. One ``RESET_B`` gate of
+  0.328 um2 then allows 65 um2 of metal, 327 um of a 0.2 um wire, against at
+  most 2D = 100 um for one arm. Once joined, the tie cell's 0.39 um2 of
+  diffusion lifts the limit.
+
+An SRAM's tied pins share their tie cells along the pin edge in runs of at
+most eight within 50 um, and the kept cell stays at its pin, where the bank
+anchors place it, since one that the placer moved to the spine once drove a
+540 um net. Tie nets are constant, so sharing costs no timing.
+
 Clock tree
 ~~~~~~~~~~
 
