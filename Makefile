@@ -108,4 +108,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad
+	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad pin-table-check

@@ -481,7 +481,12 @@ Pins are placed by interface. The track port is on the west edge and the
 result port on the east edge, both beside the middle band. The AHB port is on
 the north edge over the spine, ``clk`` and ``rst_n`` are in the southwest
 corner, and the scan pins are spread along the south edge, one pair below the
-strip of the core that its chain covers.
+strip of the core that its chain covers. From release 1.2 the chip is routed
+to these pins, so the flow no longer chooses them. ``scripts/pin_table.py``
+writes every signal pin's layer, centre and size from the release 1.1
+abstract into ``flow/pin_table.tcl``, the pin stage places each pin from that
+table, and the port check holds every new abstract's signal pins, supply
+shapes and size equal to the 1.1 abstract.
 
 Tie cells
 ~~~~~~~~~

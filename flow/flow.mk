@@ -49,14 +49,14 @@ $(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb flow/outline.tcl flow/plan.tcl
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.settings \
-    flow/plan.tcl flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+    flow/plan.tcl flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_table.tcl flow/macros.tcl flow/pdn.tcl \
     flow/tracks.tcl flow/fastroute.tcl
 	$(FLOW_ORFS) do-floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # PLACEMENT
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.settings \
-    flow/pins.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl
+    flow/pins.tcl flow/pin_table.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 

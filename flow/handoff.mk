@@ -19,7 +19,7 @@ VIEWS_LIBERTY = $(HANDOFF_CORNERS:%=views/vtx_%.lib)
 # The timing model's constraints stay for the chip's own checks of the views
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_func_model.%.sdc)
 
-.PHONY: handoff views port-check port-check-views port-check-bad view-timing
+.PHONY: handoff views port-check port-check-views port-check-bad pin-table-check view-timing
 
 handoff: $(HANDOFF)/vtx.gds $(HANDOFF)/vtx.lef $(HANDOFF)/vtx.physical.v $(HANDOFF_LIBERTY) $(HANDOFF_SDC) port-check view-timing
 
@@ -61,12 +61,13 @@ $(HANDOFF)/timing/view.%.txt $(HANDOFF)/timing/view_ocv.%.txt: $(HANDOFF)/vtx_%.
 view-timing: $(HANDOFF_TIMING)
 	$(PYTHON) scripts/view_timing.py --out $(HANDOFF)/timing/comparison.txt $(HANDOFF_TIMING)
 
-# An abstract whose pins the new one must match exactly, none by default
-HANDOFF_REFERENCE_LEF ?=
+# The chip is routed to release 1.1's abstract, so every later abstract must
+# have its pins, supply shapes and size exactly
+HANDOFF_REFERENCE_LEF ?= views/release_1.1/vtx.lef
 
 port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v $(HANDOFF_REFERENCE_LEF)
 	$(PYTHON) scripts/port_check.py --antenna --lef $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY:%=--liberty %) --verilog $(HANDOFF)/vtx.v \
-	  $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))
+	  --reference-lef $(HANDOFF_REFERENCE_LEF)
 
 # COMMITTED VIEWS
 # Copied from the hand-off build; sign-off's rebuilt check holds them equal
@@ -76,13 +77,14 @@ views: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY)
 
 # The committed views against the RTL's ports, which needs no layout
 port-check-views:
-	$(PYTHON) scripts/port_check.py --antenna --lef views/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
+	$(PYTHON) scripts/port_check.py --antenna --lef views/vtx.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv \
+	  --reference-lef $(HANDOFF_REFERENCE_LEF)
 
 # Each bad copy must fail: a pin of the LEF turned round, a bit gone from one
 # Liberty bus, the antenna figure gone from one input and from one output, and
-# one pin moved by a track against the abstract it was copied from. The
-# antenna cases need an abstract with figures, which views/vtx.lef has from
-# release 1.1 on.
+# against the reference abstract one signal pin moved by a track, one supply
+# rectangle narrowed and the size grown by a site. The antenna cases need an
+# abstract with figures, which views/vtx.lef has from release 1.1 on.
 PORT_CHECK_BAD_LEF ?= views/vtx.lef
 PORT_CHECK_BAD_DIR ?= build/port-check
 
@@ -102,7 +104,26 @@ port-check-bad:
 	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx_diff.lef
 	! $(PYTHON) scripts/port_check.py --antenna --lef $(PORT_CHECK_BAD_DIR)/vtx_diff.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv
 	awk '/^  PIN trk_last$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.48; $$5 += 0.48 } /^  END trk_last$$/ { pin = 0 } { print }' \
-	  $(PORT_CHECK_BAD_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
-	! cmp -s $(PORT_CHECK_BAD_LEF) $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
+	  $(HANDOFF_REFERENCE_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
+	! cmp -s $(HANDOFF_REFERENCE_LEF) $(PORT_CHECK_BAD_DIR)/vtx_moved.lef
 	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_DIR)/vtx_moved.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv \
-	  --reference-lef $(PORT_CHECK_BAD_LEF)
+	  --reference-lef $(HANDOFF_REFERENCE_LEF)
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$4 -= 0.5; done = 1 } /^  END VDD$$/ { pin = 0 } { print }' \
+	  $(HANDOFF_REFERENCE_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_supply.lef
+	! cmp -s $(HANDOFF_REFERENCE_LEF) $(PORT_CHECK_BAD_DIR)/vtx_supply.lef
+	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_DIR)/vtx_supply.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv \
+	  --reference-lef $(HANDOFF_REFERENCE_LEF)
+	awk '$$1 == "SIZE" && $$3 == "BY" { $$2 += 0.48 } { print }' $(HANDOFF_REFERENCE_LEF) > $(PORT_CHECK_BAD_DIR)/vtx_size.lef
+	! cmp -s $(HANDOFF_REFERENCE_LEF) $(PORT_CHECK_BAD_DIR)/vtx_size.lef
+	! $(PYTHON) scripts/port_check.py --lef $(PORT_CHECK_BAD_DIR)/vtx_size.lef $(VIEWS_LIBERTY:%=--liberty %) --verilog rtl/vtx.sv \
+	  --reference-lef $(HANDOFF_REFERENCE_LEF)
+
+# PIN TABLE
+# The flow's pin table against one made again from the reference abstract, and
+# a copy with one pin moved, which must fail
+pin-table-check:
+	$(PYTHON) scripts/pin_table.py --check --lef $(HANDOFF_REFERENCE_LEF)
+	mkdir -p $(PORT_CHECK_BAD_DIR)
+	awk '$$1 == "trk_last" { $$4 += 0.42 } { print }' flow/pin_table.tcl > $(PORT_CHECK_BAD_DIR)/pin_table.tcl
+	! cmp -s flow/pin_table.tcl $(PORT_CHECK_BAD_DIR)/pin_table.tcl
+	! $(PYTHON) scripts/pin_table.py --check --lef $(HANDOFF_REFERENCE_LEF) --table $(PORT_CHECK_BAD_DIR)/pin_table.tcl

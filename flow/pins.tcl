@@ -1,65 +1,45 @@
-source [file join [file dirname [info script]] plan.tcl]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_uy [expr {[$core yMax] / double($dbu)}]
-set sram [[ord::get_db] findMaster $::plan(sram)]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-foreach {bank y orientation} [plan_rows $core_ly $core_uy $sram_height $row_height] {
-  set row_y($bank) $y
+# PIN TABLE
+set table_file [file join [file dirname [info script]] pin_table.tcl]
+set table [dict create]
+set channel [open $table_file]
+set number 0
+foreach line [split [read $channel] \n] {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[catch {llength $line} count] || $count != 6} {
+    error "$table_file:$number: expected port, layer, centre and size, found '$line'"
+  }
+  lassign $line name layer x y width height
+  if {[dict exists $table $name]} {
+    error "$table_file:$number: port $name has a second row"
+  }
+  dict set table $name [list $layer $x $y $width $height]
 }
+close $channel
 
-# Port names by interface
-set interface [dict create track {} result {} ahb {} clock {} test {}]
+# PORTS AGAINST THE TABLE
+set block [ord::get_db_block]
+set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  switch -glob -- $name {
-    trk_*   { dict lappend interface track $name }
-    res_*   { dict lappend interface result $name }
-    h*      { dict lappend interface ahb $name }
-    clk - rst_n { dict lappend interface clock $name }
-    scan_* - test_mode { dict lappend interface test $name }
-    default { error "port $name belongs to no interface" }
-  }
+  lappend ports [$bterm getName]
+}
+set faults {}
+foreach name [lsort -dictionary $ports] {
+  if {![dict exists $table $name]} { lappend faults "port $name has no row" }
+}
+foreach name [lsort -dictionary [dict keys $table]] {
+  if {$name ni $ports} { lappend faults "row $name names no port" }
+}
+if {[llength $faults]} {
+  error "$table_file: [join $faults {, }]"
 }
 
-# TRACK INPUT AND RESULT
-# Both sit in the middle band, between the rows of banks 1 and 2
-set middle_ly [expr {$row_y(1) + $sram_height + 20.0}]
-set middle_uy [expr {$row_y(2) - 20.0}]
-set_io_pin_constraint -pin_names [dict get $interface track] -region left:$middle_ly-$middle_uy
-set_io_pin_constraint -pin_names [dict get $interface result] -region right:$middle_ly-$middle_uy
-
-# AHB-LITE
-# North edge over the spine, where the register block sits in the north band
-set spine_lx [expr {$core_lx + $sram_width + 20.0}]
-set spine_ux [expr {$core_ux - $sram_width - 20.0}]
-set_io_pin_constraint -pin_names [dict get $interface ahb] -region top:$spine_lx-$spine_ux
-
-# CLOCK AND RESET
-# Southwest corner, beside the chip's jitter cleaner
-set_io_pin_constraint -pin_names [dict get $interface clock] -region bottom:$core_lx-[expr {$core_lx + 40.0}]
-
-# TEST
-# Each chain's pair of pins is fixed on the south edge below the strip that the
-# chain covers, so stitching by location keeps the chain ends short. Chain 7 (hclk)
-# sits beside the middle strip.
-set width [expr {$core_ux - $core_lx}]
-for {set chain 0} {$chain < 8} {incr chain} {
-  if {$chain < 7} {
-    set x [expr {$core_lx + ($chain + 0.5) * $width / 7.0}]
-  } else {
-    set x [expr {$core_lx + 0.5 * $width + 30.0}]
-  }
-  set x [expr {round($x / 0.48) * 0.48}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer Metal2 -location [list [expr {$x + 4.8}] 0.0] -force_to_die_boundary
+# PLACEMENT
+# Every signal pin goes exactly where the release 1.1 abstract has it, because
+# the chip is routed to those pins. place_pin leaves each pin FIRM, and the
+# place_pins of the io placement stage then has no pin left to place.
+dict for {name row} $table {
+  lassign $row layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-set_io_pin_constraint -pin_names {scan_en test_mode} -region bottom:[expr {$core_lx + 40.0}]-[expr {$core_lx + 160.0}]

@@ -51,8 +51,9 @@ PIN_STATEMENTS = [
 
 
 def read_pin(path, name, body):
-    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "gate": [], "diff": []}
+    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "ports": [], "gate": [], "diff": []}
     layer = None
+    port = None
     model = "OXIDE1"
     for line in body.splitlines():
         line = line.strip()
@@ -66,13 +67,21 @@ def read_pin(path, name, body):
             raise ValueError(f"{path}: pin {name}: cannot read '{line}'")
         if kind in ("direction", "use"):
             pin[kind] = match.group(1)
+        elif kind == "port":
+            port = []
+            pin["ports"].append(port)
+            layer = None
+        elif kind == "end":
+            port = None
         elif kind == "layer":
             layer = match.group(1)
         elif kind == "rect":
-            if layer is None:
-                raise ValueError(f"{path}: pin {name}: RECT before any LAYER")
+            if port is None or layer is None:
+                raise ValueError(f"{path}: pin {name}: RECT outside a PORT or before its LAYER")
             x1, y1, x2, y2 = (Decimal(value) for value in match.groups())
-            pin["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            shape = (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            pin["shapes"].append(shape)
+            port.append(shape)
         elif kind == "model":
             model = match.group(1)
         elif kind == "antenna":
@@ -83,6 +92,7 @@ def read_pin(path, name, body):
             if figure:
                 pin[figure].append((float(value), on_layer))
     pin["shapes"].sort()
+    pin["ports"] = sorted(tuple(sorted(port)) for port in pin["ports"])
     return pin
 
 
@@ -94,6 +104,18 @@ def read_lef_pins(path):
     if not pins:
         raise ValueError(f"{path}: no pin found")
     return pins
+
+
+def read_outline(path):
+    text = Path(path).read_text()
+    sizes = re.findall(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if len(sizes) != 1:
+        raise ValueError(f"{path}: expected one macro SIZE, found {len(sizes)}")
+    origins = re.findall(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    if len(origins) > 1:
+        raise ValueError(f"{path}: {len(origins)} ORIGIN statements")
+    origin = origins[0] if origins else ("0", "0")
+    return {"SIZE": tuple(Decimal(value) for value in sizes[0]), "ORIGIN": tuple(Decimal(value) for value in origin)}
 
 
 def read_lef(path):
@@ -201,8 +223,14 @@ def describe_shape(shape):
     return f"{layer} ({' '.join(str(value) for value in corners)})"
 
 
-def reference_faults(path, pins, reference_path, reference):
+def reference_faults(path, pins, outline, reference_path, reference, reference_outline):
     faults = []
+    for key in ("SIZE", "ORIGIN"):
+        if outline[key] != reference_outline[key]:
+            mine, theirs = (" ".join(str(value) for value in figures[key]) for figures in (outline, reference_outline))
+            faults.append(f"{path}: {key} {mine}, {reference_path} has {theirs}")
+    if not any(pin["use"] in ("POWER", "GROUND") for pin in reference.values()):
+        faults.append(f"{reference_path}: no supply pin to hold the LEF's to")
     for name in sorted(set(pins) | set(reference)):
         mine = pins.get(name)
         theirs = reference.get(name)
@@ -219,6 +247,9 @@ def reference_faults(path, pins, reference_path, reference):
             extra = [describe_shape(shape) for shape in mine["shapes"] if shape not in theirs["shapes"]]
             missing = [describe_shape(shape) for shape in theirs["shapes"] if shape not in mine["shapes"]]
             faults.append(f"{path}: {name} shapes differ from {reference_path}: only here {extra[:3]}, only there {missing[:3]}")
+        elif mine["ports"] != theirs["ports"]:
+            faults.append(f"{path}: {name} has its shapes in {len(mine['ports'])} PORTs of {[len(port) for port in mine['ports']]} shapes, "
+                          f"{reference_path} in {len(theirs['ports'])} of {[len(port) for port in theirs['ports']]}")
     return faults
 
 
@@ -229,7 +260,7 @@ def main():
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--module", default="vtx")
     parser.add_argument("--antenna", action="store_true", help="every signal pin of the LEF must have its antenna figure")
-    parser.add_argument("--reference-lef", help="the LEF's pins must have the names, directions, layers and shapes of this one")
+    parser.add_argument("--reference-lef", help="the LEF's signal and supply pins and its size must equal this one's: names, directions, layers and shapes")
     arguments = parser.parse_args()
 
     try:
@@ -242,6 +273,8 @@ def main():
         views[arguments.verilog] = read_verilog(arguments.verilog, arguments.module)
         if arguments.reference_lef:
             reference_pins = read_lef_pins(arguments.reference_lef)
+            reference_outline = read_outline(arguments.reference_lef)
+            lef_outline = read_outline(arguments.lef)
     except (OSError, ValueError, ArithmeticError) as error:
         print(f"PORT-CHECK FAIL: {error}")
         return 1
@@ -269,8 +302,10 @@ def main():
         faults += antenna_faults(arguments.lef, lef_pins)
         checked.append("every signal pin of the LEF has its antenna figure")
     if arguments.reference_lef:
-        faults += reference_faults(arguments.lef, lef_pins, arguments.reference_lef, reference_pins)
-        checked.append(f"the LEF's {len(lef_pins)} pins equal those of {arguments.reference_lef}")
+        faults += reference_faults(arguments.lef, lef_pins, lef_outline, arguments.reference_lef, reference_pins, reference_outline)
+        supply_shapes = sum(len(pin["shapes"]) for pin in lef_pins.values() if pin["use"] in ("POWER", "GROUND"))
+        size = " by ".join(str(value) for value in lef_outline["SIZE"])
+        checked.append(f"the LEF's {len(lef_pins)} pins ({supply_shapes} supply shapes among them) and its size of {size} um equal those of {arguments.reference_lef}")
 
     for fault in faults:
         print(f"  {fault}")
