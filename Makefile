@@ -7,7 +7,7 @@ CONFIG := signoff/vtx.toml
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start signoff clean
 
 all: test
 
@@ -85,6 +85,13 @@ checks-bad: $(FLOW_BUILD)/place.odb
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
+# REGISTERS FROM RANDOM CONTENTS
+# Fails today: the bench's rst_n is low from time 0, so a reset synchronizer
+# that starts at 0 never gives the core reset a falling edge, and registers
+# behind a closed clock gate keep their start values (runs/21)
+random-start:
+	bash scripts/random_start.sh 1 2 3 4 5 6 7 8
 
 # CONTINUOUS INTEGRATION
 test: check-generated test-model function four-state
