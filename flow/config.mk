@@ -65,8 +65,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # nets above its roots is off too: it buffered the trunk straight across the
 # west SRAM column, where Metal4 is blocked.
 export PRE_CTS_TCL = $(VTX_FLOW)/clock_trunk.tcl
+# The tree builder's dummy loads are off. They were 577 cells of 2,403 in the
+# 1.0 tree and 620 on the first 1.2 placement, and without them the spread
+# and skew at the tree stage were the same to 1 ps (runs/21).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 300 -apply_ndr none -delay_buffer_derate 0
+  -distance_between_buffers 300 -apply_ndr none -delay_buffer_derate 0 -dont_use_dummy_load
 # Clock nets that drive no register route on Metal4 and Metal5, where the
 # platform's values, and so global route's estimate, give a quarter to a half
 # of the lower metals' resistance. The trunk also gets double width and

@@ -62,7 +62,8 @@ item sram_area_um2 [format %.1f $sram_area] none 1
 item core_area_um2 [format %.1f $core_area] none 1
 item utilization_pct [format %.2f $utilization] none 1
 item instances [expr {$cells + $srams}] none 1
-item standard_cells $cells none 1
+# Release 1.2 goal, the area recovery's count of standard cells
+item standard_cells $cells 36000 [expr {$cells <= 36000}]
 item srams $srams none 1
 item physical_only_cells $physical none 1
 detail [format "physical-only area %.1f um2" $physical_area]

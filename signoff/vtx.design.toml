@@ -60,3 +60,19 @@ reason = "res_z0 is a bin centre, four times the bin plus two in z0 units, so it
 what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"
+
+# RELEASE 1.2 GOALS
+# Area recovered by shared tie cells and fewer repair buffers, at no more power
+# than release 1.1 (776,569 um2 and 37.79 mW), and hold with room to spare at
+# every corner of both modes
+[[goal]]
+figure = "cell_area_um2"
+max = 740000
+
+[[goal]]
+figure = "power_mw"
+max = 37.79
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020

@@ -172,6 +172,19 @@ switch $fault {
     }
     puts "delay cells added: $count"
   }
+  cells_added {
+    # A buffer in front of every flop's D and scan input pin
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] eq "NULL"} continue
+      foreach pin {D SCD} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} continue
+        insert_before $iterm sg13g2_buf_1 extra_[incr count]
+      }
+    }
+    puts "buffers added: $count"
+  }
   default {
     error "unknown fault $fault"
   }

@@ -30,6 +30,7 @@ cases=(
   "hold_buffers | hold_share | $cts_db | hold_buffers | hold_share_pct"
   "delay_cells | hold_share | $cts_db | delay_cells | hold_share_pct"
   "hold_no_database | hold_share | $demo/missing.odb | - | read_database"
+  "utilization_cells | utilization | $place_db | cells_added | standard_cells"
   "utilization_outline | utilization | $place_db | - | starting_utilization_pct | VTX_CHECK_OUTLINE=$PWD/$demo/outline_without_cell_area.mk"
   "utilization_no_database | utilization | $demo/missing.odb | - | read_database"
 )
