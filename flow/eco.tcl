@@ -32,6 +32,13 @@ close $fh
 # Clock sinks over their slew, and their repair
 source [file join $::env(VTX_FLOW) eco_clock.tcl]
 
+# A round is clean only with this much hold left at fast. The repair judges
+# the clock nets that it has just edited on the placement estimate, which put
+# the memory and capture gates of banks 2 and 3 0.15 ns early behind the copy
+# of their clock driver. A round that ended at +7.5 ps then passed as clean,
+# and no round repaired on the routed clock (runs/21).
+set ::eco_hold_target 0.025
+
 proc eco_measure {round name} {
   # Placement estimates under the SPEF, as in the first round. Left on global
   # route estimates, the next round's repair_design stopped with RSZ-0074 on
@@ -64,7 +71,8 @@ proc eco_measure {round name} {
   puts [format "eco: round %d, setup at slow WNS %.3f TNS %.3f, hold at fast WNS %.3f TNS %.3f, hold with scan free %.3f, slew %d, capacitance %d, fanout %d, clock pins over %.2f ns %d" \
     $round {*}[lmap key {setup setup_tns hold hold_tns hold_free slew capacitance fanout} {dict get $result $key}] \
     $::eco_clock_slew [dict get $result clock_slew]]
-  dict set result slack [expr {min([dict get $result setup], [dict get $result hold_free])}]
+  dict set result slack [expr {min([dict get $result setup], [dict get $result hold] - $::eco_hold_target,
+    [dict get $result hold_free] - $::eco_hold_target)}]
   dict set result electrical [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout] \
     + [dict get $result clock_slew]}]
   return $result
@@ -92,7 +100,7 @@ proc eco_buffer_slew_pins {} {
   puts "eco: $count input pins over their slew limit buffered"
 }
 
-# The better round misses setup or hold by less, then has fewer slew,
+# The better round misses setup, or hold by its target, then has fewer slew,
 # capacitance and fanout violations, then more slack; slack within 5 ps counts
 # as equal
 proc eco_better {a b} {
