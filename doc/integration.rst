@@ -24,7 +24,7 @@ kernel, and ports, pins, outline and clock tree are unchanged. The figures
 of these notes hold for both releases: the release 1.1 Liberty views differ
 from those of 1.0 by at most 0.65 ps, its abstract's pins equal those of
 1.0, and its workload power is 37.79 mW. The release 1.1 views are in
-``views/eco_taps``.
+``views/release_1.1``.
 
 Every figure below was measured again on this build. Pin positions come from
 the abstract, clock tree paths and port timing from the views and the
