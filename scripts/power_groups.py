@@ -41,6 +41,7 @@ def main():
 
     by_group = {}
     by_unit = {}
+    by_kind = {}
     total = 0.0
     for row in rows:
         name = row["instance"].replace("\\", "")
@@ -66,6 +67,9 @@ def main():
         else:
             fail(f"{name} ({row['cell']}) is in no cell list")
         by_group[group] = by_group.get(group, 0.0) + power
+        kind = (group, row["cell"])
+        count, kind_power = by_kind.get(kind, (0, 0.0))
+        by_kind[kind] = (count + 1, kind_power + power)
         by_unit[unit] = by_unit.get(unit, 0.0) + power
 
     with open(arguments.out, "w") as out:
@@ -76,6 +80,9 @@ def main():
         out.write("\nunit mW share\n")
         for unit, power in sorted(by_unit.items(), key=lambda item: -item[1]):
             out.write(f"{unit} {power * 1e3:.3f} {100 * power / total:.1f}%\n")
+        out.write("\nlargest cells by group and master: group master count mW share\n")
+        for (group, master), (count, power) in sorted(by_kind.items(), key=lambda item: -item[1][1])[:12]:
+            out.write(f"{group} {master} {count} {power * 1e3:.3f} {100 * power / total:.1f}%\n")
     print(f"POWER-GROUPS PASS: {len(rows)} instances, {total * 1e3:.3f} mW, written to {arguments.out}")
 
 
