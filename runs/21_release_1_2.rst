@@ -210,3 +210,192 @@ it falls passes 64 of 64 runs at seeds 1 to 8 and 256 more at seeds 9 to 40,
 and no other register showed up. The bench is locked, so the fix is not
 made, the target stays out of CI, and the failing runs are listed in the
 README. No register of the RTL is at fault.
+
+Closing build
+-------------
+
+The closing build ran from a clean checkout at 8 threads, at commit 0fac72c
+up to detailed routing and with the ECO stage of commit 77183d0, whose only
+change is ``flow/eco.tcl`` and which the checkout took in before that stage
+ran. Its views were committed at 3a0ef94, where ``make signoff`` ran in the
+same checkout.
+
+.. code-block:: text
+
+   tie_share: 6602 tie cells removed, 1068 shared tie cells, farthest pin 78.5 um from its tie cell
+   eco: round 0, setup at slow WNS 0.295 TNS 0.000, hold at fast WNS -0.010 TNS -0.010, hold with scan free -0.010, slew 33, capacitance 0, fanout 7, clock pins over 0.30 ns 0
+   eco: round 1, setup at slow WNS 0.159 TNS 0.000, hold at fast WNS 0.045 TNS 0.000, hold with scan free 0.045, slew 0, capacitance 0, fanout 1, clock pins over 0.30 ns 0
+   eco: round 2, setup at slow WNS 0.159 TNS 0.000, hold at fast WNS 0.052 TNS 0.000, hold with scan free 0.052, slew 0, capacitance 0, fanout 0, clock pins over 0.30 ns 0
+   eco: round 2 kept (5_4_eco_2), 761 s in all
+
+Round 1 ended above the hold target but left one fanout miss, so round 2
+ran. Global route left no overflow in any pass, and detailed routing and both
+ECO rounds ended with 0 violations and 0 antenna nets. Stage times:
+placement 5.2 min, clock tree 1.4, global route 4.2, detailed route 19.3,
+ECO 12.7 and the final report 2.6.
+
+Before and after
+----------------
+
+Release 1.1 figures come from the ``make signoff`` of runs/20 and from our
+scripts on its final database, and release 1.2 figures from this closing
+build. Sign-off times one corner a session with its own RC scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - target
+   * - standard cells (``make utilization``)
+     - 42,898
+     - 35,797
+     - at most 36,000
+   * - tie cells
+     - 7,702
+     - 1,098
+     -
+   * - clock tree cells
+     - 2,403
+     - 1,764
+     -
+   * - repair buffers and inverters
+     - 5,122
+     - 5,145
+     -
+   * - hold buffers
+     - 188 (0.40%)
+     - 332 (0.75%)
+     - under 8%
+   * - standard-cell area (``make utilization``)
+     - 775,758 um2
+     - 722,645 um2
+     -
+   * - cell_area_um2 (sign-off)
+     - 776,569 um2
+     - SIGNOFF_CELL_AREA
+     - at most 740,000
+   * - utilization, final
+     - 65.12%
+     - 62.88%
+     - starting 53.08% in both
+   * - routed wirelength
+     - 2,710,300 um
+     - 2,542,282 um
+     -
+   * - global-route overflow
+     - 40 after the first pass, 0 at the end
+     - 0 in every pass
+     - 0
+   * - setup WNS, func, slow / typical / fast
+     - +0.1315 / +1.5134 / +2.2838 ns
+     - +0.1588 / +1.6926 / +2.3882 ns
+     - met
+   * - hold WNS, func, slow / typical / fast
+     - +0.2291 / +0.0886 / +0.0075 ns
+     - +0.2374 / +0.1246 / +0.0524 ns
+     - at least +0.020
+   * - setup WNS, shift, slow / typical / fast
+     - +3.547 / +4.932 / +5.716 ns
+     - +3.723 / +5.037 / +5.800 ns
+     - met
+   * - hold WNS, shift, slow / typical / fast
+     - +0.2385 / +0.0885 / +0.0077 ns
+     - +0.2374 / +0.1246 / +0.0524 ns
+     - at least +0.020
+   * - ``clk`` insertion, slow (``make clock-check``)
+     - 1.770 to 2.166 ns
+     - 1.712 to 2.223 ns
+     - at most 2.7 ns
+   * - ``clk`` spread of insertion, skew with CRPR
+     - 0.396 ns, 0.404 ns
+     - 0.511 ns, 0.444 ns
+     - at most 0.6 ns
+   * - ``clk`` levels
+     - 11 for all 6,115 sinks
+     - 11 for all 6,113 sinks
+     - equal
+   * - port-register window
+     - 0.169 ns
+     - 0.233 ns
+     - at most 0.5 ns
+   * - power, workload
+     - 37.79 mW
+     - 37.26 mW
+     - at most 37.79 mW
+   * - clock network power
+     - 13.63 mW
+     - 13.21 mW
+     -
+
+``make utilization`` fails on release 1.1's final database (``FAIL
+standard_cells 42898 36000``), and its demo case ``utilization_cells``, a
+buffer in front of every flop's D and scan input on this build's placement,
+turns ``PASS standard_cells 33475 36000`` into ``FAIL standard_cells 45945
+36000``.
+
+The 1.2 netlist has two fewer ``clk`` sinks than 1.0's, from the class 3
+tap change. Release 1.1's slack per corner is that of its sign-off in
+runs/20. Hold at typical and fast rose by the ECO's second round.
+
+Cells by class and unit of release 1.2, from ``scripts/cell_classes.tcl`` on
+the final database:
+
+.. code-block:: text
+
+   class        input kernel bank0 bank1 bank2 bank3  scan peak_list merge output regs other  total
+   logic          101   2264   631   591   571   569  8576      4285  2753    331  422     0  21094
+   register        47    342   242   242   242   242  1645      2354   589     88  200     2   6235
+   tie              7     44   123   107   122   106   174       303    79     11   10    12   1098
+   clock gate       1      5    10    10    10    10    10        34    16      4    2     1    113
+   clock tree       9     75    72    76    72    76   386       710   164     21   56    47   1764
+   repair          47    318   350   305   282   314  1568      1429   306     65  159     2   5145
+   hold            22     11    42    49    43    46    58        11     0      0   50     0    332
+   scan             0      0    13     0     0     0     0         0     0      0    2     1     16
+   total          234   3059  1483  1380  1342  1363 12417      9126  3907    520  901    65  35797
+
+Power
+-----
+
+Sign-off's power of the workload, split by ``scripts/power_groups.py`` over
+its per-instance table and the cell classes above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.2
+   * - clock network (tree buffers and clock gates)
+     - 13.633 mW
+     - 13.210 mW
+   * - registers
+     - 11.191 mW
+     - 11.178 mW
+   * - SRAMs
+     - 9.483 mW
+     - 9.483 mW
+   * - logic (with tie, repair and hold cells)
+     - 3.482 mW
+     - 3.386 mW
+   * - total
+     - 37.790 mW
+     - 37.257 mW
+
+By unit in release 1.2: scan 6.23 mW, each bank 5.33 to 5.35 mW (its SRAM
+pair 2.37 mW of it), kernel 3.94, clock root and trunk 1.64, registers 1.59,
+peak list 0.91, merge 0.86, input 0.59, output 0.08 and the reset
+synchronizer 0.07 mW. Leakage is 0.06 mW of the total.
+
+The largest consumers, which a power job would take on next:
+
+- The clock tree's 1,764 ``sg13g2_buf_16`` cells take 12.80 mW, 34% of the
+  block. Every tree buffer is the largest size. Smaller leaf buffers, where
+  the skew and slew limits allow, are the first step.
+- The 6,101 ``sg13g2_sdfrbpq_1`` flops take 10.36 mW. How long each of the
+  113 clock gates is open in the workload was not read, and it is the next
+  figure to take, since the gates decide how much of that is spent.
+- The eight SRAMs take 9.48 mW, 1.19 mW each. Their share of reads and
+  writes in the workload was not read either.
+- Logic, repair and tie cells together take 3.39 mW, 9% of the block.

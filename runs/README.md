@@ -38,3 +38,7 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build with the clock trunk, clean checkout | 06273f5 to detailed route, ECO stage at 480c127 | GDS and whole sign-off at 0c78108 | +0.132 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | 40 at the first pass | 0 | 775,680 (sign-off) | 19_closing_trunk.rst |
 | ECO for release 1.1 on the rebuilt 1.0 database, development build | 052e1ae to f34af4b | GDS, sign-off without DRC and LVS, own checks, views | +0.1315 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | not run (incremental) | 0 | 776,569 (sign-off) | 20_eco_taps.rst |
 | ECO for release 1.1, clean checkout, with release 1.0 rebuilt | 0d2cd47 to GDS of 1.0, ECO and sign-off at f34af4b | GDS of both, whole sign-off of both | +0.1315 (sign-off), +0.134 (final report) | 0.00 | +0.0075 fast (sign-off) | not run (incremental) | 0 | 776,569 (sign-off) | 20_eco_taps.rst |
+| release 1.2 trial: tap change in the source and shared tie cells, clean checkout | 4cf8ba4 | global route | -0.39 (flow, test inputs free), -0.193 after repair | -1.24 | +0.040 | 0 in every pass | not routed | 632,282 at placement (33,407 cells) | 21_release_1_2.rst |
+| and no dummy loads in the tree | 4cf8ba4 with the CTS setting of 0fac72c | global route | -0.60 (flow, test inputs free), -0.133 after repair | -2.14 | +0.047 | 0 in every pass | not routed | 35,688 cells at global route | 21_release_1_2.rst |
+| and setup repair without its buffer move | as above, SETUP_MOVE_SEQUENCE without buffer | global route | -0.42 (flow, test inputs free), -0.409 after repair | -2.44 | +0.042 | 0 | not routed | not read | 21_release_1_2.rst |
+| closing build of release 1.2, clean checkout | 0fac72c to detailed route, ECO stage at 77183d0, sign-off at 3a0ef94 | GDS and whole sign-off | +0.1588 (sign-off), +0.159 (final report) | 0.00 | +0.0524 fast (sign-off) | 0 in every pass | 0 | 722,645 (35,797 cells, make utilization) | 21_release_1_2.rst |
