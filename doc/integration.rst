@@ -10,29 +10,37 @@ Metal2 to Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is free
 for the chip. Function, ports and registers are given in :doc:`specification`
 and :doc:`interface`.
 
-The block is signed off. These notes describe the closing build of run
-record *Closing run with the clock trunk*, whose ``make signoff`` gave
-SIGNOFF PASS at commit 0c78108 and whose release run gave SIGNOFF PASS at
-commit 7159229 (release 1.0). It was built from a clean checkout
-with the flow of commit 480c127, which routes the clock trunk on Metal4 and
-Metal5 and whose ECO stage moves slow clock sinks to a copy of their driver.
-The committed views of commit 0c78108 come from its final database.
+These notes describe release 1.2, the layout rebuilt for area with the
+function of release 1.1 (run record *Release 1.2: area recovery rebuild*).
+Pins of one tie kind share a tie cell, the clock tree has no dummy loads,
+every pin is placed where the release 1.1 abstract has it, and the ECO stage
+ends only with at least +0.025 ns of fast hold. The closing build ran from a
+clean checkout with the flow of commit 77183d0, and its views were committed
+at commit 3a0ef94, where its whole ``make signoff`` gave SIGNOFF PASS with
+every own script passing (run record *Release 1.2: area recovery rebuild*).
 
-Release 1.1 changes only the class 3 kernel taps, by an ECO on that routed
-database (run record *ECO for release 1.1*). Its 62 new cells sit in the
-kernel, and ports, pins, outline and clock tree are unchanged. The figures
-of these notes hold for both releases: the release 1.1 Liberty views differ
-from those of 1.0 by at most 0.65 ps, its abstract's pins equal those of
-1.0, and its workload power is 37.79 mW. The release 1.1 views are in
-``views/release_1.1``.
+Release 1.0 (commit 7159229) is the closing build of run record *Closing run
+with the clock trunk*. Release 1.1 changed only the class 3 kernel taps, by an
+ECO on that routed database (run record *ECO for release 1.1: class 3 taps*).
+Both are signed off. The release 1.1 views are in ``views/release_1.1``, and
+their abstract is the reference for the pins, supply shapes and size of every
+later abstract.
 
-Every figure below was measured again on this build. Pin positions come from
-the abstract, clock tree paths and port timing from the views and the
-hand-off run's timing reports, and mean arrivals, port windows, skew, static
-IR drop and power from a sign-off of every group but DRC and LVS at commit
-7159229. Clock depth and scan lengths come from our own checks on the final
-database. No figure is left from the earlier repair-margins layout. The
-whole sign-off run, with DRC and LVS, gave the same figures.
+Every figure below was measured again on the release 1.2 closing build:
+
+- pin positions from the abstract;
+- clock tree paths and port timing from the views and the timing reports of
+  the build's hand-off run;
+- mean arrivals, port windows, sign-off's skew and power from a sign-off run
+  of the slack, electrical, power and clocks groups on the final database,
+  which passed every item;
+- static IR drop from the ``ir`` group of the whole sign-off run, which
+  passed;
+- clock depth, insertion delay and scan lengths from our own clock check and
+  scan shift simulation on the final database.
+
+The release 1.2 netlist has two fewer ``clk`` sinks than that of 1.0, because
+of the class 3 tap change.
 
 Views
 -----
@@ -77,21 +85,25 @@ holds them equal to a new build.
 
 ``make port-check`` holds the LEF, both Liberty views and the netlist to the
 same 29 ports (165 bits) with the same directions and widths, and VDD and VSS
-as supply pins of the LEF and both views. ``make port-check-views`` does the
-same for the committed views against the RTL, without a layout.
+as supply pins of the LEF and both views. It also holds the abstract's signal
+pins, supply shapes and size equal to those of the release 1.1 abstract.
+``make port-check-views`` does the same for the committed views against the
+RTL, without a layout.
 
 Pins
 ----
 
 Pins are 0.20 x 0.72 um rectangles at the die edge, on Metal3 on the west and
 east edges and on Metal2 on the north and south edges. Positions are pin
-centres, measured from the die's lower left corner. The scan pins are fixed.
-The flow's pin placer puts every other pin again in each run, within its
-interface's region: the middle band on the west and east edges, the spine on
-the north edge, the first 40 um of the core's south edge for ``clk`` and
-``rst_n``, and the next 120 um for ``scan_en`` and ``test_mode``. The
-closing build placed every pin where the earlier layouts had it, and its
-abstract is the one committed with the first views.
+centres, measured from the die's lower left corner. The flow's pin placer
+chose them in the first layouts, within each interface's region: the middle
+band on the west and east edges, the spine on the north edge, the first 40 um
+of the core's south edge for ``clk`` and ``rst_n``, and the next 120 um for
+``scan_en`` and ``test_mode``. From release 1.2 on, the pin stage places
+every pin from a table written from the release 1.1 abstract
+(``flow/pin_table.tcl``), and the pin placer places none. The release 1.2
+abstract has all 165 signal pins and the 177 supply shapes exactly where the
+release 1.1 abstract has them, and the positions below were read from it.
 
 .. list-table::
    :header-rows: 1
@@ -189,25 +201,25 @@ port in the constraints.
      - mean arrival (sign-off)
    * - ``clk``
      - slow
-     - 1.629 to 2.006 ns
-     - 1.904 ns
+     - 1.574 to 2.060 ns
+     - 1.899 ns
    * - ``clk``
      - fast
-     - 0.744 to 0.950 ns
-     - 0.873 ns
+     - 0.730 to 0.973 ns
+     - 0.871 ns
    * - ``hclk``
      - slow
-     - 0.650 to 0.659 ns
-     - 0.713 ns
+     - 0.641 to 0.652 ns
+     - 0.708 ns
    * - ``hclk``
      - fast
-     - 0.285 to 0.296 ns
-     - 0.309 ns
+     - 0.283 to 0.295 ns
+     - 0.308 ns
 
-In the same sign-off, registers on port paths lie within 161 ps of the mean of
-``clk`` and 5 ps of that of ``hclk`` at slow, and within 77 ps and 6 ps at
+In the same sign-off, registers on port paths lie within 222 ps of the mean of
+``clk`` and 6 ps of that of ``hclk`` at slow, and within 99 ps and 6 ps at
 fast, against the specification's 500 ps. Sign-off's skew figure for ``clk``
-is 0.378 ns.
+is 0.486 ns.
 
 Our own clock check reads the final database at slow with the functional
 constraints, so its arrivals are late ones, with the port's driver and the
@@ -221,23 +233,23 @@ constraints, so its arrivals are late ones, with the port's driver and the
      - ``hclk``
      - specification's limit for ``clk``
    * - sinks and their depth
-     - 6,115, every one at 11 gate and buffer levels
+     - 6,113, every one at 11 gate and buffer levels
      - 138, every one at 4 levels
      - equal depth
    * - insertion delay
-     - 1.770 to 2.166 ns, mean 1.999 ns
-     - at most 0.752 ns
+     - 1.712 to 2.223 ns, mean 1.994 ns
+     - at most 0.747 ns
      - 2.7 ns
    * - spread of insertion
-     - 0.396 ns
+     - 0.511 ns
      -
      - 0.6 ns
    * - skew between launching and capturing registers
-     - 0.404 ns
-     - 0.009 ns
+     - 0.444 ns
+     - 0.012 ns
      - 0.6 ns
    * - registers on port paths, furthest from the mean
-     - 0.169 ns
+     - 0.233 ns
      -
      - 0.5 ns
 
@@ -251,7 +263,7 @@ Each reset may be asserted alone, and the other domain keeps running
   released through the two flops of ``vtx_reset_sync`` on ``clk``, so the
   chip may release it at any time while ``clk`` runs. Its paths are bounded by
   one core period from the port with clock latency ignored, and have no hold
-  relation. The views carry it as a setup arc to ``clk`` (-0.981 ns at slow),
+  relation. The views carry it as a setup arc to ``clk`` (-1.134 ns at slow),
   and the chip's constraints should give it the same bound of one core
   period instead.
 - ``hresetn`` alone returns the registers to their reset values, and no
@@ -261,7 +273,7 @@ Each reset may be asserted alone, and the other domain keeps running
   ``vtx_regs`` with no synchronizer, because one would lose a transfer in the
   first cycle after release. Its release must therefore come from an ``hclk``
   register of the AHB system and meet the north budget of 5.6 ns. The views
-  carry it as setup and hold arcs to ``hclk`` (1.288 and 0.273 ns at slow).
+  carry it as setup and hold arcs to ``hclk`` (1.936 and 0.104 ns at slow).
 
 Port timing
 -----------
@@ -282,41 +294,43 @@ clock-gate enable and the MEN, REN and WEN pins of the eight SRAMs.
      - least port slack with derates (slow, fast)
    * - track input
      - 2.85 ns in
-     - setup at most 0.400 ns, hold at most 1.312 ns
-     - 0.051 ns, 0.607 ns
-     - setup 1.489 and 3.024 ns, hold 0.347 and 0.127 ns
+     - setup at most 0.836 ns, hold at most 0.913 ns
+     - 0.188 ns, 0.483 ns
+     - setup 1.016 and 2.870 ns, hold 0.701 and 0.231 ns
    * - ``trk_ready``
      - 2.85 ns out
-     - 2.421 to 2.446 ns
-     - 1.049 to 1.059 ns
-     - max 3.498 and 3.873 ns, min 0.442 and 0.117 ns
+     - 2.731 to 2.775 ns
+     - 1.215 to 1.229 ns
+     - max 3.148 and 3.692 ns, min 0.741 and 0.277 ns
    * - result output
      - 3.55 ns out
-     - 2.150 to 2.331 ns
-     - 0.969 to 1.023 ns
-     - max 2.919 and 3.210 ns, min 0.184 and 0.041 ns
+     - 2.177 to 2.249 ns
+     - 0.983 to 1.010 ns
+     - max 3.000 and 3.222 ns, min 0.215 and 0.057 ns
    * - ``res_ready``
      - 3.2 ns in
-     - setup 1.418 ns, hold 0.520 ns
-     - 0.451 ns, 0.329 ns
-     - setup 0.106 and 2.273 ns, hold 1.064 and 0.375 ns
+     - setup 1.114 ns, hold 0.723 ns
+     - 0.363 ns, 0.409 ns
+     - setup 0.458 and 2.376 ns, hold 0.917 and 0.319 ns
    * - AHB inputs
      - 5.6 ns in
-     - setup at most 1.757 ns, hold at most 0.160 ns
-     - 0.624 ns, 0.084 ns
-     - setup 3.879 and 5.519 ns, hold 0.423 and 0.140 ns
+     - setup at most 1.585 ns, hold at most 0.148 ns
+     - 0.566 ns, 0.081 ns
+     - setup 4.066 and 5.581 ns, hold 0.429 and 0.142 ns
    * - AHB outputs
      - 5.6 ns out
-     - 1.197 to 1.476 ns
-     - 0.509 to 0.616 ns
-     - max 5.718 and 6.198 ns, min 0.410 and 0.141 ns
+     - 1.133 to 1.418 ns
+     - 0.486 to 0.596 ns
+     - max 5.774 and 6.217 ns, min 0.354 and 0.119 ns
 
-The figures are from the closing build's hand-off run. Setup and hold are
-against an ideal edge at the clock pin and hold no uncertainty. The port
+The figures are from the hand-off run of the release 1.2 closing build.
+Setup and hold are against an ideal edge at the clock pin and hold no
+uncertainty. The port
 slacks are the block's flat timing with the boundary constraints and the
 mode's derates, without drivers. Every port meets its budget at both
-corners. The least slack is the setup of ``res_ready`` at slow, and sign-off,
-which also drives the inputs, finds the block's worst setup path there (see
+corners. The least setup slack of any port is that of ``res_ready`` at slow.
+Sign-off, which also drives the inputs, finds the block's worst setup path at
+fast from ``res_ready``, while its worst at slow lies inside the block (see
 `Known limitations`_).
 
 The Liberty views model only the paths between ports and registers. The
@@ -329,14 +343,15 @@ shift mode is timed by its constraints only.
 Each view was timed against the block at its corner in the hand-off run.
 Without derates, every setup and hold time and every clock to output time of
 the views agrees with the block's flat timing within 0.7 ps at slow and
-0.5 ps at fast. The views hold no derates, because the timing model leaves
-them out:
+0.6 ps at fast. The one exception is the setup arc of ``rst_n``, which reads
+1.4 ps more in the view at both corners, about 0.1% of its figure. The views
+hold no derates, because the timing model leaves them out:
 
 - With the chip's 5% derates on the block instance, clock to output agrees
   within 1 ps.
 - Setup and hold times of the inputs then come out smaller than the block's
-  own timing with derates, by up to 195 ps of setup and 175 ps of hold at slow
-  (76 ps of each at fast), the most at ``res_ready``. The chip must keep that
+  own timing with derates, by up to 223 ps of setup and 151 ps of hold at slow
+  (96 and 67 ps at fast), the most at ``trk_valid``. The chip must keep that
   margin on its paths into the block, or hold its launch to the port budgets
   of the boundary constraints, which sign-off checks with derates.
 
@@ -345,7 +360,7 @@ are each mode as sign-off reads it with the port delays moved to the clock
 ports. Each delay that counts from a register's clock arrival gets that
 arrival at the corner added (inputs) or taken off (outputs), late for
 ``-max`` and early for ``-min``. The track input's 2.85 ns, for example,
-reads 4.849 ns from the ``clk`` edge at slow and 3.767 ns at fast.
+reads 4.844 ns from the ``clk`` edge at slow and 3.765 ns at fast.
 
 Power
 -----
@@ -371,20 +386,21 @@ file written again by ``scripts/power_sources.py`` and the drop analysed again.
      - block's drop at slow
      - left of the 3% for the chip
    * - VDD
-     - 0.633 mV (0.059%)
-     - 2.941% (31.8 mV of 32.4 mV)
+     - 0.663 mV (0.061%)
+     - 2.939% (31.7 mV of 32.4 mV)
    * - VSS
-     - 0.695 mV (0.064%)
-     - 2.936% (31.7 mV of 32.4 mV)
+     - 0.617 mV (0.057%)
+     - 2.943% (31.8 mV of 32.4 mV)
 
-The drops come from the sign-off of the closing build at commit 7159229. The
-two levels' drops add, so the chip's own drop to its TopMetal2 straps above
-the block must stay within what is left.
+The drops come from the ``ir`` group of the whole sign-off run of the release
+1.2 closing build. The two levels' drops add, so the chip's own drop to its
+TopMetal2 straps above the block must stay within what is left.
 
 The workload run (``+test=workload``, one event every 252 cycles) draws
-37.76 mW at slow in that same sign-off. Of this, 29.23 mW is internal power,
-8.47 mW switching and 0.06 mW leakage, and 13.63 mW goes to the clocks and
-9.49 mW to the SRAMs. That is 35 mA at 1.08 V. Glitch power is left out,
+37.26 mW at slow in the sign-off run of the slack, electrical, power and clocks
+groups on the release 1.2 closing build. Of this, 28.97 mW is internal power,
+8.24 mW switching and 0.06 mW leakage, and 13.21 mW goes to the clocks and
+9.48 mW to the SRAMs. That is 34.5 mA at 1.08 V. Glitch power is left out,
 because the activity comes from a simulation without cell delays.
 
 Scan
@@ -392,8 +408,9 @@ Scan
 
 Every flop is a scan flop on one of eight chains, stitched by location after
 placement. No chain ends on a synchronizer's first stage and no chain is
-inverted. Lengths are those that the scan shift check of the closing build
-read from its final netlist, in which every chain shifted without a mismatch.
+inverted. Lengths are those that our scan shift simulation read from the
+final netlist of the release 1.2 closing build, in which every chain shifted
+without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +437,7 @@ read from its final netlist, in which every chain shifted without a mismatch.
      - 643.20
    * - 3
      - ``clk``
-     - 872
+     - 871
      - 889.92
      - 894.72
    * - 4
@@ -435,7 +452,7 @@ read from its final netlist, in which every chain shifted without a mismatch.
      - 1397.28
    * - 6
      - ``clk``
-     - 872
+     - 871
      - 1643.52
      - 1648.32
    * - 7
@@ -500,8 +517,10 @@ The block's sign-off leaves the following to the chip:
 Known limitations
 -----------------
 
-No item stands on the pending list, and every group of the whole sign-off
-run passed, DRC and LVS included. The least margins are these:
+Release 1.2 is signed off: its whole sign-off run, with the bench, DRC and
+LVS, gave SIGNOFF PASS. The figures of this section come from the run of the
+slack, electrical, power and clocks groups on the same database, whose
+figures the whole run repeated. The least margins are these:
 
 .. list-table::
    :header-rows: 1
@@ -510,11 +529,14 @@ run passed, DRC and LVS included. The least margins are these:
      - least slack
      - path
    * - setup, functional mode, slow
-     - 0.132 ns
-     - ``res_ready`` to the capture clock gate of bank 1, buffer 1
+     - 0.159 ns
+     - ``u_scan.r6_config`` to a peak list entry (``u_peak_list.g_slot[5].data[51]``)
+   * - setup, functional mode, fast
+     - 2.388 ns
+     - ``res_ready`` to the A3 clock gate of bank 3 (``g_bank[3].u_bank.u_a3_gate``)
    * - hold, functional mode, fast
-     - 0.0075 ns
-     - bank 3 ``a3_word[4]`` to SRAM ``B_ADDR[4]``
+     - 0.052 ns
+     - peak list ``g_slot[28].data[16]`` to the scan input of ``g_slot[14].data[16]``
 
 No pin is over its slew, capacitance or fanout limit at any corner. Further
 limits:

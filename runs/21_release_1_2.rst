@@ -234,6 +234,34 @@ ECO rounds ended with 0 violations and 0 antenna nets. Stage times:
 placement 5.2 min, clock tree 1.4, global route 4.2, detailed route 19.3,
 ECO 12.7 and the final report 2.6.
 
+Sign-off
+--------
+
+``make signoff`` in the closing checkout at commit 3a0ef94 gave SIGNOFF PASS
+with 29 groups passed, ``goals`` 6 of 6, DRC with the kit's extra rules in
+3,123 s and LVS 10 of 10, and every own script passed
+(``runs/excerpts/release12_make_signoff.txt``):
+
+.. code-block:: text
+
+   SUMMARY check_floorplan: 34 passed, 0 failed
+   SUMMARY check_clock: 15 passed, 0 failed
+   SUMMARY check_hold_share: 5 passed, 0 failed
+   SUMMARY check_utilization: 9 passed, 0 failed
+   PORT-CHECK PASS: ... the LEF's 167 pins (177 supply shapes among them) and its size of 1779.36 by 1373.4 um equal those of views/release_1.1/vtx.lef
+   figures: ... cell_area_um2=7.2359e+05 wire_length_um=2.547e+06 power_mw=37.257 period_ns=7.128 setup_slack_ns=0.15884 hold_slack_ns=0.052443
+   SIGNOFF PASS vtx: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+That checkout lay where no lock was beside it, so ``lock`` was not
+applicable, and its ``--record`` wrote the ``vtx`` rows of
+``runs/signoff.csv`` (commit 99f9813). The release run,
+``signoff run signoff/vtx.toml --release`` at 99f9813 in a checkout beside
+the lock and on the same build, gave SIGNOFF PASS with 31 groups passed,
+``lock`` 3 of 3, ``record`` 20 of 20 and ``goals`` 6 of 6
+(``runs/excerpts/release12_signoff.txt``). It left the kit's extra DRC rules
+out, as the command does for a release of over 10,000 cells. Density was not
+checked, and the SRAMs are black boxes in DRC and LVS.
+
 Before and after
 ----------------
 
@@ -274,7 +302,7 @@ build. Sign-off times one corner a session with its own RC scale.
      -
    * - cell_area_um2 (sign-off)
      - 776,569 um2
-     - SIGNOFF_CELL_AREA
+     - 723,592 um2
      - at most 740,000
    * - utilization, final
      - 65.12%

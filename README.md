@@ -7,25 +7,150 @@ the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
 macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-Release 1.0 (commit 7159229, tag v1.0) and release 1.1 (commit 0716e41,
-tag v1.1) are signed off. Release 1.1 changed the class 3 kernel taps by an
-ECO on the routed 1.0 database. Main now carries that change in its source
-and builds release 1.2, a rebuild of the layout for area with the pins of the
-1.1 abstract held, which is not yet signed off. The specification is
-`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
-and the review findings with their fixes are in `doc/design_review.rst`. Run
-records are in `runs/`.
+Release 1.2 rebuilds the layout of release 1.1 for area, as a drop-in with
+the function, outline and abstract of 1.1 (see Release 1.2). It is signed
+off: release 1.2 is commit 99f9813 (tag v1.2), where
+`signoff run signoff/vtx.toml --release` gave SIGNOFF PASS.
+Releases 1.0 (commit 7159229, tag v1.0) and 1.1 (commit 0716e41, tag v1.1)
+are signed off and can be rebuilt from their tags (see Earlier releases).
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, and the review findings with their fixes are in
+`doc/design_review.rst`. Run records are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 2006306, its last change, with the
 outline: core 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32), die
 1779.36 x 1373.40 um, die area 2,443,773 um2, at a starting utilization of
 53% and 1.3:1 (`flow/outline.mk`, held by `make outline-check`). An RTL
 change after the freeze needs a reason from a report, a review or a failing
-test, named in its commit and in `runs/`.
+test, named in its commit and in `runs/`. The class 3 tap change of release
+1.1 entered the source at commit 85f880a, with release 1.1 as its reason
+(runs/21), and the netlist still gives the frozen outline.
 
-![Final routed layout of the closing build (flow of commit 480c127): bank logic in the channels across the spine, kernel and scan at the spine, Metal5 channel traffic in pink](runs/closing_layout.png)
+![Final routed layout of release 1.2 (closing build of runs/21): SRAM columns on the core edges, bank logic in the channels, scan, peak list and merge in the middle band and spine, Metal5 channel traffic in pink](runs/release12_layout.png)
 
-## Closing run
+## Release 1.2
+
+Release 1.2 is a rebuild, not an ECO, because the area it recovers sits in
+every part of the placement: one tie cell for each register without a reset
+(every flop of the library has a reset pin) and the clock tree's dummy loads.
+What changed (runs/21):
+
+- the class 3 taps of release 1.1 are in the source, so the rebuild carries
+  the chip's function, and `tb/` is the locked bench;
+- pins of one tie kind share a tie cell, at most 8 within 50 um, derived in
+  the specification from the fanout limit, the default capacitance limit and
+  the antenna ratio (`flow/tie_share.tcl`); an SRAM's tied pins share along
+  its pin edge with the cell at its pin;
+- the tree builder's dummy loads are off;
+- every signal pin is placed from `flow/pin_table.tcl`, which
+  `scripts/pin_table.py` writes from the 1.1 abstract, so the pin placer
+  chooses nothing, and the port check holds the new abstract's signal pins,
+  supply shapes and size equal to those of `views/release_1.1/vtx.lef`;
+- the ECO stage ends only with at least +0.025 ns of fast hold, since its
+  first round had judged its own clock edits on the placement estimate and
+  let 7.5 ps through in 1.0.
+
+The abstract is unchanged: the port check of the closing build found its
+165 signal pins, 177 supply shapes and size equal to 1.1's. Only the antenna
+figures of some pins and the Liberty timing differ.
+
+| target | specification or goal | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|
+| standard cells | at most 36,000 | 42,898 | 35,797 | `make utilization` |
+| cell area | at most 740,000 um2 | 776,569 um2 | 723,592 um2 | `signoff` goals |
+| power, workload | at most 37.79 mW | 37.79 mW | 37.26 mW | `signoff` power and goals |
+| setup, both modes | met | +0.1315 ns at slow | +0.1588 ns at slow | `signoff` slack |
+| hold, every corner of both modes | at least +0.020 ns | +0.0075 ns at fast | +0.0524 ns at fast | `signoff` slack and goals |
+| clock insertion | at most 2.7 ns | 2.166 ns | 2.223 ns | `make clock-check` |
+| clock skew with CRPR | at most 0.6 ns | 0.404 ns | 0.444 ns | same |
+| equal clock depth | equal | 11 levels | 11 levels | same |
+| port-register window | within 500 ps of the mean | 169 ps | 233 ps | same |
+| hold-buffer share | under 8% | 0.40% | 0.75% | `make hold-share` |
+| utilization | 53% starting | 65.12% final | 62.88% final | `make utilization` |
+| pins, supply shapes, size | equal to 1.1 | | equal | port check in `make handoff` |
+| outline | frozen | frozen | frozen | `make outline-check`, `signoff` goals |
+
+The 1.2 figures come from one closing build in a clean checkout at 8
+threads: flow stages at commit 0fac72c, the ECO stage at 77183d0 (which
+changes only `flow/eco.tcl` and was taken in before that stage ran), views
+committed at 3a0ef94. `make signoff` there at 3a0ef94 gave SIGNOFF PASS with
+29 groups passed, goals 6 of 6, DRC with the kit's extra rules in 3,123 s
+and LVS 10 of 10, and every own script passed: four-state, scan shift,
+floorplan, clock, hold share, utilization, outline, port check against the
+1.1 pins and view timing (`runs/excerpts/release12_make_signoff.txt`). That
+checkout had no lock beside it, so its `lock` group was not applicable.
+Its `--record` wrote the `vtx` rows of `runs/signoff.csv`, committed at
+99f9813. `signoff run signoff/vtx.toml --release` at 99f9813, in a checkout
+beside the lock and on the same build, gave SIGNOFF PASS with 31 groups
+passed, `lock` 3 of 3, `record` 20 of 20 and `goals` 6 of 6
+(`runs/excerpts/release12_signoff.txt`). As for 1.0 and 1.1, the command
+left the kit's extra DRC rules out for a release of this size, and the
+`make signoff` run ran them and passed. Release 1.2 is commit 99f9813, tag
+v1.2. The chip receives the views of `make handoff` on that build, with the
+abstract and Liberty views committed in `views/`.
+
+
+## State
+
+Closed:
+- specification, interface, design review table, reference model with its
+  unit tests and generated cases;
+- RTL of every unit and the integrated top; RTL freeze with the outline, and
+  the class 3 tap change of release 1.1 in the source (runs/21);
+- testbench: 12 of 12 runs, and mutants and coverage pass their bars; the
+  bench is locked from release 1.2 on;
+- four-state simulation (`make four-state`) and scan shift simulation
+  (`make scan-shift`), each seen to fail on a bad input;
+- constraints for `func` and `shift`, with the cells' fanout limit;
+- flow to GDS: scan swapped before the grid and eight chains stitched by
+  location, bank and request registers anchored across the spine
+  (runs/09), sign-off's RC corners from the clock tree on (runs/16), the
+  clock trunk on Metal4 and Metal5 with every `clk` sink at 11 levels
+  (runs/17), and the ECO stage on the routed database (runs/13, 18, 19);
+- releases 1.0 and 1.1, signed off and rebuilt from their tags (runs/19,
+  runs/20);
+- pins held at the release 1.1 abstract from a generated table, with the
+  port check holding pins, supply shapes and size (runs/21);
+- shared tie cells, no dummy loads in the clock tree, and the ECO stage's
+  hold target (runs/21);
+- the cell count by class and unit (`scripts/cell_classes.tcl`) and the
+  power split by group and unit (`scripts/power_groups.py`);
+- antenna figures in the abstract, each signal pin with the gate area behind
+  it or the diffusion area at it, and the port check fails on a pin without
+  one (`make port-check-bad`);
+- the probe from random register contents (`make random-start`), whose
+  failures are traced to the bench (see below).
+- release 1.2: the area recovery rebuild, its closing build and `make
+  signoff` (runs/21), with every goal met.
+
+Open (none of these fails a check of the specification):
+- RTL runs of the bench from random register contents (`make random-start`,
+  Verilator's `+verilator+rand+reset+2`, seeds 1 to 8) fail 27 of 64 runs:
+  seeds 5 to 7 of every run and seeds 2, 3 and 8 of the edges run. The cause
+  is in the locked bench. Its `rst_n` is low from time 0, so when the reset
+  synchronizer starts at 0 the core reset never has an edge, and registers
+  behind a closed clock gate keep their start values in RTL simulation. A
+  bench copy that holds `rst_n` high for three clock edges first passes 320
+  of 320 runs, and no RTL register is at fault (runs/21). The target stays
+  out of CI until the bench changes;
+- repair buffers stay at 5,145: they follow the fanout and slew limits over
+  the frozen floorplan's distances, and a repair of the 1.0 placement from
+  scratch inserted as many (runs/21). `scan_en` alone takes 1,064. Setup
+  repair strings `rebuffer` cells in chains of fanout 1 (41 cells in chains
+  of three or more in 1.2); a repair without its buffer move closed worse,
+  so the chains stay;
+- the margin to the cell goal is 203 cells;
+- density is not checked by the sign-off command's DRC, and the SRAMs are
+  checked as black boxes in DRC and LVS;
+- mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
+  enable) survive and are listed; both are equivalent at the ports, with the
+  arguments in runs/12;
+- the two hand-off Tcl scripts share an 11-line load preamble, and
+  `scripts/random_start.sh` repeats the kit-model check of
+  `scripts/four_state.sh` (7 lines);
+- the integration notes' figures are those named in each of their sections.
+
+## Closing run of release 1.0
 
 The closing build ran from a clean checkout at 8 threads with the flow of
 commit 480c127: the clock trunk on Metal4 and Metal5 and the ECO stage that
@@ -77,59 +202,6 @@ Earlier closing builds are in runs/18: the first failed sign-off on one
 clock pin's slew (365 ps at typical against 150 ps) and missed equal clock
 depth (7 to 13 levels), and the second fixed the pin with a buffer that
 added a level.
-
-## State
-
-Closed:
-- specification, interface, design review table, reference model with its
-  unit tests and generated cases;
-- RTL of every unit and the integrated top; RTL freeze with the outline;
-- testbench: 12 of 12 runs, and mutants and coverage pass their bars;
-- four-state simulation (`make four-state`) and scan shift simulation
-  (`make scan-shift`), each seen to fail on a bad input;
-- constraints for `func` and `shift`, with the cells' fanout limit;
-- flow to GDS: scan swapped before the grid and eight chains stitched by
-  location, bank and request registers anchored across the spine
-  (runs/09), sign-off's RC corners from the clock tree on (runs/16), the
-  clock trunk on Metal4 and Metal5 with every `clk` sink at 11 levels
-  (runs/17), and the ECO stage on the routed database (runs/13, 18, 19);
-- the closing build and its `make signoff` (runs/19): SIGNOFF PASS, with
-  every own script passing, equal clock depth included; the pending list is
-  empty;
-- hand-off views, port check and integration notes (runs/14,
-  `doc/integration.rst`), rebuilt from the closing build;
-- release 1.0: `signoff run signoff/vtx.toml --release` at commit 7159229,
-  SIGNOFF PASS;
-- antenna figures in the abstract: each signal pin carries the gate area
-  behind it (inputs) or the diffusion area at it (outputs), taken from the
-  layout, and the port check fails on a pin without one
-  (`make port-check-bad`);
-- the ECO of release 1.1 and its sign-off configuration (runs/20).
-
-Open (none of these fails a check of the specification):
-- shared tie cells lowered global-route overflow from 39 to 27 but were not
-  routed, and are not in the flow (runs/16);
-- density is not checked by the sign-off command's DRC, and the SRAMs are
-  checked as black boxes in DRC and LVS;
-- hold at fast is met by 7.5 ps only, on an SRAM address pin and a scan
-  input of banks 2 and 3, where the ECO's 50 ps hold margin did not survive
-  the reroute (runs/19); release 1.1 keeps both at their 1.0 slack;
-- mutants: control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate
-  enable) survive and are listed; both are equivalent at the ports, with the
-  arguments in runs/12;
-- the two hand-off Tcl scripts share an 11-line load preamble;
-- pins: the flow's pin placer places every pin again in each run, so a
-  rebuild with another netlist could move pins that the chip has already
-  routed to. The ECO keeps them (`[frozen]` pins), but the first job that
-  rebuilds the layout must fix the pins first;
-- RTL runs of the bench from random register contents
-  (Verilator's `+verilator+rand+reset+2`) failed for some seeds: seeds 5
-  to 7 in every run ("res_valid high while rst_n is low"), and the edges
-  run's exact latency for seeds 2, 3 and 8. The likely cause, not yet
-  confirmed, is that `rst_n` is low from time 0, so no reset edge is seen.
-  Sign-off's runs and its gate-level runs from random starts pass;
-- the ECO leaves the class 3 part of the old tap logic in place, where it
-  drives only multiplexer inputs that class 3 never selects (runs/20).
 
 ## Release 1.0
 
@@ -240,11 +312,14 @@ under `$PDK_ROOT`.
     bash .ci/run
 
 runs every target that `make ci-steps` prints: generated files, model tests,
-the bench,
-mutants and coverage through `signoff`, the four-state simulation and its bad
-input, the flow through placement with the early sign-off and the floorplan
-check, and the port check of the committed views. `make signoff` builds the release to GDS and
-runs its whole sign-off, the own scripts and the hand-off views.
+the bench, mutants and coverage through `signoff`, the four-state simulation
+and its bad input, the flow through placement with the early sign-off and the
+floorplan check, the outline check, the port check of the committed views
+against the 1.1 abstract with its bad inputs, and the pin table against the
+abstract. `make signoff` builds the release to GDS and runs its whole
+sign-off, the own scripts and the hand-off views. `make random-start` runs
+the bench from random register contents and is left out of CI while it
+fails (see State).
 
 ## Hand-off views
 
@@ -256,5 +331,7 @@ without physical cells, SPEF at both corners and the boundary SDC of each
 mode, in `build/handoff/`, and checks the ports and the views' timing against
 the block. `make views` copies the LEF and the Liberty files into `views/`,
 where sign-off's rebuilt check holds them equal to a new build. The LEF
-gives each signal pin its antenna figure.
+gives each signal pin its antenna figure, and the port check holds its pins,
+supply shapes and size equal to the release 1.1 abstract in
+`views/release_1.1/`, to which the chip is routed.
 `doc/integration.rst` gives pins, clocks, budgets and supplies.
