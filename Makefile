@@ -7,7 +7,7 @@ CONFIG := signoff/vtx.toml
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start power-activity sram-use signoff clean
 
 all: test
 
@@ -85,6 +85,18 @@ checks-bad: $(FLOW_BUILD)/place.odb
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
+# POWER BY GATE, SRAM PORT, TREE LEVEL AND FLOP PIN
+# Tables from the workload activity of the last sign-off run in build/signoff/vtx
+POWER_SIGNOFF ?= build/signoff/vtx
+power-activity:
+	VTX_SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF)) VTX_POWER_OUT=$(abspath build/power) \
+	  VTX_SLOW_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/power_activity.tcl
+
+# SRAM ACCESSES WHOSE DATA IS NOT USED, IN THE WORKLOAD
+sram-use:
+	bash scripts/sram_use.sh
 
 # REGISTERS FROM RANDOM CONTENTS
 # Fails today: the bench's rst_n is low from time 0, so a reset synchronizer
