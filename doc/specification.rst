@@ -536,6 +536,60 @@ late against early arrival with the common path pessimism removed. Clock
 gates are not sinks, so the enable check of a gate, which takes the clock
 ahead of its branch, counts in neither.
 
+Clock buffer sizes
+^^^^^^^^^^^^^^^^^^
+
+The tree is built of ``sg13g2_buf_16``. Every leaf, that is every clock
+buffer that drives only register or SRAM clock pins (the tree builder's
+leaves, depth padding and gate buffers in front of a lone register, and the
+ECO's copies), is then given the smallest buffer whose output transition at
+the slow corner stays within 0.10 ns at the load that it drives, sink pins
+and estimated wire together, from a 0.10 ns input transition. The buffers
+above the leaves keep ``sg13g2_buf_16``. Sized by the same rule at every
+level, a trial tree grew from 2.2 to 4.0 ns of insertion and 1.28 ns of
+spread, because the long nets above the leaves have a wire resistance that a
+lumped load leaves out. The figures below are read from
+the slow Liberty tables at that input transition. Energy is the mean of the
+rise and fall internal energy for one output transition at 40 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - input capacitance
+     - largest load
+     - delay at that load
+     - energy per transition
+   * - ``sg13g2_buf_2``
+     - 2.5 fF
+     - 26 fF
+     - 0.19 ns
+     - 8.0 fJ
+   * - ``sg13g2_buf_4``
+     - 3.5 fF
+     - 48 fF
+     - 0.22 ns
+     - 14.4 fJ
+   * - ``sg13g2_buf_8``
+     - 8.0 fF
+     - 105 fF
+     - 0.19 ns
+     - 28.5 fJ
+   * - ``sg13g2_buf_16``
+     - 15.9 fF
+     - any
+     - 0.14 ns at 40 fF
+     - 56.0 fJ
+
+The transition limit of 0.10 ns lies well inside the 150 ps that sign-off
+allows at a register clock pin at the typical corner. It also keeps the delay
+of every size near 0.2 ns at its largest load, so that branches of unlike
+loads stay within a few tens of picoseconds of each other, against the skew
+limit of 0.6 ns. A leaf with eight flop clock pins (2.7 fF each) on a short
+net drives about 40 fF and takes a ``sg13g2_buf_4``, at a quarter of the
+internal energy of a ``sg13g2_buf_16`` and with a fifth of its input
+capacitance on the level above.
+
 Power grid
 ~~~~~~~~~~
 

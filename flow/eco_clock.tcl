@@ -1,5 +1,6 @@
 # CLOCK SINKS OVER THEIR SLEW IN THE ECO
 # Sourced by flow/eco.tcl.
+source [file join [file dirname [info script]] clock_size.tcl]
 
 # Sign-off holds register clock pins to 150 ps at the typical corner, which
 # the flow does not load. On the closing build the one pin over it read 365 ps
@@ -17,9 +18,10 @@ proc eco_clock_sinks_over {} {
   return $over
 }
 
-# A clock sink over that slew is fed from a copy of its driver, a
-# sg13g2_buf_16 (or sg13g2_inv_16) beside it whose input joins the driver's
-# input, so that the sink keeps its depth in the tree. A buffer inserted
+# A clock sink over that slew is fed from a copy of its driver, a buffer (or
+# an inverter) beside it whose input joins the driver's input, so that the
+# sink keeps its depth in the tree. A buffer copy is built as sg13g2_buf_16
+# and then sized to its load as the tree's buffers are (flow/clock_size.tcl). A buffer inserted
 # between the driver and the sinks took the slow edge away but added a level
 # below 68 registers (runs/17, routed trial: 11 to 12 levels). Placed at a
 # clock gate, such a buffer brought a lone register 0.20 ns earlier and broke
@@ -93,6 +95,11 @@ proc eco_buffer_clock_sinks {} {
     if {[info exists ::vtx_corner_spef]} {
       ::vtx_rc::read_scaled $::vtx_corner_spef
     }
+    set made {}
+    for {set index [expr {$::eco_clone_count - $copies + 1}]} {$index <= $::eco_clone_count} {incr index} {
+      lappend made [$block findInst eco_clock_copy_$index]
+    }
+    clock_size_buffers $made
   }
   puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns: $copies driven by a copy of their driver, $inserted buffered"
 }

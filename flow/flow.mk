@@ -62,7 +62,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.setting
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.settings flow/clock_trunk.tcl flow/post_cts.tcl \
-    flow/clock_fanout.tcl flow/clock_depth.tcl flow/clock_gate_buffers.tcl flow/clock_routing.tcl constraints/vtx_func.sdc $(FLOW_RC)
+    flow/clock_fanout.tcl flow/clock_depth.tcl flow/clock_gate_buffers.tcl flow/clock_routing.tcl flow/clock_size.tcl constraints/vtx_func.sdc $(FLOW_RC)
 	$(FLOW_ORFS_RC) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
@@ -85,7 +85,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.settings flow
 # In a flow variant of its own, so that the routed database stays as it was.
 # Repair on extracted wires in rounds, each routing only the nets that it
 # touched (runs/13).
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl flow/eco_clock.tcl \
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl flow/eco_clock.tcl flow/clock_size.tcl \
     flow/final_corners.tcl flow/route_layers.tcl constraints/vtx_func.sdc $(FLOW_RC)
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_0_eco_in.odb

@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] clock_depth.tcl]
 source [file join [file dirname [info script]] clock_gate_buffers.tcl]
 source [file join [file dirname [info script]] clock_routing.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_size.tcl]
+clock_size_tree
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
