@@ -220,6 +220,7 @@ module vtx_bank #(
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic memory_clk;
     logic capture_clk;
+    logic read_done;
 
     assign fill_read[b] = req_valid & (req_buffer == b[0]) & ~write_meets_read;
     assign scan_read[b] = scan_read_valid & (scan_read_buffer == b[0]);
@@ -249,10 +250,20 @@ module vtx_bank #(
       .write_data    (write_data[b])
     );
 
+      // The macro holds its data out between reads, so the capture flops load only after a read. The read
+    // flag sits under the control gate and so outlives a stall that arrives right after the read.
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= read_enable[b];
+      end
+    end
+
     // Capture flops at the data out pins
     vtx_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (run),
+      .enable      (run & read_done),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );

@@ -35,10 +35,15 @@ module vtx_input (
   logic        pop;
   logic [1:0]  count_next;
   logic [20:0] head;
+  logic        change;
+
+  // Open while a track arrives or is held, or while ready has to follow open. The stall stays out of
+  // this enable, because the input buffer is never frozen and the gate would tighten the stall path.
+  assign change = push | (count != 2'd0) | (trk_ready ^ open);
 
   vtx_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (1'b1),
+    .enable      (change),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );

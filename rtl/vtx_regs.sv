@@ -43,21 +43,40 @@ module vtx_regs (
   localparam logic [17:0] VERTEX_THRESHOLD_RESET   = 18'd1000;
 
   // CLOCK GATES
+  // The synchronizers keep an always open gate of their own, so every crossing flop sits at the same depth.
   logic hclk_gated;
+  logic hclk_sync;
   logic clk_gated;
+  logic clk_sync;
+  logic hclk_change;
+  logic clk_change;
 
   vtx_clock_gate u_hclk_gate (
     .clk         (hclk),
-    .enable      (1'b1),
+    .enable      (hclk_change),
     .test_enable (scan_en),
     .gated_clk   (hclk_gated)
   );
 
+  vtx_clock_gate u_hclk_sync_gate (
+    .clk         (hclk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (hclk_sync)
+  );
+
   vtx_clock_gate u_clk_gate (
+    .clk         (clk),
+    .enable      (clk_change),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gated)
+  );
+
+  vtx_clock_gate u_clk_sync_gate (
     .clk         (clk),
     .enable      (1'b1),
     .test_enable (scan_en),
-    .gated_clk   (clk_gated)
+    .gated_clk   (clk_sync)
   );
 
   // HANDSHAKE SIGNALS
@@ -118,7 +137,8 @@ module vtx_regs (
       write_split_width <= transfer & hwrite & (haddr[7:2] == WORD_SPLIT_WIDTH);
       write_vertex_threshold <= transfer & hwrite & (haddr[7:2] == WORD_VERTEX_THRESHOLD);
       write_status <= transfer & hwrite & (haddr[7:2] == WORD_STATUS);
-      write_mask <= address_mask;
+      if (transfer)
+        write_mask <= address_mask;
     end
 
   // DATA PHASE
@@ -220,7 +240,7 @@ module vtx_regs (
 
   // The acknowledge synchronizer resets high, so a request waits for the core to show a low acknowledge first.
   vtx_sync #(.RESET_VALUE(1'b1)) u_config_acknowledge_sync (
-    .clk   (hclk_gated),
+    .clk   (hclk_sync),
     .rst_n (hresetn),
     .d     (config_acknowledge),
     .q     (config_acknowledge_sync)
@@ -249,7 +269,7 @@ module vtx_regs (
 
   // STATUS CROSSING, HCLK SIDE
   vtx_sync #(.RESET_VALUE(1'b0)) u_status_request_sync (
-    .clk   (hclk_gated),
+    .clk   (hclk_sync),
     .rst_n (hresetn),
     .d     (status_request),
     .q     (status_request_sync)
@@ -265,9 +285,15 @@ module vtx_regs (
     else
       status_acknowledge <= status_request_sync;
 
+  // HCLK GATE ENABLE
+  // The gates stay open in reset, so a simulation that starts with the reset already low, and sees no
+  // falling edge, still loads the reset values at the first clock edge.
+  assign hclk_change = ~hresetn | transfer | config_write | write_status | config_launch | config_landed
+                     | (status_acknowledge ^ status_request_sync);
+
   // CONFIGURATION CROSSING, CORE SIDE
   vtx_sync #(.RESET_VALUE(1'b0)) u_config_request_sync (
-    .clk   (clk_gated),
+    .clk   (clk_sync),
     .rst_n (rst_n),
     .d     (config_request),
     .q     (config_request_sync)
@@ -299,7 +325,7 @@ module vtx_regs (
   logic core_reset_pending;
 
   vtx_sync #(.RESET_VALUE(1'b1)) u_status_acknowledge_sync (
-    .clk   (clk_gated),
+    .clk   (clk_sync),
     .rst_n (rst_n),
     .d     (status_acknowledge),
     .q     (status_acknowledge_sync)
@@ -319,6 +345,11 @@ module vtx_regs (
       saturated_pending <= status_saturated | (saturated_pending & ~status_launch);
       core_reset_pending <= core_reset_pending & ~status_launch;
     end
+
+  // CLK GATE ENABLE
+  // The status inputs carry the stall through the bank saturation flag, so this enable sees it late.
+  assign clk_change = ~rst_n | config_request_sync | config_acknowledge | status_launch
+                    | (status_request & status_acknowledge_sync) | status_overflow | status_saturated;
 
   // Held data has no reset, as on the hclk side.
   always_ff @(posedge clk_gated)
