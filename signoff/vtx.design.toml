@@ -61,17 +61,17 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"
 
-# RELEASE 1.2 GOALS
-# Area recovered by shared tie cells and fewer repair buffers, at no more power
-# than release 1.1 (776,569 um2 and 37.79 mW), and hold with room to spare at
-# every corner of both modes
+# RELEASE 1.3 GOALS
+# Power of the workload brought down where it is spent (clock leaves and the
+# registers that were clocked while they held), with the area and hold margin
+# of release 1.2 (723,592 um2, 37.26 mW, +0.052 ns)
 [[goal]]
 figure = "cell_area_um2"
 max = 740000
 
 [[goal]]
 figure = "power_mw"
-max = 37.79
+max = 32.0
 
 [[goal]]
 figure = "hold_slack_ns"
