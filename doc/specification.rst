@@ -345,9 +345,53 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every core register is clocked through exactly one ``vtx_clock_gate``, so
-every sink sits below the same number of gate levels. The SRAM clock pins, the
-synchronizers, the input unit and the crossing logic hang on always-enabled
-gates. The test enable of every gate is ``scan_en``.
+every sink sits below the same number of gate levels. The SRAM clock pins and
+the synchronizers hang on always-enabled gates. The test enable of every gate
+is ``scan_en``, which opens it in shift and capture.
+
+A gate's enable may be low only in cycles in which every register below it
+would load its own value. The gates below were narrowed for power in release
+1.3, after the workload showed them open in every cycle while their
+registers held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - why they hold while it is low
+   * - bank ``u_capture_gate``, one a buffer
+     - 32 capture flops at the SRAM's data out
+     - ``run & read_done``
+     - The macro drives new data only after a read, and ``read_done`` is the
+       read enable one cycle late. It sits under the bank's control gate, so
+       a stall that freezes the bank keeps it until the capture is taken.
+   * - input ``u_input_gate``
+     - skid entries, count, ``trk_ready``
+     - a push, a held entry, or ``trk_ready`` unequal to its next value
+     - With no push and an empty buffer nothing is popped or written, and
+       ``trk_ready`` already equals its next value. The stall is left out, so
+       the input unit is never frozen (see Stall).
+   * - registers ``u_hclk_gate``
+     - AHB address phase, configuration and status words, handshake flags
+     - ``hresetn`` low, a transfer, a configuration or status write, a
+       handshake launch or landing, or a status acknowledge that differs
+       from its synchronized request
+     - Each register loads only under one of these terms. The write mask now
+       loads only on a transfer, and is read only after one.
+   * - registers ``u_clk_gate``
+     - held configuration, held status, core-side handshake flags
+     - ``rst_n`` low, a synchronized configuration request, an acknowledge,
+       a status launch or return, or an overflow or saturation flag
+     - Each register loads only under one of these terms.
+
+The reset terms keep the register file's gates open while its domain is in
+reset, so that registers with an asynchronous reset also take their reset
+value at a clock edge when the reset is already low at the start of a
+simulation. The four synchronizers of the crossings moved to always-enabled
+gates of their own (``u_hclk_sync_gate`` and ``u_clk_sync_gate``), since a
+synchronizer must sample in every cycle.
 
 Clocks, resets and modes
 ------------------------
