@@ -7,12 +7,15 @@ the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
 macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-Release 1.2 rebuilds the layout of release 1.1 for area, as a drop-in with
-the function, outline and abstract of 1.1 (see Release 1.2). It is signed
-off: release 1.2 is commit 99f9813 (tag v1.2), where
-`signoff run signoff/vtx.toml --release` gave SIGNOFF PASS.
-Releases 1.0 (commit 7159229, tag v1.0) and 1.1 (commit 0716e41, tag v1.1)
-are signed off and can be rebuilt from their tags (see Earlier releases).
+Release 1.3 takes power out of the clock leaves and of registers that were
+clocked while they held, as a drop-in with the function, outline and
+abstract of release 1.1 (see Release 1.3). It is not released yet: its
+closing build and `make signoff` have not finished (runs/22).
+The last signed-off release is 1.2, commit 99f9813, where
+`signoff run signoff/vtx.toml --release` gave SIGNOFF PASS. Releases 1.0
+(commit 7159229) and 1.1 (commit 0716e41) are signed off too and are rebuilt
+from their commits (see Earlier releases). Local tags v1.0, v1.1 and v1.2 may
+mark the same commits, but a fresh clone has none and nothing needs them.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their fixes are in
 `doc/design_review.rst`. Run records are in `runs/`.
@@ -24,9 +27,42 @@ outline: core 1759.20 x 1353.24 um (10.08, 10.08 to 1769.28, 1363.32), die
 change after the freeze needs a reason from a report, a review or a failing
 test, named in its commit and in `runs/`. The class 3 tap change of release
 1.1 entered the source at commit 85f880a, with release 1.1 as its reason
-(runs/21), and the netlist still gives the frozen outline.
+(runs/21), and the netlist still gives the frozen outline. The narrowed
+clock-gate enables of release 1.3 entered at commit 28987db, with the power
+tables of runs/22 as their reason, and the netlist still gives the frozen
+outline.
 
 ![Final routed layout of release 1.2 (closing build of runs/21): SRAM columns on the core edges, bank logic in the channels, scan, peak list and merge in the middle band and spine, Metal5 channel traffic in pink](runs/release12_layout.png)
+
+## Release 1.3
+
+Release 1.3 brings the workload's power down where release 1.2 spends it
+(runs/22). `make power-activity` reads a sign-off run's database, parasitics
+and workload activity and splits the power by clock gate, SRAM port, clock
+tree level and flop pin. On release 1.2 it showed 1,311 leaf `sg13g2_buf_16`
+driving 40.6 fF each for 5.60 mW of internal power, and four gate groups
+clocked in every cycle while their registers held. `make sram-use` counts
+the SRAM accesses whose data is not used.
+
+- Clock leaves are sized to their load after the tree (`flow/clock_size.tcl`,
+  derived in the specification under "Clock buffer sizes"), the ECO's clock
+  copies too. The buffers above the leaves stay `sg13g2_buf_16`.
+- The bank capture gates, the input gate and the register file's two gates
+  open only in cycles in which a register below them loads (specification,
+  "Clock gating").
+
+| target | goal | 1.2 (runs/21) | 1.3 | judged by |
+|---|---|---|---|---|
+| power, workload | at most 32.0 mW | 37.26 mW | 31.96 mW estimated (leaves only, on 1.2's routed database); closing build not finished | `signoff` goals |
+| cell area | at most 740,000 um2 | 723,592 um2 | closing build not finished | `signoff` goals |
+| standard cells | at most 36,000 | 35,797 | closing build not finished | `make utilization` |
+| hold slack, every corner and mode | at least +0.020 ns | +0.052 ns | closing build not finished | `signoff` goals |
+| setup | met at every corner and mode | +0.159 ns | -0.03 ns at global route, trial | `signoff` |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.223, 0.444 ns skew | 2.029, 0.295, 0.352 ns at global route, trial | `make clock-check` |
+| pins, supply shapes, size | equal to 1.1 | equal | closing build not finished | port check in `make handoff` |
+
+The figures of the 1.3 column come from the trials of runs/22 (flow of commit
+5718a18 on release 1.2's placement), not from a closing build.
 
 ## Release 1.2
 
@@ -107,7 +143,7 @@ Closed:
   (runs/09), sign-off's RC corners from the clock tree on (runs/16), the
   clock trunk on Metal4 and Metal5 with every `clk` sink at 11 levels
   (runs/17), and the ECO stage on the routed database (runs/13, 18, 19);
-- releases 1.0 and 1.1, signed off and rebuilt from their tags (runs/19,
+- releases 1.0 and 1.1, signed off and rebuilt from their commits (runs/19,
   runs/20);
 - pins held at the release 1.1 abstract from a generated table, with the
   port check holding pins, supply shapes and size (runs/21);
@@ -121,9 +157,27 @@ Closed:
 - the probe from random register contents (`make random-start`), whose
   failures are traced to the bench (see below).
 - release 1.2: the area recovery rebuild, its closing build and `make
-  signoff` (runs/21), with every goal met.
+  signoff` (runs/21), with every goal met;
+- power tables by gate, SRAM port, tree level and flop pin (`make
+  power-activity`) and SRAM accesses not used (`make sram-use`), on release
+  1.2 (runs/22);
+- clock leaves sized to their load, and four clock-gate enables narrowed,
+  each judged at the clock tree and global route (runs/22).
 
 Open (none of these fails a check of the specification):
+- release 1.3 is not made: its closing build and `make signoff` from a clean
+  checkout have not finished, so its power, area, hold and pin figures are
+  not measured, and the equivalence of the new RTL is not yet checked
+  (sign-off's check needs the final database);
+- the SRAM enables are unchanged. About 3% of reads and 10% of writes are
+  not used, worth about 0.1 mW for the reads (runs/22);
+- the fresh review of the narrowed gate enables has not been entered in
+  `doc/design_review.rst`;
+- `make sram-use` takes its SRAM model from the folder of the last `make
+  function` run, and fails when that is missing;
+- `make mutants` on the new RTL left mutant 5 (a peak-list data bit stuck at
+  1) alive beside 91 and 100, and the group passes; whether it also lives on
+  release 1.2's RTL was not run, and it has no written argument;
 - RTL runs of the bench from random register contents (`make random-start`,
   Verilator's `+verilator+rand+reset+2`, seeds 1 to 8) fail 27 of 64 runs:
   seeds 5 to 7 of every run and seeds 2, 3 and 8 of the edges run. The cause
@@ -288,16 +342,19 @@ Liberty timing, by at most 0.65 ps.
 
 ## Earlier releases
 
-Main builds only the current release. Releases 1.0 and 1.1 are rebuilt from
-their tags in a checkout of their own, with `build/` empty:
+Main builds only the current release. Earlier releases are rebuilt from
+their commits in a checkout of their own, with `build/` empty:
 
-    git checkout v1.0 && make signoff      # release 1.0, its sign-off and own scripts
+    git checkout 7159229 && make signoff   # release 1.0, its sign-off and own scripts
     make handoff                           # its views, in build/handoff/
 
-    git checkout v1.1 && make signoff      # release 1.0 again, then the ECO on it, both signed off
+    git checkout 0716e41 && make signoff   # release 1.0 again, then the ECO on it, both signed off
     make eco-handoff                       # the 1.1 views, in build/handoff-eco_taps/
 
-At v1.1, `make eco-layout` alone gives the ECO's database,
+    git checkout 99f9813 && make signoff   # release 1.2, its sign-off and own scripts
+    make handoff                           # its views, in build/handoff/
+
+At 0716e41, `make eco-layout` alone gives the ECO's database,
 `build/flow/eco_taps.odb`, once the 1.0 flow has run.
 
 ## Tools
