@@ -161,3 +161,183 @@ Second review
        threshold. An entry is written when its hill closes, so its width is
        final.
      - ``edges``: split case; model unit test
+
+Clock-gate enables of release 1.3
+---------------------------------
+
+Release 1.3 narrows four gate enables (specification, "Clock gating"). We
+reviewed that change against the specification and the RTL that carries it.
+For every register below each narrowed gate we checked that it loads its own
+value in every cycle in which the enable is low, and we worked the cases below
+cycle by cycle. Enable timing was read at the slow corner with the functional
+constraints and placement parasitics, on the clock tree and global route
+databases of the release 1.3 closing build, and hold at the fast corner on the
+first of them. The locked bench passes 12 of 12 and the four-state check
+passes on this RTL, but neither can show G1, which is a timing fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A result waits with ``res_valid`` high, and the stall holds a
+       saturating add in A3 of a bank. In cycle N ``res_ready`` rises 3.2 ns
+       after the edge, as the result port allows. The stall falls, the bank's
+       ``saturated`` rises, and ``status_saturated`` reaches the enable of the
+       register file's ``clk`` gate 2.86 ns after ``res_ready``. That gate
+       sees its clock about 0.8 ns ahead of the registers below it, so the
+       enable misses setup by 0.21 ns after the clock tree and by 0.17 ns on
+       the global route database. It is the worst endpoint of the block, with
+       eleven failing paths from ``res_ready``, and timing repair at the clock
+       tree stage left it failing. The gate can stay closed at edge N+1, so
+       ``saturated_pending`` is not set, A3 moves on, and ``SATURATED`` can
+       miss the event. ``status_overflow`` carries the same stall term. At
+       the D pin of ``saturated_pending``, where it ended before the change,
+       the same path has 0.49 ns of slack.
+     - high
+     - Clock ``overflow_pending`` and ``saturated_pending`` from the
+       always-enabled ``clk`` gate of the synchronizers, and take
+       ``status_overflow`` and ``status_saturated`` out of the enable. Every
+       term left in the enable then comes from a register, and the stall ends
+       at a D pin again. Taken into the RTL.
+     - setup at the slow corner in sign-off, not yet run on release 1.3 with
+       the fix
+   * - G2
+     - The specification ("Stall") still puts the stall in the enable of every
+       core clock gate except the always-enabled ones and the peak-list slots. The
+       input gate is no longer always enabled and must never be frozen, and
+       the stall can only open the register file's ``clk`` gate. A stall term
+       added to the input gate by that sentence would bring back R1.
+     - low
+     - Name the input gate and the register file's ``clk`` gate among the
+       gates that the stall does not freeze. Done in the specification.
+     - the specification's "Stall" section; ``+test=stalls`` for the input
+       unit under stalls
+
+We also worked the cases below and found no fault. Each line gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - case
+     - severity
+     - reason for none
+     - covered by
+   * - G3
+     - Stall in mid-event, and a stall in the cycle that ``trk_last``
+       transfers.
+     - none
+     - A track that transfers opens the input gate by its push, and a held
+       track keeps it open. The count, the read pointer and ``trk_ready``
+       therefore follow the stall as before, and ``trk_ready`` falls at the
+       edge at which the skid buffer fills.
+     - ``stalls``
+   * - G4
+     - Input gate closed with no push and an empty buffer.
+     - none
+     - Nothing is popped or written, and with a count of zero the next
+       ``trk_ready`` is ``open``, which the enable compares. ``open`` rises
+       once after the clear sweep and falls only in reset.
+     - ``stalls``, ``resets``
+   * - G5
+     - Stall in the cycle right after an SRAM read, and a stall of several
+       cycles there.
+     - none
+     - ``read_done`` is loaded in the unstalled read cycle and is held by the
+       control gate through the stall. The capture is taken at the edge that
+       ends the first unstalled cycle, from data out that the macro holds.
+       A read in that cycle meets the capture at the same edge, as before.
+     - ``stalls``, ``random``
+   * - G6
+     - Capture gate closed while ``run`` is high.
+     - none
+     - ``read_done`` is low only after an unstalled cycle with no read, and
+       that cycle's edge, or an earlier one, already took the last read's
+       data. The capture flops then equal the data out.
+     - every bench run
+   * - G7
+     - ``rst_n`` alone in mid-traffic, and the first SRAM read after it.
+     - none
+     - ``read_done`` resets low, so a capture cut by the reset is not
+       taken. The clear sweep only writes. A2 takes SRAM data only for a
+       request that read, and the scan only on a read token, so the stale
+       capture is never used. The first read sets ``read_done`` and is
+       captured one edge later.
+     - ``resets``
+   * - G8
+     - ``rst_n`` alone at the register file, and the first track after it.
+     - none
+     - The ``clk`` gate is open in reset. After it, the synchronized request
+       and the pending core-reset launch open it for each load. The first
+       track opens the input gate by its push.
+     - ``resets``
+   * - G9
+     - ``hresetn`` alone in mid-traffic, and a write and a read in the first
+       ``hclk`` cycle after it.
+     - none
+     - A transfer is in the ``hclk`` enable, and the acknowledge synchronizer
+       samples on its own always-enabled gate, so the update after the reset
+       launches and opens the gate.
+     - ``resets``
+   * - G10
+     - Every register of the ``hclk`` and ``clk`` gates of the register file
+       with its enable low.
+     - none
+     - Each next value differs from the present one only under a transfer, a
+       data phase, a launch, a landing, an acknowledge edge, a synchronized
+       request or a flag, and each of those is in the enable. The write mask
+       is read only after the transfer that loads it.
+     - ``registers``, ``resets``
+   * - G11
+     - Scan shift through the new gates.
+     - none
+     - ``scan_en`` opens every gate, the two new synchronizer gates included,
+       and holds ``MEN`` low. ``read_done`` and the capture flops shift like
+       any other scan flop.
+     - scan-shift check on the final database, not yet run on release 1.3
+   * - G12
+     - Scan capture with ``scan_en`` low.
+     - none
+     - Each new enable is a function of scan flops and ports, and ``test_mode``
+       brings ``rst_n`` to the reset terms directly, so the pattern generator
+       controls every gate. Coverage behind the gates was not measured.
+     - none yet
+   * - G13
+     - First and last cycle of a scan pass.
+     - none
+     - The first row read sets ``read_done``, and the capture is taken before
+       the row compare uses it. After the last read ``read_done`` falls only
+       once the capture has been taken. Gap and final rows use no capture
+       data.
+     - ``edges``, ``latency``
+   * - G14
+     - First and last cycle of a merge pass.
+     - none
+     - No merge or output register sits below a changed gate. The merge
+       configuration comes from the configuration entry, which the scan takes
+       from registers that load only with a synchronized request.
+     - ``edges``, ``registers``
+   * - G15
+     - Timing of the other new enables.
+     - none
+     - The input gate enable has 1.44 ns of setup slack through
+       ``trk_valid``, the ``hclk`` gate 4.23 ns and the capture gates 0.48 to
+       0.74 ns through the stall. Hold is at least 0.43 ns at the fast corner
+       on all four kinds. The synchronizer outputs reach the enables through a
+       few local gates. The latch of the gate ignores its enable while the
+       clock is high, so only setup and hold matter.
+     - setup and hold in sign-off, not yet run on release 1.3
+   * - G16
+     - A reset asserted asynchronously into an enable.
+     - none
+     - The reset terms may open a gate at any point in the cycle. Every
+       register below such a gate is then in reset, or is held data whose
+       launch is low, so a short clock pulse loads its own value.
+     - none yet

@@ -325,7 +325,8 @@ Stall
 
 The stall is ``res_valid & ~res_ready``. It freezes the whole core domain in
 the cycle it arrives: it is in the enable of every core clock gate except the
-always-enabled ones and the peak-list slots, and it holds ``MEN``, ``REN`` and
+always-enabled ones, the peak-list slots, the input gate and the register
+file's ``clk`` gate, and it holds ``MEN``, ``REN`` and
 ``WEN`` of all eight SRAMs low. A slot is written only while it is free, from
 registers and a tail pointer that the stall freezes, so a slot written again
 in every stall cycle takes the same entry and nothing reads it before the
@@ -337,6 +338,9 @@ stage takes the right data after the stall. A receiver that waits for
 
 The input unit, the ``trk_ready`` flop, the synchronizers, the core side of
 the register crossings and the whole ``hclk`` domain are never frozen. The
+stall reaches the register file only as the banks' overflow and saturation
+flags, at the D pins of two flags on an always-enabled gate, and never a gate
+enable, since it arrives too late in the cycle for one. The
 next ``trk_ready`` is computed from the stall in the same cycle. It falls at
 the edge at which the skid buffer becomes full, so at most two tracks transfer
 during one stall, whatever the stall's length, and none is lost.
@@ -383,8 +387,10 @@ registers held.
    * - registers ``u_clk_gate``
      - held configuration, held status, core-side handshake flags
      - ``rst_n`` low, a synchronized configuration request, an acknowledge,
-       a status launch or return, or an overflow or saturation flag
-     - Each register loads only under one of these terms.
+       or a status launch or return
+     - Each register loads only under one of these terms. The overflow and
+       saturation flags, which take the stall late in the cycle, stay on an
+       always-enabled gate.
 
 The reset terms keep the register file's gates open while its domain is in
 reset, so that registers with an asynchronous reset also take their reset

@@ -336,20 +336,27 @@ module vtx_regs (
   always_ff @(posedge clk_gated or negedge rst_n)
     if (!rst_n) begin
       status_request <= 1'b0;
-      overflow_pending <= 1'b0;
-      saturated_pending <= 1'b0;
       core_reset_pending <= 1'b1;
     end else begin
       status_request <= status_launch | (status_request & ~status_acknowledge_sync);
-      overflow_pending <= status_overflow | (overflow_pending & ~status_launch);
-      saturated_pending <= status_saturated | (saturated_pending & ~status_launch);
       core_reset_pending <= core_reset_pending & ~status_launch;
     end
 
+  // The status inputs carry the stall from res_ready through the bank saturation flag, too late for a
+  // gate enable, so the two flags that take them stay on the always-open gate.
+  always_ff @(posedge clk_sync or negedge rst_n)
+    if (!rst_n) begin
+      overflow_pending <= 1'b0;
+      saturated_pending <= 1'b0;
+    end else begin
+      overflow_pending <= status_overflow | (overflow_pending & ~status_launch);
+      saturated_pending <= status_saturated | (saturated_pending & ~status_launch);
+    end
+
   // CLK GATE ENABLE
-  // The status inputs carry the stall through the bank saturation flag, so this enable sees it late.
+  // Every term comes from a register, so the enable is early in the cycle.
   assign clk_change = ~rst_n | config_request_sync | config_acknowledge | status_launch
-                    | (status_request & status_acknowledge_sync) | status_overflow | status_saturated;
+                    | (status_request & status_acknowledge_sync);
 
   // Held data has no reset, as on the hclk side.
   always_ff @(posedge clk_gated)
