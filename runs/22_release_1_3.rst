@@ -179,9 +179,32 @@ With every level sized, the long nets above the leaves were driven by
 branch slowed by its own amount. The leaves have short nets and near-equal
 loads, so they slow together by about 0.06 ns and the spread stays.
 
+Review and the first closing build
+----------------------------------
+
+The first closing build ran ``make signoff`` in a clean checkout at f2c582e.
+After the tree its repair left -0.35 ns of TNS, and global route ended at
+-0.56 ns. The worst path there runs from ``test_mode`` through the reset
+bypass to a recovery check, which only the flow times (sign-off's modes hold
+``test_mode`` low). A fresh review of the gate change, working its cases
+through the specification and the RTL, found two faults (design review,
+"Clock-gate enables of release 1.3"):
+
+- G1: the register file's ``clk`` gate took the stall from ``res_ready``
+  through the banks' overflow and saturation flags, and missed its gating
+  setup check by 0.21 ns after the tree and 0.17 ns at global route on that
+  build's databases. The gate can then stay closed in the cycle in which a
+  saturation is to be noted. The two flags moved to the always-enabled gate
+  and the enable keeps only register terms (36de8b7).
+- G2: the specification's stall section still put the stall in the input
+  gate's enable, which would have brought back the lost tracks of review
+  finding R1. It now names both gates among those the stall leaves open.
+
+The first closing build was stopped in detailed routing, and a second one
+started from a clean checkout at 36de8b7.
+
 Closing build
 -------------
 
-The closing build of release 1.3 runs ``make signoff`` in a clean checkout
-at f2c582e (flow and RTL of 28987db, goals of f2c582e). Its results are not
-in this record yet.
+The second closing build runs ``make signoff`` in a clean checkout at
+36de8b7. Its results are not in this record yet.

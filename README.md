@@ -162,7 +162,8 @@ Closed:
   power-activity`) and SRAM accesses not used (`make sram-use`), on release
   1.2 (runs/22);
 - clock leaves sized to their load, and four clock-gate enables narrowed,
-  each judged at the clock tree and global route (runs/22).
+  each judged at the clock tree and global route, and the gate change
+  reviewed afresh, with its two findings fixed (runs/22, design review).
 
 Open (none of these fails a check of the specification):
 - release 1.3 is not made: its closing build and `make signoff` from a clean
@@ -171,8 +172,6 @@ Open (none of these fails a check of the specification):
   (sign-off's check needs the final database);
 - the SRAM enables are unchanged. About 3% of reads and 10% of writes are
   not used, worth about 0.1 mW for the reads (runs/22);
-- the fresh review of the narrowed gate enables has not been entered in
-  `doc/design_review.rst`;
 - `make sram-use` takes its SRAM model from the folder of the last `make
   function` run, and fails when that is missing;
 - `make mutants` on the new RTL left mutant 5 (a peak-list data bit stuck at
