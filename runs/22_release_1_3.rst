@@ -206,5 +206,136 @@ started from a clean checkout at 36de8b7.
 Closing build
 -------------
 
-The second closing build runs ``make signoff`` in a clean checkout at
-36de8b7. Its results are not in this record yet.
+The second closing build ran ``make signoff`` in a clean checkout at 36de8b7
+(``build/`` empty, 8 threads). The flow reached GDS. Its own scripts passed.
+Beside it, once the final database existed, we ran sign-off on every group
+but DRC and the rebuilt views with its own output folder
+(``runs/excerpts/release13_partial_signoff.txt``). That run gives SIGNOFF
+FAIL: 24 groups passed and goals 6 of 6, and routing, LVS, parasitics and
+electrical failed. ``make signoff`` itself had not reached the sign-off
+command when this record was written, so no ``--record`` and no release run
+were made.
+
+- The tree after sizing: 1,341 clock buffers, 1,332 changes in 2 passes
+  (353 ``_2``, 565 ``_4``, 414 ``_8`` and 9 ``_16`` leaves). Depth padding
+  now gives every ``clk`` sink 12 levels, one more than in 1.2, since the
+  register file has one more gate branch.
+- After the tree +0.12 ns setup, TNS 0. Global route: -0.01 ns on the
+  ``test_mode`` recovery path that only the flow times, overflow 0, clock
+  check 15 of 15.
+- Detailed route in 18 minutes. The ECO stage kept round 2 of 3: setup
+  +0.192 ns at slow, hold +0.051 ns at fast, 0 slew and capacitance pins and
+  2 fanout pins on its own count, 0 routing violations.
+
+Failures of that sign-off run:
+
+- routing, LVS and parasitics fail on one net. ``clknet_0_clock_trunk_029915``,
+  the net below the trunk's last buffer, which carries the double-width rule,
+  is open: ``clock_depth_029948/A`` on Metal1 at (1167.65, 720.30) um does not
+  reach ``clkbuf_0_clock_trunk_029915/X``, with two Metal4 minimum-area
+  violations at x = 1167.36 um on the same net. The router and the ECO both
+  reported 0 violations. The cause was not found in this session.
+- electrical fails ``port_buffers``: the ``hclk`` port meets logic with no
+  buffer between. Release 1.2 passed it. ``hclk`` now drives two clock gates,
+  the register file's gate and the new always-enabled gate of its
+  synchronizers, and ``hclk`` sinks sit at 3 and 4 levels. That a gate now
+  hangs on the port net itself is read from these figures and was not
+  checked in the database.
+
+Figures of the second closing build, from the sign-off run above and the own
+scripts of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 build
+     - goal
+   * - power, workload
+     - 37.26 mW
+     - 30.675 mW
+     - at most 32.0 mW
+   * - clock network (tree and gates)
+     - 13.21 mW
+     - 8.08 mW
+     -
+   * - registers
+     - 11.18 mW
+     - 9.74 mW
+     -
+   * - SRAMs
+     - 9.48 mW
+     - 9.48 mW
+     -
+   * - logic
+     - 3.39 mW
+     - 3.37 mW
+     -
+   * - cell area (sign-off)
+     - 723,592 um2
+     - 683,930 um2
+     - at most 740,000 um2
+   * - standard cells (make utilization)
+     - 35,797
+     - 35,539
+     - at most 36,000
+   * - clock tree cells
+     - 1,764
+     - 1,824
+     -
+   * - hold buffers, share
+     - 332, 0.75%
+     - 177, 0.42%
+     - under 8%
+   * - utilization, final
+     - 62.88%
+     - 61.22%
+     -
+   * - setup WNS func, slow / typ / fast
+     - +0.159 / +1.693 / +2.388 ns
+     - +0.192 / +1.592 / +2.359 ns
+     - met
+   * - hold WNS func, slow / typ / fast
+     - +0.237 / +0.125 / +0.052 ns
+     - +0.210 / +0.117 / +0.051 ns
+     - at least +0.020 ns
+   * - setup WNS shift, slow / typ / fast
+     - +3.723 / +5.037 / +5.800 ns
+     - +4.070 / +5.294 / +5.984 ns
+     - met
+   * - hold WNS shift, slow / typ / fast
+     - +0.237 / +0.125 / +0.052 ns
+     - +0.210 / +0.117 / +0.051 ns
+     - at least +0.020 ns
+   * - clock insertion, spread, skew (make clock-check)
+     - 2.223, 0.444 ns skew
+     - 2.230, 0.432, 0.458 ns
+     - 2.7, 0.6, 0.6 ns
+   * - clk levels, port window
+     - 11, 0.17 ns
+     - 12, 0.273 ns
+     - equal, 0.5 ns
+   * - routed wirelength (sign-off)
+     - 2,542,282 um
+     - 2,585,700 um
+     -
+   * - global-route overflow
+     - 0
+     - 0
+     -
+
+The clock tree by level in the new build (``runs/excerpts/release13_power/``,
+tables of ``make power-activity`` on that sign-off run): the leaves take
+1.26 mW of internal power in place of 5.60 mW, and the 325 buffers above
+them at level 11 now drive 67.3 fF on average in place of 119.2 fF.
+
+Largest consumers left (``power_groups.txt`` there): the eight SRAMs
+9.48 mW, the 6,108 ``sg13g2_sdfrbpq_1`` 9.22 mW, the 492 ``sg13g2_buf_16``
+of the upper tree 4.99 mW and the 565 ``sg13g2_buf_4`` leaves 1.51 mW.
+
+Not run: DRC with the kit's extra rules, the rebuilt views, ``--record`` and
+the release run. ``make handoff`` had started and its port check had not
+reported.
+
+.. image:: release13_layout.png

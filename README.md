@@ -9,8 +9,9 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 Release 1.3 takes power out of the clock leaves and of registers that were
 clocked while they held, as a drop-in with the function, outline and
-abstract of release 1.1 (see Release 1.3). It is not released yet: its
-closing build and `make signoff` have not finished (runs/22).
+abstract of release 1.1 (see Release 1.3). It is not released: its closing
+build at commit 36de8b7 meets every goal (30.675 mW against 32.0) but fails
+sign-off on one open clock net and on the `hclk` port buffer (runs/22).
 The last signed-off release is 1.2, commit 99f9813, where
 `signoff run signoff/vtx.toml --release` gave SIGNOFF PASS. Releases 1.0
 (commit 7159229) and 1.1 (commit 0716e41) are signed off too and are rebuilt
@@ -51,18 +52,27 @@ the SRAM accesses whose data is not used.
   open only in cycles in which a register below them loads (specification,
   "Clock gating").
 
-| target | goal | 1.2 (runs/21) | 1.3 | judged by |
+| target | goal | 1.2 (runs/21) | 1.3 build at 36de8b7 (runs/22) | judged by |
 |---|---|---|---|---|
-| power, workload | at most 32.0 mW | 37.26 mW | 31.96 mW estimated (leaves only, on 1.2's routed database); closing build not finished | `signoff` goals |
-| cell area | at most 740,000 um2 | 723,592 um2 | closing build not finished | `signoff` goals |
-| standard cells | at most 36,000 | 35,797 | closing build not finished | `make utilization` |
-| hold slack, every corner and mode | at least +0.020 ns | +0.052 ns | closing build not finished | `signoff` goals |
-| setup | met at every corner and mode | +0.159 ns | -0.03 ns at global route, trial | `signoff` |
-| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.223, 0.444 ns skew | 2.029, 0.295, 0.352 ns at global route, trial | `make clock-check` |
-| pins, supply shapes, size | equal to 1.1 | equal | closing build not finished | port check in `make handoff` |
+| power, workload | at most 32.0 mW | 37.26 mW | 30.675 mW | `signoff` goals |
+| cell area | at most 740,000 um2 | 723,592 um2 | 683,930 um2 | `signoff` goals |
+| standard cells | at most 36,000 | 35,797 | 35,539 | `make utilization` |
+| hold slack, every corner and mode | at least +0.020 ns | +0.052 ns | +0.051 ns | `signoff` goals |
+| setup, every corner and mode | met | +0.159 ns | +0.192 ns | `signoff` |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.223, 0.444 ns skew | 2.230, 0.432, 0.458 ns | `make clock-check` |
+| equal `clk` depth, port window | equal, 0.5 ns | 11 levels | 12 levels, 0.273 ns | `make clock-check` |
+| hold-buffer share | under 8% | 0.75% | 0.42% | `make hold-share` |
+| pins, supply shapes, size | equal to 1.1 | equal | not reported | port check in `make handoff` |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL: routing, LVS, parasitics, electrical; DRC not run | `signoff` |
 
-The figures of the 1.3 column come from the trials of runs/22 (flow of commit
-5718a18 on release 1.2's placement), not from a closing build.
+The 1.3 figures come from a sign-off run of every group but DRC and the
+rebuilt views on the closing build's final database, beside its `make
+signoff` (`runs/excerpts/release13_partial_signoff.txt`), and from the own
+scripts of that `make signoff`. Power by group went from 13.21 to 8.08 mW in
+the clock network and from 11.18 to 9.74 mW in the registers, and the SRAMs
+stay at 9.48 mW.
+
+![Final routed layout of the release 1.3 closing build (runs/22)](runs/release13_layout.png)
 
 ## Release 1.2
 
@@ -166,10 +176,14 @@ Closed:
   reviewed afresh, with its two findings fixed (runs/22, design review).
 
 Open (none of these fails a check of the specification):
-- release 1.3 is not made: its closing build and `make signoff` from a clean
-  checkout have not finished, so its power, area, hold and pin figures are
-  not measured, and the equivalence of the new RTL is not yet checked
-  (sign-off's check needs the final database);
+- release 1.3 is not made. Its closing build (36de8b7) fails sign-off on two
+  faults (runs/22). The net below the clock trunk's last buffer,
+  `clknet_0_clock_trunk_029915`, is open at a depth buffer's input, with two
+  Metal4 minimum-area violations there (routing, LVS and parasitics), and
+  the `hclk` port meets a clock gate with no buffer (electrical
+  `port_buffers`), since the register file's synchronizers got a gate of
+  their own. Neither cause is fixed yet. DRC, the rebuilt views, `--record`
+  and the release run were not run;
 - the SRAM enables are unchanged. About 3% of reads and 10% of writes are
   not used, worth about 0.1 mW for the reads (runs/22);
 - `make sram-use` takes its SRAM model from the folder of the last `make

@@ -42,3 +42,7 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | and no dummy loads in the tree | 4cf8ba4 with the CTS setting of 0fac72c | global route | -0.60 (flow, test inputs free), -0.133 after repair | -2.14 | +0.047 | 0 in every pass | not routed | 35,688 cells at global route | 21_release_1_2.rst |
 | and setup repair without its buffer move | as above, SETUP_MOVE_SEQUENCE without buffer | global route | -0.42 (flow, test inputs free), -0.409 after repair | -2.44 | +0.042 | 0 | not routed | not read | 21_release_1_2.rst |
 | closing build of release 1.2, clean checkout | 0fac72c to detailed route, ECO stage at 77183d0, sign-off at 3a0ef94 | GDS and whole sign-off | +0.1588 (sign-off), +0.159 (final report) | 0.00 | +0.0524 fast (sign-off) | 0 in every pass | 0 | 722,645 (35,797 cells, make utilization) | 21_release_1_2.rst |
+| release 1.3 trial: every clock buffer sized | 5718a18's first form, on 1.2's placement | clock tree | -0.96 after repair | -277.77 | +0.05 (771 hold buffers) | not routed | not routed | not read | 22_release_1_3.rst |
+| release 1.3 trial: leaves sized | 5718a18, on 1.2's placement | global route | -0.03 | -0.03 | +0.01 | 0 | not routed | not read | 22_release_1_3.rst |
+| first closing build of release 1.3, clean checkout | f2c582e | detailed route, stopped for review finding G1 | -0.56 at global route (flow, test inputs free) | -0.89 | +0.05 | 0 | not read | not read | 22_release_1_3.rst |
+| second closing build of release 1.3, clean checkout | 36de8b7 | GDS, sign-off without DRC | +0.1925 (sign-off) | 0.00 | +0.0508 fast (sign-off) | 0 | 0 (router), 1 open net and 2 Metal4 min-area (sign-off) | 683,138 (35,539 cells, make utilization) | 22_release_1_3.rst |
