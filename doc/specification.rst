@@ -576,7 +576,11 @@ branch has the same gate depth. The targets at the slow corner are an
 insertion delay of at most 2.7 ns and a skew of at most 0.6 ns over every
 core sink, the SRAM clock pins included, and every register on a port path
 within 500 ps of the mean arrival. ``hclk`` gets its own small tree from the
-north edge. The constraints are read again after the tree, so that port
+north edge. Its pin drives one buffer beside it, since every port meets a
+buffer before any other cell, and that buffer drives the register file's two
+``hclk`` gates: the gate of its registers and the always-open gate of its
+synchronizers. The buffer is sized to its load by the rule of the next
+section. The constraints are read again after the tree, so that port
 budgets count from the mean clock arrival, and only then is timing repaired.
 
 The skew limit holds for two figures, both with the 5% derates in. One is the

@@ -106,6 +106,38 @@ foreach location $locations {
 }
 puts "clock trunk: [llength $locations] buffers over [format %.0f $length] um, tap net [$net getName]"
 
+# HCLK PORT BUFFER
+# The hclk port feeds the register file's two hclk gates, the gate of its
+# registers and the always-open gate of its synchronizers. A port meets a
+# buffer before any other cell, so one buffer goes beside the pin and drives
+# both gates. It is built as the trunk's buffer and sized to its load once
+# the tree is built (flow/post_cts.tcl).
+set hclk_port [$block findBTerm hclk]
+if {$hclk_port eq "NULL" || [$hclk_port getNet] eq "NULL"} {
+  error "clock trunk: no hclk port"
+}
+set hclk_net [$hclk_port getNet]
+set hclk_loads [$hclk_net getITerms]
+if {[llength $hclk_loads] == 0} {
+  error "clock trunk: hclk has no loads"
+}
+set hclk_load [lindex $hclk_loads 0]
+set pin_box [$hclk_port getBBox]
+set hclk_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {min([$pin_box yMax], [$core yMax] - 10 * $dbu) / $dbu}]]
+if {[$pin_box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+  error "clock trunk: the hclk buffer's location assumes a pin on the north edge"
+}
+insert_buffer -net [get_nets [$hclk_net getName]] -buffer_cell $trunk_buffer \
+  -location $hclk_location -buffer_name clock_hclk_port -net_name clock_hclk_port
+set hclk_net [$hclk_load getNet]
+$hclk_net setSigType CLOCK
+set hclk_buffer [[$hclk_net getFirstOutput] getInst]
+$hclk_buffer setSourceType NETLIST
+set ::clock_port_buffers [list [$hclk_buffer getName]]
+puts [format "clock trunk: %s at %.1f %.1f um drives %d hclk loads" [$hclk_buffer getName] {*}$hclk_location \
+  [llength [lsearch -all -inline -not [lmap iterm [$hclk_net getITerms] {$iterm isInputSignal}] 0]]]
+
 # NETS FOR THE TREE BUILDER
 # The tap net, and the output net of every clock gate on either clock
 set nets [list [$net getName]]

@@ -31,6 +31,8 @@ close $fh
 
 # Clock sinks over their slew, and their repair
 source [file join $::env(VTX_FLOW) eco_clock.tcl]
+# Open segments that the router leaves in a wire
+source [file join $::env(VTX_FLOW) route_opens.tcl]
 
 # A round is clean only with this much hold left at fast. The repair judges
 # the clock nets that it has just edited on the placement estimate, which put
@@ -142,7 +144,11 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # BEFORE THE ECO
 set start [clock seconds]
 set results(0) [eco_measure 0 5_0_eco_in]
-dict set results(0) drc 0
+# A routed database with an open segment can't pass through: its nets are
+# routed again in the first round
+set opens_in [vtx_open_segments $block]
+puts "eco: round 0, [llength $opens_in] nets with an open segment [join $opens_in { }]"
+dict set results(0) drc [llength $opens_in]
 set best 0
 
 # ROUNDS
@@ -213,7 +219,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       }
     }
-    if {$changed} {
+    if {$changed || ($round == 1 && $name in $opens_in)} {
       lappend touched $name
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -238,6 +244,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
     incr antenna_rounds
   }
+  set opens [vtx_reroute_open_segments $block $route_args $drc_report]
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
   set drc 0
   if {[file exists $drc_report]} {
@@ -245,6 +252,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set drc [regexp -all -line {^violation type} [read $fh]]
     close $fh
   }
+  # An open segment counts as a routing violation
+  incr drc [llength $opens]
   if {![design_is_routed]} {
     error "eco: round $round left unrouted nets"
   }
@@ -270,6 +279,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # OUTPUT
 # With no better round the routed database passes through unchanged
 set kept [expr {$best == 0 ? "5_0_eco_in" : "5_4_eco_$best"}]
+if {[dict get $results($best) drc] > 0} {
+  error "eco: the kept database ($kept) has [dict get $results($best) drc] nets with an open segment"
+}
 puts "eco: round $best kept ($kept), [expr {[clock seconds] - $start}] s in all"
 file copy -force $::env(RESULTS_DIR)/$kept.odb $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc

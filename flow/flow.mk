@@ -85,7 +85,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.settings flow
 # In a flow variant of its own, so that the routed database stays as it was.
 # Repair on extracted wires in rounds, each routing only the nets that it
 # touched (runs/13).
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl flow/eco_clock.tcl flow/clock_size.tcl \
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.settings flow/eco.tcl flow/eco_clock.tcl flow/clock_size.tcl flow/route_opens.tcl \
     flow/final_corners.tcl flow/route_layers.tcl constraints/vtx_func.sdc $(FLOW_RC)
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_0_eco_in.odb

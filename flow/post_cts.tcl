@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] clock_routing.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_size.tcl]
 clock_size_tree
+# The hclk port buffer (flow/clock_trunk.tcl), by the same rule
+clock_size_buffers [lmap name $::clock_port_buffers {[ord::get_db_block] findInst $name}]
 estimate_parasitics -placement
 
 # TIMING REPAIR
