@@ -190,6 +190,33 @@ cleared it each time. No other of the 132,639 tokens met a different
 state. The command's proofs do not decide the mutant in their time, so it
 stays a survivor in the figures.
 
+Mutant 5 is not equivalent
+--------------------------
+
+Mutant 5 holds bit 2 of slot 0's data in ``vtx_peak_list`` at 1. The
+sign-off runs of release 1.2 (its closing and release runs) and of release
+1.3 drew it, and it survived the committed bench in each, as their mutant
+tables show; run record 21 did not list it. Bit 2 of a list entry is bit 2 of its width field
+(bits 7 to 0). This argument is read from the RTL; no run was made for it.
+
+- In a peak entry the width is read once, by each merge pass, which marks a
+  peak split when its width is above ``SPLIT_WIDTH`` and it is neither joined
+  nor split (Emerson-VTX block specification, Micro-architecture, Merge and
+  split). A peak of width 8 that passes through slot 0, with ``SPLIT_WIDTH``
+  at 8 to 11, leaves the list as width 12 in the mutant and is marked split:
+  the output counts it as two vertices of half its weight, so ``res_count``
+  can change, and so can ``res_weight`` when the split peak leads.
+- In a configuration entry the width field carries ``SPLIT_WIDTH`` to the
+  passes. One that passes through slot 0 with bit 2 clear raises the split
+  width by 4 for its whole event, and fewer peaks are split.
+
+So the mutant is visible at the ports. With ``PEAK_DEPTH`` = 32, one entry in
+32 passes through slot 0, and the bench's events did not give a peak whose
+width lies within 4 below the split width there, or a configuration entry
+there with bit 2 of ``SPLIT_WIDTH`` clear and a peak whose split it decides.
+The bench is the locked one, so no test was added: the mutant stays a
+survivor and a listed weakness of the bench.
+
 Not checked
 -----------
 
