@@ -4,19 +4,19 @@ vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
 vtx,bench_traffic_end_ns,215879
 vtx,bench_traffic_start_ns,1041
-vtx,cell_area_um2,723592
+vtx,cell_area_um2,683978
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
-vtx,excepted_endpoints,1288
+vtx,excepted_endpoints,1308
 vtx,exceptions,16
-vtx,hold_slack_ns,0.052443
+vtx,hold_slack_ns,0.050855
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,37.257
-vtx,setup_slack_ns,0.158836
-vtx,synth_cells,30017
-vtx,timed_endpoints,26895
-vtx,wire_length_um,2.54704e+06
+vtx,power_mw,30.6951
+vtx,setup_slack_ns,0.292791
+vtx,synth_cells,29892
+vtx,timed_endpoints,26942
+vtx,wire_length_um,2.58806e+06
 vtx-eco_taps,bench_cycles,30646
 vtx-eco_taps,bench_event_cycles,252
 vtx-eco_taps,bench_latency_cycles,111
