@@ -203,8 +203,8 @@ through the specification and the RTL, found two faults (design review,
 The first closing build was stopped in detailed routing, and a second one
 started from a clean checkout at 36de8b7.
 
-Closing build
--------------
+Second closing build
+--------------------
 
 The second closing build ran ``make signoff`` in a clean checkout at 36de8b7
 (``build/`` empty, 8 threads). The flow reached GDS. Its own scripts passed.
@@ -234,108 +234,244 @@ Failures of that sign-off run:
   is open: ``clock_depth_029948/A`` on Metal1 at (1167.65, 720.30) um does not
   reach ``clkbuf_0_clock_trunk_029915/X``, with two Metal4 minimum-area
   violations at x = 1167.36 um on the same net. The router and the ECO both
-  reported 0 violations. The cause was not found in this session.
+  reported 0 violations. The cause is in the next section.
 - electrical fails ``port_buffers``: the ``hclk`` port meets logic with no
   buffer between. Release 1.2 passed it. ``hclk`` now drives two clock gates,
   the register file's gate and the new always-enabled gate of its
   synchronizers, and ``hclk`` sinks sit at 3 and 4 levels. That a gate now
-  hangs on the port net itself is read from these figures and was not
-  checked in the database.
+  hangs on the port net itself was read from these figures then, and is
+  confirmed in the next section.
 
 Figures of the second closing build, from the sign-off run above and the own
-scripts of ``make signoff``:
+scripts of ``make signoff``, beside those of the released build (third
+closing build, below):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2
-     - release 1.3 build
+     - build at 36de8b7
+     - release 1.3 (b8c7c7f)
      - goal
    * - power, workload
      - 37.26 mW
      - 30.675 mW
+     - 30.695 mW
      - at most 32.0 mW
    * - clock network (tree and gates)
      - 13.21 mW
      - 8.08 mW
+     - 8.11 mW
      -
    * - registers
      - 11.18 mW
      - 9.74 mW
+     - 9.74 mW
      -
    * - SRAMs
+     - 9.48 mW
      - 9.48 mW
      - 9.48 mW
      -
    * - logic
      - 3.39 mW
      - 3.37 mW
+     - 3.37 mW
      -
    * - cell area (sign-off)
      - 723,592 um2
      - 683,930 um2
+     - 683,978 um2
      - at most 740,000 um2
    * - standard cells (make utilization)
      - 35,797
      - 35,539
+     - 35,540
      - at most 36,000
    * - clock tree cells
      - 1,764
      - 1,824
+     - 1,825 (with the hclk port buffer)
      -
    * - hold buffers, share
      - 332, 0.75%
      - 177, 0.42%
+     - 171, 0.41%
      - under 8%
    * - utilization, final
      - 62.88%
+     - 61.22%
      - 61.22%
      -
    * - setup WNS func, slow / typ / fast
      - +0.159 / +1.693 / +2.388 ns
      - +0.192 / +1.592 / +2.359 ns
+     - +0.293 / +1.645 / +2.388 ns
      - met
    * - hold WNS func, slow / typ / fast
      - +0.237 / +0.125 / +0.052 ns
      - +0.210 / +0.117 / +0.051 ns
+     - +0.209 / +0.117 / +0.051 ns
      - at least +0.020 ns
    * - setup WNS shift, slow / typ / fast
      - +3.723 / +5.037 / +5.800 ns
      - +4.070 / +5.294 / +5.984 ns
+     - +3.975 / +5.246 / +5.956 ns
      - met
    * - hold WNS shift, slow / typ / fast
      - +0.237 / +0.125 / +0.052 ns
      - +0.210 / +0.117 / +0.051 ns
+     - +0.209 / +0.117 / +0.051 ns
      - at least +0.020 ns
    * - clock insertion, spread, skew (make clock-check)
      - 2.223, 0.444 ns skew
      - 2.230, 0.432, 0.458 ns
+     - 2.254, 0.430, 0.456 ns
      - 2.7, 0.6, 0.6 ns
    * - clk levels, port window
      - 11, 0.17 ns
      - 12, 0.273 ns
+     - 12, 0.270 ns
      - equal, 0.5 ns
+   * - clock slew at typical, worst pin (sign-off)
+     - not read
+     - not read
+     - 88.6 ps
+     - 150 ps
    * - routed wirelength (sign-off)
      - 2,542,282 um
      - 2,585,700 um
+     - 2,588,060 um
      -
    * - global-route overflow
      - 0
      - 0
+     - 0
      -
 
-The clock tree by level in the new build (``runs/excerpts/release13_power/``,
-tables of ``make power-activity`` on that sign-off run): the leaves take
-1.26 mW of internal power in place of 5.60 mW, and the 325 buffers above
-them at level 11 now drive 67.3 fF on average in place of 119.2 fF.
+The clock tree by level in the released build (``runs/excerpts/release13_power/``,
+tables of ``make power-activity`` on its ``make signoff`` run): the leaves
+take 1.26 mW of internal power in place of 5.60 mW, and the 325 buffers above
+them at level 11 drive 67.4 fF on average in place of 119.2 fF. The build at
+36de8b7 gave the same figures within 0.1 fF.
 
-Largest consumers left (``power_groups.txt`` there): the eight SRAMs
-9.48 mW, the 6,108 ``sg13g2_sdfrbpq_1`` 9.22 mW, the 492 ``sg13g2_buf_16``
-of the upper tree 4.99 mW and the 565 ``sg13g2_buf_4`` leaves 1.51 mW.
+Largest consumers left (``power_groups.txt`` there, released build): the
+eight SRAMs 9.48 mW, the 6,104 ``sg13g2_sdfrbpq_1`` 9.20 mW, the 492
+``sg13g2_buf_16`` of the upper tree 5.01 mW and the 566 ``sg13g2_buf_4`` of
+the tree 1.51 mW.
 
-Not run: DRC with the kit's extra rules, the rebuilt views, ``--record`` and
-the release run. ``make handoff`` had started and its port check had not
-reported.
+The two faults
+--------------
+
+Both were read in the databases of the build at 36de8b7.
+
+- The open net. Its wire in the routed database (before the ECO) was whole.
+  The ECO's first round did not touch the net (it is in none of the rounds'
+  lists of rerouted nets), but the router's repair passes ripped it up and
+  wrote it again, and the Metal4 segment from the Metal5 via at
+  (1167.36, 712.74) down to the via stack on ``clock_depth_029948/A`` at
+  (1167.36, 720.30) came out as a path of one point:
+  ``NEW Metal4 ( 1167360 712740 200 )``. Both via landings were left alone,
+  which gave the two minimum-area violations. The router counted the net as
+  routed and reported no violation. ``flow/route_opens.tcl`` now finds a
+  path of one point that no via or rectangle follows. The ECO runs it on its
+  input and after each round's routing, routes such nets again from their
+  guides, up to three times, and counts any left as routing violations; the
+  kept database may have none. On the 36de8b7 build's final database it
+  finds this net and no other, and none in that build's routed database or
+  in release 1.2's final one. Its wire destroyed and routed again, the net
+  closed in 2 min 21 s (``runs/excerpts/release13_route_opens.txt``).
+- The port buffer. The ``hclk`` port's net held the two clock gates' clock
+  pins and nothing else. In release 1.2 it held one gate's clock pin, and
+  ``port_buffers`` passed; how sign-off told the two apart was not read. ``flow/clock_trunk.tcl`` now puts one buffer
+  beside the ``hclk`` pin, in front of both gates, and ``flow/post_cts.tcl``
+  sizes it by the leaves' rule: ``clock_hclk_port29924``, a
+  ``sg13g2_buf_4``. On the placement of the 36de8b7 build the tree then
+  gave +0.12 ns setup, global route +0.11 ns and hold +0.05 ns, with no
+  overflow.
+
+Both fixes are in b8c7c7f. ``scripts/cell_classes.tcl`` stopped on the new
+buffer as an unknown inserted cell, and now counts it in the clock tree.
+
+Third closing build and release
+-------------------------------
+
+The third closing build ran ``make signoff`` in a clean checkout at b8c7c7f
+(``build/`` empty, 8 threads) beside the lock. The flow reached GDS with the
+stage times: global placement 4.4 min, clock tree 1.9, global route 4.4,
+detailed route 20.2, ECO 23.7 and the final report 2.7.
+
+.. code-block:: text
+
+   clock trunk: clock_hclk_port29924 at 739.7 1350.8 um drives 2 hclk loads
+   clock size: 1332 changes in 2 passes over 1341 clock buffers; 353 sg13g2_buf_2, 565 sg13g2_buf_4, 414 sg13g2_buf_8, 9 sg13g2_buf_16
+   clock size: 1 changes in 2 passes over 1 clock buffers; 1 sg13g2_buf_4
+   eco: round 0, setup at slow WNS 0.411 TNS 0.000, hold at fast WNS -0.005 TNS -0.005, hold with scan free -0.005, slew 34, capacitance 0, fanout 8, clock pins over 0.30 ns 0
+   eco: round 0, 0 nets with an open segment
+   eco: round 2, setup at slow WNS 0.293 TNS 0.000, hold at fast WNS 0.051 TNS 0.000, hold with scan free 0.051, slew 0, capacitance 0, fanout 1, clock pins over 0.30 ns 0
+   eco: round 2 kept (5_4_eco_2), 1420 s in all
+
+Every own script passed, and sign-off failed only ``rebuilt``, since the
+committed views were still release 1.2's. That run was stopped; the views of
+this build (``make views``) were committed at de71a00, and ``make signoff``
+ran again in the same checkout at de71a00, on the same build, whose flow
+stages were up to date. It gave SIGNOFF PASS with 30 groups passed and
+``goals`` 6 of 6, DRC with the kit's extra rules in 3,899 s, LVS 10 of 10,
+routing with 0 of 36,137 signal nets open, and electrical 19 of 19 with 0
+ports meeting logic without a buffer:
+
+.. code-block:: text
+
+   SUMMARY check_floorplan: 34 passed, 0 failed
+   SUMMARY check_clock: 15 passed, 0 failed
+   SUMMARY check_hold_share: 5 passed, 0 failed
+   SUMMARY check_utilization: 9 passed, 0 failed
+   PORT-CHECK PASS: 29 ports (165 bits) and supplies ['VDD', 'VSS'] agree in 4 views; every signal pin of the LEF has its antenna figure; the LEF's 167 pins (177 supply shapes among them) and its size of 1779.36 by 1373.4 um equal those of views/release_1.1/vtx.lef
+   VIEW-TIMING PASS: every port check agrees within 1 ps or 1%
+   figures: ... cell_area_um2=6.8398e+05 wire_length_um=2.5881e+06 power_mw=30.695 period_ns=7.128 setup_slack_ns=0.29279 hold_slack_ns=0.050855 ...
+   SIGNOFF PASS vtx: 30 passed; not applicable: frozen, levels, faults, record
+
+Four-state simulation and scan shift (8 chains, 937 bits each, 0 errors)
+passed, and the netlist gives the frozen outline. Its ``--record`` wrote the
+``vtx`` rows of ``runs/signoff.csv``, committed at 3834e76
+(``runs/excerpts/release13_make_signoff.txt``).
+
+The release run, ``signoff run signoff/vtx.toml --release --out
+build/signoff/release`` at 3834e76 in the same checkout and on the same
+build, gave SIGNOFF PASS with 31 groups passed, ``lock`` 3 of 3, ``rebuilt``
+3 of 3, ``record`` 20 of 20 and ``goals`` 6 of 6, in 8 min 42 s
+(``runs/excerpts/release13_signoff.txt``). It left the kit's extra DRC rules
+out, as the command does for a release of over 10,000 cells; the ``make
+signoff`` run above ran them and passed. Density was not checked, and the
+SRAMs are black boxes in DRC and LVS. Release 1.3 is commit 3834e76.
+
+Upper tree: two more sizing attempts
+------------------------------------
+
+The buffers above the leaves still are ``sg13g2_buf_16``, where the trunk,
+depth and gate buffers were to take a size by their load too. Sizing every level by the leaves' rule was the first attempt
+(Trials). Two more were made on the third closing build's flow (b8c7c7f)
+in a scratch checkout at 6 threads, neither kept:
+
+- Each buffer that drives only leaves (330 of them) sized by the same
+  lumped rule: 224 became ``sg13g2_buf_2``, 105 ``sg13g2_buf_4`` and one
+  ``sg13g2_buf_8``. At global route, with placement estimates, insertion
+  rose from 2.158 to 2.430 ns, spread from 0.313 to 0.685 ns and skew from
+  0.390 to 0.757 ns, against 0.6 ns. Rejected there: the small drivers on
+  the clusters' nets make unlike branch delays.
+- The same 330 buffers all set to ``sg13g2_buf_8``, the smallest size whose
+  limit covers the largest load of that level, so that the level stays
+  alike. At global route: spread 0.386 ns and skew 0.462 ns, setup -0.03 ns
+  after repair. Taken to GDS: ECO round 3 kept with setup +0.214 ns and hold
+  +0.050 ns; ``make clock-check`` on the final database gave insertion
+  2.279 ns, spread 0.521 ns and skew 0.550 ns (against 0.430 and 0.456 in
+  the release); sign-off's power group alone (own output folder) read
+  29.948 mW, 0.75 mW under the release. No whole sign-off was run on it.
+
+The third attempt saves 2.4% of the power for 0.09 ns of the 0.6 ns skew
+limit, and taking it would need another closing build; the goal of 32.0 mW
+is met without it. It is left for a later release, and sizing the buffers
+above the leaves stays open, with the figures above.
 
 .. image:: release13_layout.png

@@ -31,7 +31,7 @@ proc name_unit {name} {
 # repair: place (timing-driven global placement), wire, fanout, load_slew,
 # max_cap, rebuffer, split, input and output (port buffers), eco_slew_
 set repair_pattern {^(place|wire|fanout|load_slew|max_cap|rebuffer|split|input|output|eco_slew_)[0-9]}
-set clock_pattern {^(clkbuf_|clkload|clkfan_|clock_depth_|clock_trunk_|eco_clock_copy_)}
+set clock_pattern {^(clkbuf_|clkload|clkfan_|clock_depth_|clock_trunk_|clock_hclk_port|eco_clock_copy_)}
 set physical 0
 set cells {}
 foreach inst [$block getInsts] {

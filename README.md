@@ -7,16 +7,17 @@ the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
 macro in IHP SG13G2 at 140.28 MHz (7.128 ns) with eight two-port SRAMs,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-Release 1.3 takes power out of the clock leaves and of registers that were
-clocked while they held, as a drop-in with the function, outline and
-abstract of release 1.1 (see Release 1.3). It is not released: its closing
-build at commit 36de8b7 meets every goal (30.675 mW against 32.0) but fails
-sign-off on one open clock net and on the `hclk` port buffer (runs/22).
-The last signed-off release is 1.2, commit 99f9813, where
-`signoff run signoff/vtx.toml --release` gave SIGNOFF PASS. Releases 1.0
-(commit 7159229) and 1.1 (commit 0716e41) are signed off too and are rebuilt
-from their commits (see Earlier releases). Local tags v1.0, v1.1 and v1.2 may
-mark the same commits, but a fresh clone has none and nothing needs them.
+Release 1.3, commit 3834e76, takes power out of the clock leaves and of
+registers that were clocked while they held, as a drop-in with the function,
+outline and abstract of release 1.1 (see Release 1.3): 30.695 mW on the
+workload against release 1.2's 37.26. Its closing build, from a clean
+checkout at b8c7c7f, gave SIGNOFF PASS in `make signoff` with every goal met
+and every own script passing, and `signoff run signoff/vtx.toml --release`
+at 3834e76 on that build gave SIGNOFF PASS (runs/22).
+Releases 1.0 (commit 7159229), 1.1 (commit 0716e41) and 1.2 (commit 99f9813)
+are signed off too and are rebuilt from their commits (see Earlier
+releases). Local tags v1.0, v1.1 and v1.2 may mark the same commits, but a
+fresh clone has none and nothing needs them.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their fixes are in
 `doc/design_review.rst`. Run records are in `runs/`.
@@ -33,7 +34,7 @@ clock-gate enables of release 1.3 entered at commit 28987db, with the power
 tables of runs/22 as their reason, and the netlist still gives the frozen
 outline.
 
-![Final routed layout of release 1.2 (closing build of runs/21): SRAM columns on the core edges, bank logic in the channels, scan, peak list and merge in the middle band and spine, Metal5 channel traffic in pink](runs/release12_layout.png)
+![Final routed layout of release 1.3 (closing build at b8c7c7f, runs/22): SRAM columns on the core edges, bank logic in the channels, scan, peak list and merge in the middle band and spine, Metal5 channel traffic in pink](runs/release13_layout.png)
 
 ## Release 1.3
 
@@ -47,32 +48,53 @@ the SRAM accesses whose data is not used.
 
 - Clock leaves are sized to their load after the tree (`flow/clock_size.tcl`,
   derived in the specification under "Clock buffer sizes"), the ECO's clock
-  copies too. The buffers above the leaves stay `sg13g2_buf_16`.
+  copies too. The buffers above the leaves stay `sg13g2_buf_16` (see Open).
 - The bank capture gates, the input gate and the register file's two gates
   open only in cycles in which a register below them loads (specification,
-  "Clock gating").
+  "Clock gating"). The register file's synchronizers are on always-open gates
+  of their own.
+- The `hclk` port drives one buffer beside its pin, in front of both `hclk`
+  gates, sized by the leaves' rule (`flow/clock_trunk.tcl`).
+- The ECO stage finds wire paths of one point, which the router once left as
+  an open clock net with no violation reported, and routes those nets again
+  (`flow/route_opens.tcl`).
 
-| target | goal | 1.2 (runs/21) | 1.3 build at 36de8b7 (runs/22) | judged by |
+| target | goal | 1.2 (runs/21) | 1.3 (runs/22) | judged by |
 |---|---|---|---|---|
-| power, workload | at most 32.0 mW | 37.26 mW | 30.675 mW | `signoff` goals |
-| cell area | at most 740,000 um2 | 723,592 um2 | 683,930 um2 | `signoff` goals |
-| standard cells | at most 36,000 | 35,797 | 35,539 | `make utilization` |
+| power, workload | at most 32.0 mW | 37.26 mW | 30.695 mW | `signoff` goals |
+| clock network, registers, SRAMs, logic | | 13.21, 11.18, 9.48, 3.39 mW | 8.11, 9.74, 9.48, 3.37 mW | `signoff` power, `scripts/power_groups.py` |
+| cell area | at most 740,000 um2 | 723,592 um2 | 683,978 um2 | `signoff` goals |
+| standard cells | at most 36,000 | 35,797 | 35,540 | `make utilization` |
 | hold slack, every corner and mode | at least +0.020 ns | +0.052 ns | +0.051 ns | `signoff` goals |
-| setup, every corner and mode | met | +0.159 ns | +0.192 ns | `signoff` |
-| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.223, 0.444 ns skew | 2.230, 0.432, 0.458 ns | `make clock-check` |
-| equal `clk` depth, port window | equal, 0.5 ns | 11 levels | 12 levels, 0.273 ns | `make clock-check` |
-| hold-buffer share | under 8% | 0.75% | 0.42% | `make hold-share` |
-| pins, supply shapes, size | equal to 1.1 | equal | not reported | port check in `make handoff` |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL: routing, LVS, parasitics, electrical; DRC not run | `signoff` |
+| setup func, slow / typ / fast | met | +0.159 / +1.693 / +2.388 ns | +0.293 / +1.645 / +2.388 ns | `signoff` slack |
+| setup shift, slow / typ / fast | met | +3.723 / +5.037 / +5.800 ns | +3.975 / +5.246 / +5.956 ns | `signoff` slack |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.223, 0.444 ns skew | 2.254, 0.430, 0.456 ns | `make clock-check` |
+| equal `clk` depth, port window | equal, 0.5 ns | 11 levels, 0.233 ns | 12 levels, 0.270 ns | `make clock-check` |
+| hold-buffer share | under 8% | 0.75% | 0.41% | `make hold-share` |
+| IR drop | within 3% | passed | passed | `signoff` ir |
+| pins, supply shapes, size | equal to 1.1 | equal | equal | port check in `make handoff` |
+| outline | frozen | frozen | frozen | `make outline-check` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | `signoff` |
 
-The 1.3 figures come from a sign-off run of every group but DRC and the
-rebuilt views on the closing build's final database, beside its `make
-signoff` (`runs/excerpts/release13_partial_signoff.txt`), and from the own
-scripts of that `make signoff`. Power by group went from 13.21 to 8.08 mW in
-the clock network and from 11.18 to 9.74 mW in the registers, and the SRAMs
-stay at 9.48 mW.
-
-![Final routed layout of the release 1.3 closing build (runs/22)](runs/release13_layout.png)
+The 1.3 figures come from one closing build in a clean checkout at 8
+threads beside the lock, flow at commit b8c7c7f. Its first `make signoff`
+failed only sign-off's `rebuilt` group, since the committed views were still
+1.2's; that run was stopped, the build's views were committed at de71a00,
+and `make signoff` ran again there on the same build. It gave SIGNOFF PASS
+with 30 groups passed, goals 6 of 6, DRC with the kit's extra rules in
+3,899 s and LVS 10 of 10, and every own script passed: four-state, scan
+shift, floorplan, clock, hold share, utilization, outline, the port check
+against the 1.1 pins and view timing (runs/22). Its `--record` wrote the
+`vtx` rows of `runs/signoff.csv`, committed at 3834e76
+(`runs/excerpts/release13_make_signoff.txt`). `signoff run signoff/vtx.toml
+--release` at 3834e76, in that checkout and on the same build, gave SIGNOFF
+PASS with 31 groups passed, `lock` 3 of 3, `rebuilt` 3 of 3, `record` 20 of
+20 and `goals` 6 of 6 (`runs/excerpts/release13_signoff.txt`). It left the
+kit's extra DRC rules out, as the command does for a release of over 10,000
+cells; the `make signoff` run ran them and passed. Release 1.3 is commit
+3834e76.
+The chip receives the views of `make handoff` on that build, with the
+abstract and Liberty views committed in `views/`.
 
 ## Release 1.2
 
@@ -132,9 +154,9 @@ passed, `lock` 3 of 3, `record` 20 of 20 and `goals` 6 of 6
 (`runs/excerpts/release12_signoff.txt`). As for 1.0 and 1.1, the command
 left the kit's extra DRC rules out for a release of this size, and the
 `make signoff` run ran them and passed. Release 1.2 is commit 99f9813, tag
-v1.2. The chip receives the views of `make handoff` on that build, with the
-abstract and Liberty views committed in `views/`.
+v1.2. Its abstract and Liberty views are those of `views/` at 99f9813.
 
+![Final routed layout of release 1.2 (closing build of runs/21)](runs/release12_layout.png)
 
 ## State
 
@@ -173,24 +195,32 @@ Closed:
   1.2 (runs/22);
 - clock leaves sized to their load, and four clock-gate enables narrowed,
   each judged at the clock tree and global route, and the gate change
-  reviewed afresh, with its two findings fixed (runs/22, design review).
+  reviewed afresh, with its two findings fixed (runs/22, design review);
+- release 1.3: its closing build, `make signoff` with SIGNOFF PASS and every
+  goal met, the record, the views and the release run (runs/22); the open
+  clock net and the `hclk` port buffer of the build before it are fixed in
+  the flow.
 
 Open (none of these fails a check of the specification):
-- release 1.3 is not made. Its closing build (36de8b7) fails sign-off on two
-  faults (runs/22). The net below the clock trunk's last buffer,
-  `clknet_0_clock_trunk_029915`, is open at a depth buffer's input, with two
-  Metal4 minimum-area violations there (routing, LVS and parasitics), and
-  the `hclk` port meets a clock gate with no buffer (electrical
-  `port_buffers`), since the register file's synchronizers got a gate of
-  their own. Neither cause is fixed yet. DRC, the rebuilt views, `--record`
-  and the release run were not run;
-- the SRAM enables are unchanged. About 3% of reads and 10% of writes are
-  not used, worth about 0.1 mW for the reads (runs/22);
+- the clock buffers above the leaves stay `sg13g2_buf_16`, where every level
+  of the tree was to be sized to its load. Three attempts: every
+  level by the leaves' rule (insertion 3.99 ns, spread 1.28 ns, at the clock
+  tree), the level above the leaves by that rule (spread 0.685 ns, skew
+  0.757 ns, at global route), and that level all `sg13g2_buf_8` (29.948 mW,
+  skew 0.550 ns against 0.6, taken to GDS but not signed off in whole). The
+  third is the best figure and is left for a later release (runs/22). The
+  492 upper `sg13g2_buf_16` take 5.01 mW;
+- the SRAM enables are unchanged. Reads of a forwarded word are already
+  left out; about 3% of reads and 10% of writes are still not used, worth
+  about 0.1 mW for the reads; what leaves them unused was not traced
+  (runs/22);
 - `make sram-use` takes its SRAM model from the folder of the last `make
   function` run, and fails when that is missing;
-- `make mutants` on the new RTL left mutant 5 (a peak-list data bit stuck at
-  1) alive beside 91 and 100, and the group passes; whether it also lives on
-  release 1.2's RTL was not run, and it has no written argument;
+- mutant 5 (bit 2 of peak-list slot 0's data stuck at 1) survives the locked
+  bench in the sign-off runs of 1.2 and 1.3, and the group passes. It is not
+  equivalent: it can mark a peak split or change an event's split width, so
+  it is a gap of the locked bench, argued from the RTL in runs/12 and not
+  run;
 - RTL runs of the bench from random register contents (`make random-start`,
   Verilator's `+verilator+rand+reset+2`, seeds 1 to 8) fail 27 of 64 runs:
   seeds 5 to 7 of every run and seeds 2, 3 and 8 of the edges run. The cause
@@ -365,6 +395,9 @@ their commits in a checkout of their own, with `build/` empty:
     make eco-handoff                       # the 1.1 views, in build/handoff-eco_taps/
 
     git checkout 99f9813 && make signoff   # release 1.2, its sign-off and own scripts
+    make handoff                           # its views, in build/handoff/
+
+    git checkout 3834e76 && make signoff   # release 1.3, its sign-off and own scripts
     make handoff                           # its views, in build/handoff/
 
 At 0716e41, `make eco-layout` alone gives the ECO's database,

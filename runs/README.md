@@ -46,3 +46,7 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | release 1.3 trial: leaves sized | 5718a18, on 1.2's placement | global route | -0.03 | -0.03 | +0.01 | 0 | not routed | not read | 22_release_1_3.rst |
 | first closing build of release 1.3, clean checkout | f2c582e | detailed route, stopped for review finding G1 | -0.56 at global route (flow, test inputs free) | -0.89 | +0.05 | 0 | not read | not read | 22_release_1_3.rst |
 | second closing build of release 1.3, clean checkout | 36de8b7 | GDS, sign-off without DRC | +0.1925 (sign-off) | 0.00 | +0.0508 fast (sign-off) | 0 | 0 (router), 1 open net and 2 Metal4 min-area (sign-off) | 683,138 (35,539 cells, make utilization) | 22_release_1_3.rst |
+| hclk port buffer, on the placement of the 36de8b7 build | 36de8b7 with b8c7c7f's flow/clock_trunk.tcl and flow/post_cts.tcl | global route | +0.11 | 0.00 | +0.05 | 0 | not routed | not read | 22_release_1_3.rst |
+| third closing build of release 1.3, clean checkout, released | b8c7c7f, views and sign-off at de71a00, record at 3834e76 | GDS and whole sign-off | +0.2928 (sign-off), +0.293 (ECO stage) | 0.00 | +0.0509 fast (sign-off) | 0 | 0 | 683,113 (35,540 cells, make utilization) | 22_release_1_3.rst |
+| release 1.3 trial: level above the leaves sized by the leaves' rule, 6 threads | b8c7c7f with a trial change to flow/clock_size.tcl (not kept) | global route | +0.14 (tree); clock check spread 0.685, skew 0.757 | not read | +0.05 (tree) | not read | not routed | not read | 22_release_1_3.rst |
+| release 1.3 trial: level above the leaves all sg13g2_buf_8, 6 threads | b8c7c7f with a trial change to flow/clock_size.tcl (not kept) | GDS, clock check, sign-off power group | -0.03 (global route), +0.214 (ECO stage) | -0.05 (global route), 0.00 (ECO stage) | +0.050 fast (ECO stage) | 0 | 0 (router and ECO) | not read | 22_release_1_3.rst |
