@@ -1,5 +1,7 @@
 # After global placement: bank anchors (which place once more), then the scan
-# chains, stitched by the final locations, then the shared tie cells
+# chains, stitched by the final locations, then the shared tie cells and the
+# spare clusters, which stay off the chains
 source [file join $::env(VTX_FLOW) anchor.tcl]
 source [file join $::env(VTX_FLOW) scan_stitch.tcl]
 source [file join $::env(VTX_FLOW) tie_share.tcl]
+source [file join $::env(VTX_FLOW) spares.tcl]
