@@ -171,9 +171,10 @@ For every register below each narrowed gate we checked that it loads its own
 value in every cycle in which the enable is low, and we worked the cases below
 cycle by cycle. Enable timing was read at the slow corner with the functional
 constraints and placement parasitics, on the clock tree and global route
-databases of the release 1.3 closing build, and hold at the fast corner on the
-first of them. The locked bench passes 12 of 12 and the four-state check
-passes on this RTL, but neither can show G1, which is a timing fault.
+databases of the first closing build of release 1.3 (f2c582e), and hold at
+the fast corner on the first of them. The locked bench passes 12 of 12 and
+the four-state check passes on this RTL, but neither can show G1, which is a
+timing fault.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +206,12 @@ passes on this RTL, but neither can show G1, which is a timing fault.
        ``status_overflow`` and ``status_saturated`` out of the enable. Every
        term left in the enable then comes from a register, and the stall ends
        at a D pin again. Taken into the RTL.
-     - setup at the slow corner in sign-off, not yet run on release 1.3 with
-       the fix
+     - setup at the slow corner in sign-off. The released build (flow of
+       b8c7c7f) carries the fix, and its ``slack`` group, which times every
+       setup, hold and clock-gating check of both modes at each corner,
+       passed 42 of 42 in ``make signoff`` at de71a00 and in the release run
+       at 3834e76, with +0.293 ns of worst setup at slow (run record 22). The
+       slack of this enable itself was not read on that build.
    * - G2
      - The specification ("Stall") still puts the stall in the enable of every
        core clock gate except the always-enabled ones and the peak-list slots. The
@@ -301,14 +306,19 @@ We also worked the cases below and found no fault. Each line gives the reason.
      - ``scan_en`` opens every gate, the two new synchronizer gates included,
        and holds ``MEN`` low. ``read_done`` and the capture flops shift like
        any other scan flop.
-     - scan-shift check on the final database, not yet run on release 1.3
+     - scan shift simulation on the final database of the released build, in
+       ``make signoff`` at de71a00: 8 chains, 937 bits each, 0 errors (run
+       record 22). It does not observe ``MEN``, so that shifting never writes
+       the arrays is not simulated.
    * - G12
      - Scan capture with ``scan_en`` low.
      - none
      - Each new enable is a function of scan flops and ports, and ``test_mode``
        brings ``rst_n`` to the reset terms directly, so the pattern generator
        controls every gate. Coverage behind the gates was not measured.
-     - none yet
+     - not covered. The project generates no scan patterns, and
+       sign-off's equivalence and gate-level runs hold ``scan_en`` and
+       ``test_mode`` at 0, so capture behind these gates is not checked.
    * - G13
      - First and last cycle of a scan pass.
      - none
@@ -333,11 +343,18 @@ We also worked the cases below and found no fault. Each line gives the reason.
        on all four kinds. The synchronizer outputs reach the enables through a
        few local gates. The latch of the gate ignores its enable while the
        clock is high, so only setup and hold matter.
-     - setup and hold in sign-off, not yet run on release 1.3
+     - setup and hold in sign-off. On the released build (flow of b8c7c7f)
+       the ``slack`` group passed 42 of 42 in ``make signoff`` at de71a00 and
+       in the release run at 3834e76, with +0.293 ns of worst setup at slow
+       and +0.051 ns of worst hold at fast (run record 22). The slacks above
+       were read on the first closing build and were not read again on the
+       released one.
    * - G16
      - A reset asserted asynchronously into an enable.
      - none
      - The reset terms may open a gate at any point in the cycle. Every
        register below such a gate is then in reset, or is held data whose
        launch is low, so a short clock pulse loads its own value.
-     - none yet
+     - not covered. ``resets`` asserts each reset in mid-traffic, but the
+       bench runs on RTL and at gate level without cell delays, so a clock
+       pulse cut short by a reset cannot occur in them.

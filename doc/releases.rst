@@ -1,0 +1,552 @@
+Emerson-VTX release notes
+=========================
+
+Every release of Emerson-VTX is one commit of this repository. Its closing
+build runs from a clean checkout, ``make signoff`` on that build must give
+SIGNOFF PASS with every own script passing, and its ``--record`` writes the
+release's rows of ``runs/signoff.csv``. The release run, ``signoff run`` with
+``--release`` on the same build, then holds the build to the release bars.
+For a release of over 10,000 cells the command leaves the kit's extra DRC
+rules out of the release run, so those rules are run, and passed, in the
+``make signoff`` of each release. In every release the command's DRC does
+not check density, and the SRAMs are black boxes in DRC and LVS.
+
+The RTL was frozen at commit 2006306, which holds its last change before
+the freeze, together with the outline: core 1759.20 x 1353.24 um (10.08,
+10.08 to 1769.28, 1363.32), die 1779.36 x 1373.40 um, die area 2,443,773
+um2, at a starting utilization of 53% and 1.3:1. ``flow/outline.mk`` holds
+it, and ``make outline-check`` fails when a netlist gives another outline.
+An RTL change after the freeze needs a reason from a report, a review or a
+failing test, named in its commit and in its run record. Each such change is
+listed under its release below.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 3834e76. It takes power out of the clock leaves and out
+of registers that were clocked while they held, as a drop-in with the
+function, outline and abstract of release 1.1. The workload takes 30.695 mW
+against 37.26 mW in release 1.2 (run record 22).
+
+We found the power with ``make power-activity``, which reads a sign-off run's
+database, parasitics and workload activity and splits the power by clock
+gate, SRAM port, clock-tree level and flop pin. On release 1.2 it showed
+1,311 leaf ``sg13g2_buf_16`` driving 40.6 fF each for 5.60 mW of internal
+power, and four gate groups clocked in every cycle while their registers
+held. ``make sram-use`` counts the SRAM accesses whose data is not used.
+What changed:
+
+- Clock leaves are sized to their load after the tree
+  (``flow/clock_size.tcl``, derived in the specification under "Clock buffer
+  sizes"), the ECO's clock copies too. The buffers above the leaves stay
+  ``sg13g2_buf_16``.
+- The bank capture gates, the input gate and the register file's two gates
+  open only in cycles in which a register below them loads (specification,
+  "Clock gating"). The register file's synchronizers are on always-open gates
+  of their own.
+- The ``hclk`` port drives one buffer beside its pin, in front of both
+  ``hclk`` gates, sized by the leaves' rule (``flow/clock_trunk.tcl``).
+- The ECO stage finds wire paths of one point, which the router once left as
+  an open clock net with no violation reported, and routes those nets again
+  (``flow/route_opens.tcl``).
+
+The narrowed enables are an RTL change after the freeze. They entered at
+commit 28987db with the power tables of run record 22 as their reason. A
+review of the change found two faults, G1 and G2, and both were fixed before
+the released build, G1 in the RTL at 36de8b7 (design review, "Clock-gate
+enables of release 1.3"). The netlist still gives the frozen outline. The
+second closing build, at 36de8b7, failed sign-off on an open clock net and
+on the ``hclk`` port, which met logic without a buffer. Both are fixed in
+the flow at b8c7c7f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - release 1.2 (run record 21)
+     - release 1.3 (run record 22)
+     - judged by
+   * - power, workload
+     - at most 32.0 mW
+     - 37.26 mW
+     - 30.695 mW
+     - ``signoff`` goals
+   * - clock network, registers, SRAMs, logic
+     -
+     - 13.21, 11.18, 9.48, 3.39 mW
+     - 8.11, 9.74, 9.48, 3.37 mW
+     - ``signoff`` power, ``scripts/power_groups.py``
+   * - cell area
+     - at most 740,000 um2
+     - 723,592 um2
+     - 683,978 um2
+     - ``signoff`` goals
+   * - standard cells
+     - at most 36,000
+     - 35,797
+     - 35,540
+     - ``make utilization``
+   * - hold slack, every corner and mode
+     - at least +0.020 ns
+     - +0.052 ns
+     - +0.051 ns
+     - ``signoff`` goals
+   * - setup ``func``, slow / typical / fast
+     - met
+     - +0.159 / +1.693 / +2.388 ns
+     - +0.293 / +1.645 / +2.388 ns
+     - ``signoff`` slack
+   * - setup ``shift``, slow / typical / fast
+     - met
+     - +3.723 / +5.037 / +5.800 ns
+     - +3.975 / +5.246 / +5.956 ns
+     - ``signoff`` slack
+   * - clock insertion, spread, skew
+     - 2.7, 0.6, 0.6 ns
+     - 2.223 ns, 0.444 ns skew
+     - 2.254, 0.430, 0.456 ns
+     - ``make clock-check``
+   * - equal ``clk`` depth, port window
+     - equal, 0.5 ns
+     - 11 levels, 0.233 ns
+     - 12 levels, 0.270 ns
+     - ``make clock-check``
+   * - hold-buffer share
+     - under 8%
+     - 0.75%
+     - 0.41%
+     - ``make hold-share``
+   * - IR drop
+     - within 3%
+     - passed
+     - passed
+     - ``signoff`` ir
+   * - pins, supply shapes, size
+     - equal to 1.1
+     - equal
+     - equal
+     - port check in ``make handoff``
+   * - outline
+     - frozen
+     - frozen
+     - frozen
+     - ``make outline-check``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - ``signoff``
+
+The 1.3 figures come from one closing build in a clean checkout at 8
+threads beside the lock, with the flow of commit b8c7c7f. Its first ``make
+signoff`` failed only sign-off's ``rebuilt`` group, because the committed
+views were still those of release 1.2. That run was stopped, the build's
+views were committed at de71a00, and ``make signoff`` ran again there on the
+same build. It gave SIGNOFF PASS with 30 groups passed, ``goals`` 6 of 6,
+DRC with the kit's extra rules in 3,899 s and LVS 10 of 10. Every own script
+passed: four-state, scan shift, floorplan, clock, hold share, utilization,
+outline, the port check against the 1.1 pins and view timing. Its
+``--record`` wrote the ``vtx`` rows of ``runs/signoff.csv``, committed at
+3834e76.
+
+The release run, ``signoff run signoff/vtx.toml --release`` at 3834e76 in
+the same checkout and on the same build, gave SIGNOFF PASS with 31 groups
+passed, ``lock`` 3 of 3, ``rebuilt`` 3 of 3, ``record`` 20 of 20 and
+``goals`` 6 of 6 (run record 22). The chip receives the views of ``make
+handoff`` on that build, with the abstract and the Liberty views committed
+in ``views/``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 99f9813 (local tag v1.2). It is a rebuild, not an ECO,
+because the area it recovers sits in every part of the placement: one tie
+cell for each register without a reset (every flop of the library has a
+reset pin) and the clock tree's dummy loads. What changed (run record 21):
+
+- The class 3 taps of release 1.1 are in the source, so the rebuild carries
+  the chip's function, and ``tb/`` is the locked bench.
+- Pins of one tie kind share a tie cell, at most 8 within 50 um, derived in
+  the specification from the fanout limit, the default capacitance limit and
+  the antenna ratio (``flow/tie_share.tcl``). An SRAM's tied pins share along
+  its pin edge with the cell at its pin.
+- The tree builder's dummy loads are off.
+- Every signal pin is placed from ``flow/pin_table.tcl``, which
+  ``scripts/pin_table.py`` writes from the 1.1 abstract, so the pin placer
+  chooses nothing. The port check holds the new abstract's signal pins,
+  supply shapes and size equal to those of ``views/release_1.1/vtx.lef``.
+- The ECO stage ends only with at least +0.025 ns of fast hold, because its
+  first round had judged its own clock edits on the placement estimate and
+  let 7.5 ps through in release 1.0.
+
+The class 3 tap change entered the source at commit 85f880a. It is an RTL
+change after the freeze with release 1.1 as its reason, and the netlist
+still gives the frozen outline.
+
+The abstract is unchanged. The port check of the closing build found its 165
+signal pins, 177 supply shapes and size equal to those of release 1.1. Only
+the antenna figures of some pins and the Liberty timing differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - release 1.1
+     - release 1.2
+     - judged by
+   * - standard cells
+     - at most 36,000
+     - 42,898
+     - 35,797
+     - ``make utilization``
+   * - cell area
+     - at most 740,000 um2
+     - 776,569 um2
+     - 723,592 um2
+     - ``signoff`` goals
+   * - power, workload
+     - at most 37.79 mW
+     - 37.79 mW
+     - 37.26 mW
+     - ``signoff`` power and goals
+   * - setup, both modes
+     - met
+     - +0.1315 ns at slow
+     - +0.1588 ns at slow
+     - ``signoff`` slack
+   * - hold, every corner of both modes
+     - at least +0.020 ns
+     - +0.0075 ns at fast
+     - +0.0524 ns at fast
+     - ``signoff`` slack and goals
+   * - clock insertion
+     - at most 2.7 ns
+     - 2.166 ns
+     - 2.223 ns
+     - ``make clock-check``
+   * - clock skew with CRPR
+     - at most 0.6 ns
+     - 0.404 ns
+     - 0.444 ns
+     - ``make clock-check``
+   * - equal clock depth
+     - equal
+     - 11 levels
+     - 11 levels
+     - ``make clock-check``
+   * - port-register window
+     - within 500 ps of the mean
+     - 169 ps
+     - 233 ps
+     - ``make clock-check``
+   * - hold-buffer share
+     - under 8%
+     - 0.40%
+     - 0.75%
+     - ``make hold-share``
+   * - utilization
+     - 53% starting
+     - 65.12% final
+     - 62.88% final
+     - ``make utilization``
+   * - pins, supply shapes, size
+     - equal to 1.1
+     -
+     - equal
+     - port check in ``make handoff``
+   * - outline
+     - frozen
+     - frozen
+     - frozen
+     - ``make outline-check``, ``signoff`` goals
+
+The 1.1 figures come from the ``make signoff`` at f34af4b (`Release 1.1`_)
+and from our scripts on its final database. The 1.2 figures come from one
+closing build in a clean checkout at 8 threads. Its flow stages ran at commit 0fac72c and its ECO stage at 77183d0,
+which changes only ``flow/eco.tcl`` and was taken in before that stage ran.
+The views were committed at 3a0ef94, and ``make signoff`` there gave SIGNOFF
+PASS with 29 groups passed, ``goals`` 6 of 6, DRC with the kit's extra rules
+in 3,123 s and LVS 10 of 10. Every own script passed: four-state, scan
+shift, floorplan, clock, hold share, utilization, outline, the port check
+against the 1.1 pins and view timing. That checkout had no lock beside it,
+so its ``lock`` group was not applicable. Its ``--record`` wrote the ``vtx``
+rows of ``runs/signoff.csv``, committed at 99f9813.
+
+The release run, ``signoff run signoff/vtx.toml --release`` at 99f9813 in a
+checkout beside the lock and on the same build, gave SIGNOFF PASS with 31
+groups passed, ``lock`` 3 of 3, ``record`` 20 of 20 and ``goals`` 6 of 6
+(run record 21). The abstract and Liberty views of release 1.2 are those of
+``views/`` at 99f9813. With 35,797 standard cells, release 1.2 kept a margin
+of 203 cells to the goal of 36,000.
+
+.. figure:: ../runs/release12_layout.png
+   :width: 50%
+
+   Final routed layout of release 1.2 (closing build of run record 21).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0716e41 (local tag v1.1). It gives resolution class 3
+Gaussian taps of sigma 1.6 bins in place of 1.8 bins, from the same
+generator, rounding and scale. It is made as an ECO, so that the frozen RTL
+and scripts still rebuild release 1.0 and the chip keeps the block's pins,
+outline and clock tree (run record 20). At that commit:
+
+- ``eco/taps.patch`` holds the RTL, model, specification, case and bench
+  change, and ``make`` applies it to a copy in ``build/eco/src``, where the
+  generated files are made again and compared with the patch.
+- ``eco/taps.tcl`` patches the routed 1.0 database. 38 tap register bits get
+  a multiplexer that selects the new column while the class is 3, the 62 new
+  cells go into free sites beside them, and only the nets whose pins changed
+  are routed again.
+- ``signoff/vtx_eco_taps.toml`` signs the ECO off with the same limits, a
+  ``[frozen]`` table that starts at the 1.0 final database and the ECO's own
+  goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - target
+   * - cells added, removed, resized, moved
+     -
+     - 62, 0, 0, 0
+     - at most 430 added, none moved
+   * - nets routed again
+     -
+     - 137
+     - at most 1,000
+   * - ports, pins, pin order, outline, clock tree, placement
+     -
+     - unchanged
+     - unchanged
+   * - setup, ``func``, slow / typical / fast
+     - +0.1316 / +1.5134 / +2.2838 ns
+     - +0.1315 / +1.5134 / +2.2838 ns
+     - met
+   * - hold, ``func``, slow / typical / fast
+     - +0.2291 / +0.0886 / +0.0075 ns
+     - +0.2291 / +0.0886 / +0.0075 ns
+     - met
+   * - setup, ``shift``, slow / typical / fast
+     - +3.547 / +4.932 / +5.716 ns
+     - +3.547 / +4.932 / +5.716 ns
+     - met
+   * - hold, ``shift``, slow / typical / fast
+     - +0.2385 / +0.0885 / +0.0077 ns
+     - +0.2385 / +0.0885 / +0.0077 ns
+     - met
+   * - clock insertion, skew, levels
+     - 2.166 ns, 0.404 ns, 11
+     - 2.166 ns, 0.404 ns, 11
+     - 2.7 ns, 0.6 ns, equal
+   * - power, workload
+     - 37.76 mW
+     - 37.79 mW
+     -
+   * - patched bench, gate level
+     - fails 8 of 8 runs
+     - passes 8 of 8 runs
+     - fails on 1.0
+
+Both columns come from one ``make signoff`` at commit f34af4b in a clean
+checkout. It rebuilt release 1.0, whose flow stages ran there from commit
+0d2cd47 with the same flow files, made the ECO on that database and signed
+both off:
+
+- Release 1.0, ``signoff/vtx.toml``: SIGNOFF PASS, 30 groups passed, DRC
+  with the kit's extra rules in 3,681 s, LVS 10 of 10, with every own script
+  passing (four-state, scan shift, floorplan, clock, hold share, utilization,
+  outline, port check, view timing).
+- Release 1.1, ``signoff/vtx_eco_taps.toml``: SIGNOFF PASS, 31 groups
+  passed, ``frozen`` 6 of 6 and the ECO's goals 6 of 6, DRC with the extra
+  rules in 3,594 s, LVS 10 of 10, with the ECO's own scripts passing (scan
+  shift, clock, hold share, utilization, the patched bench on the 1.0
+  netlist, port check with the 1.0 pins, view timing).
+
+Commit 0716e41 adds the ECO's sign-off record to that of f34af4b. The
+release run, ``signoff run signoff/vtx_eco_taps.toml --release`` there on
+the ECO's database of that ``make signoff``, gave SIGNOFF PASS with 32
+groups passed, the record within its bounds and ``frozen`` 6 of 6 (run
+record 20). The chip receives the views of ``make eco-handoff`` at that
+commit, the same set as for release 1.0, built from the ECO's database.
+
+Shift setup of +3.547 ns is the ``rst_n`` path to ``u_scan.token2_valid``
+under its maximum delay, the same on both databases. Run record 19 gave
++5.237 ns for shift setup at slow, and which path that figure came from was
+not found (run record 20). The release 1.1 views are in
+``views/release_1.1/``, which stays as the reference for the pins of later
+builds. They differ from those of release 1.0 only in the Liberty timing, by
+at most 0.65 ps.
+
+.. figure:: ../runs/eco_taps_cells.png
+   :width: 50%
+
+   The ECO's 62 cells (green) among the kernel's cells, fill hidden, in a
+   251 x 118 um window.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7159229 (local tag v1.0). Its closing build ran from a
+clean checkout at 8 threads with the flow of commit 480c127: the clock trunk
+on Metal4 and Metal5, and the ECO stage that feeds a slow clock sink from a
+copy of its driver (run record 19). ``make signoff`` ran in that checkout at
+commit 0c78108, which adds only the views built from its final database. Its
+``--record`` wrote the same ``runs/signoff.csv`` as a run of every group but
+DRC and LVS on that database at commit 7159229, where the file is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - judged by
+   * - setup, both modes
+     - met
+     - +0.132 ns at slow, TNS 0
+     - ``signoff`` slack, 42 of 42 items
+   * - hold, every corner
+     - met
+     - +0.0075 ns at fast, TNS 0
+     - ``signoff`` slack, 42 of 42 items
+   * - slew, capacitance, fanout
+     - within Liberty and the constraints
+     - met
+     - ``signoff`` electrical, 19 of 19
+   * - clock-pin slew
+     - at most 150 ps at typical
+     - 89.5 ps worst
+     - ``signoff`` clocks, 16 of 16
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.166 ns
+     - ``make clock-check``, extracted at sign-off's RC
+   * - clock skew, spread of insertion
+     - at most 0.6 ns
+     - 0.396 ns
+     - ``make clock-check``
+   * - clock skew, register pairs with CRPR
+     - at most 0.6 ns
+     - 0.404 ns
+     - ``make clock-check``
+   * - equal clock depth
+     - equal
+     - 11 levels for all 6,115 ``clk`` sinks
+     - ``make clock-check``
+   * - port-register window
+     - within 500 ps of the mean
+     - 169 ps
+     - ``make clock-check``
+   * - hold-buffer share
+     - under 8%
+     - 0.40% (188 cells)
+     - ``make hold-share``
+   * - cells, utilization
+     - about 31,000 placed, 53% starting
+     - 42,836 standard cells, 53.08% starting, 65.08% final
+     - ``make utilization``
+   * - latency, workload
+     - at most 252 cycles
+     - 111
+     - ``signoff`` bench
+   * - latency, worst directed pair
+     - at most 252 cycles
+     - 158
+     - ``signoff`` bench
+   * - event interval
+     - at most 252 cycles
+     - 252
+     - ``signoff`` bench
+   * - bench
+     - every run passes
+     - 12 of 12
+     - ``signoff`` bench
+   * - mutants
+     - 85% and 70%
+     - 30 of 30 (one more proved equivalent), 18 of 20
+     - ``signoff`` mutants
+   * - coverage
+     - 90% lines and branches
+     - 100% lines, 99.56% branches
+     - ``signoff`` coverage
+   * - power, workload
+     -
+     - 37.76 mW
+     - ``signoff`` power
+   * - static IR drop
+     -
+     - 0.70 mV (0.06%)
+     - ``signoff`` ir
+   * - scan shift, four-state, floorplan, outline
+     - pass
+     - pass
+     - own scripts in ``make signoff``
+   * - global route, detailed route
+     - no overflow, no violation
+     - 40 overflows after the first pass and none at the end, 0 violations
+     - flow logs
+   * - LVS, routing, antennas, grid, equivalence, gate-level simulation,
+       crossings, placement, macros
+     - pass
+     - pass
+     - ``signoff`` in the ``make signoff`` run
+   * - DRC
+     - clean
+     - pass, 3 of 3 items with the kit's extra rules in 3,748 s (SRAMs as
+       black boxes)
+     - ``signoff`` in the ``make signoff`` run
+
+The verdict of that ``make signoff`` is SIGNOFF PASS, 30 groups passed, with
+every own script passing. Setup and hold per mode and corner are in run
+record 19. No path has negative slack, so every TNS is 0.
+
+The cell count stays above 31,000 at the lowest accepted ``PEAK_DEPTH``
+because every flop of the library has a reset pin. Each register without a
+reset gets its own tie cell, and repair adds about 4,000 buffers. Cells by
+unit at synthesis (``scripts/cells_by_unit.py`` on a hierarchical synthesis)
+are: scan 11,261, peak list 6,883 at depth 40, merge 3,857, banks 3,860 for
+four, kernel 2,905, registers 742, output 473 and input 210.
+
+Two earlier closing builds are in run record 18. The first failed sign-off
+on the slew of one clock pin (365 ps at typical against 150 ps) and missed
+equal clock depth (7 to 13 levels). The second fixed the pin with a buffer
+that added a level.
+
+The release run, ``signoff run signoff/vtx.toml --release`` on the closing
+build's final database at 7159229, gave SIGNOFF PASS with 31 groups passed
+(run record 19). The chip receives, from ``make handoff`` on a clean
+checkout after ``make signoff``, the views below, with the sign-off reports
+of the run in ``build/signoff/vtx/`` and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size
+   * - layout with the SRAMs merged
+     - ``vtx.gds``
+     - 60.9 MB
+   * - abstract
+     - ``vtx.lef`` (committed in ``views/``)
+     - 46 kB
+   * - timing model, slow and fast
+     - ``vtx_slow_1p08V_125C.lib``, ``vtx_fast_1p32V_m40C.lib`` (committed in
+       ``views/``)
+     - 116 kB each
+   * - netlist, without and with physical cells
+     - ``vtx.v``, ``vtx.physical.v``
+     - 5.9 MB, 19.5 MB
+   * - parasitics, max and min RC
+     - ``vtx.slow.spef``, ``vtx.fast.spef``
+     - 47.3 MB each
+   * - boundary constraints, each mode at each corner
+     - ``vtx_func.*.sdc``, ``vtx_shift.*.sdc``
+     - 46 kB each
