@@ -274,13 +274,14 @@ proc place_spares {} {
           }
         }
       }
-      foreach {tie_master pin pins} [list sg13g2_tielo L_LO $low sg13g2_tiehi L_HI $high] {
+      # Nets and instances share one name space in a Verilog netlist, so a tie
+      # net is named by its level and not after its cell
+      foreach {tie_master pin level pins} [list sg13g2_tielo L_LO low $low sg13g2_tiehi L_HI high $high] {
         regsub {^sg13g2_} $tie_master {} kind
         set number 0
         for {set first 0} {$first < [llength $pins]} {incr first 8} {
-          set name ${prefix}_${kind}_$number
-          set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
-          set net [odb::dbNet_create $block $name]
+          set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_${kind}_$number]
+          set net [odb::dbNet_create $block ${prefix}_${level}_$number]
           [$tie findITerm $pin] connect $net
           foreach iterm [lrange $pins $first [expr {$first + 7}]] { $iterm connect $net }
           lappend placed $tie
