@@ -2,7 +2,7 @@
 import pathlib
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import vtx_model as model
 from gen_taps import SIGMA_BINS
@@ -202,6 +202,45 @@ def registers_case():
 
 # DIRECTED EDGE CASES
 
+def wide_peak(position):
+    """Fifteen class 3 tracks over five bins, which give one hill 10 bins wide at the default threshold."""
+    return [Track(z0_at(position + index, 1), 63, 3) for index in range(5) for _ in range(3)]
+
+
+def split_width_slot_event():
+    config = Config(split_width=8)
+    event = Event(wide_peak(500), config)
+    peaks = kept_peaks(event)
+    require(config.split_width & 4 == 0, "bit 2 of the split width clear")
+    require(len(peaks) == 1 and config.split_width < peaks[0].width <= config.split_width | 4,
+            "one peak split only below the split width with bit 2 set")
+    stuck = model.run_event(event.tracks, replace(config, split_width=config.split_width | 4))
+    require(result_of(event).count == 2 and stuck.count == 1, "the split decides the count")
+    return event
+
+
+def wide_peak_slot_event():
+    tracks = [Track(z0_at(100 + 8 * index, 1), 63, 0) for index in range(28)] + wide_peak(400)
+    event = Event(tracks)
+    peaks = kept_peaks(event)
+    wide = peaks[-1]
+    require(len(peaks) == 29 and wide.position > peaks[-2].position + event.config.merge_distance,
+            "28 narrow peaks, then the wide one apart from them")
+    require(wide.width <= event.config.split_width < wide.width | 4, "split only with bit 2 of its width set")
+    entries, _ = model.peak_list(peaks[:-1] + [replace(wide, width=wide.width | 4)])
+    stuck = model.vertex_result(model.merge(entries, event.config), event.config)
+    require(stuck[0] != result_of(event).count, "the split decides the count")
+    return event
+
+
+def list_entry_index(events, number, peak=None):
+    """Entry number since reset of an event's configuration entry, or of one of its peaks, at the smallest depth."""
+    index = 0
+    for event in events[:number]:
+        index += len(kept_peaks(event)[:DEPTHS[0]]) + 2
+    return index if peak is None else index + 1 + peak
+
+
 def lowest_z0_event():
     track = Track(-2048, 63, 0)
     require(len(model.increments(track)) == 4, "three taps fall below bin 0")
@@ -369,7 +408,9 @@ def count_limit_event():
 
 
 def edges_case():
-    return [
+    events = [
+        split_width_slot_event(),
+        wide_peak_slot_event(),
         lowest_z0_event(),
         highest_z0_event(),
         both_ends_event(),
@@ -386,6 +427,13 @@ def edges_case():
         light_vertex_event(),
         count_limit_event(),
     ]
+
+    # The edges run plays this case first after power-up, so the list fills from slot 0. At a depth of 32 the first
+    # event's configuration entry and the second event's wide peak both pass through slot 0, where a width or split
+    # width read wrongly changes the count.
+    require(list_entry_index(events, 0) % DEPTHS[0] == 0, "first configuration entry in slot 0")
+    require(list_entry_index(events, 1, 28) % DEPTHS[0] == 0, "wide peak in slot 0")
+    return events
 
 
 # LATENCY CASE

@@ -214,8 +214,47 @@ So the mutant is visible at the ports. With ``PEAK_DEPTH`` = 32, one entry in
 32 passes through slot 0, and the bench's events did not give a peak whose
 width lies within 4 below the split width there, or a configuration entry
 there with bit 2 of ``SPLIT_WIDTH`` clear and a peak whose split it decides.
-The bench is the locked one, so no test was added: the mutant stays a
-survivor and a listed weakness of the bench.
+While the bench was locked no test was added, and the mutant stayed a
+survivor.
+
+Once the bench was open again, two directed events were put at the head of
+the ``edges`` case, which the ``edges`` run plays first after power-up, so
+the list fills from slot 0. The generator checks each event against the
+model, with the field read as the mutant reads it, and checks that the
+entry lands in slot 0 at a depth of 32:
+
+- The first event has ``SPLIT_WIDTH`` = 8, and one hill 10 bins wide
+  (15 class 3 tracks over five bins). The configuration entry sits in
+  slot 0. The peak is split and counts 2 vertices, and with a split width
+  of 12 it would count 1.
+- The second event has the default registers, 28 narrow peaks and then the
+  same 10-bin hill. Its configuration entry is entry 3, so the wide peak is
+  entry 32 and sits in slot 0. It is not split and the count is 29, and with
+  a width of 14 it would be split and count 30.
+
+On a scratch copy of the RTL with the bit held at 1 (not committed), the
+``edges`` run failed on both events, and with the cases of release 1.3 it
+passed:
+
+.. code-block:: text
+
+   ERROR at 1939000 ps, cycle 272: event 0 (edges line 1, 15 tracks): result count 1, z0 -38, weight 15132, expected 2, -38, 7566
+   ERROR at 3635000 ps, cycle 510: event 1 (edges line 2, 43 tracks): result count 30, z0 -438, weight 7566, expected 29, -438, 15132
+
+In ``signoff run signoff/vtx.toml --only mutants --out build/signoff/mutants
+-j 4`` on the new bench, the ``edges`` run catches mutant 5, and the command
+draws the same mutants as before. The same command on a clean checkout of
+commit 92b71a7, whose RTL, bench and cases are those of release 1.3, left it
+a survivor:
+
+.. code-block:: text
+
+   5,all,caught,test=edges,"rtl/vtx_peak_list.sv:103: u_peak_list.g_slot[0].data[2] stuck at 1 (Yosys's $dff, pin Q, bit 2 of 70)"
+   all      30 of 30 caught (1 others proved equivalent)
+   control  18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The run record "Bench power-up and slot 0 of the peak list" gives the
+figures. Mutants 91 and 100 still survive, with the arguments above.
 
 Not checked
 -----------

@@ -4,18 +4,21 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# A run that fails exits with 1, and a check that cannot run with 2
 fail() {
-  echo "RANDOM-START FAIL: $*"
-  exit 1
+  echo "RANDOM-START FAIL: $1"
+  exit "${2:-2}"
 }
 
 seeds=()
 trace=0
+bad=0
 for argument in "$@"; do
   case "$argument" in
     --trace) trace=1 ;;
+    --bad) bad=1 ;;
     [0-9]*) seeds+=("$argument") ;;
-    *) fail "unknown option $argument (seeds and --trace are known)" ;;
+    *) fail "unknown option $argument (seeds, --trace and --bad are known)" ;;
   esac
 done
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3 4 5 6 7 8)
@@ -67,10 +70,31 @@ for file in "${rtl[@]}" "${bench[@]}"; do
 done
 
 build=build/random_start
+if [ "$bad" = 1 ]; then
+  build=build/random_start/bad
+fi
 if [ "$trace" = 1 ]; then
-  build=build/random_start/trace
+  build=$build/trace
 fi
 mkdir -p "$build"
+
+# OLD RESET START
+# A build copy of the bench declares rst_n and hresetn low, as the bench once
+# did, so that neither reset has a falling edge and the runs must fail.
+if [ "$bad" = 1 ]; then
+  changed=0
+  for i in "${!bench[@]}"; do
+    copy=$build/$(basename "${bench[$i]}")
+    sed -E "s/^(  logic +(rst_n|hresetn)) = 1'b1;/\1 = 1'b0;/" "${bench[$i]}" > "$copy"
+    lines=$(diff "${bench[$i]}" "$copy" | grep -c '^>')
+    if [ "$lines" -gt 0 ]; then
+      bench[$i]=$copy
+      changed=$((changed + lines))
+    fi
+  done
+  [ "$changed" = 2 ] || fail "the old start could not be made in a bench copy ($changed of 2 declarations changed)"
+  echo "RANDOM-START: rst_n and hresetn start low in a bench copy in $build"
+fi
 
 # CLOCK GATE MODEL
 # The kit's cell model is built on a UDP that Verilator does not take, so the
@@ -194,5 +218,5 @@ done
 
 total=$((passed + failed))
 echo "RANDOM-START SUMMARY: $passed of $total runs passed, seeds ${seeds[*]}, build ${build_seconds} s, runs ${run_seconds} s"
-[ "$failed" = 0 ] || fail "$failed of $total runs failed"
+[ "$failed" = 0 ] || fail "$failed of $total runs failed" 1
 echo "RANDOM-START PASS: every run passed from random register contents"

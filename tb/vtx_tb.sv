@@ -50,7 +50,7 @@ module vtx_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // DEVICE UNDER TEST
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [11:0] trk_z0 = '0;
   logic [5:0]  trk_weight = '0;
   logic [1:0]  trk_class = '0;
@@ -62,7 +62,7 @@ module vtx_tb;
   logic [17:0] res_weight;
   logic        res_valid;
   logic        res_ready = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        hresetn = 1'b1;
   logic        hsel;
   logic [7:0]  haddr;
   logic [1:0]  htrans;
@@ -1367,10 +1367,21 @@ module vtx_tb;
     hresetn = 1'b1;
   endtask
 
+  // Both resets start high and are asserted after three edges of their own clock, as a power-on reset is. A reset
+  // that is low from time 0 has no falling edge, so in RTL simulation a register behind a closed clock gate would
+  // keep its start value.
   task automatic power_up();
     model_reset();
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        core_reset_assert();
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        bus_reset_assert();
+      end
+    join
     repeat (4) @(posedge clk);
     engine_on = 1'b1;
     note_progress();
