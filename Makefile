@@ -7,7 +7,7 @@ CONFIG := signoff/vtx.toml
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start power-activity sram-use signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
 
 all: test
 
@@ -79,6 +79,23 @@ outline-check-bad:
 	sed 's/^export CORE_AREA = .*/export CORE_AREA = 10.08 10.08 1769.28 1367.10/' flow/outline.mk > $(FLOW_BUILD)/outline-bad.mk
 	! bash scripts/outline_check.sh flow/outline.mk $(FLOW_BUILD)/outline-bad.mk
 
+# SPARE CELLS
+# Every spare of the placed design, with its ties and reach, in the final one
+.PHONY: spare-check spare-check-bad
+spare-check:
+	bash tests/checks/run_check.sh spares $(FLOW_FINAL)/6_final.odb VTX_SPARE_PLAN_DB=$(abspath $(FLOW_BUILD)/place.odb)
+
+# One spare cell removed from the placed design must fail
+SPARE_CHECK_BAD_DIR ?= build/checks/spares
+spare-check-bad: $(FLOW_BUILD)/place.odb
+	mkdir -p $(SPARE_CHECK_BAD_DIR)
+	VTX_BREAK=spare_removed VTX_BREAK_DB=$(FLOW_BUILD)/place.odb VTX_BREAK_OUT=$(SPARE_CHECK_BAD_DIR)/spare_removed.odb \
+	  openroad -exit -no_init -threads 2 -no_splash tests/checks/break_db.tcl
+	! VTX_CHECK_LOG=spare_removed bash tests/checks/run_check.sh spares $(SPARE_CHECK_BAD_DIR)/spare_removed.odb \
+	  VTX_SPARE_PLAN_DB=$(abspath $(FLOW_BUILD)/place.odb) > $(SPARE_CHECK_BAD_DIR)/spare_removed.log 2>&1
+	grep -E "^(FAIL|SUMMARY) " $(SPARE_CHECK_BAD_DIR)/spare_removed.log
+	grep -q "^FAIL spares_present " $(SPARE_CHECK_BAD_DIR)/spare_removed.log
+
 checks-bad: $(FLOW_BUILD)/place.odb
 	bash tests/checks/demo.sh
 
@@ -99,21 +116,27 @@ sram-use:
 	bash scripts/sram_use.sh
 
 # REGISTERS FROM RANDOM CONTENTS
-# Fails today: the bench's rst_n is low from time 0, so a reset synchronizer
-# that starts at 0 never gives the core reset a falling edge, and registers
-# behind a closed clock gate keep their start values (runs/21)
+# Every bench run from 64 random starts. CI runs seeds 1 to 8, which include
+# every seed that failed while the bench held both resets low from time 0.
 random-start:
+	bash scripts/random_start.sh $$(seq 1 64)
+
+random-start-ci:
 	bash scripts/random_start.sh 1 2 3 4 5 6 7 8
 
+# Seed 5 fails in every run when both resets are low from time 0
+random-start-bad:
+	bash scripts/random_start.sh --bad 5; test $$? = 1
+
 # CONTINUOUS INTEGRATION
-test: check-generated test-model function four-state
+test: check-generated test-model function four-state random-start-ci
 
 ci: test
 
 # WHOLE SIGN-OFF
 # Builds the release to GDS, then runs every own script, the hand-off views
 # and the sign-off command on it. Fails at the end if any of them failed.
-OWN_CHECKS = four-state scan-shift floorplan-check clock-check hold-share utilization outline-check
+OWN_CHECKS = four-state random-start scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
 
 signoff: $(FLOW_BUILD)/final.odb
 	failed=""; \
@@ -127,4 +150,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad early floorplan-check outline-check outline-check-bad port-check-views port-check-bad pin-table-check
+	@echo check-generated test-model function mutants coverage four-state four-state-bad random-start-ci random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check

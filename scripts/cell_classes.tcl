@@ -45,7 +45,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^sg13g2_tie(hi|lo)} $cell]} {
+  if {[string match spare_* $name]} {
+    # Spare cells and the tie cells that hold their inputs serve no function
+    # until an ECO connects them, so they are counted apart from the logic
+    set class [expr {[regexp {^sg13g2_tie(hi|lo)} $cell] ? "spare_tie" : "spare"}]
+  } elseif {[regexp {^sg13g2_tie(hi|lo)} $cell]} {
     set class tie
   } elseif {[regexp {^sg13g2_s?lgcp} $cell]} {
     set class clock_gate
@@ -72,6 +76,9 @@ foreach inst [$block getInsts] {
   set class_of($inst) $class
   set area_of($inst) [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set unit_of($inst) [name_unit $name]
+  if {$class in {spare spare_tie}} {
+    set unit_of($inst) top
+  }
   lappend cells $inst
 }
 
@@ -207,7 +214,7 @@ foreach inst $cells {
 }
 
 # TABLE
-set classes {logic register tie clock_gate clock_tree repair hold scan}
+set classes {logic register tie clock_gate clock_tree repair hold scan spare spare_tie}
 set units {input kernel bank0 bank1 bank2 bank3 scan peak_list merge output regs reset_sync clock top}
 set count [dict create]
 set area [dict create]

@@ -371,4 +371,38 @@ guarded hclk {
   item hclk_levels $low..$high none 1
 }
 
+# SPARE CELLS
+# Spare flops and clock gates take their clock pin from a tie cell, so neither
+# clock reaches them and they are no sinks. A spare that an ECO has put on a
+# clock is reached and counts like any other register or gate.
+guarded spare_clock_pins {
+  set spares 0
+  set tied 0
+  set clocked 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    incr spares
+    set net [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [[[$candidate getInst] getMaster] getName] }
+      }
+    }
+    if {$net ne "NULL" && [info exists parent_net($net)]} {
+      incr clocked
+    } elseif {[string match sg13g2_tie* $driver]} {
+      incr tied
+    } else {
+      detail "[pin_name $iterm] is on neither a tie cell nor a clock"
+    }
+  }
+  item spare_clock_pins_tied $tied/$spares all_or_clocked [expr {$tied + $clocked == $spares}]
+  if {$clocked} {
+    detail "$clocked spare clock pins on a clock, counted as sinks or gates"
+  }
+}
+
 finish

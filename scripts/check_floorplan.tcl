@@ -515,13 +515,18 @@ guarded synchronizer_stages {
 }
 
 guarded scan_chains {
+  # Spare flops hold SCE and SCD at a tie cell and must stay off the chains
   set scan_flops {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
       lappend scan_flops $inst
     }
   }
-  foreach inst $scan_flops {
+  foreach inst [concat $scan_flops $spare_flops] {
     set chain_of($inst) {}
   }
   set ends_on_first_stage 0
@@ -607,6 +612,18 @@ guarded scan_chains {
   set count [llength $scan_flops]
   item scan_flops_on_chains [expr {$count - $missing}]/$count all [expr {$count > 0 && $missing == 0}]
   item scan_chain_ends_on_synchronizer $ends_on_first_stage ==0 [expr {$ends_on_first_stage == 0}]
+
+  set spares_on_chains 0
+  foreach inst $spare_flops {
+    if {[llength $chain_of($inst)]} {
+      incr spares_on_chains
+      if {$spares_on_chains <= 10} {
+        detail "spare [$inst getName] is on chain [lindex $chain_of($inst) 0]"
+      }
+    }
+  }
+  item spare_flops_on_chains $spares_on_chains ==0 [expr {$spares_on_chains == 0}]
+  detail "[llength $spare_flops] spare flops"
 }
 
 finish

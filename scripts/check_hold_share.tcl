@@ -52,6 +52,7 @@ proc leaf_name {name} {
 # The resizer names its hold buffers holdN. A delay cell under any other name
 # that the RTL does not instantiate, from a later repair for example, counts too.
 set cell_area 0.0
+set spare_area 0.0
 set hold_count 0
 set hold_area 0.0
 set resizer_named 0
@@ -67,6 +68,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set delay [string match sg13g2_dlygate* [$master getName]]
   set from_rtl [expr {$delay && [leaf_name $name] in $rtl_delay_names}]
   if {$from_rtl} {
@@ -91,12 +96,18 @@ if {[llength $rtl_delay_names]} {
 } else {
   item rtl_delay_cells 0 none 1
 }
-set share [expr {100.0 * $hold_area / $cell_area}]
+
+# Spare cells and their tie cells stay out of the area that the share is taken
+# of, so that adding spares does not make room for more hold buffers
+set working_area [expr {$cell_area - $spare_area}]
+set share [expr {100.0 * $hold_area / $working_area}]
 
 item hold_buffers $hold_count none 1
 detail "$resizer_named named holdN, $delay_cells delay cells, $rtl_delay_count RTL delay cells left out"
 item hold_buffer_area_um2 [format %.1f $hold_area] none 1
 item standard_cell_area_um2 [format %.1f $cell_area] none 1
+item spare_cell_area_um2 [format %.1f $spare_area] none 1
 item hold_share_pct [format %.2f $share] [format <%.1f $max_share] [expr {$share < $max_share}]
+detail [format "of %.1f um2 of standard cells without the spares" $working_area]
 
 finish

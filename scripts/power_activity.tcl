@@ -159,10 +159,13 @@ foreach inst $clock_cells {
   set tree_power($gate) [expr {$tree_power($gate) + $power}]
   incr tree_count($gate)
 }
-set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"]
-foreach inst $gates {
+# Spare clock gates take their clock from a tie cell until an ECO uses them
+set gates {}
+foreach inst [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
   set name [get_full_name $inst]
-  if {![info exists level($name)]} {
+  if {[info exists level($name)]} {
+    lappend gates $inst
+  } elseif {![string match spare_* $name]} {
     puts stderr "power_activity: clock gate $name is below neither clock port"
     exit 1
   }

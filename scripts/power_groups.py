@@ -14,6 +14,8 @@ GROUPS = {
     "hold": "logic",
     "tie": "logic",
     "scan": "logic",
+    "spare": "spare cells",
+    "spare_tie": "spare cells",
 }
 
 

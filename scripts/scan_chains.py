@@ -295,7 +295,11 @@ def main():
         break_chains(arguments.netlist, design, chains, arguments.break_copy)
         return 0
 
-    scan_flops = {name for name, (master, pins) in design.instances.items() if is_scan_flop(pins)}
+    # Spare flops hold SCE and SCD at a tie cell and must stay off the chains.
+    # Their Q is open, so the netlist shows no Q pin for them.
+    spare_flops = {name for name, (master, pins) in design.instances.items()
+                   if name.startswith("spare_") and "SCD" in pins}
+    scan_flops = {name for name, (master, pins) in design.instances.items() if is_scan_flop(pins)} - spare_flops
     owner = {}
     clocks = {}
     for chain, (flops, inverted) in enumerate(chains):
@@ -313,7 +317,11 @@ def main():
     off_chain = sorted(scan_flops - set(owner))
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]}")
-    print(f"SCAN-SHIFT: {len(scan_flops)} scan flops, {len(owner)} on the {CHAINS} chains")
+    spares_on_chains = sorted(spare_flops & set(owner))
+    if spares_on_chains:
+        problems.append(f"{len(spares_on_chains)} spare flops are on a chain, first {spares_on_chains[0]}")
+    print(f"SCAN-SHIFT: {len(scan_flops)} scan flops, {len(owner)} on the {CHAINS} chains, "
+          f"{len(spare_flops)} spare flops")
 
     lines = ["function automatic int chain_length(input int chain);", "  case (chain)"]
     lines += [f"    {chain}: return {len(flops)};" for chain, (flops, _) in enumerate(chains)]

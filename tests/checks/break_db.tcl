@@ -185,6 +185,21 @@ switch $fault {
     }
     puts "buffers added: $count"
   }
+  spare_removed {
+    # The first spare cell by name goes, its tie nets stay. Its dont_touch is
+    # cleared first, because the database refuses to delete it otherwise.
+    set spares [lsort [lmap inst [$block getInsts] {
+      if {![regexp {^spare_c[0-9]+_} [$inst getName]] || [regexp {^sg13g2_tie} [[$inst getMaster] getName]]} continue
+      $inst getName
+    }]]
+    if {[llength $spares] == 0} {
+      error "no spare cell"
+    }
+    puts "removing [lindex $spares 0]"
+    set inst [$block findInst [lindex $spares 0]]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
   default {
     error "unknown fault $fault"
   }
