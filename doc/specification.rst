@@ -566,6 +566,173 @@ most eight within 50 um, and the kept cell stays at its pin, where the bank
 anchors place it, since one that the placer moved to the spine once drove a
 540 um net. Tie nets are constant, so sharing costs no timing.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the block carries clusters of unused cells, so that a late
+fix can be made in the metal layers alone while every base-layer mask is
+kept. One cluster holds the cells that a small fix of a comparison, a
+counter, a register field or a multiplexer needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_mux2_1``
+     - 3
+     - select a new value or hold a register field
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decode and enables
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_xor2_1``
+     - 2
+     - comparison and count bits
+   * - ``sg13g2_buf_2``
+     - 2
+     - split a load or a long wire
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - two-level terms and carries
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register bits, the design's own register master
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate, since every register must sit below exactly one
+
+The mix follows the one logic change that the block has needed so far, the
+tap change of release 1.1. It patched 38 register bits with 62 cells, of
+which 36 were ``sg13g2_mux2_1``, 8 buffers and the rest two-input gates, an
+inverter pair and one ``xor2`` and ``xnor2`` (run record 20). A fix of that
+size is a rebuild. The clusters are meant for fixes of a few bits, where a
+multiplexer in front of a register, a gate in an enable and a spare flop
+cover most cases.
+
+Every input is tied low, except the flops' ``RESET_B``, which is tied
+high, by the shared tie rule of the section above (at most 8 pins a tie cell,
+all within the cluster). Outputs are left open. The flops' and the clock
+gate's clock pins are tied low, so spares are no clock sinks and take no
+clock power. Spare flops are not on the scan chains. A spare that a fix
+uses would otherwise have to be cut out of its chain or kept shifting
+through logic that the fix changes, and the chains of the released
+layout, which the scan shift test holds, would change with every fix. A
+spare flop that a fix takes into use is therefore a non-scan register
+unless the fix also joins it to a chain.
+
+Reach
+^^^^^
+
+A spare joined into a path adds its own delay and a detour of wire from the
+logic to the cluster and back, about twice the distance ``d`` between the
+register and the cluster. We allow a tenth of the period, 0.71 ns, for the
+fix on a path that has that much slack. At the slow corner a ``sg13g2_nand2_1``
+driving the detour's wire (0.194 fF/um, the platform's 0.173 fF/um times the
+corner's 1.12) gives, from a 0.15 ns input transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - detour load
+     - ``nand2_1``
+     - ``mux2_1``
+   * - 100 um
+     - 39 fF
+     - 0.37 ns
+     - 0.39 ns
+   * - 200 um
+     - 78 fF
+     - 0.64 ns
+     - 0.53 ns
+   * - 300 um
+     - 116 fF
+     - 0.90 ns
+     - 0.70 ns
+
+The wire's own delay over 400 um is about 30 ps at 2.07 ohm/um. We take
+``d`` = 200 um, measured in x plus y from a register to the centre of its
+nearest cluster: 0.67 ns with the wire.
+
+Placement
+^^^^^^^^^
+
+``flow/spares.tcl`` plans the clusters after global placement from the
+placed registers, with no fixed coordinates. Registers are grouped by unit
+from their names (banks, input, kernel, scan, peak list, merge, output and
+register file), and every other cell counts to the unit that holds most
+registers within its 50 um square. Cluster centres are first chosen over
+all registers until every register is within 170 um of one, which leaves
+30 um of the reach for legalization and the cluster's own extent. Each centre takes the unit
+that holds most of its registers. A unit whose share of clusters is then
+below its share of the standard cells gets more, each on its register
+farthest from any centre. A centre always stands on a register, so it lies
+in a row. The cells of a cluster are set in four rows about the centre and
+legalized with the rest of the design. Gates are ``dont_touch``. Flops and
+the clock gate are left free, because the tree builder stops on a
+``dont_touch`` register (ODB-0370).
+
+The release 1.4 placement gives the plan below (``flow/spares.tcl`` at
+placement, ``make spare-check`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells
+     - clusters
+   * - scan
+     - 1,655
+     - 12,504
+     - 22
+   * - bank
+     - 1,016
+     - 4,868
+     - 21
+   * - peak list
+     - 2,388
+     - 7,605
+     - 14
+   * - merge
+     - 605
+     - 3,613
+     - 6
+   * - kernel
+     - 347
+     - 3,051
+     - 5
+   * - register file
+     - 204
+     - 879
+     - 2
+   * - input
+     - 48
+     - 186
+     - 1
+   * - output
+     - 92
+     - 436
+     - 1
+
+That is 72 clusters of 18 cells and 7 tie cells, 1,296 spare cells and 504
+tie cells, 26,519 um2 or about 3.7% of the standard-cell area. The banks
+take more clusters than their share of cells, because their registers lie
+in two channels 1,759 um long. Every register is within 170 um of a
+cluster centre at placement.
+
+``make spare-check`` holds every spare of the placed database in the final
+one, with the same master, its inputs on tie cells of the right level, its
+outputs open and its gates ``dont_touch``, every cluster with the full mix,
+and every register within 200 um of a cluster centre. The project's other
+checks count spares as a class of their own. They are left out of the
+standard-cell goal of release 1.2, of the scan chains, of the clock sinks
+and of the hold-buffer share, and each script says why.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -48,4 +48,22 @@ if {$routed} {
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 }
 save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_congestion.png
+
+# SPARE CLUSTERS
+# Placement with every spare cell highlighted, where the design has any
+gui::set_display_controls "Heat Maps/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 3
+    incr spares
+  }
+}
+if {$spares > 0} {
+  save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_spares.png
+}
 }

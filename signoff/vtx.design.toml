@@ -61,10 +61,9 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"
 
-# RELEASE 1.3 GOALS
-# Power of the workload brought down where it is spent (clock leaves and the
-# registers that were clocked while they held), with the area and hold margin
-# of release 1.2 (723,592 um2, 37.26 mW, +0.052 ns)
+# RELEASE 1.4 GOALS
+# Release 1.3's power and hold margin, and its cell area with the spare
+# clusters in (release 1.3: 683,978 um2, 30.695 mW, +0.051 ns)
 [[goal]]
 figure = "cell_area_um2"
 max = 740000
