@@ -6,7 +6,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-register=${1:-'u_regs.config_split_width\[2\]$_DFFE_PN1P_'}
+# A pattern of the register's name, since make would expand its dollar sign
+register=${1:-'^u_regs\.config_split_width\\\[2\\\]'}
 flow=build/flow
 final=$flow/results/ihp-sg13g2/vtx/eco/6_final.odb
 trial=$flow/results/ihp-sg13g2/vtx/trial
@@ -18,7 +19,7 @@ mkdir -p "$trial"
 cp "$final" "$trial/6_0_trial_in.odb"
 cp "${final%.odb}.sdc" "$trial/6_0_trial_in.sdc"
 make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
-  VTX_BUILD="$root/$flow" FLOW_VARIANT=trial VTX_TRIAL_REGISTER="$register" \
+  VTX_BUILD="$root/$flow" FLOW_VARIANT=trial NUM_CORES=4 VTX_TRIAL_REGISTER="$register" \
   run RUN_SCRIPT="$root/runs/trials/spare_trial.tcl" RUN_LOG_NAME_STEM=6_trial
 
 # FROZEN CHECK

@@ -8,8 +8,14 @@ set block [ord::get_db_block]
 # REGISTER AND SPARES
 # The made-up change keeps an inverted copy of one register-file bit in a
 # spare flop of the nearest cluster, clocked from the bit's own leaf
-set register [$block findInst $::env(VTX_TRIAL_REGISTER)]
-if {$register eq "NULL"} { error "trial: no register $::env(VTX_TRIAL_REGISTER)" }
+set matches {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(VTX_TRIAL_REGISTER) [$inst getName]]} { lappend matches $inst }
+}
+if {[llength $matches] != 1} {
+  error "trial: [llength $matches] registers match $::env(VTX_TRIAL_REGISTER)"
+}
+set register [lindex $matches 0]
 lassign [$register getLocation] rx ry
 proc nearest_spare {block kind x y} {
   set best ""
