@@ -65,11 +65,14 @@ proc eco_measure {round name} {
     fanout [sta::max_fanout_violation_count] \
     clock_slew [llength [eco_clock_sinks_over]]]
 
+  dict set result partial [vtx_partial_nets]
+
   # Test inputs free, which covers the shift paths
   unset_case_analysis [get_ports {scan_en test_mode}]
   dict set result hold_free [sta::worst_slack -min]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+  puts "eco: round $round, [llength [dict get $result partial]] nets partly annotated [join [dict get $result partial] { }]"
   puts [format "eco: round %d, setup at slow WNS %.3f TNS %.3f, hold at fast WNS %.3f TNS %.3f, hold with scan free %.3f, slew %d, capacitance %d, fanout %d, clock pins over %.2f ns %d" \
     $round {*}[lmap key {setup setup_tns hold hold_tns hold_free slew capacitance fanout} {dict get $result $key}] \
     $::eco_clock_slew [dict get $result clock_slew]]
@@ -148,7 +151,8 @@ set results(0) [eco_measure 0 5_0_eco_in]
 # routed again in the first round
 set opens_in [vtx_open_segments $block]
 puts "eco: round 0, [llength $opens_in] nets with an open segment [join $opens_in { }]"
-dict set results(0) drc [llength $opens_in]
+dict set results(0) drc [expr {[llength $opens_in] + [llength [dict get $results(0) partial]]}]
+set reroute [concat $opens_in [dict get $results(0) partial]]
 set best 0
 
 # ROUNDS
@@ -219,7 +223,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       }
     }
-    if {$changed || ($round == 1 && $name in $opens_in)} {
+    if {$changed || $name in $reroute} {
       lappend touched $name
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -265,14 +269,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
   set results($round) [eco_measure $round 5_4_eco_$round]
-  dict set results($round) drc $drc
+  # A net that extraction leaves in pieces counts as a routing violation, and
+  # the next round routes it again
+  set reroute [dict get $results($round) partial]
+  dict set results($round) drc [expr {$drc + [llength $reroute]}]
   puts [format "eco: round %d, %d routing violations, %d antenna nets, %d antenna rounds, %d s" \
     $round $drc $antennas $antenna_rounds [expr {[clock seconds] - $round_start}]]
 
-  if {$drc == 0 && $antennas == 0 && [eco_better $results($round) $results($best)]} {
+  if {[dict get $results($round) drc] == 0 && $antennas == 0 && [eco_better $results($round) $results($best)]} {
     set best $round
   }
-  set clean [expr {[dict get $results($round) slack] >= 0 && [dict get $results($round) electrical] == 0}]
+  set clean [expr {[dict get $results($round) slack] >= 0 && [dict get $results($round) electrical] == 0
+    && [llength $reroute] == 0}]
   if {$drc > 0 || $clean} break
 }
 
@@ -280,7 +288,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # With no better round the routed database passes through unchanged
 set kept [expr {$best == 0 ? "5_0_eco_in" : "5_4_eco_$best"}]
 if {[dict get $results($best) drc] > 0} {
-  error "eco: the kept database ($kept) has [dict get $results($best) drc] nets with an open segment"
+  error "eco: the kept database ($kept) has [dict get $results($best) drc] nets with an open segment or partly annotated"
 }
 puts "eco: round $best kept ($kept), [expr {[clock seconds] - $start}] s in all"
 file copy -force $::env(RESULTS_DIR)/$kept.odb $::env(RESULTS_DIR)/5_route.odb

@@ -53,3 +53,30 @@ proc vtx_reroute_open_segments {block route_args drc_report} {
   puts "route opens: [llength $opens] nets with an open segment"
   return $opens
 }
+
+# NETS THAT EXTRACTION LEAVES IN PIECES
+# A spare tie net came out of extraction in two pieces, the tie cell and a
+# buffer apart from six loads, while the router reported no violation. Its
+# wire joins them by a via that lands inside a Metal3 segment, not at one of
+# its ends. Sign-off's parasitics check fails such a net, so the nets that the
+# timer finds partly annotated are routed again like open segments.
+proc vtx_partial_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set partial 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found } $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+      set driver [get_pins -quiet $name]
+      if {[llength $driver] == 0} { set driver [get_ports -quiet $name] }
+      if {[llength $driver] == 0} { error "route opens: driver $name not found" }
+      lappend nets [get_full_name [get_nets -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $nets]
+}
