@@ -1,22 +1,22 @@
 name,figure,value
-vtx,bench_cycles,30646
+vtx,bench_cycles,30651
 vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
-vtx,bench_traffic_end_ns,215879
-vtx,bench_traffic_start_ns,1041
-vtx,cell_area_um2,683978
+vtx,bench_traffic_end_ns,215921
+vtx,bench_traffic_start_ns,1083
+vtx,cell_area_um2,710945
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
-vtx,excepted_endpoints,1308
+vtx,excepted_endpoints,1306
 vtx,exceptions,16
-vtx,hold_slack_ns,0.050855
+vtx,hold_slack_ns,0.04972
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,30.6951
-vtx,setup_slack_ns,0.292791
+vtx,power_mw,30.7505
+vtx,setup_slack_ns,0.326306
 vtx,synth_cells,29892
-vtx,timed_endpoints,26942
-vtx,wire_length_um,2.58806e+06
+vtx,timed_endpoints,26941
+vtx,wire_length_um,2.61345e+06
 vtx-eco_taps,bench_cycles,30646
 vtx-eco_taps,bench_event_cycles,252
 vtx-eco_taps,bench_latency_cycles,111
