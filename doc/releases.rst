@@ -20,6 +20,135 @@ An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit and in its run record. Each such change is
 listed under its release below.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 41f57b9. It rebuilds release 1.3 with 72 clusters of
+spare cells, so that a later fix can be made in the metal layers alone, as a
+drop-in with release 1.3's function, outline and abstract. The bench, which
+was locked for releases 1.2 and 1.3, now starts from a power-on reset and
+kills mutant 5 (run record 23). The RTL is unchanged.
+
+What changed:
+
+- ``flow/spares.tcl`` plans the clusters after global placement from the
+  placed registers, so that every register is within 200 um of one
+  (specification, "Spare cells"). A cluster holds 18 cells (multiplexers,
+  two-input gates, inverters, XOR gates, buffers, AND-OR-invert and
+  OR-AND-invert gates, two scan flops and a clock gate of the design's own
+  masters) and 7 tie cells. Inputs are tied, outputs open, gates
+  ``dont_touch``.
+- Every own script counts spares as a class of their own, and ``make
+  spare-check`` holds every planned spare in the final database.
+- The ECO stage routes again every net that extraction leaves partly
+  annotated. A spare tie net of the first closing build failed sign-off's
+  parasitics check that way while routing passed.
+- The bench asserts ``rst_n`` and ``hresetn`` after three edges of their
+  clocks instead of holding them low from time 0. ``make random-start``
+  (64 seeds) passes and runs in ``make signoff``, seeds 1 to 8 in CI. Two
+  directed events of the ``edges`` case put a configuration entry and a peak
+  into peak-list slot 0, which kills mutant 5.
+
+One closing build ran in a clean checkout at f239ba3, at 8 threads, with the
+ECO stage of 8ccd7b5. ``make signoff`` on it at da2becd gave SIGNOFF PASS
+with every goal met and every own script passing, random start and the
+spare check included, and its ``--record`` was committed at 41f57b9.
+``signoff run signoff/vtx.toml --release`` at 41f57b9 on the same build gave
+SIGNOFF PASS with 31 groups passed, lock, rebuilt views and record among
+them. A metal-only trial on a copy of the final database joined a spare
+inverter and a spare flop into a copy of one register-file bit and passed
+sign-off's frozen check with the base layers kept: 0 cells added, moved or
+resized, 7 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - goal
+     - release 1.3 (run record 22)
+     - release 1.4 (run record 23)
+     - judged by
+   * - power, workload
+     - at most 32.0 mW
+     - 30.695 mW
+     - 30.751 mW
+     - ``signoff`` goals
+   * - clock network, registers, SRAMs, logic, spares
+     -
+     - 8.11, 9.74, 9.48, 3.37, 0 mW
+     - 8.16, 9.75, 9.49, 3.35, 0.001 mW
+     - ``signoff`` power, ``scripts/power_groups.py``
+   * - cell area, spares in
+     - at most 740,000 um2
+     - 683,978 um2
+     - 710,945 um2
+     - ``signoff`` goals
+   * - standard cells other than spares and their tie cells
+     - at most 36,000
+     - 35,540
+     - 35,541, with 1,296 spare and 504 spare tie cells
+     - ``make utilization``
+   * - spare clusters, worst register distance
+     - every register within 200 um
+     - none
+     - 72 clusters, 169.6 um
+     - ``make spare-check``
+   * - hold slack, every corner and mode
+     - at least +0.020 ns
+     - +0.051 ns
+     - +0.050 ns
+     - ``signoff`` goals
+   * - setup ``func``, slow / typical / fast
+     - met
+     - +0.293 / +1.645 / +2.388 ns
+     - +0.326 / +1.672 / +2.403 ns
+     - ``signoff`` slack
+   * - setup ``shift``, slow / typical / fast
+     - met
+     - +3.975 / +5.246 / +5.956 ns
+     - +3.698 / +5.031 / +5.803 ns
+     - ``signoff`` slack
+   * - clock insertion, spread, skew
+     - 2.7, 0.6, 0.6 ns
+     - 2.254, 0.430, 0.456 ns
+     - 2.251, 0.432, 0.491 ns
+     - ``make clock-check``
+   * - equal ``clk`` depth, port window
+     - equal, 0.5 ns
+     - 12 levels, 0.270 ns
+     - 12 levels, 0.261 ns
+     - ``make clock-check``
+   * - hold-buffer share
+     - under 8%
+     - 0.41%
+     - 0.37%
+     - ``make hold-share``
+   * - IR drop
+     - within 3%
+     - passed
+     - 0.05%
+     - ``signoff`` ir
+   * - routed wirelength
+     -
+     - 2,588,060 um
+     - 2,613,446 um
+     - ``signoff`` routing
+   * - random start, seeds 1 to 64
+     - every run passes
+     - not run (27 of 64 failed at seeds 1 to 8)
+     - 512 of 512
+     - ``make random-start``
+   * - mutants, main draw
+     - at least 85%
+     - 29 of 30 (mutant 5 survived)
+     - 30 of 30
+     - ``signoff`` mutants
+   * - pins, supply shapes, size
+     - equal to release 1.1
+     - equal
+     - equal
+     - port check in ``make handoff``
+
 Release 1.3
 -----------
 

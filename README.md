@@ -9,40 +9,42 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The block
 specification, the interface, the integration notes, the design review and
 the release notes are in `doc/`, and the run records are in `runs/`.
 
-<img src="runs/release13_layout.png" width="360" alt="Routed layout of release 1.3">
+<img src="runs/release14_layout.png" width="360" alt="Routed layout of release 1.4">
 
-*Release 1.3 as routed (closing build at b8c7c7f, run record 22). The SRAM
-columns sit on the core edges, the bank logic in the channels, and scan, peak
-list and merge in the middle band and spine. Metal5 channel traffic is pink.*
+*Release 1.4 as routed (closing build at f239ba3 with the ECO stage of
+8ccd7b5, run record 23). The SRAM columns sit on the core edges, the bank
+logic in the channels, and scan, peak list and merge in the middle band and
+spine. The 72 spare clusters are shown in `runs/release14_spares.png`.*
 
-## Release 1.3
+## Release 1.4
 
-The current release is 1.3, commit 3834e76, and it is signed off. Every
+The current release is 1.4, commit 41f57b9, and it is signed off. Every
 figure below comes from one closing build in a clean checkout at 8 threads
-beside the lock, with the flow of commit b8c7c7f. `make signoff` at de71a00
-on that build gave SIGNOFF PASS with every goal met and every own script
-passing, and its `--record` was committed at 3834e76. `signoff run
-signoff/vtx.toml --release` at 3834e76, on the same build, gave SIGNOFF PASS
-with 31 groups passed (run record 22). Releases 1.0 (commit 7159229), 1.1
-(commit 0716e41) and 1.2 (commit 99f9813) are signed off too. The release
-notes give the changes of each release and its figures beside those of the
-release before.
+beside the lock, with the flow of commit f239ba3 and the ECO stage of
+8ccd7b5. `make signoff` on that build, with the views of da2becd, gave
+SIGNOFF PASS with every goal met and every own script passing, and its
+`--record` was committed at 41f57b9. `signoff run signoff/vtx.toml
+--release` at 41f57b9, on the same build, gave SIGNOFF PASS (run record
+23). Releases 1.0 (commit 7159229), 1.1 (0716e41), 1.2 (99f9813) and 1.3
+(3834e76) are signed off too. The release notes in `doc/releases.rst` give
+each release's changes and figures.
 
-| target | limit | release 1.3 | judged by |
+| target | limit | release 1.4 | judged by |
 |---|---|---|---|
-| setup, `func`, slow / typical / fast | met at 7.128 ns | +0.293 / +1.645 / +2.388 ns | `signoff` slack |
-| setup, `shift`, slow / typical / fast | met at 40 ns | +3.975 / +5.246 / +5.956 ns | `signoff` slack |
-| hold, every corner and mode | at least +0.020 ns | +0.051 ns at fast | `signoff` slack and goals |
-| clock insertion delay | at most 2.7 ns | 2.254 ns | `make clock-check` |
-| clock spread of insertion, skew with CRPR | at most 0.6 ns | 0.430 ns, 0.456 ns | `make clock-check` |
-| `clk` depth, port-register window | equal, within 0.5 ns of the mean | 12 levels, 0.270 ns | `make clock-check` |
-| hold-buffer share | under 8% | 0.41% | `make hold-share` |
-| static IR drop | within 3% per rail | passed | `signoff` ir |
+| setup, `func`, slow / typical / fast | met at 7.128 ns | +0.326 / +1.672 / +2.403 ns | `signoff` slack |
+| setup, `shift`, slow / typical / fast | met at 40 ns | +3.698 / +5.031 / +5.803 ns | `signoff` slack |
+| hold, every corner and mode | at least +0.020 ns | +0.050 ns at fast | `signoff` slack and goals |
+| clock insertion delay | at most 2.7 ns | 2.251 ns | `make clock-check` |
+| clock spread of insertion, skew with CRPR | at most 0.6 ns | 0.432 ns, 0.491 ns | `make clock-check` |
+| `clk` depth, port-register window | equal, within 0.5 ns of the mean | 12 levels, 0.261 ns | `make clock-check` |
+| hold-buffer share | under 8% | 0.37% | `make hold-share` |
+| static IR drop | within 3% per rail | 0.05% | `signoff` ir |
 | latency after an event's last track | at most 252 cycles | 111 cycles in the workload | `signoff` bench |
 | event interval | at most 252 cycles | 252 cycles | `signoff` bench |
-| power, workload | at most 32.0 mW | 30.695 mW | `signoff` power and goals |
-| cell area | at most 740,000 um2 | 683,978 um2 | `signoff` goals |
-| standard cells | at most 36,000 | 35,540 | `make utilization` |
+| power, workload | at most 32.0 mW | 30.751 mW | `signoff` power and goals |
+| cell area, spares in | at most 740,000 um2 | 710,945 um2 | `signoff` goals |
+| standard cells other than spares and their tie cells | at most 36,000 | 35,541, with 1,296 spare and 504 spare tie cells beside | `make utilization` |
+| spare clusters, every register within 200 um of one | as planned, every spare kept | 72 clusters, worst register 169.6 um | `make spare-check` |
 | outline, 1.3:1 at 53% starting utilization | frozen at RTL freeze | core 1759.20 x 1353.24 um, die 1779.36 x 1373.40 um | `make outline-check` |
 | pins, supply shapes, size | equal to release 1.1 | equal | port check in `make handoff` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
@@ -61,25 +63,33 @@ Closed:
   finding G1 at 36de8b7) are such changes, and the netlist still gives the
   frozen outline.
 - The testbench, 12 of 12 runs, with mutants and coverage passing their
-  bars. The bench is locked from release 1.2 on.
+  bars (main draw 30 of 30, mutant 5 killed by two directed events of the
+  `edges` case from release 1.4). It starts from a power-on reset, and
+  `make random-start` passes 512 of 512 runs from random register contents
+  (seeds 1 to 64, in `make signoff`; seeds 1 to 8 in CI).
 - Constraints for `func` and `shift`, with the cells' fanout limit.
 - The flow to GDS: scan flops swapped in before the grid and eight chains
   stitched by location, bank and request registers anchored across the
   spine, sign-off's RC corners from the clock tree on, the clock trunk on
   Metal4 and Metal5 with every `clk` sink at equal depth, pins placed from a
-  table of the release 1.1 abstract, shared tie cells, and the ECO stage on
-  the routed database (run records 9, 13, 16 to 19 and 21).
+  table of the release 1.1 abstract, shared tie cells, 72 clusters of spare
+  cells for metal-only fixes, and the ECO stage on the routed database, which
+  also routes again nets with open segments or partial parasitics (run
+  records 9, 13, 16 to 19, 21 to 23).
 - The own scripts that `make signoff` runs beside the sign-off command
-  (four-state, scan shift, floorplan, clock, hold share, utilization,
-  outline, port check and view timing). The four-state and scan shift
-  simulations are each seen to fail on a bad input, and the port check fails
-  on an abstract pin without its antenna figure.
+  (four-state, random start, scan shift, floorplan, clock, hold share,
+  utilization, outline, spare check, port check and view timing). The
+  four-state and scan shift simulations, the random start and the spare check
+  are each seen to fail on a bad input, and the port check fails on an
+  abstract pin without its antenna figure.
 - The analysis scripts: cells by class and unit (`scripts/cell_classes.tcl`),
   power by group and unit (`scripts/power_groups.py`), power by gate, SRAM
   port, tree level and flop pin (`make power-activity`) and SRAM accesses not
   used (`make sram-use`).
-- Releases 1.0 to 1.3, each signed off by a whole `make signoff` and a
-  release run (run records 19 to 22).
+- Releases 1.0 to 1.4, each signed off by a whole `make signoff` and a
+  release run (run records 19 to 23). A metal-only trial on the release 1.4
+  database joined two spares into a made-up change and passed sign-off's
+  frozen check with the base layers kept (run record 23).
 
 Open (none of these fails a check of the specification):
 
@@ -97,30 +107,27 @@ Open (none of these fails a check of the specification):
   record 22).
 - `make sram-use` takes its SRAM model from the folder of the last `make
   function` run, and fails when that folder is missing.
-- Mutant 5 (bit 2 of peak-list slot 0's data stuck at 1) survives the locked
-  bench in the sign-off runs of releases 1.2 and 1.3, and the group passes.
-  It is not equivalent, because it can mark a peak split or change an event's
-  split width. It is a gap of the locked bench, argued from the RTL in run
-  record 12 and not run.
-- RTL runs of the bench from random register contents (`make random-start`,
-  Verilator's `+verilator+rand+reset+2`, seeds 1 to 8) fail 27 of 64 runs:
-  seeds 5 to 7 of every run and seeds 2, 3 and 8 of the edges run. The cause
-  is in the locked bench. Its `rst_n` is low from time 0, so when the reset
-  synchronizer starts at 0 the core reset never has an edge, and registers
-  behind a closed clock gate keep their start values in RTL simulation. A
-  bench copy that holds `rst_n` high for three clock edges first passes 320
-  of 320 runs, and no RTL register is at fault (run record 21). The target
-  stays out of CI until the bench changes.
-- Repair buffers stay at 5,145 in release 1.2 (run record 21) and 5,140 in
-  release 1.3 (cell classes of the released build, kept with run record 22).
+- Repair buffers stay at 5,145 in release 1.2 (run record 21), 5,140 in
+  release 1.3 and 5,150 in release 1.4 (cell classes of the released builds,
+  kept with run records 22 and 23).
   They follow the fanout and slew limits over the frozen floorplan's
   distances, and a repair of the 1.0 placement from scratch inserted as many
   (run record 21). `scan_en` alone took 1,064 in release 1.0. Setup repair
   strings `rebuffer` cells in chains of fanout 1 (41 cells in chains of three
   or more in release 1.2), and a repair without its buffer move closed worse,
   so the chains stay.
-- The margin to the cell goal of 36,000 is 460 cells in release 1.3 (203 in
-  release 1.2), because of the repair buffers above.
+- The margin to the cell goal of 36,000 is 459 cells in release 1.4, with
+  the spares counted beside it (460 in release 1.3, 203 in release 1.2),
+  because of the repair buffers above.
+- Spare clusters spread when the tree is legalized, the widest to 145 x
+  72 um, and `make spare-check` sets no limit on that. It holds every spare
+  as planned, so a fix that uses spares will fail it until the check is told
+  which spares the fix took. The metal-only trial judged only the frozen
+  check (run record 23).
+- The floorplan check's bad-input case `chain_wrong_domain` (`make
+  checks-bad`) cannot build its broken copy on the 1.3 or 1.4 placement,
+  because a repair buffer follows the scan-in buffer of chain 7. The target
+  is in neither CI nor `make signoff`.
 - Density is not checked by the sign-off command's DRC, and the SRAMs are
   checked as black boxes in DRC and LVS.
 - Control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate enable)
@@ -131,12 +138,13 @@ Open (none of these fails a check of the specification):
   `scripts/four_state.sh` (7 lines).
 - The integration notes describe release 1.2, and each of their sections
   names the build its figures come from. They were not measured again on
-  release 1.3.
+  releases 1.3 and 1.4.
 
 ## Rebuilding a release
 
-Main builds only the current release. Earlier releases are rebuilt from
-their commits in a checkout of their own, with `build/` empty:
+Main builds the current release with `make signoff` in a clean checkout.
+Every release is rebuilt from its commit in a checkout of its own, with
+`build/` empty:
 
     git checkout 7159229 && make signoff   # release 1.0, its sign-off and own scripts
     make handoff                           # its views, in build/handoff/
@@ -149,6 +157,10 @@ their commits in a checkout of their own, with `build/` empty:
 
     git checkout 3834e76 && make signoff   # release 1.3, its sign-off and own scripts
     make handoff                           # its views, in build/handoff/
+
+    git checkout 41f57b9 && make signoff   # release 1.4, its sign-off and own scripts
+    make handoff                           # its views, in build/handoff/
+    bash runs/trials/spare_trial.sh        # the metal-only trial of the spares, not part of the release
 
 At 0716e41, `make eco-layout` alone gives the ECO's database,
 `build/flow/eco_taps.odb`, once the 1.0 flow has run. Local tags v1.0, v1.1
@@ -176,9 +188,9 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 runs every target that `make ci-steps` prints: generated files, model tests,
 the bench, mutants and coverage through `signoff`, the four-state simulation
 and its bad input, the flow through placement with the early sign-off and the
-floorplan check, the outline check, the port check of the committed views
-against the 1.1 abstract with its bad inputs, and the pin table against the
-abstract. `make signoff` builds the release to GDS and runs its whole
-sign-off, the own scripts and the hand-off views. `make random-start` runs
-the bench from random register contents and is left out of CI while it
-fails (see State).
+floorplan check, the outline check, the spare check's bad input, the port
+check of the committed views against the 1.1 abstract with its bad inputs,
+the pin table against the abstract, and the bench from random register
+contents (seeds 1 to 8) with its bad input. `make signoff` builds the
+release to GDS and runs its whole sign-off, the own scripts (random start
+with seeds 1 to 64 among them) and the hand-off views.

@@ -50,3 +50,6 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | third closing build of release 1.3, clean checkout, released | b8c7c7f, views and sign-off at de71a00, record at 3834e76 | GDS and whole sign-off | +0.2928 (sign-off), +0.293 (ECO stage) | 0.00 | +0.0509 fast (sign-off) | 0 | 0 | 683,113 (35,540 cells, make utilization) | 22_release_1_3.rst |
 | release 1.3 trial: level above the leaves sized by the leaves' rule, 6 threads | b8c7c7f with a trial change to flow/clock_size.tcl (not kept) | global route | +0.14 (tree); clock check spread 0.685, skew 0.757 | not read | +0.05 (tree) | not read | not routed | not read | 22_release_1_3.rst |
 | release 1.3 trial: level above the leaves all sg13g2_buf_8, 6 threads | b8c7c7f with a trial change to flow/clock_size.tcl (not kept) | GDS, clock check, sign-off power group | -0.03 (global route), +0.214 (ECO stage) | -0.05 (global route), 0.00 (ECO stage) | +0.050 fast (ECO stage) | 0 | 0 (router and ECO) | not read | 22_release_1_3.rst |
+| closing build of release 1.4 with spare cells, clean checkout, first ECO stage | f239ba3 | GDS, sign-off stopped before DRC (parasitics failed on one spare tie net) | +0.326 (ECO stage) | 0.00 | +0.050 fast (ECO stage) | 0 in the first pass | 0 (router), 1 net in pieces (sign-off extraction) | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization) | 23_release_1_4.rst |
+| the same build, ECO stage again, released | f239ba3 to detailed route, ECO stage at 8ccd7b5, sign-off at da2becd, record at 41f57b9 | GDS and whole sign-off | +0.3263 (sign-off), +0.326 (ECO stage) | 0.00 | +0.0497 fast (sign-off) | 0 | 0 | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization) | 23_release_1_4.rst |
+| metal-only trial of the spares on the released database, 4 threads | 8ccd7b5 with runs/trials/spare_trial.sh of da2becd | incremental route, frozen check | not read | not read | not read | not read | 0 | 0 cells added or moved, 7 nets rerouted | 23_release_1_4.rst |
