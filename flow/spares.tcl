@@ -4,24 +4,29 @@
 source [file join $::env(VTX_FLOW) spare_plan.tcl]
 
 # CLUSTER CENTRES
-# Farthest-point centres until every register of the unit is within the
-# planned reach, then medians of each centre's registers where that keeps the
-# reach. A centre stands on a register, so it lies in a row.
-proc farthest_centres {points count} {
+# Farthest-point centres until every register is within the planned reach,
+# then medians of each centre's registers where that keeps the reach. A
+# centre stands on a register, so it lies in a row.
+proc median_point {points} {
   set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set ys [lsort -integer [lmap p $points {lindex $p 1}]]
   set middle [expr {[llength $points] / 2}]
   set mx [lindex $xs $middle]
   set my [lindex $ys $middle]
-  set first [lindex $points 0]
+  set point [lindex $points 0]
   set best -1
   foreach p $points {
     set distance [expr {abs([lindex $p 0] - $mx) + abs([lindex $p 1] - $my)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
-      set first $p
+      set point $p
     }
   }
+  return $point
+}
+
+proc farthest_centres {points count} {
+  set first [median_point $points]
   set centres [list $first]
   set nearest {}
   foreach p $points {
@@ -78,21 +83,7 @@ proc assign {points centres} {
 proc median_centres {members} {
   set centres {}
   foreach group $members {
-    set xs [lsort -integer [lmap p $group {lindex $p 0}]]
-    set ys [lsort -integer [lmap p $group {lindex $p 1}]]
-    set middle [expr {[llength $group] / 2}]
-    set mx [lindex $xs $middle]
-    set my [lindex $ys $middle]
-    set centre [lindex $group 0]
-    set best -1
-    foreach p $group {
-      set d [expr {abs([lindex $p 0] - $mx) + abs([lindex $p 1] - $my)}]
-      if {$best < 0 || $d < $best} {
-        set best $d
-        set centre $p
-      }
-    }
-    lappend centres $centre
+    lappend centres [median_point $group]
   }
   return $centres
 }
