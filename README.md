@@ -133,9 +133,11 @@ Open (none of these fails a check of the specification):
 - Control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate enable)
   survive and are listed. Both are equivalent at the ports, with the
   arguments in run record 12.
-- The two hand-off Tcl scripts share an 11-line load preamble, and
+- The two hand-off Tcl scripts share an 11-line load preamble,
   `scripts/random_start.sh` repeats the kit-model check of
-  `scripts/four_state.sh` (7 lines).
+  `scripts/four_state.sh` (7 lines), `scripts/check_spares.tcl` repeats the
+  database preamble of `scripts/check_hold_share.tcl` (13 lines), and the
+  spare trial repeats the route settings of `flow/eco.tcl` (7 lines).
 - The integration notes describe release 1.2, and each of their sections
   names the build its figures come from. They were not measured again on
   releases 1.3 and 1.4.
