@@ -6,6 +6,7 @@ CONFIG := signoff/vtx.toml
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
 
