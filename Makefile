@@ -28,8 +28,9 @@ test-model:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
 
+# A fixed core count, so that mutant runs repeat alike beside other jobs
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out build/signoff/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage

@@ -170,8 +170,8 @@ started by an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high.
      - ``ID``
      - 31:0
      - read
-     - 0x5654_5801
-     - block identifier
+     - 0x5654_5802
+     - block identifier, with the revision in bits 7:0
    * - 0x04
      - ``PEAK_THRESHOLD``
      - 15:0
@@ -218,6 +218,12 @@ started by an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high.
      - ``SATURATED``
      - read, write 1 to clear
      - a density bin saturated at 65,535
+   * - 2
+     - ``EMPTY``
+     - read, write 1 to clear
+     - a result with a vertex count of zero was offered on the result port.
+       It is set once for each such result, whatever the stall does. Like
+       the other two flags it is sticky and reset to 0 by ``hresetn``.
    * - 8
      - ``UPDATING``
      - read
@@ -227,6 +233,17 @@ After a single write while no update is in flight, ``UPDATING`` clears
 within 8 ``hclk`` cycles at the nominal clocks: one to launch the request, two
 to synchronize it into the core, one core cycle to load it, and two to
 synchronize the acknowledge back, with a cycle of margin on each side.
+
+The core sends its flag events to the ``hclk`` side in a status message,
+which carries three bits, one for each of ``OVERFLOW``, ``SATURATED`` and
+``EMPTY``. Because the message crosses by a handshake, a flag is set a few
+cycles of each clock after its event in the core. Events that arrive while a
+message is in flight go in the next one.
+
+Release 1.5 changed these registers in two places. ``ID`` carries revision
+02, where releases 1.0 to 1.4 read 0x5654_5801 (revision 01). ``EMPTY`` is
+new. In releases 1.0 to 1.4 bit 2 of ``STATUS`` is unused, and the status
+message carries only the other two flags.
 
 Unused bits read as zero. Writes to unused bits, to ``ID`` and to unmapped
 addresses are ignored, and unmapped addresses read as zero.
@@ -253,7 +270,8 @@ Conflicts and ordering
        core ends with the latest values
    * - a register read right after a write to the same register
      - returns the written value
-   * - a status event in the core in the cycle that software clears that flag
+   * - an event for ``OVERFLOW``, ``SATURATED`` or ``EMPTY`` in the core in
+       the cycle that software clears that flag
      - the flag stays set
    * - a stall in the cycle a track transfers
      - the track is kept in the skid buffer; ``trk_ready`` falls at the edge
@@ -270,6 +288,10 @@ Conflicts and ordering
        ``OVERFLOW`` is set
    * - a bin reaches 65,535
      - it stays at 65,535 and ``SATURATED`` is set
+   * - a result with a vertex count of zero, with or without a stall while
+       it waits
+     - all three result fields are zero and ``EMPTY`` is set once; after
+       software clears it, it stays clear until the next such result
    * - a joined weight passes 262,143
      - it stays at 262,143
    * - more than 63 vertices above threshold
@@ -289,12 +311,15 @@ Resets
    * - ``rst_n`` alone
      - clears the core, drops events in flight without a result, and clears
        both buffers in 128 cycles with ``trk_ready`` and ``res_valid`` low;
-       registers keep their values, and the slave keeps answering
+       registers keep their values, and the slave keeps answering.
+       ``OVERFLOW``, ``SATURATED`` and ``EMPTY`` keep theirs, and the reset
+       sets none of them
      - a track is taken once ``trk_ready`` rises; the core asks for and loads
        the current registers before the sweep ends
    * - ``hresetn`` alone
-     - returns every register to its reset value; no transfer is accepted
-       while it is low; tracks and results go on
+     - returns every register to its reset value, so ``OVERFLOW``,
+       ``SATURATED`` and ``EMPTY`` read 0; no transfer is accepted while it
+       is low; tracks and results go on
      - a transfer in the first ``hclk`` cycle after release is taken; the
        reset values reach the core by one update and apply from the next scan
        that starts after it lands

@@ -143,7 +143,8 @@ of vertices whose weight is above ``VERTEX_THRESHOLD``, saturated at 63.
 The leading vertex is the heaviest vertex, the lowest position on a tie.
 ``res_z0`` is the centre of its bin in z0 units,
 ``{~p[9], p[8:0], 2'b10}``, and ``res_weight`` is its weight. When the count is
-zero, all three result fields are zero.
+zero, all three result fields are zero, and from release 1.5 the status flag
+``EMPTY`` is set (Emerson-VTX interface, Registers).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -188,7 +189,7 @@ Data flows west to east. Every unit is a register pipeline of ``clk``; only
      - four pass stages in series
    * - output
      - ``vtx_output``
-     - vertex count, leading vertex, result register
+     - vertex count, leading vertex, result register, zero-count toggle
    * - registers
      - ``vtx_regs``
      - AHB-Lite slave, configuration and status crossings
@@ -318,7 +319,9 @@ entry and taking one entry a cycle. The configuration entry loads a pass's
 flushes the pending entry. Each stage emits at most one entry a cycle, so no
 pass waits on the next. The output unit loads ``VERTEX_THRESHOLD`` from the
 configuration entry, accumulates the count and the leading vertex, and on the
-end entry loads the result register and raises ``res_valid``.
+end entry loads the result register and raises ``res_valid``. When that
+result has a count of zero, it also inverts a toggle that the register file
+turns into ``EMPTY`` (see `EMPTY path`_).
 
 Stall
 ~~~~~
@@ -444,14 +447,84 @@ Crossing paths carry ``set_max_delay`` of one core period.
   configuration from the held register, and the request then falls. A write
   during an update is thus sent by the next update, and the core always ends
   with the latest values.
-- **Status.** The core collects ``OVERFLOW`` and ``SATURATED`` events and a
-  flag that it has left reset, and sends them the same way. The ``hclk`` side
-  ORs the flags into its sticky status bits, and the reset flag marks the
-  configuration dirty, which is how the core asks for the current registers
-  after ``rst_n``.
+- **Status.** The core collects ``OVERFLOW``, ``SATURATED`` and ``EMPTY``
+  events and a flag that it has left reset, and sends them the same way, so
+  the message carries three flag bits beside the reset flag (two in releases
+  1.0 to 1.4). The ``hclk`` side ORs the flags into its sticky status bits,
+  and the reset flag marks the configuration dirty, which is how the core
+  asks for the current registers after ``rst_n``.
 - After either reset, a side waits until the synchronized level from the other
   side is low before it raises its own request, so a handshake that was cut by
   a reset finishes cleanly first.
+
+EMPTY path
+^^^^^^^^^^
+
+Releases 1.0 to 1.4 have no ``EMPTY``, and release 1.5 adds it. Its event
+starts in the output unit, which already decodes the zero count for
+``res_z0``, and joins the other flags at the core side of ``vtx_regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit and gate
+     - reset
+     - loads
+   * - ``empty_toggle``
+     - output, ``result_gate`` (``result_clk``, the result registers' gate)
+     - ``rst_n``
+     - its inverse when the result registers load with a count of zero
+   * - ``empty_toggle_copy``
+     - registers, ``u_clk_sync_gate`` (always open)
+     - ``rst_n``
+     - the toggle (``status_empty_toggle``), in every cycle
+   * - ``empty_pending``
+     - registers, ``u_clk_sync_gate``
+     - ``rst_n``
+     - set when the toggle and its copy differ, cleared by ``status_launch``
+   * - ``status_held_empty``
+     - registers, ``u_clk_gate``
+     - none
+     - ``empty_pending`` at ``status_launch``
+   * - ``empty`` (``EMPTY``)
+     - registers, ``u_hclk_gate``
+     - ``hresetn``
+     - set at ``status_take`` from ``status_held_empty``, cleared by a write
+       of 1 to bit 2 of ``STATUS``
+
+``status_launch`` takes ``empty_pending`` as a fourth term, beside the
+overflow, saturation and core reset flags. No gate enable changes, because
+the core-side gate already opens at ``status_launch`` and the ``hclk`` gate
+at a take and at a write to ``STATUS``.
+
+The event is a toggle and not a one-cycle flag because the output unit has no
+always-open gate. Every one of its gates takes ``run``, so a flag there would
+hold its value through a stall. The pending flag, cleared by the launch,
+would then be set again from it, and ``EMPTY`` would come back one handshake
+after software cleared it, with no new empty result (Design review, row E1).
+A flag on ``result_clk`` would even hold until the next result loads, so
+``EMPTY`` would return after every clear. The
+toggle instead changes once for each zero-count result and holds through any
+stall. Its copy on the always-open gate differs from it for exactly one
+cycle, so the pending flag is set once for each such result. Toggle and copy
+are reset together by ``rst_n``, so a core reset raises no event.
+
+The toggle hangs on the existing result gate, so the enable of that gate,
+which carries the stall from ``res_ready``, gets no new load. The register
+file sees only the toggle's output, and the stall still reaches it through
+the two bank flags alone (see `Stall`_). The path from the toggle to its copy
+runs from flop to flop in one core cycle.
+
+The held flag's output net must be named ``u_regs.status_held_empty``.
+Sign-off's crossing check matches qualified crossings by net name, and the
+ECO builds the held flag from a spare flop, so a net of any other name would
+match no entry and fail the check (Design review, row E2). The ECO's
+sign-off configuration lists the net as a qualified crossing with the reason
+given for ``u_regs.status_held_overflow`` and the other held status bits,
+since its data is also stable while ``status_request`` is high and the
+``hclk`` side takes it only after the synchronized request. The ECO itself
+is described in `Release 1.5 metal fix`_.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -835,6 +908,12 @@ Integration notes
   over the whole block.
 - ``clk`` and ``rst_n`` enter in the southwest corner. The chip's jitter
   cleaner should sit there.
+
+Release 1.5 metal fix
+~~~~~~~~~~~~~~~~~~~~~
+
+This section describes the ECO that makes the release 1.5 change on the
+routed database of release 1.4 in the metal layers alone.
 
 Budgets
 -------

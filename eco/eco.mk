@@ -31,3 +31,42 @@ eco-test-model: eco-src
 # The bench on the patched copy
 eco-function: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-function
+
+# THE PATCHED COPY SYNTHESIZED AGAIN
+# The flow's own synthesis in a build folder of its own; its netlist is
+# files.synth of the ECO's sign-off
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_SYNTH = $(ECO_FLOW)/results/ihp-sg13g2/vtx/base/1_2_yosys.v
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" flow-synth
+
+# THE ECO ON RELEASE 1.4'S ROUTED DATABASE
+# The plan finds the nets that the fix taps by their function in 1.4's
+# netlist; the fix takes spares for its gates and flops, moves pins and routes
+# the touched nets, in a flow variant of its own, whose final report and GDS
+# are the flow's own steps
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_VARIANT = eco_status
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/$(ECO_VARIANT)
+
+.PHONY: eco-plan eco-status
+eco-plan: $(ECO_BUILD)/plan.tcl
+eco-status: $(ECO_BUILD)/status.odb
+
+$(ECO_BUILD)/plan.tcl: $(FLOW_BUILD)/final.odb eco/status_plan.py eco/netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/status_plan.py plan --netlist $(FLOW_FINAL)/6_final.v --liberty $(ECO_LIBERTY) \
+	  --out $@ --report $(ECO_BUILD)/cone.txt
+
+$(ECO_BUILD)/status.odb: $(ECO_BUILD)/plan.tcl eco/status_fix.tcl $(FLOW_BUILD)/final.odb flow/route_opens.tcl flow/route_layers.tcl \
+    flow/final_corners.tcl $(FLOW_RC)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_FINAL)/6_final.odb $(ECO_RESULTS)/6_0_status_in.odb
+	cp $(FLOW_FINAL)/6_final.sdc $(ECO_RESULTS)/6_0_status_in.sdc
+	$(FLOW_ORFS_RC) FLOW_VARIANT=$(ECO_VARIANT) VTX_ECO_PLAN=$(abspath $<) run RUN_SCRIPT=$(abspath eco/status_fix.tcl) RUN_LOG_NAME_STEM=5_5_status
+	$(FLOW_ORFS_RC) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	cp $(ECO_RESULTS)/status_spares.txt $(ECO_BUILD)/spares_taken.txt
+	cp $(ECO_RESULTS)/6_final.odb $@

@@ -30,6 +30,75 @@ proc scan_load {net} {
   return NULL
 }
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# Net on a cell's clock input, or on its only input
+proc input_net {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT"} continue
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# Scan flop or scan input port that feeds a scan pin, through buffers
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set port [input_port $net]
+    if {$port ne "NULL"} {
+      return $port
+    }
+    set inst [driver $net]
+    if {$inst eq "NULL" || [$inst findITerm SCD] ne "NULL"} {
+      return $inst
+    }
+    set net [input_net $inst]
+  }
+  return NULL
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set port [input_port $net]
+    if {$port ne "NULL"} {
+      return [$port getName]
+    }
+    set inst [driver $net]
+    if {$inst eq "NULL"} break
+    set net [input_net $inst]
+  }
+  return ""
+}
+
 # Puts a new cell of the given master in front of one input pin
 proc insert_before {iterm master name} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -124,26 +193,56 @@ switch $fault {
     [$out_buffer findITerm A] connect [output_net $first]
   }
   chain_wrong_domain {
-    # The 10th flop of chain 7 (hclk) moves behind the first flop of chain 0 (clk)
-    set net [[$block findBTerm {scan_in[7]}] getNet]
-    set net [output_net [[lindex [$net getITerms] 0] getInst]]
-    for {set i 0} {$i < 10} {incr i} {
-      set flop [scan_load $net]
-      set net [output_net $flop]
+    # A flop of another clock than chain 0 leaves the middle of its own chain
+    # and goes in behind the first flop of chain 0. Placement buffers the scan
+    # nets, so the chains are traced back from each scan pin.
+    foreach inst [$block getInsts] {
+      set pin [$inst findITerm SCD]
+      if {$pin eq "NULL"} continue
+      set scan_flop($inst) 1
+      set source [scan_source $pin]
+      if {$source ne "NULL"} {
+        set previous($inst) $source
+        set next($source) $inst
+      }
     }
-    set before [[$flop findITerm SCD] getNet]
-    set after [scan_load [output_net $flop]]
-    [$after findITerm SCD] disconnect
-    [$after findITerm SCD] connect $before
 
-    set net [[$block findBTerm {scan_in[0]}] getNet]
-    set first [scan_load [output_net [[lindex [$net getITerms] 0] getInst]]]
-    set second [scan_load [output_net $first]]
+    set chain {}
+    set item [$block findBTerm {scan_in[0]}]
+    while {[info exists next($item)] && [llength $chain] <= [array size next]} {
+      set item $next($item)
+      lappend chain $item
+    }
+    if {[llength $chain] < 2} {
+      error "chain 0 holds [llength $chain] flops"
+    }
+    lassign $chain first second
+    set clock [clock_port [$first findITerm CLK]]
+
+    set flop NULL
+    foreach inst [$block getInsts] {
+      if {![info exists previous($inst)] || ![info exists next($inst)]} continue
+      if {![info exists scan_flop($previous($inst))]} continue
+      set other_clock [clock_port [$inst findITerm CLK]]
+      if {$other_clock ne "" && $other_clock ne $clock} {
+        set flop $inst
+        break
+      }
+    }
+    if {$flop eq "NULL"} {
+      error "no flop of a clock other than $clock inside a chain"
+    }
+
+    set after $next($flop)
+    set before_net [[$flop findITerm SCD] getNet]
+    set second_net [[$second findITerm SCD] getNet]
+    [$after findITerm SCD] disconnect
+    [$after findITerm SCD] connect $before_net
     [$flop findITerm SCD] disconnect
-    [$flop findITerm SCD] connect [output_net $first]
+    [$flop findITerm SCD] connect $second_net
     [$second findITerm SCD] disconnect
     [$second findITerm SCD] connect [output_net $flop]
-    puts "moved [$flop getName] into chain 0"
+    puts "moved [$flop getName] ($other_clock) behind [$first getName] ($clock) in chain 0"
   }
   clock_delay {
     # Four delay cells in front of one SRAM clock pin

@@ -124,10 +124,6 @@ Open (none of these fails a check of the specification):
   as planned, so a fix that uses spares will fail it until the check is told
   which spares the fix took. The metal-only trial judged only the frozen
   check (run record 23).
-- The floorplan check's bad-input case `chain_wrong_domain` (`make
-  checks-bad`) cannot build its broken copy on the 1.3 or 1.4 placement,
-  because a repair buffer follows the scan-in buffer of chain 7. The target
-  is in neither CI nor `make signoff`.
 - Density is not checked by the sign-off command's DRC, and the SRAMs are
   checked as black boxes in DRC and LVS.
 - Control mutants 91 (`is_peak`) and 100 (hill-stage clock-gate enable)
