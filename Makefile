@@ -136,16 +136,24 @@ test: check-generated test-model function four-state random-start-ci
 ci: test
 
 # WHOLE SIGN-OFF
-# Builds the release to GDS, then runs every own script, the hand-off views
-# and the sign-off command on it. Fails at the end if any of them failed.
+# Release 1.4 to GDS, then its sign-off and the release 1.5 fix on its database
+# with that one's sign-off, side by side. Each runs every own script, the
+# hand-off views and the sign-off command, and fails at its end if any of them
+# failed. Release 1.4 is judged against its committed record, release 1.5
+# records its own.
 OWN_CHECKS = four-state random-start scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
+SIGNOFF_JOBS = 7
 
 signoff: $(FLOW_BUILD)/final.odb
+	$(MAKE) --no-print-directory -j2 --output-sync=line signoff-release-1.4 signoff-release-1.5
+
+.PHONY: signoff-release-1.4 signoff-release-1.5
+signoff-release-1.4: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(SIGNOFF) run $(CONFIG) --record || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "release 1.4 failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

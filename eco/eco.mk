@@ -70,3 +70,96 @@ $(ECO_BUILD)/status.odb: $(ECO_BUILD)/plan.tcl eco/status_fix.tcl $(FLOW_BUILD)/
 	$(FLOW_ORFS_RC) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 	cp $(ECO_RESULTS)/status_spares.txt $(ECO_BUILD)/spares_taken.txt
 	cp $(ECO_RESULTS)/6_final.odb $@
+
+# OWN CHECKS ON THE ECO
+# The checks of release 1.4, on the fixed database and the patched copy, in
+# folders of their own
+ECO_CHECK_WORK = VTX_CHECK_WORK=$(abspath build/checks/eco) VTX_SIM_BUILD=$(ECO_BUILD)/sim
+ECO_ON_FINAL = $(ECO_CHECK_WORK) $(MAKE) --no-print-directory FLOW_FINAL=$(ECO_RESULTS)
+ECO_OWN_CHECKS = eco-four-state eco-random-start eco-scan-shift eco-floorplan-check eco-clock-check eco-hold-share \
+  eco-utilization eco-outline-check eco-spare-check eco-function-check eco-report
+
+.PHONY: $(ECO_OWN_CHECKS) eco-spare-check-bad eco-handoff eco-views eco-signoff
+
+eco-four-state: eco-src
+	VTX_DESIGN=$(ECO_SRC)/design.json VTX_SIM_BUILD=$(ECO_BUILD)/sim bash scripts/four_state.sh
+
+eco-scan-shift: eco-status
+	$(ECO_ON_FINAL) scan-shift
+
+eco-floorplan-check: eco-status
+	$(ECO_CHECK_WORK) bash tests/checks/run_check.sh floorplan $(ECO_RESULTS)/6_final.odb
+
+eco-clock-check: eco-status
+	$(ECO_ON_FINAL) clock-check
+
+eco-hold-share: eco-status
+	$(ECO_ON_FINAL) hold-share
+
+eco-utilization: eco-status
+	$(ECO_ON_FINAL) utilization
+
+eco-outline-check: eco-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" outline-check
+
+# The taken spares as the fix lists them, every other spare as planned
+eco-spare-check: eco-status
+	$(ECO_CHECK_WORK) bash tests/checks/run_check.sh spares $(ECO_RESULTS)/6_final.odb \
+	  VTX_SPARE_PLAN_DB=$(abspath $(FLOW_BUILD)/place.odb) VTX_SPARES_TAKEN=$(abspath $(ECO_BUILD)/spares_taken.txt)
+
+# A list that names a free spare in place of one taken must fail
+eco-spare-check-bad: eco-status
+	awk 'NR == FNR { taken[$$1]; next } FNR == 1 { for (i = 0; i < 9; i++) { name = $$1; sub(/_[0-9]+$$/, "_" i, name); \
+	  if (!(name in taken)) break } $$1 = name } { print }' $(ECO_BUILD)/spares_taken.txt $(ECO_BUILD)/spares_taken.txt \
+	  > $(ECO_BUILD)/spares_taken_bad.txt
+	! cmp -s $(ECO_BUILD)/spares_taken.txt $(ECO_BUILD)/spares_taken_bad.txt
+	! VTX_CHECK_LOG=spares_taken_bad $(ECO_CHECK_WORK) bash tests/checks/run_check.sh spares $(ECO_RESULTS)/6_final.odb \
+	  VTX_SPARE_PLAN_DB=$(abspath $(FLOW_BUILD)/place.odb) VTX_SPARES_TAKEN=$(abspath $(ECO_BUILD)/spares_taken_bad.txt) \
+	  > $(ECO_BUILD)/spares_taken_bad.log 2>&1
+	grep -E "^(FAIL|SUMMARY) " $(ECO_BUILD)/spares_taken_bad.log
+
+# Every register that the fix touched against the patched RTL synthesized again
+eco-function-check: eco-status eco-synth
+	$(PYTHON) eco/status_plan.py check --netlist $(ECO_RESULTS)/6_final.v --reference $(ECO_SYNTH) \
+	  --liberty $(ECO_LIBERTY) --registers eco/status_registers.txt
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+ECO_HANDOFF = build/handoff-eco
+eco-handoff: eco-status
+	$(MAKE) --no-print-directory HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) handoff
+
+eco-views: eco-status
+	$(MAKE) --no-print-directory HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) VIEWS_DIR=views/release_1.5 views
+
+# SIGN-OFF OF RELEASE 1.5
+signoff-release-1.5: $(FLOW_BUILD)/final.odb
+	$(MAKE) --no-print-directory eco-status eco-synth || { echo "release 1.5 failed: the fix was not built"; exit 1; }; \
+	failed=""; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "release 1.5 failed:$$failed"; exit 1; fi
+
+# NEW PATHS AND REWIRED NETS
+# Slack into and out of every taken flop and moved register input, per corner,
+# and the rewired nets against the library's limits
+.PHONY: eco-report
+ECO_REPORT = $(FLOW_ORFS_RC) VTX_STATUS_SPARES=$(abspath $(ECO_BUILD)/spares_taken.txt) \
+  VTX_STATUS_NETS=$(abspath $(ECO_RESULTS)/status_nets.txt) run RUN_SCRIPT=$(abspath eco/status_report.tcl)
+eco-report: eco-status
+	$(ECO_REPORT) FLOW_VARIANT=$(ECO_VARIANT) VTX_STATUS_REPORT=$(abspath $(ECO_BUILD)/status_report.txt) \
+	  RUN_LOG_NAME_STEM=6_status_report
+	cat $(ECO_BUILD)/status_report.txt
+
+# Release 1.4's database, where the taken flops are still spares, must fail
+.PHONY: eco-report-bad
+eco-report-bad: eco-status
+	! $(ECO_REPORT) FLOW_VARIANT=eco VTX_STATUS_REPORT=$(abspath $(ECO_BUILD)/status_report_bad.txt) \
+	  RUN_LOG_NAME_STEM=6_status_report_bad > $(ECO_BUILD)/status_report_bad.log 2>&1
+	grep "status report:" $(ECO_BUILD)/status_report_bad.log
+
+# Release 1.4's netlist in place of the fixed one must fail
+.PHONY: eco-function-check-bad
+eco-function-check-bad: eco-synth
+	! $(PYTHON) eco/status_plan.py check --netlist $(FLOW_FINAL)/6_final.v --reference $(ECO_SYNTH) \
+	  --liberty $(ECO_LIBERTY) --registers eco/status_registers.txt

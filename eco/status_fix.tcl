@@ -183,6 +183,9 @@ proc status_output_pin {inst} {
   error "status fix: [$inst getName] has no output pin"
 }
 
+# The incremental global route follows every edit from here on
+global_route -start_incremental
+
 # Loads that move come first, so that the new gates can take the nets they leave
 foreach move $::eco_moves {
   lassign $move kind what name
@@ -331,10 +334,12 @@ dict for {name role} $taken {
 }
 close $fh
 puts "status fix: [dict size $taken] spares taken"
+set fh [open $::env(RESULTS_DIR)/status_nets.txt w]
+puts $fh [join [lsort [dict keys $touched]] "\n"]
+close $fh
 
 # ROUTE
 # Only the touched nets lose their wires; every cell and fill cell stays
-global_route -start_incremental
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -380,7 +385,13 @@ for {set round 1} {$round <= 3} {incr round} {
     close $fh
   }
   if {![design_is_routed]} {
-    error "status fix: round $round left unrouted nets"
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lappend unrouted "[$net getName] ([llength [$net getITerms]] pins)"
+    }
+    error "status fix: round $round left unrouted nets: [join $unrouted {, }]"
   }
   write_db $::env(RESULTS_DIR)/5_5_status.odb
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extract_script \

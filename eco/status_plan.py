@@ -17,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, patterns  # noqa: E402
 
 FANOUT_LIMIT = 8
+PATTERNS = 65536
 
 
 def fail(message):
@@ -296,14 +297,14 @@ def check(args):
             continue
         names = sorted({fixed_names.get(n, n) for n in fixed_support}
                        | {reference_names_all.get(n, n) for n in reference_support})
-        values, mask = patterns(names, count=8192, seed=len(names))
+        values, mask = patterns(names, count=PATTERNS, seed=len(names))
         fixed_values = {n: values[fixed_names.get(n, n)] for n in fixed_support}
         reference_values = {n: values[reference_names_all.get(n, n)] for n in reference_support}
         difference = fixed.value(fixed_net, fixed_values, mask, {}) ^ reference.value(reference_net, reference_values, mask, {})
         differing = bin(difference).count("1")
         failures += differing != 0
         status = "PASS" if differing == 0 else "FAIL"
-        print(f"{status} {point}: over {len(names)} sources, {differing} of 8192 random patterns differ")
+        print(f"{status} {point}: over {len(names)} sources, {differing} of {PATTERNS} random patterns differ")
     print(f"SUMMARY {len(touched) - failures} of {len(touched)} points equal to the patched RTL")
     return 1 if failures else 0
 

@@ -71,9 +71,10 @@ port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v $(HANDOFF_REF
 
 # COMMITTED VIEWS
 # Copied from the hand-off build; sign-off's rebuilt check holds them equal
+VIEWS_DIR ?= views
 views: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # The committed views against the RTL's ports, which needs no layout
 port-check-views:

@@ -118,6 +118,77 @@ foreach name $planned {
 }
 item spares_present [llength $present]/[llength $planned] all [expr {$missing == 0 && $changed == 0}]
 
+# TAKEN SPARES
+# A metal fix lists the spares that it took, one name and role a line: those
+# must be used, and every other spare must still be as planned
+set taken [dict create]
+if {[info exists ::env(VTX_SPARES_TAKEN)] && $::env(VTX_SPARES_TAKEN) ne ""} {
+  if {![file isfile $::env(VTX_SPARES_TAKEN)]} {
+    item read_taken_list missing - 0
+    detail "no file $::env(VTX_SPARES_TAKEN)"
+    finish
+  }
+  set fh [open $::env(VTX_SPARES_TAKEN)]
+  set unknown 0
+  set unparsed 0
+  foreach line [split [read $fh] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 2} {
+      incr unparsed
+      detail "taken list: unparsed line '$line'"
+      continue
+    }
+    lassign $line name role
+    if {![info exists inst_of($name)]} {
+      incr unknown
+      detail "taken list: $name is no planned spare of this design"
+      continue
+    }
+    dict set taken $name $role
+  }
+  close $fh
+  item spares_taken_known [dict size $taken] none [expr {$unknown == 0 && $unparsed == 0 && [dict size $taken] > 0}]
+}
+
+set used 0
+set unused 0
+foreach name [dict keys $taken] {
+  set inst $inst_of($name)
+  set problem ""
+  if {$is_tie($name)} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        set problem "still drives [[$iterm getNet] getName]"
+      }
+    }
+  } else {
+    set driving 0
+    set fed 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        set driving 1
+      } elseif {![string match spare_c*_low_* [$net getName]] && ![string match spare_c*_high_* [$net getName]]} {
+        set fed 1
+      }
+    }
+    if {!$driving} { set problem "drives nothing" }
+    if {!$fed} { set problem "takes no signal" }
+  }
+  if {$problem eq ""} {
+    incr used
+  } else {
+    incr unused
+    detail "$name, taken for [dict get $taken $name], $problem"
+  }
+}
+if {[dict size $taken]} {
+  item spares_taken_used $used/[dict size $taken] all [expr {$unused == 0}]
+}
+
 # INPUTS AND OUTPUTS
 # A tie net is good when one tie cell of the pin's polarity drives it, it
 # reaches no port and every other pin on it is a spare input, at most eight
@@ -163,6 +234,13 @@ foreach name $present {
   set inst $inst_of($name)
   if {$is_tie($name)} {
     incr tie_cells
+    continue
+  }
+  if {[dict exists $taken $name]} {
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+      incr touchable
+      detail "$name is not dont_touch"
+    }
     continue
   }
   set master [$inst getMaster]

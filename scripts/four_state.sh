@@ -42,15 +42,15 @@ done
 bench=tests/four_state/vtx_four_state_tb.sv
 [ -f "$bench" ] || fail "$bench not found"
 
-# RTL IN THE ORDER OF design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+# RTL IN THE ORDER OF design.json, or of VTX_DESIGN for a patched copy
+mapfile -t rtl < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("VTX_DESIGN", "design.json")))["files"]))') \
   || fail "design.json has no readable file list"
 [ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL files"
 for file in "${rtl[@]}"; do
   [ -f "$file" ] || fail "RTL file $file not found"
 done
 
-build=build/sim/four_state
+build=${VTX_SIM_BUILD:-build/sim}/four_state
 if [ "$bad" = 1 ]; then
   build=build/sim/four_state_bad
 fi
