@@ -2,11 +2,14 @@
 
 Generated file: the output (build/eco/src/design.json) is made by this script
 from the project's design.json, with every RTL, bench and model path moved to
-the copy. Paths stay relative to the project's root, as sign-off reads them.
+the copy, and the bench runs that release 1.5 adds. Paths stay relative to the
+project's root, as sign-off reads them.
 """
 import argparse
 import json
 from pathlib import Path
+
+ADDED_RUNS = ["+test=status"]
 
 
 def main() -> None:
@@ -31,6 +34,12 @@ def main() -> None:
     design["files"] = [moved(p) for p in design["files"]]
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+    # Runs of release 1.5
+    for plusargs in ADDED_RUNS:
+        if plusargs not in design["bench"]["plusargs"]:
+            design["bench"]["plusargs"].append(plusargs)
+
     Path(args.out).write_text(json.dumps(design, indent=1) + "\n")
 
 

@@ -10,7 +10,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_CONFIG := signoff/vtx_eco_status.toml
 
-.PHONY: eco-src eco-function eco-test-model eco-old-rtl
+.PHONY: eco-src eco-function eco-test-model eco-old-rtl eco-bench-old-rtl eco-coverage-mutants eco-random-start eco-random-start-ci
 
 # THE PATCHED COPY
 # Sources, bench, model and cases copied afresh on every run, the patches
@@ -21,6 +21,8 @@ $(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv m
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/cases $(ECO_SRC)/tests/
 	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$p || exit 1; done
 	$(PYTHON) eco/design.py --src $(ECO_SRC) --out $@
 
@@ -31,6 +33,39 @@ eco-test-model: eco-src
 # The bench on the patched copy
 eco-function: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-function
+
+# Coverage and mutants of the bench on the patched copy
+eco-coverage-mutants: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only coverage,mutants -j 8 --out build/signoff/eco-mutants
+
+# BENCH ON THE RTL OF RELEASE 1.4
+# The patched bench and model on the unpatched RTL, which has no EMPTY and
+# reads ID 0x5654_5801. The target passes only when runs fail, the directed
+# EMPTY run among them, and fails when every run passes or none could run.
+ECO_OLD = $(ECO_BUILD)/old
+ECO_OLD_PATCHES = eco/tb.patch eco/model.patch
+
+eco-old-rtl: $(ECO_OLD)/design.json
+
+$(ECO_OLD)/design.json: design.json $(ECO_OLD_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) eco/design.py
+	rm -rf $(ECO_OLD)
+	mkdir -p $(ECO_OLD)/tests
+	cp -r rtl tb model $(ECO_OLD)/
+	cp -r tests/cases $(ECO_OLD)/tests/
+	for p in $(ECO_OLD_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_OLD) < $$p || exit 1; done
+	$(PYTHON) eco/design.py --src $(ECO_OLD) --out $@
+
+eco-bench-old-rtl: eco-old-rtl
+	bash scripts/random_start.sh --design=$(ECO_OLD)/design.json 1 | tee $(ECO_BUILD)/old-rtl.log; test $${PIPESTATUS[0]} = 1
+	grep -q "^RANDOM-START FAIL +test=status seed 1: " $(ECO_BUILD)/old-rtl.log
+
+# REGISTERS FROM RANDOM CONTENTS ON THE PATCHED COPY
+# Seeds 1 to 64 in make signoff, 1 to 8 in CI, as for release 1.4
+eco-random-start: eco-src
+	bash scripts/random_start.sh --design=$(ECO_SRC)/design.json $$(seq 1 64)
+
+eco-random-start-ci: eco-src
+	bash scripts/random_start.sh --design=$(ECO_SRC)/design.json 1 2 3 4 5 6 7 8
 
 # THE PATCHED COPY SYNTHESIZED AGAIN
 # The flow's own synthesis in a build folder of its own; its netlist is

@@ -86,12 +86,13 @@ set unit_clusters [dict create \
   output [status_nearest_clusters [status_centre $output_points] 1]]
 puts "status fix: register unit clusters [dict get $unit_clusters regs], output unit cluster [dict get $unit_clusters output]"
 
-proc status_take {kind unit point role} {
+proc status_take {kind unit point role {allowed ""}} {
   set best ""
   foreach inst [dict get $::spares $kind] {
     regexp {^spare_c(\d+)_} [$inst getName] -> cluster
     if {$unit ne "any" && $cluster ni [dict get $::unit_clusters $unit]} continue
     if {[dict exists $::taken [$inst getName]]} continue
+    if {$allowed ne "" && ![{*}$allowed $inst]} continue
     set distance [status_distance $point [status_location $inst]]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
@@ -158,7 +159,7 @@ proc status_leaf {clock point} {
   set best ""
   foreach net [$::block getNets] {
     set name [$net getName]
-    if {$name ne $clock && ![string match "clknet_*_leaf_$clock" $name]} continue
+    if {![string match "clknet_*_leaf_$clock" $name]} continue
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend sinks [status_location [$iterm getInst]] }
@@ -210,25 +211,93 @@ foreach move $::eco_moves {
 # Flops
 # A spare flop keeps its scan enable and scan input tied low, off the chains
 set flop_point [dict create]
+# The reset nets of the neighbour's reset tree: from its net back through
+# buffers to the tree's root, then every buffered net below that root
+proc status_reset_tree {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set tree {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $tree
+}
+
+# The net of that tree with room for one more load, nearest the flop by its driver
+proc status_reset_net {neighbour_net point} {
+  set best ""
+  foreach net [status_reset_tree $neighbour_net] {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads >= 8 || $driver eq ""} continue
+    set distance [status_distance $point [status_location $driver]]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$net getName]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "status fix: no net of [$neighbour_net getName]'s reset tree has room for a load"
+  }
+  return $best
+}
+
+# A spare flop that takes a reset must leave its cluster's high tie another
+# load: a tie cell with nothing connected counts as a removed cell
+proc status_keeps_tie {inst} {
+  regexp {^spare_c(\d+)_} [$inst getName] -> cluster
+  set net [[$inst findITerm RESET_B] getNet]
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$inst getName]} {
+      incr others
+    }
+  }
+  return [expr {$others > 0}]
+}
+
 foreach flop $::eco_flops {
   lassign $flop role q_net d_net clock neighbour unit
   set neighbour_inst [status_instance $neighbour]
   set point [status_location $neighbour_inst]
-  set inst [status_take sdfrbpq $unit $point $role]
-  dict set flop_point $role [status_location $inst]
   set reset [[$neighbour_inst findITerm RESET_B] getNet]
-  set reset_name [$reset getName]
   set tied 0
   foreach iterm [$reset getITerms] {
     if {[$iterm isOutputSignal] && [string match "sg13g2_tiehi*" [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
   }
   if {$tied} {
-    # No reset, as the neighbour: the cluster's own high tie
-    set reset_name [status_tie $inst high]
+    set inst [status_take sdfrbpq $unit $point $role]
+    # No reset, as the neighbour: the flop stays on its own high tie
+    set reset_name [[[$inst findITerm RESET_B] getNet] getName]
+  } else {
+    if {[catch {set inst [status_take sdfrbpq $unit $point $role status_keeps_tie]}]} {
+      set inst [status_take sdfrbpq any $point $role status_keeps_tie]
+    }
+    set reset_name [status_reset_net $reset [status_location $inst]]
   }
+  dict set flop_point $role [status_location $inst]
   set leaf [status_leaf $clock [status_location $inst]]
   status_connect $inst CLK $leaf
-  status_connect $inst RESET_B $reset_name
+  if {$reset_name ne [[[$inst findITerm RESET_B] getNet] getName]} {
+    status_connect $inst RESET_B $reset_name
+  }
   status_connect $inst D $d_net
   status_connect $inst Q $q_net
   puts "status fix: $role flop [$inst getName] Q $q_net, clock $leaf, reset $reset_name"
@@ -306,25 +375,33 @@ foreach iterm [$placeholder getITerms] {
 dict unset touched TOGGLE_AT_REGS
 odb::dbNet_destroy $placeholder
 
-# A tie net that lost its last load is removed, leaving the tie cell's output
-# open as a spare's, since the router stops on a net of one pin (DRT-0222)
-foreach name [dict keys $touched] {
+# A tie net may not lose its last load, since a tie cell with nothing
+# connected counts as a removed cell: such a net takes back one spare input
+# from another tie net of its cluster and level that keeps a load
+proc status_tie_loads {net} {
+  return [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+foreach name [lsort [dict keys $touched]] {
+  if {![regexp {^spare_c(\d+)_(low|high)_\d+$} $name -> cluster level]} continue
   set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  foreach iterm [$net getITerms] {
+  if {$net eq "NULL" || [llength [status_tie_loads $net]] > 0} continue
+  set moved ""
+  foreach other [$block getNets] {
+    if {$moved ne "" || ![string match "spare_c${cluster}_${level}_*" [$other getName]] || $other eq $net} continue
+    set loads [status_tie_loads $other]
+    if {[llength $loads] < 2} continue
+    set iterm [lindex $loads end]
     set inst [$iterm getInst]
-    dict set taken [$inst getName] "unloaded"
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $iterm disconnect
+    status_connect $inst [[$iterm getMTerm] getName] $name
     $inst setDoNotTouch $kept
+    set moved "[$inst getName]/[[$iterm getMTerm] getName] from [$other getName]"
   }
-  dict unset touched $name
-  $net setDoNotTouch 0
-  odb::dbNet_destroy $net
-  puts "status fix: $name has no load left and is removed"
+  if {$moved eq ""} {
+    error "status fix: $name keeps only its driver, and no tie net of its cluster has a load to spare"
+  }
+  puts "status fix: $name keeps a load, $moved"
 }
 
 # Taken spares, for the spare check

@@ -208,13 +208,17 @@ def plan(args):
 
     # FLOPS
     # role, Q net, D net, clock pattern of the plan's gate, reset neighbour (its RESET_B net)
+    # The register unit's two clusters hold four flops on two high ties, and a
+    # tie must keep a load, so only three of them are free for the held flag and
+    # two flops with a reset; the copy, at the end of the toggle path, is taken
+    # last and may come from the nearest other cluster
     flops = [
         ("toggle", "status_empty_toggle", "eco_empty_toggle_next", "u_output.result_clk", output_neighbour, "output"),
-        ("copy", "u_regs.empty_toggle_copy", "TOGGLE_AT_REGS", "u_regs.clk_sync", pending_neighbour, "regs"),
-        ("pending", "u_regs.empty_pending", "eco_empty_pending_next", "u_regs.clk_sync", pending_neighbour, "regs"),
         ("held", "u_regs.status_held_empty", "eco_status_held_empty_next", "u_regs.clk_gated", held_neighbour,
          "regs"),
+        ("pending", "u_regs.empty_pending", "eco_empty_pending_next", "u_regs.clk_sync", pending_neighbour, "regs"),
         ("flag", "u_regs.empty", "u_regs.empty_next", "u_regs.hclk_gated", flag_neighbour, "regs"),
+        ("copy", "u_regs.empty_toggle_copy", "TOGGLE_AT_REGS", "u_regs.clk_sync", pending_neighbour, "regs"),
     ]
     # Loads that move: every load of the none-pending net goes to the new term, and the
     # read-data registers take their new D nets

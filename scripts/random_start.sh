@@ -13,14 +13,17 @@ fail() {
 seeds=()
 trace=0
 bad=0
+design_file=design.json
 for argument in "$@"; do
   case "$argument" in
     --trace) trace=1 ;;
     --bad) bad=1 ;;
+    --design=*) design_file=${argument#--design=} ;;
     [0-9]*) seeds+=("$argument") ;;
-    *) fail "unknown option $argument (seeds, --trace and --bad are known)" ;;
+    *) fail "unknown option $argument (seeds, --trace, --bad and --design=FILE are known)" ;;
   esac
 done
+[ -f "$design_file" ] || fail "$design_file not found"
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3 4 5 6 7 8)
 
 # TOOLS AND MODELS
@@ -39,9 +42,10 @@ for model in "${models[@]}"; do
 done
 
 # DESIGN, BENCH AND RUNS FROM design.json
-design=$(python3 - << 'EOF'
+design=$(DESIGN_FILE=$design_file python3 - << 'EOF'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ["DESIGN_FILE"]))
 clock = [c for c in design["clocks"] if c["port"] == "clk"][0]
 for name in design["files"]:
     print("rtl", name)
@@ -53,7 +57,7 @@ print("seconds", design["bench"]["seconds"])
 for plusargs in design["bench"]["plusargs"]:
     print("run", plusargs)
 EOF
-) || fail "design.json could not be read"
+) || fail "$design_file could not be read"
 
 mapfile -t rtl < <(sed -n 's/^rtl //p' <<< "$design")
 mapfile -t bench < <(sed -n 's/^bench //p' <<< "$design")
@@ -69,9 +73,13 @@ for file in "${rtl[@]}" "${bench[@]}"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
+# A patched copy keeps its runs beside it
 build=build/random_start
+if [ "$design_file" != design.json ]; then
+  build=$(dirname "$design_file")/random_start
+fi
 if [ "$bad" = 1 ]; then
-  build=build/random_start/bad
+  build=$build/bad
 fi
 if [ "$trace" = 1 ]; then
   build=$build/trace

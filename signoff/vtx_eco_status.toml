@@ -29,7 +29,7 @@ built = "build/handoff-eco/vtx_*.lib"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/vtx/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_c31_sdfrbpq_1", "spare_c48_sdfrbpq_0", "spare_c48_sdfrbpq_1", "spare_c49_sdfrbpq_0", "spare_c49_sdfrbpq_1"]
+except = ["spare_c08_sdfrbpq_1", "spare_c31_sdfrbpq_1", "spare_c48_sdfrbpq_1", "spare_c49_sdfrbpq_0", "spare_c49_sdfrbpq_1"]
 reason = "the five spare flops that hold EMPTY's toggle, copy, pending, held and sticky flags join leaves of their gated clocks as new sinks; the tree's cells and places are unchanged"
 
 # CROSSINGS
