@@ -160,4 +160,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad random-start-ci random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check
+	@echo check-generated test-model function mutants coverage four-state four-state-bad random-start-ci random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check eco-test-model eco-function eco-four-state eco-random-start-ci eco-bench-old-rtl

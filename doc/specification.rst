@@ -543,8 +543,9 @@ Modes and test
 ~~~~~~~~~~~~~~
 
 Sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every flop is a scan
-flop. Eight chains are stitched by location after placement, chains 0 to 6 on
+25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of releases 1.0
+to 1.4 is a scan flop. The five flops that release 1.5 adds are spare scan
+flops kept off the chains (see `Release 1.5 metal fix`_). Eight chains are stitched by location after placement, chains 0 to 6 on
 ``clk`` and chain 7 on ``hclk``, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the test enable of every clock gate and holds the
 SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
@@ -912,8 +913,191 @@ Integration notes
 Release 1.5 metal fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-This section describes the ECO that makes the release 1.5 change on the
-routed database of release 1.4 in the metal layers alone.
+Release 1.5 makes the ``EMPTY`` and ``ID`` change (see `EMPTY path`_) on the
+routed database of release 1.4 with that release's spare cells. Every cell
+keeps its master, place and orientation, fill included, so only the metal and
+via masks change. The RTL patch, the bench and model changes and the ECO
+scripts are in ``eco/``. ``make eco-status`` takes release 1.4's final
+database as the flow rebuilds it and writes the fixed one in the flow variant
+``eco_status``, whose final report and GDS are the flow's own steps.
+
+Cone
+^^^^
+
+``eco/status_plan.py`` finds every net that the fix taps in release 1.4's
+netlist by its function, evaluated over named registers and ports, and never
+by a cell or net name of synthesis. A net must have room for its new loads
+under the fanout limit of 8, and ports are never tapped directly. On release
+1.4 it finds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net
+     - fanout before
+   * - no flag pending (overflow, saturation, core reset)
+     - ``_18792_``
+     - 2
+   * - ``status_launch`` inverted
+     - ``_18799_``
+     - 5
+   * - ``status_take``
+     - ``_20577_``
+     - 3
+   * - read request, and its inverse
+     - ``net28736``, ``_20276_``
+     - 6, 5
+   * - no read, or a read of ``ID``
+     - ``_20265_``
+     - 5
+   * - address of ``STATUS``
+     - ``_18826_``
+     - 1
+   * - ``hwdata[2]`` after its input buffer
+     - ``net7732``
+     - 4
+   * - ``write_mask[0]`` inverted
+     - ``_19493_``
+     - 1
+   * - count of zero at the output unit (the ``res_z0`` decode)
+     - ``_12027_``
+     - not tapped before
+
+The ``ID`` decode exists only as "no read, or a read of ``ID``", so the fix
+qualifies it with the read request. ``write_mask[0]`` has a fanout of 8, so
+the fix takes its inverse. The data inputs of ``hrdata[0]`` to ``hrdata[2]``
+move to spare gates that change bit 0 and bit 1 for a read of ``ID`` and add
+``EMPTY`` to bit 2 for a read of ``STATUS``. Both loads of the no-flag net
+move to a spare multiplexer that also takes ``empty_pending``, which is the
+fourth term of ``status_launch``.
+
+Registers and spares
+^^^^^^^^^^^^^^^^^^^^
+
+The register unit's clusters are the two nearest its status registers,
+``spare_c49`` and ``spare_c48``, and the output unit's is ``spare_c31``. Each
+gate takes the free spare of its kind nearest the drivers of its inputs in
+those clusters, and each flop the one nearest the register that it joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (Q net)
+     - spare
+     - clock leaf
+     - reset
+   * - ``status_empty_toggle``
+     - ``spare_c31_sdfrbpq_1``
+     - ``clknet_3_5__leaf_u_output.result_clk``
+     - ``net27276`` (core reset tree)
+   * - ``u_regs.empty_toggle_copy``
+     - ``spare_c08_sdfrbpq_1``
+     - ``clknet_1_0__leaf_u_regs.clk_sync``
+     - ``net27264`` (core reset tree)
+   * - ``u_regs.empty_pending``
+     - ``spare_c49_sdfrbpq_1``
+     - ``clknet_1_1__leaf_u_regs.clk_sync``
+     - ``net27264``
+   * - ``u_regs.status_held_empty``
+     - ``spare_c49_sdfrbpq_0``
+     - ``clknet_3_7__leaf_u_regs.clk_gated``
+     - none, on the cluster's high tie
+   * - ``u_regs.empty``
+     - ``spare_c48_sdfrbpq_1``
+     - ``clknet_5_10__leaf_u_regs.hclk_gated``
+     - ``net29789`` (``hresetn`` tree)
+
+Each flop joins a leaf of the gated clock that `EMPTY path`_ names, with
+room for one more sink, so it sits at the same depth as its neighbours. Its
+reset joins the net of its neighbour's reset tree nearest to it that has
+room for one more load. The plan took all four spare flops of the register
+unit's two clusters. Each cluster ties both its flops' reset pins to one
+high tie cell, and a tie cell left with nothing connected counts as a
+removed cell in sign-off's frozen check. Three of the four register-side
+flops need a reset, so one of them must come from a third cluster. The copy
+takes ``spare_c08_sdfrbpq_1``, at the end of the toggle path and 83 um from
+the pending flags.
+
+The gates are 19 spares of ``spare_c31``, ``spare_c48`` and ``spare_c49``
+(five ``mux2_1``, four ``nand2_1``, four ``inv_1``, two ``xor2_1``, two
+``a21oi_1`` and two ``nor2_1``), listed with their roles in
+``build/eco/spares_taken.txt``. Unused inputs stay on their cluster's tie
+cells. A tie net whose loads were all taken gets back one input of an unused
+spare from another tie net of its cluster, so every tie cell keeps a load.
+
+Toggle path
+^^^^^^^^^^^
+
+The toggle at the output unit (1597, 673 um) reaches the copy in the register
+unit (903, 1157 um) in one core cycle. Five spare ``buf_2`` cells carry it,
+each chosen as the free buffer within 300 um of the last stage that adds
+least to the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spare
+     - at (um)
+     - from the last stage (um)
+   * - 1
+     - ``spare_c42_buf_1``
+     - 1348, 699
+     - 276
+   * - 2
+     - ``spare_c37_buf_1``
+     - 1275, 847
+     - 220
+   * - 3
+     - ``spare_c47_buf_0``
+     - 1149, 885
+     - 164
+   * - 4
+     - ``spare_c38_buf_1``
+     - 1036, 941
+     - 170
+   * - 5
+     - ``spare_c67_buf_1``
+     - 957, 1013
+     - 151
+
+The last stage drives the copy and the event gate of the pending flag.
+300 um of wire is about 60 fF, which a ``buf_2`` drives within the slew
+limit at the slow corner. The path into the copy has +4.49 ns of setup slack
+at the slow corner, and every rewired net is within the library's slew,
+capacitance and fanout limits (``make eco-report``).
+
+Scan
+^^^^
+
+The five flops keep their scan enable and scan input on their clusters' low
+ties, so they are off the chains. Stitching them in would move the scan
+input of an existing flop on every chain that they join and change the chain
+lengths, so the test patterns of release 1.4 would no longer apply, and the
+scan ports and their order are frozen with the pins. The flops therefore
+lose scan coverage: a stuck-at fault on the ``EMPTY`` logic or on the new
+terms of ``hrdata[0]`` to ``hrdata[2]`` and ``status_launch`` is seen by scan
+only where it reaches a scan flop. They still hold their reset or their tie
+in ``shift`` mode, and ``scan_en`` opens their gates with the rest.
+
+Checks
+^^^^^^
+
+- ``make eco-function-check`` compares the next state of every register that
+  the fix touches, and the enable of the core-side clock gate, with the
+  patched RTL synthesized again, on 65,536 random values of their inputs. It
+  fails on release 1.4's netlist (5 of 18 equal).
+- ``make eco-spare-check`` holds each taken spare as used and every other
+  spare as planned, and fails on a list that names a free spare in place of a
+  taken one (``make eco-spare-check-bad``).
+- ``make eco-report`` gives the slack into and out of every new flop and
+  moved register input at each flow corner, and the rewired nets against the
+  library's limits. It fails on release 1.4's database, where the flops are
+  still spares (``make eco-report-bad``).
+- Sign-off's own configuration of the fix, ``signoff/vtx_eco_status.toml``,
+  keeps the base layers, pins, pin order, outline, ports and clock tree of
+  release 1.4, with the five flops as the clock tree's only new sinks.
 
 Budgets
 -------

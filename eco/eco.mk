@@ -7,7 +7,7 @@
 # against the copy.
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/four_state.patch
 ECO_CONFIG := signoff/vtx_eco_status.toml
 
 .PHONY: eco-src eco-function eco-test-model eco-old-rtl eco-bench-old-rtl eco-coverage-mutants eco-random-start eco-random-start-ci
@@ -17,12 +17,12 @@ ECO_CONFIG := signoff/vtx_eco_status.toml
 # applied with patch -p1, and design.json rewritten to name the copy.
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) eco/design.py
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/four_state/*) eco/design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/four_state $(ECO_SRC)/tests/
 	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$p || exit 1; done
 	$(PYTHON) eco/design.py --src $(ECO_SRC) --out $@
 
@@ -117,7 +117,8 @@ ECO_OWN_CHECKS = eco-four-state eco-random-start eco-scan-shift eco-floorplan-ch
 .PHONY: $(ECO_OWN_CHECKS) eco-spare-check-bad eco-handoff eco-views eco-signoff
 
 eco-four-state: eco-src
-	VTX_DESIGN=$(ECO_SRC)/design.json VTX_SIM_BUILD=$(ECO_BUILD)/sim bash scripts/four_state.sh
+	VTX_DESIGN=$(ECO_SRC)/design.json VTX_FOUR_STATE_BENCH=$(ECO_SRC)/tests/four_state/vtx_four_state_tb.sv \
+	  VTX_SIM_BUILD=$(ECO_BUILD)/sim bash scripts/four_state.sh
 
 eco-scan-shift: eco-status
 	$(ECO_ON_FINAL) scan-shift

@@ -39,7 +39,7 @@ models=(
 for model in "${models[@]}"; do
   [ -f "$model" ] || fail "kit model $model not found"
 done
-bench=tests/four_state/vtx_four_state_tb.sv
+bench=${VTX_FOUR_STATE_BENCH:-tests/four_state/vtx_four_state_tb.sv}
 [ -f "$bench" ] || fail "$bench not found"
 
 # RTL IN THE ORDER OF design.json, or of VTX_DESIGN for a patched copy
