@@ -145,7 +145,7 @@ OWN_CHECKS = four-state random-start scan-shift floorplan-check clock-check hold
 SIGNOFF_JOBS = 7
 
 signoff: $(FLOW_BUILD)/final.odb
-	$(MAKE) --no-print-directory -j2 --output-sync=line signoff-release-1.4 signoff-release-1.5
+	$(MAKE) --no-print-directory -j2 signoff-release-1.4 signoff-release-1.5
 
 .PHONY: signoff-release-1.4 signoff-release-1.5
 signoff-release-1.4: $(FLOW_BUILD)/final.odb
