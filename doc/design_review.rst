@@ -358,3 +358,162 @@ We also worked the cases below and found no fault. Each line gives the reason.
      - not covered. ``resets`` asserts each reset in mid-traffic, but the
        bench runs on RTL and at gate level without cell delays, so a clock
        pulse cut short by a reset cannot occur in them.
+
+Release 1.5 metal fix
+---------------------
+
+The plan of the ``EMPTY`` and ``ID`` change was reviewed before design work
+by a reader who had no part in it, given the requirements, the released
+interface, specification and RTL. Two faults were shown, and the plan was
+changed for both (E1, E2). The change as built was then reviewed again by
+another such reader, given the requirements, the interface and the
+specification's sections "Crossings", "EMPTY path", "Modes and test", "Spare
+cells" and "Release 1.5 metal fix", with the RTL patch, the ECO's plan and
+its slack report. That reader ran nothing. Its findings are E3 to E15.
+Sign-off runs named below are those of the ``vtx-status`` configuration in
+the closing build of release 1.5 (run record 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An event flop at the output unit sits on a gated leaf, since every
+       output gate takes ``run``. A zero-count result loads, the receiver
+       stalls in the next cycle, so the flop holds 1 while the pending flag
+       is launched and cleared. The pending flag sets again, and ``EMPTY``
+       returns one handshake later, after software cleared it, with no new
+       empty result. On ``result_clk`` the flop would hold until the next
+       result and ``EMPTY`` could never be cleared.
+     - high
+     - The event is a toggle on ``result_clk`` that inverts once for each
+       zero-count result, copied every cycle by a flop on the always-open
+       gate of the pending flags. Their difference sets the pending flag. The
+       stall-carrying result-load net gets no new load.
+     - ``status``: zero-count results with stalls of 1 to 150 cycles and with
+       a receiver that raises ready one cycle after valid, each followed by a
+       clear and a check that ``EMPTY`` stays clear. On a copy of the RTL
+       with the event flop of the first plan, ``status`` fails ("EMPTY set 2
+       times for 1 zero-count results") while ``stalls`` passes. Mutants on
+       the patched RTL (30 of 30), and sign-off's gate-level simulation of
+       the fixed netlist.
+   * - E2
+     - Sign-off's crossing check matches qualified crossings by name. The new
+       held flag is a spare instance, so its path from ``clk`` to ``hclk``
+       would match no entry and the check would fail.
+     - medium
+     - The held flag's output net is named ``u_regs.status_held_empty``, and
+       the fix's sign-off configuration lists it as a qualified crossing.
+     - sign-off ``crossings`` of ``vtx-status``, 7 of 7
+   * - E3
+     - ``rst_n`` asserts within two core cycles of a zero-count result, or
+       within one handshake when a message is in flight. The pending flag is
+       cleared before it is sent, so ``EMPTY`` is never set for a result that
+       was offered. The interface did not say so.
+     - medium
+     - The interface's reset table states that a flag event still pending in
+       the core at ``rst_n`` is lost, and gives the window. The same holds
+       for ``OVERFLOW`` and ``SATURATED`` since release 1.0. No RTL change.
+     - ``status``: ``rst_n`` alone at 1, 3, 5 and 7 cycles after a load, each
+       with a recovery check
+   * - E4
+     - In scan capture the five new flops are off the chains and unknown to a
+       pattern generator. ``empty_pending`` selects the new term of
+       ``status_launch``, so the launch, the core-side gate's enable, the D
+       inputs of ``status_request`` and ``core_reset_pending`` and the held
+       enables, all logic of release 1.4, become unknown in capture.
+       ``EMPTY`` is unknown at bit 2 of ``STATUS`` reads, and the clear path
+       of ``EMPTY`` cannot be tested at all.
+     - medium
+     - Open. The project has no pattern generator, so the lost faults were
+       not counted. A metal-only remedy was proposed and not built: a spare
+       ``mux2_1`` that gives ``test_mode ? 0 : empty_pending`` to the launch
+       multiplexer, so that the new flag has no effect in test mode.
+     - not covered; listed as open in the README and run record 24
+   * - E5
+     - ``hresetn`` while ``EMPTY`` is pending in the core or in flight.
+       ``EMPTY`` reads 0 after the release, and the message then lands and
+       sets it again a few hundred nanoseconds later with no new result. A
+       message whose request had already fallen is lost.
+     - low
+     - The interface's reset table gives this outcome.
+     - ``status``: ``hresetn`` alone with ``EMPTY`` set and in flight at 2 to
+       14 cycles, and across a load, where the bench accepts either outcome
+   * - E6
+     - The interface gave the time from an event to a readable flag as "a
+       few cycles of each clock", which a testbench cannot check.
+     - low
+     - The interface gives 16 ``hclk`` cycles with no message in flight.
+     - ``status``: fails when ``EMPTY`` is not set within 16 ``hclk`` cycles
+       of a zero-count result
+   * - E7
+     - The crossing reason said that held status is stable while
+       ``status_request`` is high, but a take happens after the request has
+       fallen. The crossing is safe because held data changes only at a
+       launch, which waits for the acknowledge to fall after the take.
+     - low
+     - The reason in both sign-off configurations and the specification's
+       sentence give that argument.
+     - sign-off ``crossings``
+   * - E8
+     - The specification said that no gate enable changes, while the
+       function of the core-side gate's enable gains ``empty_pending``
+       through ``status_launch``.
+     - low
+     - Reworded: no gate needs a new term of its own.
+     - ``make eco-function-check`` compares that enable with the patched RTL
+   * - E9
+     - The specification said the fix took all four flops of the register
+       unit's two clusters, while it took three and one of a third cluster.
+     - low
+     - Reworded as the first plan, changed for the tie cells.
+     - ``make eco-spare-check`` with the list of taken spares
+   * - E10
+     - ``make eco-report`` gives only the setup and hold of new paths in the
+       functional mode. It has no recovery or removal figure for the four new
+       reset pins, no ``shift`` mode and no whole-design timing after five
+       leaves gained a sink.
+     - low
+     - Those are judged by sign-off, which times every check of both modes
+       at each corner, and by ``make eco-clock-check``.
+     - sign-off ``slack`` of ``vtx-status``; ``make eco-clock-check``
+   * - E11
+     - "Stall" said that a receiver that waits for valid never stalls the
+       block, and that the status inputs are two bank flags. Such a receiver
+       stalls one cycle for each result, and ``status_overflow`` comes from
+       the scan unit.
+     - low
+     - Both sentences corrected.
+     - ``stalls`` (a receiver that raises ready only after valid)
+   * - E12
+     - "Modes and test" said that every flop is a scan flop and that
+       ``scan_en`` reaches every clock gate, while the spare flops and spare
+       clock gates of release 1.4 have their scan enable tied low.
+     - low
+     - Reworded for functional flops and gates.
+     - ``make scan-shift`` (eight chains unchanged)
+   * - E13
+     - The cone table gave no fanout for the zero-count net.
+     - low
+     - The figure (4) is given.
+     - ``make eco-report``: no rewired net over a limit
+   * - E14
+     - The frozen keep list does not bound the layers of the rewired nets,
+       and the chip's use of TopMetal2 over the block depends on that.
+     - low
+     - The fix routes with the flow's layer range, Metal2 to Metal5, and the
+       locked limits hold the top routing layer at Metal5.
+     - sign-off ``routing`` of ``vtx-status``
+   * - E15
+     - Question: the toggle inverts at ``run & is_end``, while ``res_valid``
+       also needs ``sweep_done``. An end entry during the clear sweep would
+       set ``EMPTY`` with no result offered.
+     - none
+     - Not read in the merge and scan units. The bench fails on any flag
+       that no event set since the last clear, and passes.
+     - ``resets``, ``status`` (``rst_n`` in mid-traffic)

@@ -236,9 +236,16 @@ synchronize the acknowledge back, with a cycle of margin on each side.
 
 The core sends its flag events to the ``hclk`` side in a status message,
 which carries three bits, one for each of ``OVERFLOW``, ``SATURATED`` and
-``EMPTY``. Because the message crosses by a handshake, a flag is set a few
-cycles of each clock after its event in the core. Events that arrive while a
-message is in flight go in the next one.
+``EMPTY``. Because the message crosses by a handshake, a flag is set some
+cycles of each clock after its event in the core. With no message in flight
+and the nominal clocks, a flag can be read within 16 ``hclk`` cycles of the
+event. The handshake itself takes about 9: two core cycles to reach the
+pending flag and launch, two ``hclk`` cycles to synchronize the request, one
+to acknowledge, two core cycles to synchronize the acknowledge and drop the
+request, two ``hclk`` cycles to synchronize its fall and one to take the
+message. Events that
+arrive while a message is in flight go in the next one, which can double
+that time.
 
 Release 1.5 changed these registers in two places. ``ID`` carries revision
 02, where releases 1.0 to 1.4 read 0x5654_5801 (revision 01). ``EMPTY`` is
@@ -313,13 +320,21 @@ Resets
        both buffers in 128 cycles with ``trk_ready`` and ``res_valid`` low;
        registers keep their values, and the slave keeps answering.
        ``OVERFLOW``, ``SATURATED`` and ``EMPTY`` keep theirs, and the reset
-       sets none of them
+       sets none of them. A flag event that is still pending in the core,
+       not yet sent in a message, is lost. That covers an event in the two
+       core cycles before the reset, or in about one handshake before it
+       when a message is in flight. A message already launched is still
+       taken after the reset
      - a track is taken once ``trk_ready`` rises; the core asks for and loads
        the current registers before the sweep ends
    * - ``hresetn`` alone
      - returns every register to its reset value, so ``OVERFLOW``,
        ``SATURATED`` and ``EMPTY`` read 0; no transfer is accepted while it
-       is low; tracks and results go on
+       is low; tracks and results go on. A message that the core had
+       launched before the reset, or events that arrive while it is low, are
+       taken after it ends, so a flag can read 1 again a few hundred
+       nanoseconds after the release with no new event since. A message whose
+       request had already fallen is lost
      - a transfer in the first ``hclk`` cycle after release is taken; the
        reset values reach the core by one update and apply from the next scan
        that starts after it lands

@@ -337,12 +337,13 @@ stall ends. Leaving the stall out of the slot enables takes the 32 slot gates
 off the stall path, which missed its gating checks by up to 0.48 ns after the
 clock tree. An SRAM keeps its data out when it is not read, so a frozen capture
 stage takes the right data after the stall. A receiver that waits for
-``res_valid`` before it raises ``res_ready`` never stalls the block.
+``res_valid`` before it raises ``res_ready`` stalls the block for one cycle
+for each result.
 
 The input unit, the ``trk_ready`` flop, the synchronizers, the core side of
 the register crossings and the whole ``hclk`` domain are never frozen. The
-stall reaches the register file only as the banks' overflow and saturation
-flags, at the D pins of two flags on an always-enabled gate, and never a gate
+stall reaches the register file only as the scan unit's overflow flag and the
+banks' saturation flags, at the D pins of two flags on an always-enabled gate, and never a gate
 enable, since it arrives too late in the cycle for one. The
 next ``trk_ready`` is computed from the stall in the same cycle. It falls at
 the edge at which the skid buffer becomes full, so at most two tracks transfer
@@ -494,9 +495,10 @@ starts in the output unit, which already decodes the zero count for
        of 1 to bit 2 of ``STATUS``
 
 ``status_launch`` takes ``empty_pending`` as a fourth term, beside the
-overflow, saturation and core reset flags. No gate enable changes, because
-the core-side gate already opens at ``status_launch`` and the ``hclk`` gate
-at a take and at a write to ``STATUS``.
+overflow, saturation and core reset flags. The core-side gate's enable takes
+``status_launch``, so its function gains that term too, but no gate needs a
+new term of its own: the core-side gate already opens at ``status_launch`` and
+the ``hclk`` gate at a take and at a write to ``STATUS``.
 
 The event is a toggle and not a one-cycle flag because the output unit has no
 always-open gate. Every one of its gates takes ``run``, so a flag there would
@@ -513,7 +515,7 @@ are reset together by ``rst_n``, so a core reset raises no event.
 The toggle hangs on the existing result gate, so the enable of that gate,
 which carries the stall from ``res_ready``, gets no new load. The register
 file sees only the toggle's output, and the stall still reaches it through
-the two bank flags alone (see `Stall`_). The path from the toggle to its copy
+the overflow and saturation inputs alone (see `Stall`_). The path from the toggle to its copy
 runs from flop to flop in one core cycle.
 
 The held flag's output net must be named ``u_regs.status_held_empty``.
@@ -521,9 +523,11 @@ Sign-off's crossing check matches qualified crossings by net name, and the
 ECO builds the held flag from a spare flop, so a net of any other name would
 match no entry and fail the check (Design review, row E2). The ECO's
 sign-off configuration lists the net as a qualified crossing with the reason
-given for ``u_regs.status_held_overflow`` and the other held status bits,
-since its data is also stable while ``status_request`` is high and the
-``hclk`` side takes it only after the synchronized request. The ECO itself
+given for ``u_regs.status_held_overflow`` and the other held status bits.
+The held flags load only at a launch, and a launch waits until the
+synchronized acknowledge has fallen, which happens only after the ``hclk``
+side has taken the previous message at the synchronized fall of
+``status_request``. A take therefore never meets a change of held data. The ECO itself
 is described in `Release 1.5 metal fix`_.
 
 Reset of one domain alone
@@ -543,11 +547,12 @@ Modes and test
 ~~~~~~~~~~~~~~
 
 Sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every flop of releases 1.0
-to 1.4 is a scan flop. The five flops that release 1.5 adds are spare scan
+25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every functional flop of
+releases 1.0 to 1.4 is a scan flop, while the spare flops of release 1.4 keep
+their scan enable tied low. The five flops that release 1.5 adds are spare scan
 flops kept off the chains (see `Release 1.5 metal fix`_). Eight chains are stitched by location after placement, chains 0 to 6 on
 ``clk`` and chain 7 on ``hclk``, and no chain ends on a synchronizer's first
-stage. ``scan_en`` drives the test enable of every clock gate and holds the
+stage. ``scan_en`` drives the test enable of every functional clock gate and holds the
 SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
 bypasses the reset synchronizer. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are stitched.
@@ -962,7 +967,7 @@ under the fanout limit of 8, and ports are never tapped directly. On release
      - 1
    * - count of zero at the output unit (the ``res_z0`` decode)
      - ``_12027_``
-     - not tapped before
+     - 4
 
 The ``ID`` decode exists only as "no read, or a read of ``ID``", so the fix
 qualifies it with the read request. ``write_mask[0]`` has a fanout of 8, so
@@ -1011,8 +1016,9 @@ those clusters, and each flop the one nearest the register that it joins.
 Each flop joins a leaf of the gated clock that `EMPTY path`_ names, with
 room for one more sink, so it sits at the same depth as its neighbours. Its
 reset joins the net of its neighbour's reset tree nearest to it that has
-room for one more load. The plan took all four spare flops of the register
-unit's two clusters. Each cluster ties both its flops' reset pins to one
+room for one more load. The first plan took all four spare flops of the
+register unit's two clusters, and was changed. Each cluster ties both its
+flops' reset pins to one
 high tie cell, and a tie cell left with nothing connected counts as a
 removed cell in sign-off's frozen check. Three of the four register-side
 flops need a reset, so one of them must come from a third cluster. The copy

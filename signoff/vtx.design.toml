@@ -38,7 +38,7 @@ reason = "held configuration, stable while config_request is high; the core load
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_held_overflow", "u_regs.status_held_saturated", "u_regs.status_held_core_reset"]
-reason = "held status, stable while status_request is high; the AHB side takes it only after the synchronized request"
+reason = "held status, loaded only at a launch, which waits until the synchronized acknowledge has fallen after the AHB side took the previous message at the synchronized fall of status_request"
 
 [[crossing]]
 scheme = "reset"

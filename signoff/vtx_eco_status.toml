@@ -37,7 +37,7 @@ reason = "the five spare flops that hold EMPTY's toggle, copy, pending, held and
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_held_empty"]
-reason = "held status, stable while status_request is high; the AHB side takes it only after the synchronized request"
+reason = "held status, loaded only at a launch, which waits until the synchronized acknowledge has fallen after the AHB side took the previous message at the synchronized fall of status_request"
 
 # GOALS OF THE FIX
 # No cell added, removed, resized or moved, and at most 1% of release 1.4's
