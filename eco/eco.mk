@@ -199,3 +199,11 @@ eco-report-bad: eco-status
 eco-function-check-bad: eco-synth
 	! $(PYTHON) eco/status_plan.py check --netlist $(FLOW_FINAL)/6_final.v --reference $(ECO_SYNTH) \
 	  --liberty $(ECO_LIBERTY) --registers eco/status_registers.txt
+
+# PICTURES
+# Layout of the fixed database, and the taken spares with the nets routed again
+.PHONY: eco-picture
+eco-picture: eco-status
+	QT_QPA_PLATFORM=offscreen VTX_PICTURE_DB=$(ECO_RESULTS)/6_final.odb VTX_PICTURE_OUT=$(ECO_BUILD)/release15 \
+	  VTX_PICTURE_TAKEN=$(ECO_BUILD)/spares_taken.txt VTX_PICTURE_NETS=$(ECO_RESULTS)/status_nets.txt \
+	  openroad -no_init -exit -threads 2 scripts/picture.tcl

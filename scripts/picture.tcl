@@ -66,4 +66,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$spares > 0} {
   save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_spares.png
 }
+
+# TAKEN SPARES
+# The spares that a metal fix took, over the other spares, with the nets that
+# it routed again, where VTX_PICTURE_TAKEN and VTX_PICTURE_NETS name its lists
+if {[info exists ::env(VTX_PICTURE_TAKEN)] && $::env(VTX_PICTURE_TAKEN) ne ""} {
+  set fh [open $::env(VTX_PICTURE_TAKEN)]
+  foreach line [split [read $fh] "\n"] {
+    if {[llength $line] == 2} { gui::highlight_inst [lindex $line 0] 0 }
+  }
+  close $fh
+  set fh [open $::env(VTX_PICTURE_NETS)]
+  foreach name [split [read $fh] "\n"] {
+    if {$name ne "" && [[ord::get_db_block] findNet $name] ne "NULL"} { gui::highlight_net $name 1 }
+  }
+  close $fh
+  save_image -resolution $resolution $::env(VTX_PICTURE_OUT)_taken.png
+}
 }
