@@ -28,13 +28,16 @@ flow-final: $(FLOW_BUILD)/final.odb
 # Each stage's share of the ORFS variables is written on every run but keeps its
 # date unless a value changed, so an edit to config.mk restarts only the stages
 # that read it. RESULTS_V and YOSYS_DEPENDENCIES follow the files already built,
-# so they are left out.
+# so they are left out. Every stage's settings come from one vars.sh, so they
+# are written one at a time under a lock: two written at once under make -j2
+# mixed their variables and restarted the flow from synthesis.
 $(FLOW_BUILD)/%.settings: flow-always
 	@mkdir -p $(@D)
-	@$(FLOW_ORFS) vars > /dev/null
-	@$(FLOW_HOME)/scripts/non_stage_variables.py $* \
-	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@exec 9> $(FLOW_BUILD)/settings.lock; flock 9; \
+	$(FLOW_ORFS) vars > /dev/null; \
+	$(FLOW_HOME)/scripts/non_stage_variables.py $* \
+	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan.settings: flow/outline.mk
 
