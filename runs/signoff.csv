@@ -35,3 +35,21 @@ vtx-eco_taps,setup_slack_ns,0.131513
 vtx-eco_taps,synth_cells,30017
 vtx-eco_taps,timed_endpoints,26905
 vtx-eco_taps,wire_length_um,2.71572e+06
+vtx-status,bench_cycles,30663
+vtx-status,bench_event_cycles,252
+vtx-status,bench_latency_cycles,111
+vtx-status,bench_traffic_end_ns,215921
+vtx-status,bench_traffic_start_ns,1083
+vtx-status,cell_area_um2,710945
+vtx-status,core_area_um2,2.37397e+06
+vtx-status,die_area_um2,2.44377e+06
+vtx-status,excepted_endpoints,1320
+vtx-status,exceptions,16
+vtx-status,hold_slack_ns,0.049696
+vtx-status,max_delays_ns,7.128
+vtx-status,period_ns,7.128
+vtx-status,power_mw,30.7489
+vtx-status,setup_slack_ns,0.326306
+vtx-status,synth_cells,29884
+vtx-status,timed_endpoints,26959
+vtx-status,wire_length_um,2.61835e+06
