@@ -20,6 +20,44 @@ An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit and in its run record. Each such change is
 listed under its release below.
 
+Release 1.5
+-----------
+
+Release 1.5 is a metal revision of release 1.4. It adds ``STATUS`` bit 2,
+``EMPTY``, set once for each result with a vertex count of zero whatever the
+stall does, and reads ``ID`` as 0x5654_5802. The change is made on release
+1.4's routed database with its spare cells, so every cell, its place and
+orientation, the fill, the pins and the outline are those of release 1.4, and
+the chip can take it with every base-layer mask kept (run record 24). The
+RTL, bench, model and flow of release 1.4 stay in the tree unchanged, so
+that make still builds release 1.4.
+
+What changed:
+
+- ``eco/rtl.patch``, ``eco/tb.patch``, ``eco/model.patch`` and
+  ``eco/four_state.patch`` give the change, and ``make eco-src`` applies them
+  to a copy in ``build/eco/src``. The bench's new run ``+test=status`` and
+  every ``STATUS`` check of the other runs fail on release 1.4's RTL.
+- ``eco/status_plan.py`` finds the nets that the fix taps by their function
+  in release 1.4's netlist, and ``eco/status_fix.tcl`` takes 29 spares (19
+  gates, 5 flops and 5 buffers of the toggle path), moves pins and routes 73
+  nets, with the ECO stage's checks for open segments and partly annotated
+  nets. No cell is added, removed, resized or moved.
+- ``signoff/vtx_eco_status.toml`` judges the fix under the same limits and
+  goals, against release 1.4's final database with the base layers, pins,
+  pin order, outline, ports and clock tree kept. ``make spare-check`` takes
+  the list of taken spares.
+- ``make signoff`` builds release 1.4, signs it off, makes the fix and signs
+  that off, with every own script on both.
+- The design review adds rows E1 to E15. Row E4, the scan coverage lost
+  around the five new flops, is open.
+
+Figures of the fix against release 1.4: setup and hold unchanged at every
+corner within 1 ps (``func`` +0.326 ns at slow, hold +0.050 ns at fast), the
+worst new path +4.017 ns setup and +0.205 ns hold, clock figures unchanged
+(insertion 2.251 ns, skew 0.491 ns, 12 equal levels), power 30.749 mW, 79
+nets routed again (0.22% of 36,644).
+
 Release 1.4
 -----------
 
