@@ -36,7 +36,9 @@ of that build):
 - slack of the new paths from the fix's own report on that database
 - scan chain lengths counted from the build's netlist
 
-The closing build of release 1.5 must give equal figures. Where a figure is
+The closing build of release 1.5 (run record *Run 24: release 1.5, a
+metal-only fix on the spare cells*) gave a fixed database byte for byte equal
+to that build's, and equal sign-off figures. Where a figure is
 said below to be unchanged from release 1.4, it was read on release 1.5 and
 compared with the figure of run record *Run 23: release 1.4, spare cells and
 the bench*, or with release 1.4's committed views.

@@ -23,7 +23,7 @@ listed under its release below.
 Release 1.5
 -----------
 
-Release 1.5 is a metal revision of release 1.4. It adds ``STATUS`` bit 2,
+Release 1.5 is commit ad11dbe, a metal revision of release 1.4. It adds ``STATUS`` bit 2,
 ``EMPTY``, set once for each result with a vertex count of zero whatever the
 stall does, and reads ``ID`` as 0x5654_5802. The change is made on release
 1.4's routed database with its spare cells, so every cell, its place and
@@ -57,6 +57,14 @@ corner within 1 ps (``func`` +0.326 ns at slow, hold +0.050 ns at fast), the
 worst new path +4.017 ns setup and +0.205 ns hold, clock figures unchanged
 (insertion 2.251 ns, skew 0.491 ns, 12 equal levels), power 30.749 mW, 79
 nets routed again (0.22% of 36,644).
+
+One closing build ran in a clean checkout at 72ef231, at 8 threads. Its
+``make signoff`` built release 1.4, signed it off against its record (SIGNOFF
+PASS, 31 groups), made the fix and signed that off (SIGNOFF PASS, 31 groups,
+DRC with the kit's extra rules, goals 11 of 11), with every own script
+passing on both, and the fix's ``--record`` was committed at ad11dbe.
+``signoff run signoff/vtx_eco_status.toml --release`` at ad11dbe on the same
+build gave SIGNOFF PASS (32 groups, lock, rebuilt views, record 20 of 20 and goals 11 of 11 among them).
 
 Release 1.4
 -----------

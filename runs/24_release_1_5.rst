@@ -10,13 +10,15 @@ design, Release 1.5 metal fix). The RTL, bench, model and flow of release 1.4
 are unchanged, and ``eco/`` holds the patches that ``make eco-src`` applies
 to a copy.
 
-Two builds carry the figures below. The development build ran the ECO at
-commits cc99fa2 to f2809a5 on the release 1.4 build of run record 23 (same
-database, content compared byte for byte with a new build of 1.4), with a
-whole sign-off of the fix (``signoff run signoff/vtx_eco_status.toml``,
-``build/signoff/eco-pre``) that failed only ``record``, since the
-configuration had no recorded rows yet. The closing build is the clean
-checkout whose ``make signoff`` gave the verdicts at the end of this record.
+Two builds carry the figures below. The development build ran the fix at
+commits cc99fa2 to f2809a5 on the database of run record 23's closing build,
+with a whole sign-off of the fix (``signoff run
+signoff/vtx_eco_status.toml``) that failed only ``record``, since the
+configuration had no recorded rows yet. The closing build is a clean checkout
+at 72ef231, whose ``make signoff`` gave the verdicts at the end of this
+record. Its release 1.4 final database and its fixed database are byte for
+byte those of the development build, and its sign-off figures of the fix
+equal the development build's in all 104 but the simulator's run time.
 
 Patch and bench
 ---------------
@@ -213,3 +215,37 @@ What failed or went unchecked
 - ``make eco-report`` judges only the functional mode at the flow's two
   corners. Recovery and removal of the new reset pins, ``shift`` and the
   typical corner are judged by sign-off alone.
+
+Verdicts
+--------
+
+The closing checkout built release 1.4's flow from an empty build folder
+(``make flow-final``, 61 minutes at 8 threads beside the lock), and ``make
+signoff`` at 72ef231 then ran both releases side by side in 88 minutes. Every own script passed on both
+(``runs/excerpts/release15/make_signoff.txt``):
+
+.. code-block:: text
+
+   release 1.4: four-state, random start 512 of 512, scan shift 8 chains,
+     floorplan 35/35, clock 16/16, hold share 6/6, utilization 10/10,
+     outline, spare check 13/13, port check, view timing
+   SIGNOFF PASS vtx: 31 passed; not applicable: frozen, levels, faults
+   release 1.5: four-state, random start 576 of 576, scan shift 8 chains,
+     floorplan 35/35, clock 16/16, hold share 6/6, utilization 10/10,
+     outline, spare check 15/15 with 29 taken, function check 18/18,
+     new-path report, port check, view timing
+   PASS  drc          3 of 3 items passed, 3749 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS vtx-status: 31 passed; not applicable: levels, faults, record
+
+The first attempt at this ``make signoff`` restarted the flow from
+synthesis: the two releases, run side by side, wrote the flow's stage
+settings at once from one ``vars.sh`` and mixed them. ``flow/flow.mk`` now
+writes them one at a time under a lock (72ef231), and the flow then ran
+once. Release 1.4 is judged against its record of run record 23, and the
+fix's ``--record`` was committed at ad11dbe, the release commit.
+``signoff run signoff/vtx_eco_status.toml --release`` at ad11dbe on the same
+build gave SIGNOFF PASS (32 groups, lock, rebuilt views, record 20 of 20 and goals 11 of 11 among them). As for earlier releases, it left the kit's
+extra DRC rules out, being a release of over 10,000 cells, and ``make
+signoff`` ran them (``runs/excerpts/release15/release_signoff.txt``).
+

@@ -53,3 +53,5 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build of release 1.4 with spare cells, clean checkout, first ECO stage | f239ba3 | GDS, sign-off stopped before DRC (parasitics failed on one spare tie net) | +0.326 (ECO stage) | 0.00 | +0.050 fast (ECO stage) | 0 in the first pass | 0 (router), 1 net in pieces (sign-off extraction) | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization) | 23_release_1_4.rst |
 | the same build, ECO stage again, released | f239ba3 to detailed route, ECO stage at 8ccd7b5, sign-off at da2becd, record at 41f57b9 | GDS and whole sign-off | +0.3263 (sign-off), +0.326 (ECO stage) | 0.00 | +0.0497 fast (sign-off) | 0 | 0 | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization) | 23_release_1_4.rst |
 | metal-only trial of the spares on the released database, 4 threads | 8ccd7b5 with runs/trials/spare_trial.sh of da2becd | incremental route, frozen check | not read | not read | not read | not read | 0 | 0 cells added or moved, 7 nets rerouted | 23_release_1_4.rst |
+| release 1.5 fix, development, on the release 1.4 closing build's database | cc99fa2 to f2809a5 (ECO script), sign-off at 649475f | incremental route of 73 nets, whole sign-off (record not yet written) | +0.3263 (sign-off); new paths +4.017 | 0.00 | +0.0497 fast (sign-off); new paths +0.205 | 0 | 0 (router, open segments, annotation) | 0 cells added, removed, resized or moved, 79 nets rerouted | 24_release_1_5.rst |
+| closing build of releases 1.4 and 1.5, clean checkout, released | 72ef231, record at ad11dbe | GDS of both, whole sign-off of both | +0.3263 (sign-off, both) | 0.00 | +0.0497 fast (sign-off, both) | 0 | 0 | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization); fix: 79 nets rerouted | 24_release_1_5.rst |
