@@ -171,8 +171,8 @@ Open (none of these fails a check of the specification):
   database preamble of `scripts/check_hold_share.tcl` (13 lines), and the
   spare trial repeats the route settings of `flow/eco.tcl` (7 lines).
 - Release 1.5's scripts repeat the route settings of `flow/eco.tcl` in
-  `eco/status_fix.tcl` (7 lines) and the nearest-spare search twice inside
-  that script (8 lines), and the floorplan check's bad-input builder repeats
+  `eco/status_fix.tcl` (7 lines), and that script writes its nearest-candidate
+  search twice, for spares and for clock leaves (8 lines), and the floorplan check's bad-input builder repeats
   a chain walk of its own and of `scripts/check_floorplan.tcl` (10 lines).
   `flow/eco.tcl` is release 1.4's flow and was left as it is.
 
