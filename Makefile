@@ -2,13 +2,15 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vtx.toml
+# The 160.32 MHz speed grade: the same sources and build, judged at 6.237 ns
+CONFIG_160 := signoff/vtx_160.toml
+DESIGN_160 := design_160.json
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
 include flow/handoff.mk
-include eco/eco.mk
 
-.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-freeze outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
+.PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
 
 all: test
 
@@ -16,27 +18,43 @@ all: test
 generated:
 	$(PYTHON) model/gen_taps.py
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) scripts/design_grade.py --design design.json --out $(DESIGN_160)
 
 check-generated: generated
-	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases
+	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases $(DESIGN_160)
 
 # MODEL
 test-model:
 	$(PYTHON) -m unittest discover -s model -v
 
 # FUNCTION
+# Each target runs at 140.28 MHz; its -160 twin runs the same bench at the
+# 160.32 MHz grade's period
+.PHONY: function-160 mutants-160 coverage-160 four-state-160 random-start-160 random-start-ci-160
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+function-160:
+	$(SIGNOFF) run $(CONFIG_160) --only lock,design,bench --out build/signoff/function-160
 
 # A fixed core count, so that mutant runs repeat alike beside other jobs
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out build/signoff/mutants
 
+mutants-160:
+	$(SIGNOFF) run $(CONFIG_160) --only mutants -j 8 --out build/signoff/mutants-160
+
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
+coverage-160:
+	$(SIGNOFF) run $(CONFIG_160) --only coverage --out build/signoff/coverage-160
+
 four-state:
 	bash scripts/four_state.sh
+
+four-state-160:
+	VTX_DESIGN=$(DESIGN_160) bash scripts/four_state.sh
 
 # Each own check must fail on its bad input
 four-state-bad:
@@ -68,18 +86,18 @@ utilization:
 	bash tests/checks/run_check.sh utilization $(FLOW_FINAL)/6_final.odb
 
 # FROZEN OUTLINE
-# outline-freeze writes flow/outline.mk from this build's netlist, at RTL
-# freeze only; outline-check fails when the netlist gives another outline, and
-# outline-check-bad shows it failing on a changed core
-outline-freeze: $(FLOW_BUILD)/outline.mk
-	cp $< flow/outline.mk
-
+# The build takes flow/outline.mk as it stands. outline-check holds the die
+# and core of this build's floorplan to it and reports the synthesized area
+# and the starting utilization against it; outline-check-bad shows it failing
+# on a changed core.
 outline-check: $(FLOW_BUILD)/outline.mk
 	bash scripts/outline_check.sh flow/outline.mk $<
 
-outline-check-bad:
-	sed 's/^export CORE_AREA = .*/export CORE_AREA = 10.08 10.08 1769.28 1367.10/' flow/outline.mk > $(FLOW_BUILD)/outline-bad.mk
-	! bash scripts/outline_check.sh flow/outline.mk $(FLOW_BUILD)/outline-bad.mk
+outline-check-bad: $(FLOW_BUILD)/outline.mk
+	sed 's/^export CORE_AREA = .*/export CORE_AREA = 10.08 11.34 1769.28 1364.58/' $< > $(FLOW_BUILD)/outline-bad.mk
+	! bash scripts/outline_check.sh flow/outline.mk $(FLOW_BUILD)/outline-bad.mk > $(FLOW_BUILD)/outline-bad.log
+	cat $(FLOW_BUILD)/outline-bad.log
+	grep -q "^FAIL CORE_AREA: " $(FLOW_BUILD)/outline-bad.log
 
 # SPARE CELLS
 # Every spare of the placed design, with its ties and reach, in the final one
@@ -126,38 +144,52 @@ random-start:
 random-start-ci:
 	bash scripts/random_start.sh 1 2 3 4 5 6 7 8
 
+random-start-160:
+	bash scripts/random_start.sh --design=$(DESIGN_160) $$(seq 1 64)
+
+random-start-ci-160:
+	bash scripts/random_start.sh --design=$(DESIGN_160) 1 2 3 4 5 6 7 8
+
 # Seed 5 fails in every run when both resets are low from time 0
 random-start-bad:
 	bash scripts/random_start.sh --bad 5; test $$? = 1
 
 # CONTINUOUS INTEGRATION
-test: check-generated test-model function four-state random-start-ci
+test: check-generated test-model function function-160 four-state four-state-160 random-start-ci random-start-ci-160
 
 ci: test
 
 # WHOLE SIGN-OFF
-# Release 1.4 to GDS, then its sign-off and the release 1.5 fix on its database
-# with that one's sign-off, side by side. Each runs every own script, the
-# hand-off views and the sign-off command, and fails at its end if any of them
-# failed. Release 1.4 is judged against its committed record, release 1.5
-# records its own.
-OWN_CHECKS = four-state random-start scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
+# The build to GDS, every own script at both grades, the hand-off views, then
+# sign-off at both grades side by side on the same build. Each grade's target
+# fails at its end if any of its parts failed.
+OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
+OWN_CHECKS_GRADE = four-state random-start
 SIGNOFF_JOBS = 7
 
 signoff: $(FLOW_BUILD)/final.odb
-	$(MAKE) --no-print-directory -j2 signoff-release-1.4 signoff-release-1.5
-
-.PHONY: signoff-release-1.4 signoff-release-1.5
-signoff-release-1.4: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory -j2 signoff-140 signoff-160 || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+.PHONY: signoff-140 signoff-160
+signoff-140: $(FLOW_BUILD)/final.odb
+	failed=""; \
+	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "release 1.4 failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "140.28 MHz failed:$$failed"; exit 1; fi
+
+signoff-160: $(FLOW_BUILD)/final.odb
+	failed=""; \
+	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check-160 || failed="$$failed $$check-160"; done; \
+	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "160.32 MHz failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*
 
 
 ci-steps:
-	@echo check-generated test-model function mutants coverage four-state four-state-bad random-start-ci random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check eco-test-model eco-function eco-four-state eco-random-start-ci eco-bench-old-rtl
+	@echo check-generated test-model function function-160 mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check

@@ -61,7 +61,8 @@
    "+test=edges",
    "+test=latency",
    "+test=fast",
-   "+test=random +seed=3"
+   "+test=random +seed=3",
+   "+test=status"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,5 +1,11 @@
+# SPEED GRADE
+# The core period and the core-clock port budgets are the speed grade's
+# (block specification, Speed grades). Each sign-off configuration gives them
+# as its modes' variables, the flow as environment variables from
+# flow/grade.mk; a missing one stops the read.
+
 # CLOCKS
-set clk_period 7.128
+set clk_period $::env(VTX_CLK_PERIOD)
 set hclk_period 12.5
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -27,6 +33,11 @@ if {![info exists ::env(VTX_SCAN_FREE)] || !$::env(VTX_SCAN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
   # Reset synchronizer is not bypassed in functional mode
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static in both modes (0 in func, 1 in shift and capture), so
+  # the flow times no setup path from it, where with the input free it reached
+  # the reset bypass's recovery checks that sign-off never times; hold stays
+  set_false_path -setup -from [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -50,16 +61,16 @@ set ahb [at_mean_arrival hclk]
 
 # TRACK INPUT
 set track_inputs [get_ports {trk_z0[*] trk_weight[*] trk_class[*] trk_last trk_valid}]
-set_input_delay {*}$core -max 2.85 $track_inputs
+set_input_delay {*}$core -max $::env(VTX_TRACK_NS) $track_inputs
 set_input_delay {*}$core -min 0.0 $track_inputs
-set_output_delay {*}$core -max 2.85 [get_ports trk_ready]
+set_output_delay {*}$core -max $::env(VTX_TRACK_NS) [get_ports trk_ready]
 set_output_delay {*}$core -min 0.0 [get_ports trk_ready]
 
 # RESULT OUTPUT
 set result_outputs [get_ports {res_count[*] res_z0[*] res_weight[*] res_valid}]
-set_output_delay {*}$core -max 3.55 $result_outputs
+set_output_delay {*}$core -max $::env(VTX_RESULT_NS) $result_outputs
 set_output_delay {*}$core -min 0.0 $result_outputs
-set_input_delay {*}$core -max 3.2 [get_ports res_ready]
+set_input_delay {*}$core -max $::env(VTX_RES_READY_NS) [get_ports res_ready]
 set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 
 # AHB-LITE

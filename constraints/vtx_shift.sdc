@@ -1,5 +1,12 @@
+# SPEED GRADE
+# The core period, which bounds the crossings in shift too, is the speed
+# grade's (block specification, Speed grades). Each sign-off configuration
+# gives it as its modes' variable, the flow as an environment variable from
+# flow/grade.mk; a missing one stops the read.
+
 # CLOCKS
 set shift_period 40.0
+set clk_period $::env(VTX_CLK_PERIOD)
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name hclk -period $shift_period [get_ports hclk]
 
@@ -75,17 +82,17 @@ set_output_delay {*}$ahb -min 0.0 [get_ports {scan_out[7]}]
 # CROSSINGS
 # The functional handshake between clk and hclk keeps its one-period bound in
 # shift too, since the chains never cross between the clocks
-set_max_delay 7.128 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Held data is loaded only after the synchronized request, so no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Status and acknowledge levels toward hclk, bounded by one core period
-set_max_delay 7.128 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold relation between the clocks on the way back either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # RESETS
 # With the synchronizer bypassed, rst_n reaches the core flops directly; it is
 # asserted asynchronously and bounded by one core period
-set_max_delay 7.128 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]

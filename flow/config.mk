@@ -8,6 +8,8 @@ export VTX_BUILD ?= $(VTX_ROOT)/build/flow
 export WORK_HOME ?= $(VTX_BUILD)
 
 export NUM_CORES = 8
+
+include $(VTX_FLOW)/grade.mk
 export OR_SEED = 4107
 
 # SRAM VIEWS
@@ -28,7 +30,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(VTX_ROOT)/constraints/vtx_func.sdc
 export VTX_SCAN_FREE = 1
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ABC_CLOCK_PERIOD_IN_PS = 7128
+# ABC maps for the build's core period (flow/grade.mk)
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(VTX_CLK_PERIOD) * 1000 + 0.5 }')
 export ABC_AREA = 1
 export SYNTH_CANONICALIZE_TCL = $(VTX_FLOW)/synth_keep.tcl
 

@@ -1,3 +1,4 @@
+include flow/grade.mk
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG := $(abspath flow/config.mk)
@@ -46,9 +47,11 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.settings $(FLOW_RTL) constraints/vt
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_synth.odb $@
 
-# The outline of this build's netlist, for the check against the frozen one
-$(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb flow/outline.tcl flow/plan.tcl
-	VTX_SYNTH_DB=$(abspath $<) VTX_OUTLINE=$(abspath $@) $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
+# The outline of this build's floorplan and its synthesized area, for the
+# check against the frozen outline
+$(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.odb flow/outline.tcl flow/plan.tcl
+	VTX_SYNTH_DB=$(abspath $<) VTX_FLOORPLAN_DB=$(abspath $(FLOW_BUILD)/floorplan.odb) VTX_OUTLINE=$(abspath $@) \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.settings \

@@ -13,10 +13,13 @@ set ::spare_mix {
   sg13g2_sdfrbpq_1  2
   sg13g2_slgcp_1    1
 }
-set ::spare_reach_um 200.0
+# The reach is derived for the 160.32 MHz grade: a tenth of 6.237 ns is
+# 0.624 ns, and a nand2_1 fix on a 200 um detour costs about 0.67 ns at the
+# slow corner, so the reach falls from release 1.4's 200 um to 180 um
+set ::spare_reach_um 180.0
 
 # Clusters are planned 30 um inside the reach, for legalization and their own extent
-set ::spare_plan_reach_um 170.0
+set ::spare_plan_reach_um 150.0
 
 # Pins tied high, by master; every other input is tied low
 set ::spare_high_pins {sg13g2_sdfrbpq_1 RESET_B}

@@ -47,6 +47,11 @@ class Result:
     overflow: bool
     saturated: bool
 
+    # STATUS EMPTY, raised when the result loads
+    @property
+    def empty(self):
+        return self.count == 0
+
 
 # KERNEL
 

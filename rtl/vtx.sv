@@ -165,6 +165,7 @@ module vtx #(
   logic [17:0] config_vertex_threshold;
   logic        status_overflow;
   logic        status_saturated;
+  logic        status_empty_toggle;
 
   assign status_saturated = |bank_saturated;
 
@@ -189,7 +190,8 @@ module vtx #(
     .config_split_width      (config_split_width),
     .config_vertex_threshold (config_vertex_threshold),
     .status_overflow         (status_overflow),
-    .status_saturated        (status_saturated)
+    .status_saturated        (status_saturated),
+    .status_empty_toggle     (status_empty_toggle)
   );
 
   // SCAN, PEAK LIST, MERGE AND OUTPUT
@@ -270,7 +272,8 @@ module vtx #(
     .res_z0      (res_z0),
     .res_weight  (res_weight),
     .res_valid   (res_valid),
-    .res_ready   (res_ready)
+    .res_ready   (res_ready),
+    .empty_toggle (status_empty_toggle)
   );
 
   // SCAN CHAINS

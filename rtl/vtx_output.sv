@@ -17,7 +17,10 @@ module vtx_output (
   output logic [11:0] res_z0,
   output logic [17:0] res_weight,
   output logic        res_valid,
-  input  logic        res_ready
+  input  logic        res_ready,
+
+  // STATUS
+  output logic        empty_toggle  // inverts once for each result that loads with a zero count
 );
 
   localparam logic [1:0] ENTRY_PEAK   = 2'd0;
@@ -137,5 +140,14 @@ module vtx_output (
       res_z0 <= {~lead_position[9], lead_position[8:0], 2'b10};
     end
   end
+
+  // EMPTY EVENT
+  // A toggle on the result registers' gate: it changes once for each result that loads with a zero count and
+  // holds through any stall, so the register unit sees one event per result, never a repeat.
+  always_ff @(posedge result_clk or negedge rst_n)
+    if (!rst_n)
+      empty_toggle <= 1'b0;
+    else if (count == '0)
+      empty_toggle <= ~empty_toggle;
 
 endmodule

@@ -66,11 +66,10 @@ item sram_area_um2 [format %.1f $sram_area] none 1
 item core_area_um2 [format %.1f $core_area] none 1
 item utilization_pct [format %.2f $utilization] none 1
 item instances [expr {$cells + $srams}] none 1
-# Release 1.2 goal, the area recovery's count of standard cells. Spare cells
-# and their tie cells are left out of it, because they were added for metal
-# fixes after the goal was set, and are counted beside it.
+# Release 2.0 goal for both speed grades: standard cells other than spares and
+# their tie cells at most 38,500. Spares and their ties are counted beside it.
 set working [expr {$cells - $spares}]
-item standard_cells $working 36000 [expr {$working <= 36000}]
+item standard_cells $working 38500 [expr {$working <= 38500}]
 detail "$spares spare and spare tie cells besides, $cells standard cells in all"
 item spare_cells $spares none 1
 item srams $srams none 1

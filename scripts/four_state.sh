@@ -42,15 +42,23 @@ done
 bench=${VTX_FOUR_STATE_BENCH:-tests/four_state/vtx_four_state_tb.sv}
 [ -f "$bench" ] || fail "$bench not found"
 
-# RTL IN THE ORDER OF design.json, or of VTX_DESIGN for a patched copy
-mapfile -t rtl < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("VTX_DESIGN", "design.json")))["files"]))') \
-  || fail "design.json has no readable file list"
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL files"
+# RTL IN THE ORDER OF design.json, or of VTX_DESIGN for a speed grade's
+# description, and the core clock period of its first clock
+design_file=${VTX_DESIGN:-design.json}
+[ -f "$design_file" ] || fail "$design_file not found"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+  || fail "$design_file has no readable file list"
+[ "${#rtl[@]}" -gt 0 ] || fail "$design_file lists no RTL files"
+period=$(python3 -c 'import json, sys; clock = json.load(open(sys.argv[1]))["clocks"][0]; assert clock["port"] == "clk"; print(clock["period_ns"])' "$design_file") \
+  || fail "$design_file gives no period for clk as its first clock"
 for file in "${rtl[@]}"; do
   [ -f "$file" ] || fail "RTL file $file not found"
 done
 
 build=${VTX_SIM_BUILD:-build/sim}/four_state
+if [ "$design_file" != design.json ]; then
+  build=$build-$(basename "$design_file" .json)
+fi
 if [ "$bad" = 1 ]; then
   build=build/sim/four_state_bad
 fi
@@ -75,7 +83,7 @@ fi
 
 # COMPILE
 start=$SECONDS
-iverilog -g2012 -o "$build/four_state.vvp" -s vtx_four_state_tb "$bench" "${rtl[@]}" "${models[@]}" \
+iverilog -g2012 -o "$build/four_state.vvp" -s vtx_four_state_tb -Pvtx_four_state_tb.CLK_PERIOD="$period" "$bench" "${rtl[@]}" "${models[@]}" \
   > "$build/compile.log" 2>&1
 status=$?
 if [ "$status" -ne 0 ]; then
@@ -108,4 +116,4 @@ fi
 grep -q "^FOUR-STATE END" "$build/sim.log" || fail "the simulation did not reach its end marker (log in $build/sim.log)"
 [ "$errors" = 0 ] || fail "no error count of 0 in the summary line (log in $build/sim.log)"
 
-echo "FOUR-STATE PASS: no control output unknown after reset, ${seconds} s"
+echo "FOUR-STATE PASS: no control output unknown after reset, clk at $period ns, ${seconds} s"

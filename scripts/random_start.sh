@@ -73,10 +73,10 @@ for file in "${rtl[@]}" "${bench[@]}"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
-# A patched copy keeps its runs beside it
+# Another design description (a speed grade's) keeps its runs apart
 build=build/random_start
 if [ "$design_file" != design.json ]; then
-  build=$(dirname "$design_file")/random_start
+  build=build/random_start-$(basename "$design_file" .json)
 fi
 if [ "$bad" = 1 ]; then
   build=$build/bad

@@ -1,11 +1,6 @@
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/vtx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vtx_shift.sdc"]
+# Each configuration names the modes with its speed grade's variables
+# (signoff/vtx.toml, signoff/vtx_160.toml)
 
 # MEMORIES
 [[macro]]
@@ -37,7 +32,7 @@ reason = "held configuration, stable while config_request is high; the core load
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_held_overflow", "u_regs.status_held_saturated", "u_regs.status_held_core_reset"]
+from = ["u_regs.status_held_overflow", "u_regs.status_held_saturated", "u_regs.status_held_core_reset", "u_regs.status_held_empty"]
 reason = "held status, loaded only at a launch, which waits until the synchronized acknowledge has fallen after the AHB side took the previous message at the synchronized fall of status_request"
 
 [[crossing]]
@@ -49,7 +44,7 @@ reason = "asserted asynchronously, released through the two flops of vtx_reset_s
 [[allow]]
 what = "constant_output"
 names = ["hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
-reason = "bits 18 to 31 of every register read as zero except ID 0x56545801, whose zero bits there are constant"
+reason = "bits 18 to 31 of every register read as zero except ID 0x56545802, whose zero bits there are constant"
 
 [[allow]]
 what = "constant_output"

@@ -6,6 +6,19 @@ patience = 4
 stage = "6_final"
 variant = "eco"
 
+# MODES
+# The 140.28 MHz grade: core period and core-clock port budgets of the
+# specification, read by both SDC files
+[[mode]]
+name = "func"
+sdc = ["constraints/vtx_func.sdc"]
+vars = { VTX_CLK_PERIOD = "7.128", VTX_TRACK_NS = "2.85", VTX_RES_READY_NS = "3.2", VTX_RESULT_NS = "3.55" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtx_shift.sdc"]
+vars = { VTX_CLK_PERIOD = "7.128" }
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vtx/$variant/$stage.odb"

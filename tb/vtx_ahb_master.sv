@@ -33,6 +33,7 @@ module vtx_ahb_master (
   logic [7:0]  address    [SLOTS];
   logic [2:0]  size       [SLOTS];
   logic [31:0] data       [SLOTS];
+  logic        echo       [SLOTS];   // a write of what the transfer before it read
   logic        sequential [SLOTS];
   int          other_wait [SLOTS];
   logic [31:0] read_data  [SLOTS];
@@ -80,7 +81,7 @@ module vtx_ahb_master (
 
   task automatic add(input logic [1:0] slot_kind, input logic slot_write, input logic [7:0] slot_address,
                      input logic [2:0] slot_size, input logic [31:0] slot_data, input logic slot_sequential,
-                     input int slot_other_wait);
+                     input int slot_other_wait, input logic slot_echo);
     if (count >= SLOTS) begin
       $display("BENCH FAIL: AHB transfer list overflow");
       $finish;
@@ -91,6 +92,7 @@ module vtx_ahb_master (
     address[count]    = slot_address;
     size[count]       = slot_size;
     data[count]       = slot_data;
+    echo[count]       = slot_echo;
     sequential[count] = slot_sequential;
     other_wait[count] = slot_other_wait;
     read_data[count]  = 32'h0000_0000;
@@ -115,6 +117,9 @@ module vtx_ahb_master (
       if (data_index >= 0) begin
         case (kind[data_index])
           TO_SLAVE: begin
+            if (write[data_index] && echo[data_index] && data_index > 0) begin
+              data[data_index] = read_data[data_index - 1];
+            end
             hwdata    = write[data_index] ? data[data_index] : noise();
             ready_now = blind || hreadyout;
             if (ready_now) begin

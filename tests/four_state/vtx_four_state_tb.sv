@@ -2,7 +2,7 @@
 
 module vtx_four_state_tb;
 
-  localparam real CLK_PERIOD   = 7.128;
+  parameter real CLK_PERIOD    = 7.128;  // the speed grade's, from scripts/four_state.sh
   localparam real HCLK_PERIOD  = 12.5;
   localparam int  READY_LIMIT  = 300;    // clk cycles from rst_n release to trk_ready
   localparam int  RESULT_LIMIT = 400;    // clk cycles from a last track to its result
@@ -15,7 +15,7 @@ module vtx_four_state_tb;
   localparam logic [7:0]  ADDR_PEAK_THRESHOLD = 8'h04;
   localparam logic [7:0]  ADDR_MERGE_DISTANCE = 8'h08;
   localparam logic [7:0]  ADDR_STATUS         = 8'h14;
-  localparam logic [31:0] ID_VALUE            = 32'h5654_5801;
+  localparam logic [31:0] ID_VALUE            = 32'h5654_5802;
 
   // PORTS
   // No input has a value at time zero. Data inputs go back to unknown in every
