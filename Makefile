@@ -131,6 +131,19 @@ power-activity:
 	  VTX_SLOW_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  openroad -no_splash -no_init -threads 4 -exit scripts/power_activity.tcl
 
+# PATH FAMILIES, SRAM READ AND STALL AT THE BUILD'S GRADE
+# Analysis aids, not checks: failing setup endpoints by family and unit, the
+# SRAM read's timer lines and the stall's endpoints by class, on TIMING_DB
+# with estimated wires (VTX_ESTIMATE=global_routing after global route)
+.PHONY: path-families
+TIMING_DB ?= $(FLOW_BUILD)/cts.odb
+TIMING_OUT ?= build/analysis/$(basename $(notdir $(TIMING_DB)))
+path-families:
+	for script in families sram_read stall; do \
+	  VTX_DB=$(TIMING_DB) VTX_OUT=$(TIMING_OUT) openroad -no_init -no_splash -threads 4 -exit scripts/analysis/$$script.tcl \
+	    > $(TIMING_OUT).$$script.log 2>&1 || { tail -5 $(TIMING_OUT).$$script.log; exit 1; }; \
+	done
+
 # SRAM ACCESSES WHOSE DATA IS NOT USED, IN THE WORKLOAD
 sram-use:
 	bash scripts/sram_use.sh

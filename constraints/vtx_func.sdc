@@ -34,10 +34,11 @@ if {![info exists ::env(VTX_SCAN_FREE)] || !$::env(VTX_SCAN_FREE)} {
   # Reset synchronizer is not bypassed in functional mode
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # test_mode is static in both modes (0 in func, 1 in shift and capture), so
-  # the flow times no setup path from it, where with the input free it reached
-  # the reset bypass's recovery checks that sign-off never times; hold stays
-  set_false_path -setup -from [get_ports test_mode]
+  # scan_en and test_mode are static in both modes, which sign-off holds by
+  # case analysis, so the flow times no setup path from them. Free, test_mode
+  # reached the reset bypass's recovery checks and scan_en the hclk registers'
+  # SCE pins 26 ps after a clk edge, which repair chased. Hold stays.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS

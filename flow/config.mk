@@ -88,6 +88,11 @@ export POST_CTS_TCL = $(VTX_FLOW)/post_cts.tcl
 # repair to 0.05 ns on the nominal (runs/11); with these margins global route
 # ended at 0.00 ns WNS and 0 TNS in place of -0.22 and -1.91 ns
 export SETUP_SLACK_MARGIN = 0.3
+# Setup repair without its rebuffering move, which strung 38 buf_1 cells in
+# series into one adder output of a bank's A2 stage at 6.237 ns (4.2 ns of
+# buffers on a path that failed by 0.405 ns after the tree). Long wires are
+# buffered by repair_design, and loads are split by the split move.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
