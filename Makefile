@@ -19,9 +19,11 @@ generated:
 	$(PYTHON) model/gen_taps.py
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) scripts/design_grade.py --design design.json --out $(DESIGN_160)
+	$(PYTHON) tests/equiv/gen_ref.py
 
 check-generated: generated
-	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases $(DESIGN_160)
+	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases $(DESIGN_160) tests/equiv/ref
+	$(PYTHON) tests/equiv/gen_ref.py --check
 
 # MODEL
 test-model:
@@ -59,6 +61,29 @@ four-state-160:
 # Each own check must fail on its bad input
 four-state-bad:
 	! bash scripts/four_state.sh --bad
+
+# CYCLE EQUIVALENCE WITH RELEASE 1.5
+# Each unit of tests/equiv/units.toml, as it is in rtl/, against its release 1.5 RTL in tests/equiv/ref/
+# (written by tests/equiv/gen_ref.py from the fold commit; make equiv-ref writes it again): a miter of
+# the two proved with sby, one line EQUIV PASS unit NAME or EQUIV FAIL unit NAME each, and a failure
+# for any unit not proved (tests/equiv/README.md)
+.PHONY: equiv equiv-bad equiv-ref
+equiv:
+	$(PYTHON) tests/equiv/equiv.py
+
+equiv-ref:
+	$(PYTHON) tests/equiv/gen_ref.py
+
+# vtx_bank with its A2 valid register turned into a wire, in a copy of rtl/, must fail with a
+# counterexample
+EQUIV_BAD_RTL = build/equiv/rtl-bad
+equiv-bad:
+	rm -rf $(EQUIV_BAD_RTL) && mkdir -p $(EQUIV_BAD_RTL) && cp rtl/*.sv $(EQUIV_BAD_RTL)/
+	sed -i -e '/^      a2_valid <= /d' \
+	  -e 's|^  assign run = ~stall;$$|&\n  assign a2_valid = a1_valid;  // equiv-bad: the A2 valid register removed|' \
+	  $(EQUIV_BAD_RTL)/vtx_bank.sv
+	test "$$(diff rtl/vtx_bank.sv $(EQUIV_BAD_RTL)/vtx_bank.sv | grep -c '^[<>]')" = 3
+	$(PYTHON) tests/equiv/equiv.py --bad vtx_bank --rtl $(EQUIV_BAD_RTL)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 scan-shift:
