@@ -93,14 +93,16 @@ A unit that instantiates another macro or kit cell needs its model in `models/` 
 
 "State bits" counts each side's registers as elaborated. For vtx_bank this includes 128 bits of SRAM-model data out (2 macros × 2 ports × 32).
 
+Plain k-induction can't close these miters because held registers (a5_sum, configuration copies, slots) may differ for as long as nothing reads them, so the pairings are what closes the proof.
+
 | unit | state bits a side | default (strengthened induction) | `abc pdr` alone | k-induction length 8 alone |
 |---|---|---|---|---|
-| vtx_bank | 372 | proved, 0.7 s | 4.2 s (latch model: 23.1 s) | |
+| vtx_bank | 372 | proved, 0.7 s | 4.2 s (latch model: 23.1 s) | not closed after 4.3 s |
 | vtx_output | 90 | proved, 0.5 s | 0.8 s | |
 | vtx_input | 47 | proved, 0.5 s | 0.6 s | |
-| vtx_kernel | 356 | proved, 1.0 s | 140.5 s | |
-| vtx_peak_list | 2354 | proved, 4.5 s | time-out at 900 s | not closed (UNKNOWN) after 144 s |
-| vtx_scan | 1707 | proved, 5.3 s | time-out at 600 s | |
+| vtx_kernel | 356 | proved, 1.0 s | 140.5 s | time-out at 600 s |
+| vtx_peak_list | 2354 | proved, 4.5 s | time-out at 900 s | not closed after 144 s |
+| vtx_scan | 1707 | proved, 5.3 s | time-out at 600 s | time-out at 600 s |
 
 Faulty copies:
 - `make equiv-bad` (vtx_bank, A2 valid register made a wire): fails with a counterexample in about 11 s. Induction is not closed, then PDR finds a trace in which the read-enable pin of SRAM 0 differs in cycle 3.
