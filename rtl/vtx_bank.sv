@@ -60,6 +60,9 @@ module vtx_bank #(
   logic        a3_valid;
   logic        a3_buffer;
   logic [6:0]  a3_word;
+  logic [31:0] a3_total;      // sums before saturation
+  logic        a3_carry_low;
+  logic        a3_carry_high;
   logic [31:0] a3_sum;
   logic        a3_saturated;
 
@@ -74,10 +77,10 @@ module vtx_bank #(
   logic        hit_a3;
   logic        hit_a4;
   logic [31:0] base;
+  logic        forward_saturated_low;
+  logic        forward_saturated_high;
   logic [16:0] total_low;
   logic [16:0] total_high;
-  logic [15:0] sum_low;
-  logic [15:0] sum_high;
   logic        write_meets_read;
 
   logic [1:0]        fill_read;
@@ -179,7 +182,11 @@ module vtx_bank #(
   end
 
   // A2: FORWARDING MUX AND SATURATING ADD
-  assign base = ({32{a2_from_a3}} & a3_sum)
+  // A3's sums are forwarded before saturation, and a saturated half is put back behind the adder, so
+  // that the late carry drives no mux in the loop
+  assign forward_saturated_low = a2_from_a3 & a3_carry_low;
+  assign forward_saturated_high = a2_from_a3 & a3_carry_high;
+  assign base = ({32{a2_from_a3}} & a3_total)
               | ({32{a2_from_a4}} & a4_sum)
               | ({32{a2_from_a5}} & a5_sum)
               | ({32{a2_from_sram_0}} & read_data[0])
@@ -187,16 +194,20 @@ module vtx_bank #(
 
   assign total_low = {1'b0, base[15:0]} + {7'd0, a2_increment_low};
   assign total_high = {1'b0, base[31:16]} + {7'd0, a2_increment_high};
-  assign sum_low = total_low[15:0] | {16{total_low[16]}};
-  assign sum_high = total_high[15:0] | {16{total_high[16]}};
 
   // A3: WRITE
+  // The sums are saturated behind the A3 register, which takes the carry's fanout of 16 off the path
+  // from the capture flops through the adders.
   always_ff @(posedge a3_clk) begin
     a3_buffer <= a2_buffer;
     a3_word <= a2_word;
-    a3_sum <= {sum_high, sum_low};
-    a3_saturated <= total_low[16] | total_high[16];
+    a3_total <= {total_high[15:0] | {16{forward_saturated_high}}, total_low[15:0] | {16{forward_saturated_low}}};
+    a3_carry_low <= forward_saturated_low ? |a2_increment_low : total_low[16];
+    a3_carry_high <= forward_saturated_high ? |a2_increment_high : total_high[16];
   end
+
+  assign a3_sum = {a3_total[31:16] | {16{a3_carry_high}}, a3_total[15:0] | {16{a3_carry_low}}};
+  assign a3_saturated = a3_carry_low | a3_carry_high;
 
   assign saturated = a3_valid & a3_saturated & run;
 

@@ -254,6 +254,7 @@ module vtx_scan #(
 
   logic [3:0] current_group;
   logic [7:0] current_rows;   // touched rows of the current group not yet read
+  logic [7:0] current_lowest; // lowest row of current_rows, one-hot
   logic [15:0] pending_groups;
   logic first_row;
   logic [6:0] expected_row;
@@ -274,13 +275,22 @@ module vtx_scan #(
   logic issue_final;
   logic last_read;
 
-  logic load_buffer;
-  logic [127:0] source_rows;
+  logic [15:0] group_buffer;   // copies of scan_buffer, one for each group's row select
+  logic [127:0] scanning_rows;
+  logic [127:0] next_rows;
+  logic [127:0] scanning_lowest;
+  logic [127:0] next_lowest;
   logic [15:0] group_touched;
+  logic [15:0] pending_bit;
+  logic [15:0] touched_bit;
+  logic [3:0] pending_group;
+  logic [3:0] touched_group;
   logic [15:0] source_groups;
   logic [15:0] first_group_bit;
   logic [3:0] first_group;
   logic [7:0] group_rows;
+  logic [7:0] group_lowest;
+  logic [7:0] after_lowest;
   logic load_group;
   logic empty_event;
 
@@ -291,7 +301,7 @@ module vtx_scan #(
 
   always_comb begin
     rows_left = |current_rows;
-    lowest_row = current_rows & (~current_rows + 8'd1);
+    lowest_row = current_lowest;
     lowest_index = '0;
     for (int i = 0; i < 8; i++) begin
       if (lowest_row[i]) begin
@@ -324,22 +334,41 @@ module vtx_scan #(
     end
   end
 
-  // Next touched group, from the scanning buffer while rows are left and from the next buffer at a start
+  // Next touched group, from the scanning buffer's pending groups while rows are left and from the next
+  // buffer at a start. Both choices are worked out in full from registers, so that rows_left, late
+  // behind the current rows, only drives the last muxes.
   always_comb begin
-    load_buffer = rows_left ? scan_buffer : ~scan_buffer;
-    source_rows = touched[load_buffer];
     for (int g = 0; g < 16; g++) begin
-      group_touched[g] = |source_rows[8*g +: 8];
+      scanning_rows[8*g +: 8] = group_buffer[g] ? touched[1][8*g +: 8] : touched[0][8*g +: 8];
+      next_rows[8*g +: 8] = group_buffer[g] ? touched[0][8*g +: 8] : touched[1][8*g +: 8];
+      scanning_lowest[8*g +: 8] = scanning_rows[8*g +: 8] & (~scanning_rows[8*g +: 8] + 8'd1);
+      next_lowest[8*g +: 8] = next_rows[8*g +: 8] & (~next_rows[8*g +: 8] + 8'd1);
+      group_touched[g] = |next_rows[8*g +: 8];
     end
-    source_groups = rows_left ? pending_groups : group_touched;
-    first_group_bit = source_groups & (~source_groups + 16'd1);
-    first_group = '0;
+    pending_bit = pending_groups & (~pending_groups + 16'd1);
+    touched_bit = group_touched & (~group_touched + 16'd1);
+    pending_group = '0;
+    touched_group = '0;
     for (int g = 0; g < 16; g++) begin
-      if (first_group_bit[g]) begin
-        first_group = first_group | g[3:0];
+      if (pending_bit[g]) begin
+        pending_group = pending_group | g[3:0];
+      end
+      if (touched_bit[g]) begin
+        touched_group = touched_group | g[3:0];
       end
     end
-    group_rows = |source_groups ? source_rows[{first_group, 3'b000} +: 8] : 8'd0;
+    after_lowest = rows_after & (~rows_after + 8'd1);
+
+    source_groups = rows_left ? pending_groups : group_touched;
+    first_group_bit = rows_left ? pending_bit : touched_bit;
+    first_group = rows_left ? pending_group : touched_group;
+    if (rows_left) begin
+      group_rows = |pending_groups ? scanning_rows[{pending_group, 3'b000} +: 8] : 8'd0;
+      group_lowest = |pending_groups ? scanning_lowest[{pending_group, 3'b000} +: 8] : 8'd0;
+    end else begin
+      group_rows = |group_touched ? next_rows[{touched_group, 3'b000} +: 8] : 8'd0;
+      group_lowest = |group_touched ? next_lowest[{touched_group, 3'b000} +: 8] : 8'd0;
+    end
     load_group = start | (issue_read & ~|rows_after);
     empty_event = start & ~|group_touched;
   end
@@ -368,8 +397,10 @@ module vtx_scan #(
       buffer_state[0] <= BUFFER_FREE;
       buffer_state[1] <= BUFFER_FREE;
       scan_buffer <= 1'b1;
+      group_buffer <= '1;
       current_group <= '0;
       current_rows <= '0;
+      current_lowest <= '0;
       pending_groups <= '0;
       first_row <= 1'b0;
       expected_row <= '0;
@@ -403,13 +434,16 @@ module vtx_scan #(
       if (load_group) begin
         current_group <= first_group;
         current_rows <= group_rows;
+        current_lowest <= group_lowest;
         pending_groups <= source_groups & ~first_group_bit;
       end else if (issue_read) begin
         current_rows <= rows_after;
+        current_lowest <= after_lowest;
       end
 
       if (start) begin
         scan_buffer <= ~scan_buffer;
+        group_buffer <= ~group_buffer;
         first_row <= 1'b1;
         final_due <= empty_event;
       end else begin
