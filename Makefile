@@ -85,6 +85,16 @@ equiv-bad:
 	test "$$(diff rtl/vtx_bank.sv $(EQUIV_BAD_RTL)/vtx_bank.sv | grep -c '^[<>]')" = 3
 	$(PYTHON) tests/equiv/equiv.py --bad vtx_bank --rtl $(EQUIV_BAD_RTL)
 
+# The plan's capture gates without the stall (design review F1): not cycle-equivalent, since a read
+# in the cycle before a stall changes the capture flops while A2 still holds the earlier word
+EQUIV_CAPTURE_RTL = build/equiv/capture-gate
+.PHONY: equiv-capture-gate
+equiv-capture-gate:
+	rm -rf $(EQUIV_CAPTURE_RTL) && mkdir -p $(EQUIV_CAPTURE_RTL) && cp rtl/*.sv $(EQUIV_CAPTURE_RTL)/
+	sed -i 's/^      .enable      (run & read_done),$$/      .enable      (read_done),/' $(EQUIV_CAPTURE_RTL)/vtx_bank.sv
+	test "$$(diff rtl/vtx_bank.sv $(EQUIV_CAPTURE_RTL)/vtx_bank.sv | grep -c '^[<>]')" = 2
+	$(PYTHON) tests/equiv/equiv.py --bad vtx_bank --rtl $(EQUIV_CAPTURE_RTL)
+
 # SCAN SHIFT THROUGH EVERY CHAIN
 scan-shift:
 	bash scripts/scan_shift.sh $(FLOW_FINAL)/6_final.odb
@@ -230,4 +240,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check
