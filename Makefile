@@ -74,8 +74,9 @@ equiv:
 equiv-ref:
 	$(PYTHON) tests/equiv/gen_ref.py
 
-# vtx_bank with its A2 valid register turned into a wire, in a copy of rtl/, must fail with a
-# counterexample
+# Three copies of rtl/ with a fault, each of which must fail: vtx_bank with its A2 valid register
+# turned into a wire (a counterexample), vtx_bank with an SRAM clocked from scan_en (refused as a unit
+# of two clocks), and a change to the top, which no unit elaborates (refused for coverage)
 EQUIV_BAD_RTL = build/equiv/rtl-bad
 equiv-bad:
 	rm -rf $(EQUIV_BAD_RTL) && mkdir -p $(EQUIV_BAD_RTL) && cp rtl/*.sv $(EQUIV_BAD_RTL)/
@@ -84,6 +85,18 @@ equiv-bad:
 	  $(EQUIV_BAD_RTL)/vtx_bank.sv
 	test "$$(diff rtl/vtx_bank.sv $(EQUIV_BAD_RTL)/vtx_bank.sv | grep -c '^[<>]')" = 3
 	$(PYTHON) tests/equiv/equiv.py --bad vtx_bank --rtl $(EQUIV_BAD_RTL)
+	rm -rf $(EQUIV_BAD_RTL)-clock && mkdir -p $(EQUIV_BAD_RTL)-clock && cp rtl/*.sv $(EQUIV_BAD_RTL)-clock/
+	sed -i 's/^      .clk           (memory_clk),$$/      .clk           (scan_en),/' $(EQUIV_BAD_RTL)-clock/vtx_bank.sv
+	test "$$(diff rtl/vtx_bank.sv $(EQUIV_BAD_RTL)-clock/vtx_bank.sv | grep -c '^[<>]')" = 2
+	! $(PYTHON) tests/equiv/equiv.py --rtl $(EQUIV_BAD_RTL)-clock vtx_bank > $(EQUIV_BAD_RTL)-clock.log 2>&1
+	cat $(EQUIV_BAD_RTL)-clock.log
+	grep -q "^EQUIV FAIL unit vtx_bank: ERROR .*not a one-clock unit" $(EQUIV_BAD_RTL)-clock.log
+	rm -rf $(EQUIV_BAD_RTL)-top && mkdir -p $(EQUIV_BAD_RTL)-top && cp rtl/*.sv $(EQUIV_BAD_RTL)-top/
+	sed -i 's/^  assign stall = res_valid & ~res_ready;$$/  assign stall = res_valid;/' $(EQUIV_BAD_RTL)-top/vtx.sv
+	test "$$(diff rtl/vtx.sv $(EQUIV_BAD_RTL)-top/vtx.sv | grep -c '^[<>]')" = 2
+	! $(PYTHON) tests/equiv/equiv.py --rtl $(EQUIV_BAD_RTL)-top > $(EQUIV_BAD_RTL)-top.log 2>&1
+	cat $(EQUIV_BAD_RTL)-top.log
+	grep -q "^EQUIV FAIL coverage: vtx.sv " $(EQUIV_BAD_RTL)-top.log
 
 # The plan's capture gates without the stall (design review F1): not cycle-equivalent, since a read
 # in the cycle before a stall changes the capture flops while A2 still holds the earlier word
@@ -157,6 +170,10 @@ checks-bad: $(FLOW_BUILD)/place.odb
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
+.PHONY: early-160
+early-160: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) run $(CONFIG_160) --early $(FLOW_BUILD)/place.odb --out build/signoff/early-160
 
 # POWER BY GATE, SRAM PORT, TREE LEVEL AND FLOP PIN
 # Tables from the workload activity of the last sign-off run in build/signoff/vtx
@@ -240,4 +257,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early early-160 floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check

@@ -430,11 +430,13 @@ the closing build of release 1.5 (run record 24).
        ``EMPTY`` is unknown at bit 2 of ``STATUS`` reads, and the clear path
        of ``EMPTY`` cannot be tested at all.
      - medium
-     - Open. The project has no pattern generator, so the lost faults were
-       not counted. A metal-only remedy was proposed and not built: a spare
-       ``mux2_1`` that gives ``test_mode ? 0 : empty_pending`` to the launch
-       multiplexer, so that the new flag has no effect in test mode.
-     - not covered; listed as open in the README and run record 24
+     - Open in release 1.5, whose layout could not change; the project has no
+       pattern generator, so the lost faults were not counted. Closed in
+       release 2.0, where the change is part of the source and the five
+       flops are ordinary scan flops on the chains of their clocks.
+     - release 1.5: listed as open in run record 24. Release 2.0: the scan
+       stitch's chain report (the five flops on chains 0 to 7) and
+       ``make scan-shift`` on the closing build (run record 25)
    * - E5
      - ``hresetn`` while ``EMPTY`` is pending in the core or in flight.
        ``EMPTY`` reads 0 after the release, and the message then lands and
@@ -517,3 +519,129 @@ the closing build of release 1.5 (run record 24).
      - Not read in the merge and scan units. The bench fails on any flag
        that no event set since the last clear, and passes.
      - ``resets``, ``status`` (``rst_n`` in mid-traffic)
+
+Release 2.0 speed grade
+-----------------------
+
+The plan of the 160.32 MHz grade was reviewed before design work (F1 to F5,
+in the plan's review). We give each finding here with the run that covers it
+in release 2.0. F6 was found while building the fix of F1. The change as
+built was then read by a reviewer who had no part in it, and its findings
+follow as F7 onward. Runs named below are those of run record 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``res_ready`` had +0.327 ns at slow in release 1.5, and its room
+       falls from 3.718 to 3.227 ns at 6.237 ns, so the released layout would
+       miss (we measured -0.140 ns on release 1.5's sign-off layout, into the
+       ``a5`` gate of bank 3). The stall tree to a gate has about 2.2 ns once
+       the gate's early clock is counted.
+     - high
+     - The stall is sorted after the clock tree by endpoint class, with
+       propagated clocks (``make path-families``). The remedies were weighed
+       against those tables: capture gates without the stall fail the bank's
+       cycle equivalence (F6); the build with the rebuffering chains gone
+       passes every stall endpoint at global route and after routing, so the
+       gates stay where they are and no separate trunk was built.
+     - ``stall.tcl`` tables after the tree and at global route; sign-off
+       ``slack`` of ``vtx_160``
+   * - F2
+     - A spare reach of 200 um, a tenth of 7.128 ns, costs about 0.67 ns with
+       a ``nand2_1`` fix at its edge, more than a tenth of 6.237 ns.
+     - medium
+     - Reach 180 um (150 um at placement), derived in the specification
+       (Spare cells, Reach).
+     - ``make spare-check`` on the closing build
+   * - F3
+     - ``vtx_shift.sdc`` set ``set_max_delay 7.128`` on the crossings and on
+       ``rst_n`` as numbers, which the grade's limit of 6.237 ns fails.
+     - low
+     - Both SDC files read the core period and the port budgets as the
+       mode's variables, set by each configuration.
+     - sign-off ``sdc`` of ``vtx`` and ``vtx_160``
+   * - F4
+     - The outline was computed again from the synthesized area, so a larger
+       netlist gave another row count and failed the outline check although
+       the outline is kept.
+     - low
+     - The floorplan takes ``flow/outline.mk`` as it stands.
+       ``make outline-check`` holds the build's die and core rows to it and
+       reports the synthesized area and the starting utilization.
+     - ``make outline-check`` and ``outline-check-bad``
+   * - F5
+     - With the test inputs free the flow timed ``test_mode`` through the
+       reset bypass to recovery checks that sign-off never times.
+     - low
+     - The flow's branch with free test inputs cuts setup from ``test_mode``,
+       and from ``scan_en`` too, which reached the ``hclk`` registers' scan
+       enables 26 ps after a ``clk`` edge in the flow's view. Both are
+       static in every mode that sign-off times. Hold is kept.
+     - the flow's repair logs after the tree, before and after (run record
+       25); sign-off never reads this branch of the SDC
+   * - F6
+     - The plan said that a capture gate need not take the stall, since the
+       SRAM holds its data out while ``MEN`` is low. A read in the cycle
+       before a stall changes data out during the stall, while A2 still
+       holds the earlier word, so a capture flop loaded in the stall takes
+       the later word.
+     - high
+     - The capture gates keep the stall.
+     - ``make equiv-capture-gate``: ``read_data_0`` differs in cycle 3
+   * - F7
+     - ``make equiv`` passed a bank whose SRAM was clocked from ``scan_en``: any input was taken as a clock, the one-clock rule was checked before the macros, and the macro clock pins were compared only as "clock on and MEN high".
+     - medium
+     - The one-clock rule covers registers, gates and macro clock pins alike, and a unit with a second clock ends in ERROR.
+     - ``make equiv-bad``, second case
+   * - F8
+     - The latch gate model accepted a unit with two clocks and tied them to the same steps, so a crossing moved to the other clock passed.
+     - low
+     - The latch model refuses more than one clock as well.
+     - code read; no two-clock unit is listed
+   * - F9
+     - ``vtx.sv``, the merge units, ``vtx_regs`` and the synchronizers were in no unit, so a change there (the stall copy at the east pin, say) would pass ``make equiv`` untouched.
+     - medium
+     - ``vtx_merge`` joins the units, and ``make equiv`` first fails when any file of ``rtl/`` differs from the reference commit and no checked unit elaborates it.
+     - ``make equiv-bad``, third case (a change to ``vtx.sv``)
+   * - F10
+     - The framework notes said that capture gates without the stall could not be seen at the top. A read at one edge and a stall in the next cycle change what A2 and the scan consume after the stall.
+     - low
+     - Corrected. The stall stays in the capture gates (F6).
+     - ``+test=stalls`` from random start seed 1 fails on such a copy
+   * - F11
+     - A register with an initial value was taken as reset at power-up, which silicon does not give.
+     - low
+     - The model refuses such a register. The RTL has none.
+     - code read
+   * - F12
+     - The spare check measures a register's distance to the centre of its nearest cluster, where a fix uses one of the cluster's cells, about 20 um from the centre, and the reach of 180 um leaves 14 ps.
+     - low
+     - Kept. The closing build's worst register is 139.4 um from a centre, so every spare cell of its cluster is within about 160 um.
+     - ``make spare-check``: ``spare_reach_um`` 139.4
+   * - F13
+     - The hand-off's boundary constraints were written at the build's grade alone, with no grade in their names, so a chip closing at 140.28 MHz would get 6.237 ns and the 160.32 MHz budgets.
+     - medium
+     - ``make handoff`` also writes ``vtx_func_140`` and ``vtx_shift_140`` at each corner. The Liberty views serve both grades.
+     - ``make handoff``
+   * - F14
+     - ``make early`` ran the 140.28 MHz configuration alone, so the grade that the flow builds was judged early only in a whole sign-off.
+     - low
+     - ``make early-160`` joins CI.
+     - CI
+   * - F15
+     - ``flow/grade.mk`` set its values with ``?=``, so a value left in the shell would build another grade with no trace.
+     - low
+     - The values are set with ``:=``. The hand-off gives the other grade on make's command line.
+     - code read
+   * - F16
+     - With the flow's setup cut and sign-off's case analysis, a change of ``scan_en`` or ``test_mode`` is timed nowhere, where the flow once bounded the ``scan_en`` tree at 30% of the period.
+     - low
+     - Open. Both inputs are static in every mode that sign-off times, and the tester's switch between shift and capture is slower than the 40 ns shift cycle. A bound from the shift period in the flow was not built.
+     - not covered

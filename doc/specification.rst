@@ -10,7 +10,9 @@ leading vertex. It is one flat hard macro (top module ``vtx``) in IHP SG13G2.
 The core clock ``clk`` runs at 140.28 MHz (7.128 ns). The trigger back end
 sends one event every 72 bunch crossings, which is 252 core cycles, and the
 block must return each result at most 252 cycles after the event's last track
-while ``res_ready`` stays high. Thresholds and limits are programmed over a
+while ``res_ready`` stays high. From release 2.0 the same layout is also
+signed off at 160.32 MHz (6.237 ns) for a chip whose core clock runs at four
+times the bunch rate (see `Speed grades`_). Thresholds and limits are programmed over a
 32-bit AHB-Lite slave on ``hclk`` (80 MHz, asynchronous to ``clk``).
 
 Ports, registers and the outcome of every conflict are given in
@@ -518,17 +520,13 @@ file sees only the toggle's output, and the stall still reaches it through
 the overflow and saturation inputs alone (see `Stall`_). The path from the toggle to its copy
 runs from flop to flop in one core cycle.
 
-The held flag's output net must be named ``u_regs.status_held_empty``.
-Sign-off's crossing check matches qualified crossings by net name, and the
-ECO builds the held flag from a spare flop, so a net of any other name would
-match no entry and fail the check (Design review, row E2). The ECO's
-sign-off configuration lists the net as a qualified crossing with the reason
-given for ``u_regs.status_held_overflow`` and the other held status bits.
-The held flags load only at a launch, and a launch waits until the
+Sign-off lists ``u_regs.status_held_empty`` as a qualified crossing with the
+reason given for ``u_regs.status_held_overflow`` and the other held status
+bits. The held flags load only at a launch, and a launch waits until the
 synchronized acknowledge has fallen, which happens only after the ``hclk``
 side has taken the previous message at the synchronized fall of
-``status_request``. A take therefore never meets a change of held data. The ECO itself
-is described in `Release 1.5 metal fix`_.
+``status_request``. A take therefore never meets a change of held data.
+Release 1.5 made this change as a metal fix (see `Release 1.5 metal fix`_).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,10 +545,10 @@ Modes and test
 ~~~~~~~~~~~~~~
 
 Sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every functional flop of
-releases 1.0 to 1.4 is a scan flop, while the spare flops of release 1.4 keep
-their scan enable tied low. The five flops that release 1.5 adds are spare scan
-flops kept off the chains (see `Release 1.5 metal fix`_). Eight chains are stitched by location after placement, chains 0 to 6 on
+25 MHz (40 ns), ``scan_en`` = 1 and ``test_mode`` = 1. Every functional flop
+is a scan flop on a chain, the five status flops of ``EMPTY`` among them from
+release 2.0, while the spare flops keep their scan enable tied low. Eight
+chains are stitched by location after placement, chains 0 to 6 on
 ``clk`` and chain 7 on ``hclk``, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the test enable of every functional clock gate and holds the
 SRAM ``MEN`` pins low, so shifting never writes the arrays. ``test_mode``
@@ -708,8 +706,9 @@ Reach
 
 A spare joined into a path adds its own delay and a detour of wire from the
 logic to the cluster and back, about twice the distance ``d`` between the
-register and the cluster. We allow a tenth of the period, 0.71 ns, for the
-fix on a path that has that much slack. At the slow corner a ``sg13g2_nand2_1``
+register and the cluster. We allow a tenth of the period of the faster
+grade, 0.624 ns at 160.32 MHz, for the fix on a path that has that much
+slack. At the slow corner a ``sg13g2_nand2_1``
 driving the detour's wire (0.194 fF/um, the platform's 0.173 fF/um times the
 corner's 1.12) gives, from a 0.15 ns input transition:
 
@@ -733,9 +732,11 @@ corner's 1.12) gives, from a 0.15 ns input transition:
      - 0.90 ns
      - 0.70 ns
 
-The wire's own delay over 400 um is about 30 ps at 2.07 ohm/um. We take
-``d`` = 200 um, measured in x plus y from a register to the centre of its
-nearest cluster: 0.67 ns with the wire.
+The wire's own delay over 400 um is about 30 ps at 2.07 ohm/um. Release 1.4
+took ``d`` = 200 um against a tenth of 7.128 ns (0.67 ns with the wire).
+From release 2.0 we take ``d`` = 180 um, measured in x plus y from a register
+to the centre of its nearest cluster: about 0.59 ns for the ``nand2_1`` and
+0.61 ns with the wire.
 
 Placement
 ^^^^^^^^^
@@ -745,7 +746,7 @@ placed registers, with no fixed coordinates. Registers are grouped by unit
 from their names (banks, input, kernel, scan, peak list, merge, output and
 register file), and every other cell counts to the unit that holds most
 registers within its 50 um square. Cluster centres are first chosen over
-all registers until every register is within 170 um of one, which leaves
+all registers until every register is within 150 um of one, which leaves
 30 um of the reach for legalization and the cluster's own extent. Each centre takes the unit
 that holds most of its registers. A unit whose share of clusters is then
 below its share of the standard cells gets more, each on its register
@@ -755,7 +756,7 @@ legalized with the rest of the design. Gates are ``dont_touch``. Flops and
 the clock gate are left free, because the tree builder stops on a
 ``dont_touch`` register (ODB-0370).
 
-The release 1.4 placement gives the plan below (``flow/spares.tcl`` at
+The release 2.0 placement gives the plan below (``flow/spares.tcl`` at
 placement, ``make spare-check`` on the final database):
 
 .. list-table::
@@ -766,48 +767,52 @@ placement, ``make spare-check`` on the final database):
      - cells
      - clusters
    * - scan
-     - 1,655
-     - 12,504
-     - 22
+     - 1,678
+     - 14,387
+     - 33
    * - bank
-     - 1,016
-     - 4,868
-     - 21
+     - 1,020
+     - 5,085
+     - 30
    * - peak list
      - 2,388
-     - 7,605
-     - 14
+     - 7,158
+     - 16
    * - merge
      - 605
-     - 3,613
-     - 6
+     - 3,622
+     - 8
    * - kernel
      - 347
-     - 3,051
-     - 5
+     - 2,728
+     - 6
    * - register file
-     - 204
-     - 879
-     - 2
+     - 208
+     - 994
+     - 3
    * - input
      - 48
-     - 186
+     - 330
      - 1
    * - output
-     - 92
-     - 436
+     - 93
+     - 560
+     - 1
+   * - top level
+     - 3
+     - 12
      - 1
 
-That is 72 clusters of 18 cells and 7 tie cells, 1,296 spare cells and 504
-tie cells, 26,519 um2 or about 3.7% of the standard-cell area. The banks
-take more clusters than their share of cells, because their registers lie
-in two channels 1,759 um long. Every register is within 170 um of a
+That is 99 clusters of 18 cells and 7 tie cells, 1,782 spare cells and 693
+tie cells, 36,464 um2. Release 1.4 had 72 clusters at a reach of 200 um. The
+banks take more clusters than their share of cells, because their registers
+lie in two channels 1,759 um long. Every register is within 150 um of a
 cluster centre at placement.
 
 ``make spare-check`` holds every spare of the placed database in the final
 one, with the same master, its inputs on tie cells of the right level, its
 outputs open and its gates ``dont_touch``, every cluster with the full mix,
-and every register within 200 um of a cluster centre. The project's other
+and every register within 180 um of a cluster centre. The project's other
 checks count spares as a class of their own. They are left out of the
 standard-cell goal of release 1.2, of the scan chains, of the clock sinks
 and of the hold-buffer share, and each script says why.
@@ -918,192 +923,13 @@ Integration notes
 Release 1.5 metal fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 makes the ``EMPTY`` and ``ID`` change (see `EMPTY path`_) on the
-routed database of release 1.4 with that release's spare cells. Every cell
-keeps its master, place and orientation, fill included, so only the metal and
-via masks change. The RTL patch, the bench and model changes and the ECO
-scripts are in ``eco/``. ``make eco-status`` takes release 1.4's final
-database as the flow rebuilds it and writes the fixed one in the flow variant
-``eco_status``, whose final report and GDS are the flow's own steps.
-
-Cone
-^^^^
-
-``eco/status_plan.py`` finds every net that the fix taps in release 1.4's
-netlist by its function, evaluated over named registers and ports, and never
-by a cell or net name of synthesis. A net must have room for its new loads
-under the fanout limit of 8, and ports are never tapped directly. On release
-1.4 it finds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - net
-     - fanout before
-   * - no flag pending (overflow, saturation, core reset)
-     - ``_18792_``
-     - 2
-   * - ``status_launch`` inverted
-     - ``_18799_``
-     - 5
-   * - ``status_take``
-     - ``_20577_``
-     - 3
-   * - read request, and its inverse
-     - ``net28736``, ``_20276_``
-     - 6, 5
-   * - no read, or a read of ``ID``
-     - ``_20265_``
-     - 5
-   * - address of ``STATUS``
-     - ``_18826_``
-     - 1
-   * - ``hwdata[2]`` after its input buffer
-     - ``net7732``
-     - 4
-   * - ``write_mask[0]`` inverted
-     - ``_19493_``
-     - 1
-   * - count of zero at the output unit (the ``res_z0`` decode)
-     - ``_12027_``
-     - 4
-
-The ``ID`` decode exists only as "no read, or a read of ``ID``", so the fix
-qualifies it with the read request. ``write_mask[0]`` has a fanout of 8, so
-the fix takes its inverse. The data inputs of ``hrdata[0]`` to ``hrdata[2]``
-move to spare gates that change bit 0 and bit 1 for a read of ``ID`` and add
-``EMPTY`` to bit 2 for a read of ``STATUS``. Both loads of the no-flag net
-move to a spare multiplexer that also takes ``empty_pending``, which is the
-fourth term of ``status_launch``.
-
-Registers and spares
-^^^^^^^^^^^^^^^^^^^^
-
-The register unit's clusters are the two nearest its status registers,
-``spare_c49`` and ``spare_c48``, and the output unit's is ``spare_c31``. Each
-gate takes the free spare of its kind nearest the drivers of its inputs in
-those clusters, and each flop the one nearest the register that it joins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register (Q net)
-     - spare
-     - clock leaf
-     - reset
-   * - ``status_empty_toggle``
-     - ``spare_c31_sdfrbpq_1``
-     - ``clknet_3_5__leaf_u_output.result_clk``
-     - ``net27276`` (core reset tree)
-   * - ``u_regs.empty_toggle_copy``
-     - ``spare_c08_sdfrbpq_1``
-     - ``clknet_1_0__leaf_u_regs.clk_sync``
-     - ``net27264`` (core reset tree)
-   * - ``u_regs.empty_pending``
-     - ``spare_c49_sdfrbpq_1``
-     - ``clknet_1_1__leaf_u_regs.clk_sync``
-     - ``net27264``
-   * - ``u_regs.status_held_empty``
-     - ``spare_c49_sdfrbpq_0``
-     - ``clknet_3_7__leaf_u_regs.clk_gated``
-     - none, on the cluster's high tie
-   * - ``u_regs.empty``
-     - ``spare_c48_sdfrbpq_1``
-     - ``clknet_5_10__leaf_u_regs.hclk_gated``
-     - ``net29789`` (``hresetn`` tree)
-
-Each flop joins a leaf of the gated clock that `EMPTY path`_ names, with
-room for one more sink, so it sits at the same depth as its neighbours. Its
-reset joins the net of its neighbour's reset tree nearest to it that has
-room for one more load. The first plan took all four spare flops of the
-register unit's two clusters, and was changed. Each cluster ties both its
-flops' reset pins to one
-high tie cell, and a tie cell left with nothing connected counts as a
-removed cell in sign-off's frozen check. Three of the four register-side
-flops need a reset, so one of them must come from a third cluster. The copy
-takes ``spare_c08_sdfrbpq_1``, at the end of the toggle path and 83 um from
-the pending flags.
-
-The gates are 19 spares of ``spare_c31``, ``spare_c48`` and ``spare_c49``
-(five ``mux2_1``, four ``nand2_1``, four ``inv_1``, two ``xor2_1``, two
-``a21oi_1`` and two ``nor2_1``), listed with their roles in
-``build/eco/spares_taken.txt``. Unused inputs stay on their cluster's tie
-cells. A tie net whose loads were all taken gets back one input of an unused
-spare from another tie net of its cluster, so every tie cell keeps a load.
-
-Toggle path
-^^^^^^^^^^^
-
-The toggle at the output unit (1597, 673 um) reaches the copy in the register
-unit (903, 1157 um) in one core cycle. Five spare ``buf_2`` cells carry it,
-each chosen as the free buffer within 300 um of the last stage that adds
-least to the path:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - spare
-     - at (um)
-     - from the last stage (um)
-   * - 1
-     - ``spare_c42_buf_1``
-     - 1348, 699
-     - 276
-   * - 2
-     - ``spare_c37_buf_1``
-     - 1275, 847
-     - 220
-   * - 3
-     - ``spare_c47_buf_0``
-     - 1149, 885
-     - 164
-   * - 4
-     - ``spare_c38_buf_1``
-     - 1036, 941
-     - 170
-   * - 5
-     - ``spare_c67_buf_1``
-     - 957, 1013
-     - 151
-
-The last stage drives the copy and the event gate of the pending flag.
-300 um of wire is about 60 fF, which a ``buf_2`` drives within the slew
-limit at the slow corner. The path into the copy has +4.49 ns of setup slack
-at the slow corner, and every rewired net is within the library's slew,
-capacitance and fanout limits (``make eco-report``).
-
-Scan
-^^^^
-
-The five flops keep their scan enable and scan input on their clusters' low
-ties, so they are off the chains. Stitching them in would move the scan
-input of an existing flop on every chain that they join and change the chain
-lengths, so the test patterns of release 1.4 would no longer apply, and the
-scan ports and their order are frozen with the pins. The flops therefore
-lose scan coverage: a stuck-at fault on the ``EMPTY`` logic or on the new
-terms of ``hrdata[0]`` to ``hrdata[2]`` and ``status_launch`` is seen by scan
-only where it reaches a scan flop. They still hold their reset or their tie
-in ``shift`` mode, and ``scan_en`` opens their gates with the rest.
-
-Checks
-^^^^^^
-
-- ``make eco-function-check`` compares the next state of every register that
-  the fix touches, and the enable of the core-side clock gate, with the
-  patched RTL synthesized again, on 65,536 random values of their inputs. It
-  fails on release 1.4's netlist (5 of 18 equal).
-- ``make eco-spare-check`` holds each taken spare as used and every other
-  spare as planned, and fails on a list that names a free spare in place of a
-  taken one (``make eco-spare-check-bad``).
-- ``make eco-report`` gives the slack into and out of every new flop and
-  moved register input at each flow corner, and the rewired nets against the
-  library's limits. It fails on release 1.4's database, where the flops are
-  still spares (``make eco-report-bad``).
-- Sign-off's own configuration of the fix, ``signoff/vtx_eco_status.toml``,
-  keeps the base layers, pins, pin order, outline, ports and clock tree of
-  release 1.4, with the five flops as the clock tree's only new sinks.
+Release 1.5 made the ``EMPTY`` and ``ID`` change (see `EMPTY path`_) on the
+routed database of release 1.4 with that release's spare cells, so only the
+metal and via masks changed. Its patches, ECO scripts and their checks are
+kept at its commit (ad11dbe, run record 24). From release 2.0 the change is
+part of the source, and its five registers (``empty_toggle``,
+``empty_toggle_copy``, ``empty_pending``, ``status_held_empty`` and
+``empty``) are ordinary scan flops on the chains of their clocks.
 
 Budgets
 -------
@@ -1222,3 +1048,107 @@ SRAM hold is 0.85 to 0.94 ns on the address and 1.01 to 1.07 ns on
 about 0.32 ns of clock to output from a pin flop. Hold repair therefore adds
 delay cells on every address, data and control pin, about 0.8 ns a pin at
 the slow corner.
+
+Speed grades
+~~~~~~~~~~~~
+
+One synthesized netlist, routed database and GDS are signed off at two
+grades: 140.28 MHz against the specification's limits and 160.32 MHz
+(6.237 ns), four times the LHC bunch rate, against the grade's own. At
+160.32 MHz an event arrives every 288 cycles, and the block keeps its figure
+of one event per 252 cycles. The function is the same at both grades cycle
+for cycle, so every latency step above stands at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140.28 MHz
+     - 160.32 MHz
+   * - ``clk`` period, setup / hold uncertainty
+     - 7.128 ns, 0.21 / 0.05 ns
+     - 6.237 ns, 0.21 / 0.05 ns
+   * - ``hclk``
+     - 12.5 ns, 0.38 / 0.05 ns
+     - the same
+   * - track input and ``trk_ready``, west
+     - 2.85 ns
+     - 2.50 ns
+   * - ``res_ready`` in, east
+     - 3.2 ns
+     - 2.80 ns
+   * - result outputs, east
+     - 3.55 ns
+     - 3.11 ns
+   * - AHB-Lite, north, on ``hclk``
+     - 5.6 ns
+     - the same
+   * - scan ports in ``func``; ``shift``, both clocks
+     - 30% of the period; 40 ns
+     - the same
+   * - crossings and asynchronous inputs, ``set_max_delay``
+     - 7.128 ns
+     - 6.237 ns
+   * - skew, insertion delay, port-register window
+     - 0.6, 2.7, 0.5 ns
+     - the same
+
+The core-clock port budgets at 160.32 MHz are 7/8 of the 140.28 MHz ones,
+rounded up to 10 ps, because the link layer and the result receiver of that
+chip are closed at the same clock and each side of a port takes the same
+share of the period. Jitter, skew and insertion delay are absolute and stay.
+Both SDC files read the core period and the port budgets from the mode's
+variables ``VTX_CLK_PERIOD``, ``VTX_TRACK_NS``, ``VTX_RES_READY_NS`` and
+``VTX_RESULT_NS``, which ``signoff/vtx.toml`` and ``signoff/vtx_160.toml``
+set, so the crossings' bound is one core period in ``shift`` too. The flow
+builds at 160.32 MHz (``flow/grade.mk``).
+
+The SRAM read sets the ceiling. Clock to ``A_DOUT`` is 5.30 to 5.31 ns at the
+slow corner and 5.56 to 5.57 ns with the 5% late derate, and the capture
+flop's setup is 0.32 ns. At ``6.237 - 0.21`` ns that leaves 0.13 to 0.15 ns
+with the capture clock at the SRAM clock pin, so no faster grade is possible
+with this memory. These are the timer's lines of release 1.5's sign-off
+layout timed at 6.237 ns (run record 25). The capture flops therefore sit at
+the pins with no logic between, their clock must not arrive earlier than
+their SRAM's clock pin, and a later capture clock is paid for by the A2
+stage behind them, within the 0.6 ns skew.
+
+The stall is the other limit. ``res_ready`` has ``6.237 - 0.21 - 2.80 =
+3.23`` ns, where it had 3.72 ns, while the tree, the setup of the clock-gate
+enables and the SRAM enables, and the early clock of a gate stay. A gate sees
+its clock 0.55 ns or more before the registers below it. Release 1.5's layout
+timed at 6.237 ns misses by 0.140 ns into the ``a5`` gate of bank 3, with
+123 endpoints of ``res_ready``: 69 clock-gate enables, 32 SRAM enable pins
+and 22 register inputs.
+
+Retimed registers
+^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps every port's behaviour of release 1.5 cycle for cycle. Two
+units are retimed, each for the placed timing report named in run record 25,
+and ``make equiv`` proves every unit cycle-equivalent to its release 1.5 RTL
+with a miter of the two (``tests/equiv/``). Neither change moves an update
+to another cycle, so no reader needs an assertion beside the proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - change
+   * - bank
+     - ``a3_total``, ``a3_carry_low``, ``a3_carry_high`` (in place of
+       ``a3_sum`` and ``a3_saturated``)
+     - A3 keeps each half's sum before saturation and its carry, and
+       saturates behind the register. A3's sums are forwarded to A2
+       unsaturated, and a half that A3 holds saturated is put back to all
+       ones behind the adder, with its carry set when the increment is not
+       zero.
+   * - scan
+     - ``current_lowest``, ``group_buffer``
+     - The lowest row of ``current_rows`` is kept in a register beside it.
+       The next group is worked out both from the pending groups of the
+       scanning buffer and from the next buffer, and ``rows_left`` only
+       chooses between them. Each group's rows are selected by its own copy
+       of ``scan_buffer``.
+

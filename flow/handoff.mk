@@ -7,7 +7,10 @@ HANDOFF ?= build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_%.lib)
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode).%.sdc))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode).%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode)_140.%.sdc))
+# The build's grade is 160.32 MHz (flow/grade.mk); the boundary constraints of
+# the 140.28 MHz grade are written beside them with the grade in their names
+HANDOFF_GRADE_140 = HANDOFF_GRADE=140 VTX_CLK_PERIOD=7.128 VTX_TRACK_NS=2.85 VTX_RES_READY_NS=3.2 VTX_RESULT_NS=3.55
 HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,block view block_ocv view_ocv,$(HANDOFF)/timing/$(kind).$(corner).txt))
 HANDOFF_RUN = $(FLOW_ORFS) WORK_HOME=$(abspath $(HANDOFF)/work) NUM_CORES=2 \
   HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) HANDOFF_DIR=$(abspath $(HANDOFF)) run
@@ -45,6 +48,14 @@ $(HANDOFF)/vtx_func.%.sdc $(HANDOFF)/vtx_func_model.%.sdc: $(HANDOFF)/vtx.slow.s
 $(HANDOFF)/vtx_shift.%.sdc: $(HANDOFF)/vtx.slow.spef constraints/vtx_shift.sdc flow/handoff_sdc.tcl
 	$(HANDOFF_RUN) HANDOFF_MODE=shift HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
 	  RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_shift_$*
+
+$(HANDOFF)/vtx_func_140.%.sdc: $(HANDOFF)/vtx.slow.spef constraints/vtx_func.sdc flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) $(HANDOFF_GRADE_140) HANDOFF_MODE=func HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_func_140_$*
+
+$(HANDOFF)/vtx_shift_140.%.sdc: $(HANDOFF)/vtx.slow.spef constraints/vtx_shift.sdc flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) $(HANDOFF_GRADE_140) HANDOFF_MODE=shift HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_CORNER_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_shift_140_$*
 
 # LIBERTY
 # One session for each corner, which also times the block at its ports

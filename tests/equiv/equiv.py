@@ -32,6 +32,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 sys.path.insert(0, str(HERE))
+import gen_ref  # noqa: E402
 import miter_model  # noqa: E402
 
 DEFAULTS = {"engine": "smtbmc yices", "mode": "prove", "depth": 1, "fallback": "abc pdr", "timeout": 600, "parameters": {},
@@ -239,6 +240,23 @@ def check_unit(name, unit, rtl, expect_fail=False, label=None):
     return status == "PASS", line
 
 
+def unproved_files(config_path, rtl, names):
+    """Files of rtl that differ from the reference commit, or are new, and that no checked unit needs."""
+    config = tomllib.loads(Path(config_path).read_text())
+    commit = gen_ref.git("rev-parse", "--verify", f"{config['reference']}^{{commit}}").strip()
+    reference, _ = gen_ref.load_rtl(commit)
+    current = {path.name: path.read_text() for path in map(Path, sv_files(rtl))}
+    defined = {}
+    for name, text in current.items():
+        for _, ident in gen_ref.DEFINITION.findall(gen_ref.strip_comments(text)):
+            defined[ident] = name
+    covered = set()
+    for name in names:
+        covered.update(gen_ref.closure(name, current, defined))
+    changed = [name for name, text in sorted(current.items()) if reference.get(name) != text]
+    return [name for name in changed if name not in covered]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("units", nargs="*", help="units to prove (default: every unit with check on)")
@@ -279,6 +297,12 @@ def main():
         sys.exit(0 if ok else 1)
 
     names = args.units or [n for n, u in units.items() if u["check"]]
+    if not args.units:
+        uncovered = unproved_files(args.config, args.rtl, names)
+        if uncovered:
+            print(f"EQUIV FAIL coverage: {', '.join(uncovered)} changed since the reference commit "
+                  "and elaborated by no checked unit", flush=True)
+            sys.exit(1)
     if args.label and len(names) != 1:
         sys.exit("equiv: --label takes one unit")
     results = {}

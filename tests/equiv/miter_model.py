@@ -283,8 +283,6 @@ def model(design, resets, state_map=None, macro_map=None, gate_model="enable", c
                 conn["EN"] = en
             par["EN_POLARITY"] = b32(1)
             gated += 1
-        if len(base_clocks) > 1:
-            raise ModelError("more than one clock input drives registers or gates: not a one-clock unit")
 
     # ---- every use of a gated clock must be one that the models take
     if gate_model == "latch":
@@ -357,6 +355,19 @@ def model(design, resets, state_map=None, macro_map=None, gate_model="enable", c
                              name=f"{side}.{path}.{dout}.model")
                 state[side] += width
             ties.append((g["connections"][dout], h["connections"][dout]))
+    # ---- one clock for registers, gates and macros alike
+    # A macro clock pin on another input (a data input, say) would never see the unit's clock edge, and
+    # its pins compared as "clock on and MEN high" could still agree, so the unit is refused.
+    if gate_model == "latch":
+        input_bits = {b for bits in inputs.values() for b in bits}
+        for cname, c in cells.items():
+            if c["type"] in FF_PLAIN | FF_ASYNC | FF_OTHER or cname in gates or c["type"] in MACROS:
+                for pin, sig in c["connections"].items():
+                    if (pin == "CLK" or (c["type"] in MACROS and pin.endswith("CLK"))) and sig[0] in input_bits:
+                        base_clocks.add(sig[0])
+    if len(base_clocks) > 1:
+        raise ModelError("more than one input clocks registers, gates or macros: not a one-clock unit")
+
     cells_removed, cells_macro_q = {}, {}
     for gold_cell, gate_cell, _ in pairs:
         for cname in (gold_cell, gate_cell):
@@ -380,7 +391,9 @@ def model(design, resets, state_map=None, macro_map=None, gate_model="enable", c
         state[side] += len(q)
         init = any("init" in info.get("attributes", {}) for info in mit.netnames.values()
                    if set(info["bits"]) & set(b for b in q if isinstance(b, int)))
-        free = c["type"] not in FF_ASYNC and not init
+        if init:
+            raise ModelError(f"register {cname} has an initial value, which silicon does not give: not modelled")
+        free = c["type"] not in FF_ASYNC
         regs[side].append((cname, q, free))
     free_bits = {side: {b for _, q, free in regs[side] if free for b in q if isinstance(b, int)} for side in regs}
     all_bits = {side: {b for _, q, _ in regs[side] for b in q if isinstance(b, int)} for side in regs}

@@ -6,8 +6,9 @@ It builds a miter of the two and proves it with sby. `make equiv-bad` shows the 
 
 | target | what it does |
 |---|---|
-| `make equiv` | proves every listed unit. Prints one line per unit, `EQUIV PASS unit NAME (...)` or `EQUIV FAIL unit NAME (...)`, then `equiv: N passed, M failed`. Fails unless every unit is proved. |
-| `make equiv-bad` | copies `rtl/` to `build/equiv/rtl-bad/` and uses `sed` to turn vtx_bank's A2 valid register into a wire. Passes only if the proof fails with a counterexample trace. |
+| `make equiv` | first fails (`EQUIV FAIL coverage`) if a file of `rtl/` differs from the reference commit, or is new, and no checked unit elaborates it; then proves every listed unit. Prints one line per unit, `EQUIV PASS unit NAME (...)` or `EQUIV FAIL unit NAME (...)`, then `equiv: N passed, M failed`. Fails unless every unit is proved. |
+| `make equiv-bad` | three copies of `rtl/` with a fault: vtx_bank's A2 valid register turned into a wire (must fail with a counterexample trace), an SRAM of vtx_bank clocked from `scan_en` (must be refused as a unit of two clocks), and a change to `vtx.sv` (must fail the coverage check). |
+| `make equiv-capture-gate` | vtx_bank with the stall taken out of its capture gates, which must fail with a counterexample. |
 | `make equiv-ref` | writes the snapshot in `ref/` again, after a unit has been added. `make check-generated` checks it. |
 | `python3 tests/equiv/equiv.py NAME --rtl DIR ...` | runs one unit, optionally against a copy of the RTL. `--engine`, `--depth`, `--strengthen on/off`, `--fallback`, `--gate-model` and `--timeout` override `units.toml`. Use `--help` for the full list. |
 
@@ -76,7 +77,7 @@ What the abstraction assumes:
    - Every register of the current unit that has a release 1.5 register of the same name is asserted equal to it (`equiv_corr.NAME`), and the miter is speculatively reduced on those pairings. The current side's logic reads each paired register from the release 1.5 side.
    - The pairings are assertions, so they are proved together with the outputs. Once they hold in every reachable state of the reduced miter, the reduced current side computes what the real one does, so the proof is sound. Only the design's cells are rewired, never the checks.
    - A pairing that fails, in a counterexample or in the induction step, is dropped, and the proof is run again.
-   - For today's units every pairing holds, and each unit closes in seconds.
+   - On the snapshot every pairing holds and each unit closes in seconds. On the retimed RTL of release 2.0, vtx_bank and vtx_scan leave the induction open and PDR closes them (below).
 2. **PDR fallback.** If the induction does not close (for example, a retimed register whose relation to release 1.5 is not a plain equality), `abc pdr` takes the miter with the pairings that are left. It is complete: it proves the miter, or it gives a counterexample that is real. A counterexample whose first failing assertion is a pairing only drops that pairing.
 3. **Verdict.** Only sby's PASS passes. FAIL, UNKNOWN, TIMEOUT (the unit's `timeout`, 600 s by default, for all runs together) and ERROR fail the unit.
    - A unit run in `mode = "bmc"` reports "bounded to N cycles". None of today's units needs that.
@@ -89,7 +90,11 @@ What the abstraction assumes:
 
 A unit that instantiates another macro or kit cell needs its model in `models/` and in `MACROS` in `miter_model.py`.
 
-## Results (15-core machine, 2026-12-25, `rtl/` equal to the snapshot)
+## Results (15-core machine, 2026-12-25)
+
+On the release 2.0 RTL (`make equiv`, commit of run record 25): vtx_bank proved by PDR in about 9 s after the induction stayed open (28 of 30 pairings kept, `a4_sum` and `a5_sum` dropped), vtx_scan by PDR in 127 to 135 s (106 of 110 kept), vtx_merge by induction in 1.0 s, and the other units as below.
+
+The table below was measured with `rtl/` equal to the snapshot.
 
 "State bits" counts each side's registers as elaborated. For vtx_bank this includes 128 bits of SRAM-model data out (2 macros × 2 ports × 32).
 
@@ -117,9 +122,10 @@ Removing `run` from the enable of vtx_bank's capture gates (`.enable (read_done)
 - from cycle 3: `read_data_1` already shows the new word, where release 1.5 still shows the old one.
 - it stays different in the first cycle after the stall too.
 
-vtx_scan samples `read_data_*` only under its compare gate (`run & token2_valid`), so the change is invisible at the top. It is not invisible at vtx_bank's ports, which is the boundary this check compares. Such a change needs either its stall term kept, or a check drawn around vtx_bank and vtx_scan together.
+The change is visible at the top as well. With a read at one edge and a stall in the next cycle, the capture flops take the later word while A2 and the scan's token 2 still hold the earlier item, which reads `read_data` after the stall. The bench's `+test=stalls` run from random start seed 1 fails on such a copy (event 13 gives a count of 13 where 14 is expected). The capture gates therefore keep the stall.
 
 ## Limits
 
-- **One clock per unit** with the enable model. vtx_regs and the top vtx use `clk` and `hclk`. The latch model's clock assumption (every clock toggles every step) would tie the two clocks together, which is not sound for independent clocks. So neither unit is listed.
+- **One clock per unit** with either model. A unit whose registers, gates or macros take more than one input as a clock ends in ERROR: the latch model's assumption that every clock toggles every step would tie independent clocks together. vtx_regs and the top vtx use `clk` and `hclk`, so neither is listed, and the coverage check of `make equiv` fails if either differs from the reference commit.
+- **Initial values.** A register with an initial value ends the run in ERROR, because silicon does not give one.
 - **State the models reject** end the run with an ERROR rather than a guess: registers with a synchronous reset behind a gate, latches, and memories left after `memory_map`.
