@@ -226,8 +226,9 @@ ci: test
 
 # WHOLE SIGN-OFF
 # The build to GDS, every own script at both grades, the hand-off views, then
-# sign-off at both grades side by side on the same build. Each grade's target
-# fails at its end if any of its parts failed.
+# sign-off at both grades side by side on the same build, each recording its
+# figures in runs/signoff.csv. Each grade's target fails at its end if any of
+# its parts failed.
 OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
 OWN_CHECKS_GRADE = four-state random-start
 SIGNOFF_JOBS = 7
@@ -243,13 +244,13 @@ signoff: $(FLOW_BUILD)/final.odb
 signoff-140: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "140.28 MHz failed:$$failed"; exit 1; fi
 
 signoff-160: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check-160 || failed="$$failed $$check-160"; done; \
-	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "160.32 MHz failed:$$failed"; exit 1; fi
 
 clean:
