@@ -56,17 +56,21 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a zero-wait-state slave needs only htrans[1]; no writable field lies above bit 17"
 
-# RELEASE 1.4 GOALS
-# Release 1.3's power and hold margin, and its cell area with the spare
-# clusters in (release 1.3: 683,978 um2, 30.695 mW, +0.051 ns)
+# RELEASE 2.0 GOALS, BOTH GRADES
+# Cell area with the spare clusters in, hold margin and the clock tree's
+# limits; each configuration adds the power of its grade
 [[goal]]
 figure = "cell_area_um2"
-max = 740000
-
-[[goal]]
-figure = "power_mw"
-max = 32.0
+max = 760000
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.020
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.7
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.6

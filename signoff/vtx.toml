@@ -19,6 +19,12 @@ name = "shift"
 sdc = ["constraints/vtx_shift.sdc"]
 vars = { VTX_CLK_PERIOD = "7.128" }
 
+# POWER OF THE WORKLOAD AT THIS GRADE
+# the specification's
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vtx/$variant/$stage.odb"

@@ -19,6 +19,12 @@ name = "shift"
 sdc = ["constraints/vtx_shift.sdc"]
 vars = { VTX_CLK_PERIOD = "6.237" }
 
+# POWER OF THE WORKLOAD AT THIS GRADE
+# 32.0 mW scaled by 8/7
+[[goal]]
+figure = "power_mw"
+max = 36.6
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vtx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vtx/$variant/$stage.odb"
