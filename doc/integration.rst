@@ -4,73 +4,75 @@ Emerson-VTX integration notes
 Emerson-VTX is a flat hard macro of 1779.36 x 1373.40 um in IHP SG13G2,
 placed once on the correlator chip. It takes tracks on its west edge,
 returns one result per event on its east edge, and is programmed over an
-AHB-Lite slave on its north edge. The core clock ``clk`` runs at 140.28 MHz
-(7.128 ns) and ``hclk`` at 80 MHz, asynchronous to each other. Signals use
-Metal2 to Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is free
-for the chip. Function, ports and registers are given in the Emerson-VTX
-block specification and in the Emerson-VTX interface.
+AHB-Lite slave on its north edge. One layout is signed off at two speed
+grades of the core clock ``clk``, 140.28 MHz (7.128 ns) and 160.32 MHz
+(6.237 ns). ``hclk`` runs at 80 MHz at both grades, asynchronous to ``clk``.
+Signals use Metal2 to Metal5, the supply pins are TopMetal1 straps, and
+TopMetal2 is free for the chip. Function, ports and registers are given in
+the Emerson-VTX block specification and in the Emerson-VTX interface.
 
-These notes describe release 1.5, a metal-only fix of release 1.4. It adds
-bit 2 of ``STATUS``, ``EMPTY``, which is set once for each result with a
-vertex count of zero, and ``ID`` reads 0x5654_5802 where releases 1.0 to 1.4
-read 0x5654_5801 (Emerson-VTX interface, section Registers). The fix was made
-on release 1.4's routed database with that release's spare cells. Every cell
-keeps its master, place and orientation, fill included, and the pins, pin
-order and outline are those of release 1.4. The chip can therefore take
-release 1.5 as a revision of the metal and via masks alone (block
-specification, section Release 1.5 metal fix).
+These notes describe release 2.0, a build of every layer with the function of
+release 1.5. At either grade the block behaves at every port as release 1.5
+does, cycle for cycle (block specification, section Speed grades). ``STATUS``
+bit ``EMPTY`` and the ``ID`` value 0x5654_5802 are now part of the RTL, and
+the five status flops behind ``EMPTY`` are ordinary scan flops on the chains.
+The outline, pins and supply shapes are those of the release 1.1 abstract, as
+in every release since, so the chip can place either grade in the same slot.
 
-Every figure below was measured on the release 1.5 build (the ECO of
-``eco/status_fix.tcl`` on release 1.4's database, hand-off and sign-off runs
-of that build):
+Every figure below was measured on the release 2.0 build (run record 25),
+except those named as release 1.5's:
 
-- pin positions and supply straps from the abstract of the build's hand-off
-  run
-- clock tree paths and port timing from the views and the timing reports of
-  that hand-off run
-- mean arrivals, port windows, sign-off's skew, power, static IR drop and the
-  least slacks from the whole sign-off run of the fix's own configuration on
-  that build
+- pin positions, supply straps and antenna figures from the abstract of the
+  build's hand-off run
+- the views' arcs and clock tree paths, and the port slacks at 160.32 MHz,
+  from the timing reports of that hand-off run
+- the port slacks at 140.28 MHz from our own timing of the build's final
+  database with the hand-off run's 140.28 MHz boundary constraints
+- mean arrivals, port windows, sign-off's skew, the least slacks, power and
+  static IR drop from the sign-off runs of both grades on that build,
+  ``signoff/vtx.toml`` at 140.28 MHz and ``signoff/vtx_160.toml`` at
+  160.32 MHz
 - clock depth, insertion delay and sinks from our own clock check on the
   build's final database
-- slack of the new paths from the fix's own report on that database
-- scan chain lengths counted from the build's netlist
+- scan chain lengths from our scan shift simulation of the build's netlist
 
-The closing build of release 1.5 (run record *Run 24: release 1.5, a
-metal-only fix on the spare cells*) gave a fixed database byte for byte equal
-to that build's, and equal sign-off figures. Where a figure is
-said below to be unchanged from release 1.4, it was read on release 1.5 and
-compared with the figure of run record *Run 23: release 1.4, spare cells and
-the bench*, or with release 1.4's committed views.
+The release's closing build runs the same flow in a clean checkout and is
+expected to give this database byte for byte. None of its figures are given
+here.
 
 Release 1.0 (commit 7159229) is the closing build of run record *Closing run
 with the clock trunk*. Release 1.1 changed only the class 3 kernel taps, by an
 ECO on that database. Releases 1.2 to 1.4 are rebuilds for area, power and
-spare cells, with the function of release 1.1 (Emerson-VTX release notes).
-Releases 1.0 to 1.4 are signed off, release 1.4 at commit 41f57b9. The release 1.1 abstract, committed in
-``views/release_1.1``, is the reference for the pins, supply shapes and size
-of every later abstract.
+spare cells, with the function of release 1.1, and release 1.5 (commit
+ad11dbe) added ``EMPTY`` and the new ``ID`` as a metal fix on release 1.4's
+spare cells (Emerson-VTX release notes). The release 1.1 abstract, committed
+in ``views/release_1.1``, is the reference for the pins, supply shapes and
+size of every later abstract.
 
-For the integrator, release 1.5 differs from release 1.4 in these points:
+For the integrator, release 2.0 differs from release 1.5 in these points:
 
-- ``ID`` and ``STATUS`` read as above. Software can tell the two releases
-  apart by the low byte of ``ID``.
-- Five spare flops now take a clock, four on ``clk`` and one on ``hclk``.
-  The clock tree's cells and places are unchanged.
-- The setup times of 13 AHB inputs grew by up to 0.68 ns at slow (see `Port
-  timing`_). Every other arc of the views is within 0.09 ns of release 1.4's.
-- The five new flops are off the scan chains, and the chains are those of
-  release 1.4 (see `Scan`_).
+- Every mask is new, the base layers included. A chip that holds release 1.5
+  must take the whole release 2.0 GDS, since this is not a metal revision.
+- ``ID`` still reads 0x5654_5802, because the register map and the function
+  are those of release 1.5. Software cannot tell the two releases apart.
+- The chip may run ``clk`` at 160.32 MHz, with the tighter core-clock port
+  budgets of that grade (see `Port timing`_). At 140.28 MHz the budgets are
+  those of release 1.5.
+- Every arc of the views is new. The abstract differs from release 1.5's in
+  antenna figures alone.
+- The chains carry the five status flops and have new lengths, so the
+  tester's patterns must be generated again (see `Scan`_).
 
 Views
 -----
 
-``make eco-handoff`` builds every view of release 1.5 from the fix's final
-routed database, in ``build/handoff-eco``. ``make eco-views`` copies the
-LEF and both Liberty views into ``views/release_1.5``, where the rebuilt
-check of the fix's sign-off configuration holds them equal to a new build.
-The views of release 1.4 stay in ``views/``, as ``make handoff`` builds them
-from release 1.4's database.
+``make handoff`` builds every view from the final routed database, in
+``build/handoff``. The flow builds at 160.32 MHz (``flow/grade.mk``), and the
+hand-off run writes the boundary constraints of the 140.28 MHz grade beside
+those of the build's grade. ``make views`` copies the LEF and both Liberty
+views into ``views/``, where sign-off's rebuilt check holds them equal to a
+new build. The views of releases 1.4 and 1.5 stay in ``views/release_1.4``
+and ``views/release_1.5``.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,8 @@ from release 1.4's database.
        cut back from every pin by that layer's spacing, and nothing on TopMetal2
    * - timing
      - ``vtx_slow_1p08V_125C.lib``, ``vtx_fast_1p32V_m40C.lib``, committed
-     - the functional mode at each corner, one corner per session
+     - the functional mode at each corner, one corner per session, for both
+       grades
    * - netlist
      - ``vtx.v``
      - every cell with a function, without supplies
@@ -99,20 +102,27 @@ from release 1.4's database.
      - ``vtx.slow.spef``, ``vtx.fast.spef``
      - one extraction with the flow's rules, capacitance scaled to 1.12
        (max RC) and 0.88 (min RC) by its ``*C_UNIT`` line, as sign-off reads it
-   * - constraints
+   * - constraints, 160.32 MHz
      - ``vtx_func.CORNER.sdc``, ``vtx_shift.CORNER.sdc``
-     - each mode as sign-off reads it, with every port delay counted from the
-       clock port (see `Port timing`_)
+     - each mode as sign-off reads it at that grade, with every port delay
+       counted from the clock port (see `Port timing`_)
+   * - constraints, 140.28 MHz
+     - ``vtx_func_140.CORNER.sdc``, ``vtx_shift_140.CORNER.sdc``
+     - the same at 140.28 MHz
 
-The port check of the hand-off run of the release 1.5 build passed. It holds
-the LEF, both Liberty views and the netlist to the same 29 ports (165 bits)
-with the same directions and widths, and VDD and VSS as supply pins of the
-LEF and both views. It also found the abstract's 167 pins, 177 supply shapes
-among them, and its size of 1779.36 x 1373.40 um equal to those of the
-release 1.1 abstract, and every signal pin with its antenna figure. The
-release 1.5 abstract is byte for byte the abstract of release 1.4, antenna
-figures included. The Liberty views, the netlists, the SPEF and the GDS
-differ from release 1.4's.
+One Liberty view at each corner serves both grades, because its arcs count
+from the clock pin and carry neither the period nor a port budget. The
+grades' shift constraints differ only in the bound of one core period on
+the crossings and on ``rst_n``.
+
+The port check of the hand-off run passed. It holds the LEF, both Liberty
+views and the netlist to the same 29 ports (165 bits) with the same
+directions and widths, and VDD and VSS as supply pins of the LEF and both
+views. It also found the abstract's 167 pins, 177 supply shapes among them,
+and its size of 1779.36 x 1373.40 um equal to those of the release 1.1
+abstract, and every signal pin with its antenna figure. Against the release
+1.5 abstract only antenna figures changed. The Liberty views, the netlists,
+the SPEF and the GDS are new.
 
 Pins
 ----
@@ -121,9 +131,8 @@ Pins are 0.20 x 0.72 um rectangles at the die edge, on Metal3 on the west and
 east edges and on Metal2 on the north and south edges. Positions are pin
 centres, measured from the die's lower left corner. From release 1.2 on, the
 pin stage places every pin from a table written from the release 1.1
-abstract (``flow/pin_table.tcl``). Release 1.5 moves no pin, and sign-off's
-frozen check found 0 changes of pins and pin order against release 1.4. The
-positions below were read from the abstract of the release 1.5 build.
+abstract (``flow/pin_table.tcl``). The positions below were read from the
+abstract of the release 2.0 build.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +221,9 @@ registers, SRAMs left out, of each register's arrival midway between early
 and late with 5% OCV. It includes the ``sg13g2_buf_4`` that drives the clock
 port in the constraints.
 
-The views' figures come from the hand-off run of the release 1.5 build, and
-the mean arrivals from its sign-off run.
+The clock tree is the same at both grades, and so are the figures of this
+section. The views' figures come from the hand-off run of the release 2.0
+build, and the mean arrivals from its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -224,28 +234,28 @@ the mean arrivals from its sign-off run.
      - mean arrival (sign-off)
    * - ``clk``
      - slow
-     - 1.675 to 2.087 ns
-     - 1.988 ns
+     - 1.685 to 2.096 ns
+     - 1.997 ns
    * - ``clk``
      - fast
-     - 0.776 to 0.969 ns
-     - 0.909 ns
+     - 0.786 to 0.973 ns
+     - 0.915 ns
    * - ``hclk``
      - slow
-     - 0.620 to 0.832 ns
-     - 0.844 ns
+     - 0.634 to 0.817 ns
+     - 0.832 ns
    * - ``hclk``
      - fast
-     - 0.264 to 0.356 ns
-     - 0.357 ns
+     - 0.268 to 0.352 ns
+     - 0.354 ns
 
-In the same sign-off run, registers on port paths lie within 249 ps of the
-mean of ``clk`` and 192 ps of that of ``hclk`` at slow, and within 104 ps and
-83 ps at fast, against the specification's 500 ps. Sign-off's skew figure is
-0.412 ns. Its worst clock slew, 83 ps at typical against a limit of 150 ps,
-is at the clock pin of the fix's toggle flop (``spare_c31_sdfrbpq_1``).
+Both sign-off runs give the same clock figures. Registers on port paths lie
+within 254 ps of the mean of ``clk`` and 167 ps of that of ``hclk`` at slow,
+and within 110 ps and 76 ps at fast, against the specification's 500 ps.
+Sign-off's skew figure is 0.410 ns. Its worst clock slew, 81 ps at typical
+against a limit of 150 ps, is at the clock pin of ``u_kernel.req_last``.
 
-Our own clock check reads the final database of the release 1.5 build at
+Our own clock check reads the final database of the release 2.0 build at
 slow with the functional constraints, so its arrivals are late ones, with the
 port's driver and the 5% derate. Its results:
 
@@ -257,34 +267,31 @@ port's driver and the 5% derate. Its results:
      - ``hclk``
      - specification's limit for ``clk``
    * - sinks and their depth
-     - 6,125, every one at 12 gate and buffer levels
+     - 6,152, every one at 12 gate and buffer levels
      - 139, at 4 and 5 levels
      - equal depth
    * - insertion delay
-     - 1.819 to 2.251 ns, mean 2.087 ns
-     - at most 0.907 ns
+     - 1.829 to 2.260 ns, mean 2.096 ns
+     - at most 0.890 ns
      - 2.7 ns
    * - spread of insertion
-     - 0.432 ns
+     - 0.431 ns
      -
      - 0.6 ns
    * - skew between launching and capturing registers
-     - 0.491 ns
-     - 0.223 ns
+     - 0.382 ns
+     - 0.192 ns
      - 0.6 ns
    * - registers on port paths, furthest from the mean
-     - 0.261 ns, 116 registers with 16 SRAM clock pins
+     - 0.267 ns, 116 registers with 16 SRAM clock pins
      -
      - 0.5 ns
 
-Insertion, spread, skew, depth and port window are those of release 1.4
-(run record *Run 23: release 1.4, spare cells and the bench*, section Before
-and after). The sink counts include the five flops of the fix. Each joins a
-leaf of a gated clock that had room for one more sink, so it sits at the same
-depth as its neighbours. The check found 211 of the 216 spare clock pins
-tied and these five on a clock. Against release 1.4's committed views, the
-``clk`` tree paths of the views are unchanged within 0.1 ps, and the ``hclk``
-tree paths grew by 5 ps at most.
+In release 1.5 the same check gave an insertion delay of 1.819 to 2.251 ns,
+a spread of 0.432 ns, a skew of 0.491 ns and a port window of 0.261 ns, with
+6,125 sinks on ``clk``. The five status flops now sit on leaves of the tree
+like any other register. The check found all 297 spare clock pins of the 99
+spare clusters tied.
 
 Each reset may be asserted alone, and the other domain keeps running
 (Emerson-VTX interface, section Resets):
@@ -295,10 +302,10 @@ Each reset may be asserted alone, and the other domain keeps running
   registers, the three sticky flags among them, and keeps answering.
   ``rst_n`` is asserted asynchronously and released through the two flops of
   ``vtx_reset_sync`` on ``clk``, so the chip may release it at any time while
-  ``clk`` runs. Its paths are bounded by one core period from the port with
-  clock latency ignored, and have no hold relation. The views carry it as a
-  setup arc to ``clk`` (-1.148 ns at slow), and the chip's constraints should
-  give it the same bound of one core period instead.
+  ``clk`` runs. Its paths are bounded by one core period of the grade from
+  the port with clock latency ignored, and have no hold relation. The views
+  carry it as a setup arc to ``clk`` (-1.069 ns at slow), and the chip's
+  constraints should give it the same bound of one core period instead.
 - ``hresetn`` alone returns the registers to their reset values, ``EMPTY``
   among them, and no transfer is taken while it is low. On release the AHB
   side sends one update, and the core takes the reset values at the next scan
@@ -306,8 +313,8 @@ Each reset may be asserted alone, and the other domain keeps running
   registers of ``vtx_regs`` with no synchronizer, because one would lose a
   transfer in the first cycle after release. Its release must therefore come
   from an ``hclk`` register of the AHB system and meet the north budget of
-  5.6 ns. The views carry it as setup and hold arcs to ``hclk`` (1.220 and
-  0.139 ns at slow).
+  5.6 ns. The views carry it as setup and hold arcs to ``hclk`` (1.223 and
+  0.303 ns at slow).
 
 Port timing
 -----------
@@ -316,68 +323,159 @@ Budgets count from the mean clock arrival at the block's registers. Inputs
 are driven by ``sg13g2_buf_4`` and outputs load 10 fF. Every input but
 ``res_ready`` and the resets goes straight to a register, and every output
 comes from a register. ``res_ready`` feeds the stall, which reaches every
-clock-gate enable and the MEN, REN and WEN pins of the eight SRAMs.
+clock-gate enable and the MEN, REN and WEN pins of the eight SRAMs. The
+budgets of the core clock depend on the grade (block specification, section
+Speed grades):
 
-The figures are from the hand-off run of the release 1.5 build.
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - 140.28 MHz
+     - 160.32 MHz
+   * - track input in, ``trk_ready`` out
+     - ``clk``
+     - 2.85 ns
+     - 2.50 ns
+   * - ``res_ready`` in
+     - ``clk``
+     - 3.2 ns
+     - 2.80 ns
+   * - result outputs
+     - ``clk``
+     - 3.55 ns
+     - 3.11 ns
+   * - AHB-Lite in and out, ``hresetn`` release included
+     - ``hclk``
+     - 5.6 ns
+     - 5.6 ns
+   * - crossings and ``rst_n``, ``set_max_delay``
+     -
+     - 7.128 ns
+     - 6.237 ns
+
+The views' setup, hold and clock to output times below are from the hand-off
+run of the release 2.0 build and apply at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup, hold or clock to output (views, slow)
+     - same (views, fast)
+   * - track input
+     - setup at most 0.396 ns, hold at most 1.373 ns
+     - 0.020 ns, 0.650 ns
+   * - ``trk_ready``
+     - 2.776 to 2.826 ns
+     - 1.195 to 1.213 ns
+   * - result output
+     - 2.235 to 2.355 ns
+     - 1.010 to 1.049 ns
+   * - ``res_ready``
+     - setup 0.853 ns, hold 0.806 ns
+     - 0.278 ns, 0.423 ns
+   * - AHB inputs
+     - setup at most 1.947 ns, hold at most 0.336 ns
+     - 0.697 ns, 0.164 ns
+   * - AHB outputs
+     - 1.357 to 1.607 ns
+     - 0.567 to 0.665 ns
+
+Setup and hold are against an ideal edge at the clock pin and hold no
+uncertainty. Against release 1.5's views at slow, the largest setup time
+fell at every input interface (``res_ready`` from 1.133 to 0.853 ns, the
+track input from 0.726 to 0.396 ns), the latest result output fell from
+2.806 to 2.355 ns, and ``trk_ready`` rose from 2.569 to 2.826 ns.
+
+The port slacks are the block's flat timing with the boundary constraints
+and the mode's derates, without drivers. At 160.32 MHz they come from the
+block timing of the hand-off run of the release 2.0 build:
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - budget
-     - setup, hold or clock to output (views, slow)
-     - same (views, fast)
-     - least port slack with derates (slow, fast)
+     - least port slack with derates, slow
+     - same, fast
    * - track input
-     - 2.85 ns in
-     - setup at most 0.726 ns, hold at most 1.347 ns
-     - 0.140 ns, 0.639 ns
-     - setup 1.056 and 2.890 ns, hold 0.390 and 0.128 ns
+     - 2.50 ns in
+     - setup 0.851 ns, hold 0.371 ns
+     - setup 2.467 ns, hold 0.123 ns
    * - ``trk_ready``
-     - 2.85 ns out
-     - 2.526 to 2.569 ns
-     - 1.106 to 1.120 ns
-     - max 3.458 and 3.846 ns, min 0.461 and 0.137 ns
+     - 2.50 ns out
+     - max 2.655 ns, min 0.690 ns
+     - max 3.214 ns, min 0.216 ns
    * - result output
-     - 3.55 ns out
-     - 2.194 to 2.806 ns
-     - 0.994 to 1.250 ns
-     - max 2.509 and 3.010 ns, min 0.145 and 0.031 ns
+     - 3.11 ns out
+     - max 2.540 ns, min 0.176 ns
+     - max 2.777 ns, min 0.040 ns
    * - ``res_ready``
-     - 3.2 ns in
-     - setup 1.133 ns, hold 0.749 ns
-     - 0.293 ns, 0.421 ns
-     - setup 0.327 and 2.393 ns, hold 0.957 and 0.321 ns
+     - 2.80 ns in
+     - setup 0.132 ns, hold 0.883 ns
+     - setup 1.922 ns, hold 0.326 ns
    * - AHB inputs
      - 5.6 ns in
-     - setup at most 2.577 ns, hold at most 0.310 ns
-     - 0.904 ns, 0.143 ns
-     - setup 2.867 and 5.168 ns, hold 0.384 and 0.122 ns
+     - setup 3.539 ns, hold 0.351 ns
+     - setup 5.389 ns, hold 0.100 ns
    * - AHB outputs
      - 5.6 ns out
-     - 1.392 to 1.721 ns
-     - 0.576 to 0.700 ns
-     - max 5.598 and 6.160 ns, min 0.471 and 0.158 ns
+     - max 5.705 ns, min 0.449 ns
+     - max 6.194 ns, min 0.152 ns
 
-Setup and hold are against an ideal edge at the clock pin and hold no
-uncertainty. The port slacks are the block's flat timing with the boundary
-constraints and the mode's derates, without drivers. Every port meets its
-budget at both corners. The least setup slack of any port is that of
-``res_ready`` at slow, and the least hold slack that of the result outputs at
-fast (``res_z0[8]``). Sign-off, which also drives the inputs, finds the
-block's worst setup path at fast from ``res_ready``, while its worst at slow
-lies inside the block (see `Known limitations`_).
+The hand-off run times the 160.32 MHz grade only. For 140.28 MHz we timed
+the final database of the release 2.0 build in our own OpenROAD session, in
+the hand-off run's way: the kit's standard-cell and SRAM Liberty of the
+corner, the database, the hand-off run's ``vtx_func_140.CORNER.sdc`` without
+its driving cells, then the SPEF of the corner. Given the hand-off run's
+own 160.32 MHz constraints, the same session reproduced every figure of the
+table above.
 
-Against release 1.4's committed views, 13 AHB inputs take longer to set up:
-``haddr[7:2]``, ``hsel``, ``hready``, ``htrans[1]``, ``hwrite`` and
-``hwdata[2:0]``, by 515 to 679 ps at slow and 156 to 214 ps at fast. Their
-paths to ``hrdata[0]`` to ``hrdata[2]`` now pass the spare gates of the fix,
-and ``hwdata[2]`` also reaches ``EMPTY``. The largest of them, ``htrans[1]``
-at 2.577 ns, still leaves 2.867 ns of slack at slow with derates. Every
-other arc is within 84 ps of release 1.4's at slow and 28 ps at fast. The
-largest of these changes are a hold time of ``hwdata[2]`` that fell by 84 ps
-and the clock to output of ``res_weight`` bits 0, 1, 16 and 17, which rose
-by 69 to 73 ps at slow. What moved those four outputs was not traced.
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - least port slack with derates, slow
+     - same, fast
+   * - track input
+     - 2.85 ns in
+     - setup 1.391 ns, hold 0.371 ns
+     - setup 3.008 ns, hold 0.123 ns
+   * - ``trk_ready``
+     - 2.85 ns out
+     - max 3.196 ns, min 0.690 ns
+     - max 3.755 ns, min 0.216 ns
+   * - result output
+     - 3.55 ns out
+     - max 2.991 ns, min 0.176 ns
+     - max 3.228 ns, min 0.040 ns
+   * - ``res_ready``
+     - 3.2 ns in
+     - setup 0.623 ns, hold 0.883 ns
+     - setup 2.413 ns, hold 0.326 ns
+   * - AHB inputs
+     - 5.6 ns in
+     - setup 3.539 ns, hold 0.351 ns
+     - setup 5.389 ns, hold 0.100 ns
+   * - AHB outputs
+     - 5.6 ns out
+     - max 5.705 ns, min 0.449 ns
+     - max 6.194 ns, min 0.152 ns
+
+Every port meets its budget at both corners at both grades. Each core-clock
+setup slack is larger at 140.28 MHz by the period's 0.891 ns less the
+tightening of the budget, and hold and the AHB slacks do not depend on the
+grade. The least setup slack of any port is that of ``res_ready`` at slow,
+into the enable of the scan unit's compare gate (``u_scan.compare_gate``).
+The least hold slack is that of the result outputs at fast
+(``res_weight[17]``), and the least on an input is the release of
+``hresetn`` at fast. With the driving cells of the constraints kept, the
+same session agrees with sign-off's timing of ``signoff/vtx.toml`` within
+1 ps in every setup and clock to output slack, and gives ``res_ready``
++0.621 ns of setup at slow.
 
 The Liberty views model only the paths between ports and registers. The
 eight SRAMs are inside the block, no SRAM pin reaches its edge, and their
@@ -388,25 +486,26 @@ shift mode is timed by its constraints only.
 
 Each view was timed against the block at its corner in the hand-off run.
 Without derates, every setup and hold time and every clock to output time of
-the views agrees with the block's flat timing within 0.9 ps at slow and
-0.8 ps at fast, the most at ``hrdata[0]`` and ``hrdata[1]``. The views hold
+the views agrees with the block's flat timing within 0.8 ps at slow and
+0.9 ps at fast, the most at ``hrdata[2]`` and ``hrdata[6]``. The views hold
 no derates, because the timing model leaves them out:
 
 - With the chip's 5% derates on the block instance, clock to output agrees
-  within 1 ps.
+  within 0.9 ps.
 - Setup and hold times of the inputs then come out smaller than the block's
-  own timing with derates, by up to 199 ps of setup (``trk_valid``) and
-  143 ps of hold (``scan_in[0]``) at slow, and 83 ps of setup (``trk_valid``)
-  and 72 ps of hold (``res_ready``) at fast. The chip must keep that margin
+  own timing with derates, by up to 184 ps of setup (``trk_valid``) and
+  157 ps of hold (``res_ready``) at slow, and 78 ps of setup (``trk_valid``)
+  and 71 ps of hold (``res_ready``) at fast. The chip must keep that margin
   on its paths into the block, or hold its launch to the port budgets of the
   boundary constraints, which sign-off checks with derates.
 
-The boundary constraints, ``vtx_func.CORNER.sdc`` and ``vtx_shift.CORNER.sdc``,
-are each mode as sign-off reads it with the port delays moved to the clock
-ports. Each delay that counts from a register's clock arrival gets that
-arrival at the corner added (inputs) or taken off (outputs), late for
-``-max`` and early for ``-min``. The track input's 2.85 ns, for example,
-reads 4.938 ns from the ``clk`` edge at slow and 3.805 ns at fast.
+The boundary constraints are each mode as sign-off reads it at the grade,
+with the port delays moved to the clock ports. Each delay that counts from a
+register's clock arrival gets that arrival at the corner added (inputs) or
+taken off (outputs), late for ``-max`` and early for ``-min``. The track
+input's 2.50 ns at 160.32 MHz, for example, reads 4.596 ns from the ``clk``
+edge at slow and 3.461 ns at fast, and its 2.85 ns at 140.28 MHz reads
+4.946 ns and 3.811 ns.
 
 Power
 -----
@@ -415,9 +514,9 @@ VDD and VSS are 4 um TopMetal1 straps that run the whole height of the die
 at a 60 um pitch, and are the block's supply pins. VDD straps are centred at
 x = 50.08 + 60k um (29 straps, up to 1730.08 um) and VSS straps at
 x = 20.08 + 60k um (30 straps, up to 1760.08 um), as read from the abstract
-of the release 1.5 build. The standard-cell rails on Metal1 join them, and
+of the release 2.0 build. The standard-cell rails on Metal1 join them, and
 Metal5 straps over each SRAM join its Metal4 supply pins to them.
-``VDDARRAY!`` joins VDD. The fix changed no supply shape.
+``VDDARRAY!`` joins VDD.
 
 The chip's TopMetal2 straps are expected to run east to west in VDD and VSS
 pairs at a 100 um pitch, VDD centred at y = 50 + 100k um and VSS at
@@ -430,40 +529,71 @@ file written again by ``scripts/power_sources.py`` and the drop analysed again.
    :header-rows: 1
 
    * - rail
-     - block's drop at slow
-     - left of the 3% for the chip
+     - block's drop at slow, 140.28 MHz
+     - same, 160.32 MHz
+     - left of the 3% for the chip at 160.32 MHz
    * - VDD
-     - 0.492 mV (0.046%)
-     - 2.954% (31.9 mV of 32.4 mV)
+     - 0.815 mV (0.075%)
+     - 0.931 mV (0.086%)
+     - 2.914% (31.5 mV of 32.4 mV)
    * - VSS
-     - 0.505 mV (0.047%)
-     - 2.953% (31.9 mV of 32.4 mV)
+     - 0.541 mV (0.050%)
+     - 0.618 mV (0.057%)
+     - 2.943% (31.8 mV of 32.4 mV)
 
-The drops come from the ``ir`` group of the whole sign-off run of the release
-1.5 build. The two levels' drops add, so the chip's own drop to its
-TopMetal2 straps above the block must stay within what is left.
+The drops come from the ``ir`` group of the sign-off runs of the release 2.0
+build, with the workload's power of each grade. The two levels' drops add,
+so the chip's own drop to its TopMetal2 straps above the block must stay
+within what is left.
 
-The workload run (``+test=workload``, one event every 252 cycles) draws
-30.749 mW at slow in the same sign-off run. Of this, 23.40 mW is internal
-power, 7.30 mW switching and 0.05 mW leakage. By group, 8.16 mW goes to the
-clock network, 9.75 mW to the registers, 9.48 mW to the SRAMs and 3.35 mW to
-the logic. That is 28.5 mA at 1.08 V. Release 1.4 drew 30.751 mW (run record
-*Run 23: release 1.4, spare cells and the bench*). Glitch power is left out,
-because the activity comes from a simulation without cell delays.
+The workload run (``+test=workload``, one event every 252 cycles) gives the
+power below at slow, from the ``power`` group of the same sign-off runs. Its
+energy is 6.82 uJ at both grades, so the power grows with the clock
+frequency. Glitch power is left out, because the activity comes from a
+simulation without cell delays. Release 1.5 drew 30.749 mW at 140.28 MHz
+(run record *Run 24: release 1.5, a metal-only fix on the spare cells*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140.28 MHz
+     - 160.32 MHz
+   * - total
+     - 31.214 mW
+     - 35.641 mW
+   * - internal, switching, leakage
+     - 23.63, 7.53, 0.05 mW
+     - 26.99, 8.60, 0.05 mW
+   * - clock network
+     - 8.39 mW
+     - 9.58 mW
+   * - registers
+     - 9.83 mW
+     - 11.22 mW
+   * - SRAMs
+     - 9.48 mW
+     - 10.82 mW
+   * - logic
+     - 3.52 mW
+     - 4.02 mW
+   * - current at 1.08 V
+     - 28.9 mA
+     - 33.0 mA
 
 Scan
 ----
 
 Every functional flop is a scan flop on one of eight chains, stitched by
 location after placement. No chain ends on a synchronizer's first stage and
-no chain is inverted. Release 1.5 leaves the chains as release 1.4 has them.
-We counted the lengths below by tracing each chain from ``scan_in`` to
-``scan_out`` in the netlist of the release 1.5 build, and found every chain,
-flop for flop and in the same order, as in release 1.4's netlist as make
-rebuilds it. The tester's chain order and lengths therefore stay those of
-release 1.4. Expected capture values must come from the release 1.5 netlist,
-because the logic in front of some chained flops (``hrdata[0]`` to
-``hrdata[2]`` among them) changed.
+no chain is inverted. The five status flops of ``EMPTY`` (``empty_toggle``,
+``empty_toggle_copy``, ``empty_pending``, ``status_held_empty`` and
+``empty``) are on the chains of their clocks like every other register, so
+the ``EMPTY`` logic has scan coverage. The lengths below are those of our
+scan shift simulation of the release 2.0 netlist, which traced each chain from
+``scan_in`` to ``scan_out`` and shifted 941 bits through every chain without
+a mismatch. They differ from release 1.5's, so the tester's chain lengths and
+every pattern must come from the release 2.0 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -475,61 +605,56 @@ because the logic in front of some chained flops (``hrdata[0]`` to
      - ``scan_out`` x (um)
    * - 0
      - ``clk``
-     - 872
+     - 876
      - 135.84
      - 140.64
    * - 1
      - ``clk``
-     - 872
+     - 877
      - 386.88
      - 391.68
    * - 2
      - ``clk``
-     - 872
+     - 876
      - 638.40
      - 643.20
    * - 3
      - ``clk``
-     - 872
+     - 877
      - 889.92
      - 894.72
    * - 4
      - ``clk``
-     - 872
+     - 876
      - 1140.96
      - 1145.76
    * - 5
      - ``clk``
-     - 872
+     - 877
      - 1392.48
      - 1397.28
    * - 6
      - ``clk``
-     - 873
+     - 877
      - 1643.52
      - 1648.32
    * - 7
      - ``hclk``
-     - 138
+     - 139
      - 919.68
      - 924.48
 
-The chains hold 6,243 flops. The netlist has 6,387 scan flops, and the other
-144 are the spare flops of release 1.4, five of which the fix took. Those five
-keep their scan enable and scan input on their clusters' low ties, so they
-are on no chain (block specification, section Release 1.5 metal fix, Scan).
-The ``EMPTY`` logic and the new terms of ``hrdata[0]`` to ``hrdata[2]`` and
-of ``status_launch`` therefore have no scan coverage of their own. A fault
-there is seen by scan only where it reaches a scan flop.
+The chains hold 6,275 flops. The netlist has 6,473 scan flops, and the other
+198 are the spare flops of the 99 spare clusters, two in each, whose inputs
+are tied off the chains.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz
-(40 ns), with 30% of the period for the tester on every port. ``scan_en``
-drives the test enable of every clock gate and holds the SRAMs' MEN pins
-low, so shifting never writes the arrays. ``test_mode`` bypasses the reset
-synchronizer, so that ``rst_n`` reaches the core flops directly. Both are 0
-in functional mode, where sign-off holds them by case analysis. The five new
-flops hold their reset or their tie in shift, and ``scan_en`` opens their
-gates with the rest.
+(40 ns) at either grade, with 30% of the period for the tester on every
+port. ``scan_en`` drives the test enable of every clock gate and holds the
+SRAMs' MEN pins low, so shifting never writes the arrays. ``test_mode``
+bypasses the reset synchronizer, so that ``rst_n`` reaches the core flops
+directly. Both are 0 in functional mode, where sign-off holds them by case
+analysis.
 
 The SRAMs are outside the chains. Each is tied as its datasheet asks, in
 ``vtx_sram``:
@@ -568,69 +693,102 @@ The block's sign-off leaves the following to the chip:
   its antenna figure from the layout: ``ANTENNAGATEAREA`` on an input, the
   gate area of every cell pin that its net reaches inside the block, and
   ``ANTENNADIFFAREA`` on an output, the diffusion area of its driver and of
-  any diode on its net, on the layer of the pin. In the release 1.5
+  any diode on its net, on the layer of the pin. In the release 2.0
   abstract, fifteen inputs that no gate reads (``htrans[0]`` and
   ``hwdata[31:18]``) carry a gate area of 0. The chip's router and antenna
   check should read these figures, and an antenna check on the merged GDS is
   still advised.
 - TopMetal2 straps over the block on the plan of `Power`_, or the drop
   analysis again for another plan.
-- Flat timing of the chip with ``vtx.v`` and the SPEF of each corner, because
-  the views hold no derates.
-- For a metal revision of a chip that holds release 1.4, every metal and via
-  layer of the block from the release 1.5 GDS. The base layers are those of
-  release 1.4.
+- Flat timing of the chip with ``vtx.v`` and the SPEF of each corner, at the
+  grade that the chip runs, because the views hold no derates.
+- Every layer of the block from the release 2.0 GDS. No mask of release 1.5
+  can be kept.
 
 Known limitations
 -----------------
 
-Release 1.5 is not signed off yet. The whole sign-off run of the release
-1.5 build, with the fix's own configuration, passed 31 groups, among them the
-bench with its status run, equivalence with the patched RTL synthesized
-again, crossings with the held ``EMPTY`` flag as a qualified crossing, DRC,
-LVS and all 11 goals. It failed only the record group, because the fix's
-configuration has no row yet in the project's record of sign-off figures,
-which a run with ``--record`` writes. Its frozen check found 0 cells added,
-removed, resized or moved and 79 nets routed again, against a goal of at
-most 366, with the base layers, pins, pin order, outline, ports and clock
-tree kept. The least margins of that run are these:
+Release 2.0 is not signed off yet. The sign-off runs of the release 2.0
+build gave FAIL at both grades. Each passed 28 groups, among them the bench
+with its status run, gate-level simulation, equivalence, crossings, slack in
+both modes at every corner, clocks, electrical rules, power, IR drop, DRC,
+LVS and antennas. Each failed these:
+
+- Rebuilt views. The runs compared the hand-off run's LEF and Liberty views
+  with release 1.4's, which ``views/`` still held when they started. The
+  views now in ``views/`` are byte for byte those of the hand-off run.
+- Goals. The cell area is 741,442 um2 against the goal of at most
+  740,000 um2, at both grades. At 160.32 MHz the power of 35.641 mW also
+  misses the goal of at most 32.0 mW, which both configurations share.
+- Record. The project's record of sign-off figures has no row of release
+  2.0. At 140.28 MHz five figures are outside their tolerance of release
+  1.4's row (cell area, excepted endpoints, setup slack, synthesized cells
+  and wire length), and at 160.32 MHz there is no row.
+
+The bench gives a latency of 111 cycles and an event interval of 252 cycles
+at both grades. The least margins of the two runs are these:
 
 .. list-table::
    :header-rows: 1
 
    * - check
+     - grade
      - least slack
      - path
    * - setup, functional mode, slow
-     - 0.326 ns
-     - ``u_scan.r4_slot_odd[2]`` to ``u_scan.r5_segment_minimum[53]``
+     - 140.28 MHz
+     - 0.621 ns
+     - ``res_ready`` to the enable of ``u_scan.compare_gate``
+   * - setup, functional mode, slow
+     - 160.32 MHz
+     - 0.058 ns
+     - ``u_scan.room[2]`` to the enable of ``u_peak_list.g_slot[30].slot_gate``
    * - setup, functional mode, fast
-     - 2.403 ns
-     - ``res_ready`` to the ``trk_ready`` flop (``u_input.trk_ready``)
+     - 140.28 MHz
+     - 2.411 ns
+     - ``res_ready`` to the enable of ``u_scan.compare_gate``
+   * - setup, functional mode, fast
+     - 160.32 MHz
+     - 1.920 ns
+     - the same path
    * - hold, functional mode, fast
+     - both
      - 0.050 ns
-     - ``u_output.res_z0[8]`` to the port ``res_z0[8]``
-   * - hold inside the block, functional mode, fast
-     - 0.055 ns
-     - peak list ``g_slot[3].data[20]`` to the scan input of ``g_slot[17].data[20]``
+     - peak list ``g_slot[2].data[11]`` to the scan input of
+       ``g_slot[20].data[11]``
+   * - hold at a port, functional mode, fast
+     - both
+     - 0.059 ns
+     - ``u_output.res_weight[17]`` to the port ``res_weight[17]``
 
-Setup in functional mode is 0.326, 1.672 and 2.403 ns at slow, typical and
-fast, and in shift mode 3.698, 5.031 and 5.803 ns, as in release 1.4. Hold
-in both modes is at least 0.050 ns, at fast. No pin is over its slew,
-capacitance or fanout limit at any corner in either mode. The paths through
-the fix have at least 4.017 ns of setup slack at slow and 0.205 ns of hold
-slack at fast, and none of its 73 rewired nets is over a slew, capacitance or
-fanout limit (the fix's own report on the release 1.5 build). Our hold-share,
-utilization and spare checks passed on the same build, with 0.37% of the cell
-area in hold buffers, 35,541 standard cells besides the 1,800 spare and spare
-tie cells, and the 29 spares that the fix took in use. Further limits:
+Setup in functional mode is 0.621, 1.760 and 2.411 ns at slow, typical and
+fast at 140.28 MHz, and 0.058, 1.269 and 1.920 ns at 160.32 MHz. In shift
+mode the least margins are 3.057, 4.690 and 5.590 ns at 140.28 MHz and
+2.166, 3.799 and 4.699 ns at 160.32 MHz, all of them the recovery of
+``rst_n`` under its bound of one core period. Hold in both modes is at least
+0.050 ns, at fast, at both grades. No pin is over its slew, capacitance or
+fanout limit at any corner in either mode.
 
-- The five flops of the fix are off the scan chains (see `Scan`_).
-- No result of our scan shift simulation, four-state simulation, random
-  start or floorplan check on the release 1.5 build is given here, so the
-  chain lengths rest on the netlist alone (see `Scan`_). Power by clock gate,
-  SRAM port and tree level (``make power-activity``) was not measured on
-  release 1.5.
+Our own checks passed on the release 2.0 build: the scan shift simulation,
+the four-state simulation and random start (576 of 576 runs) at both
+periods, and the floorplan, clock, hold-share, utilization, outline and spare
+checks. Hold buffers take 0.38% of the cell area, and there are 37,011
+standard cells besides the 2,475 spare and spare tie cells. Every register
+lies within 139.4 um of the centre of one of the 99 spare clusters.
+
+Further limits:
+
+- At 160.32 MHz the SRAM read has +0.093 ns of setup at slow (bank 1,
+  buffer 0, ``A_DOUT`` to ``read_data_0``), and ``res_ready`` +0.130 ns with
+  drivers. Neither can be pipelined away, so no faster grade is possible with
+  this memory (block specification, section Speed grades).
+- Sign-off's comparison of the final netlist with the RTL proves all but 4
+  of its 21,463 compare points, which rest on 20,000 random cycles
+  (``u_scan.r4_slot_index[4]``, ``u_scan.r4_slot_index[8]``,
+  ``u_scan.r5_index[4]`` and one more).
+- The release's closing build and its release run are not reflected here.
+- Power by clock gate, SRAM port and tree level (``make power-activity``)
+  was not measured on release 2.0.
 - The views carry no derates (see `Port timing`_), and there is no view at
   the typical corner.
 - The fast SRAM Liberty of the kit is at -55 C. The block's fast corner, its

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 140.28 MHz
+     - core clock, 140.28 MHz, or 160.32 MHz at the faster grade
    * - ``rst_n``
      - in
      - 1
@@ -250,7 +250,8 @@ that time.
 Release 1.5 changed these registers in two places. ``ID`` carries revision
 02, where releases 1.0 to 1.4 read 0x5654_5801 (revision 01). ``EMPTY`` is
 new. In releases 1.0 to 1.4 bit 2 of ``STATUS`` is unused, and the status
-message carries only the other two flags.
+message carries only the other two flags. Release 2.0 keeps both at either speed grade, and
+its ports and registers behave as release 1.5's cycle for cycle.
 
 Unused bits read as zero. Writes to unused bits, to ``ID`` and to unmapped
 addresses are ignored, and unmapped addresses read as zero.

@@ -15,10 +15,93 @@ The RTL was frozen at commit 2006306, which holds its last change before
 the freeze, together with the outline: core 1759.20 x 1353.24 um (10.08,
 10.08 to 1769.28, 1363.32), die 1779.36 x 1373.40 um, die area 2,443,773
 um2, at a starting utilization of 53% and 1.3:1. ``flow/outline.mk`` holds
-it, and ``make outline-check`` fails when a netlist gives another outline.
+it. From release 2.0 every build takes that outline as it stands, and
+``make outline-check`` fails when the build's floorplan has another die or
+core, and reports the synthesized area and starting utilization against it.
 An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit and in its run record. Each such change is
 listed under its release below.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer build of release 1.5's function, signed off
+at two speed grades on one synthesized netlist, routed database and GDS:
+140.28 MHz with ``signoff/vtx.toml`` against the specification's limits, and
+160.32 MHz (6.237 ns) with ``signoff/vtx_160.toml`` against the grade's
+locked limits. Every port keeps release 1.5's behaviour cycle for cycle, and
+the outline, pins and supply shapes are those of the release 1.1 abstract
+(run record 25).
+
+What changed:
+
+- Release 1.5's patches are in ``rtl/``, ``model/``, ``tb/`` and the
+  four-state bench, so ``tb/`` equals the locked bench and the five status
+  flops are on the scan chains (design review E4 closes). Release 1.5's ECO
+  scripts and configuration left main and are rebuilt from its commit.
+- Both SDC files read the core period and the port budgets from the modes'
+  variables, which each configuration sets. The flow builds at 160.32 MHz
+  (``flow/grade.mk``), cuts setup from ``scan_en`` and ``test_mode`` in its
+  branch with free test inputs, and repairs setup without the rebuffering
+  move, which had strung up to 38 buffers into single paths.
+- RTL retiming in two units, each proved cycle-equivalent to release 1.5 by
+  ``make equiv`` (``tests/equiv/``): the bank's A3 stage keeps unsaturated
+  sums and their carries, and the scan unit keeps the lowest row of
+  ``current_rows``, works out the next group in full for both buffers and
+  selects each group's rows with its own copy of ``scan_buffer``.
+- The spare reach is 180 um (99 clusters), the outline check holds the
+  frozen outline, and the hand-off adds the 140.28 MHz boundary constraints.
+- The design review adds rows F1 to F16. F16, the untimed transition of
+  ``scan_en`` and ``test_mode``, is open.
+
+Figures of the release 2.0 build against release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - 2.0 at 140.28 MHz
+     - 2.0 at 160.32 MHz
+   * - setup, ``func``, slow / typical / fast (ns)
+     - +0.326 / +1.672 / +2.403
+     - +0.621 / +1.760 / +2.411
+     - +0.058 / +1.269 / +1.920
+   * - setup, ``shift``, slow / typical / fast (ns)
+     - +3.698 / +5.031 / +5.803
+     - +3.057 / +4.690 / +5.590
+     - +2.166 / +3.799 / +4.699
+   * - hold, both modes, slow / typical / fast (ns)
+     - +0.199 / +0.101 / +0.050
+     - +0.231 / +0.117 / +0.050
+     - the same
+   * - SRAM read, worst setup at slow (ns)
+     - +0.187 at 6.237 ns
+     - not read
+     - +0.093
+   * - ``res_ready``, worst setup at slow (ns)
+     - -0.140 at 6.237 ns
+     - +0.621
+     - +0.130
+   * - power of the workload (mW)
+     - 30.749
+     - 31.214
+     - 35.641
+   * - cell area with spares (um2); standard cells other than spares
+     - 710,945; 35,541
+     - 741,442; 37,011
+     - the same
+   * - clock insertion, spread, skew (ns); ``clk`` levels
+     - 2.251, 0.432, 0.491; 12
+     - 2.260, 0.431, 0.382; 12
+     - the same
+   * - hold-buffer share; spare clusters
+     - 0.37%; 72
+     - 0.38%; 99
+     - the same
+
+The shift-mode setup is the recovery of ``rst_n`` under its bound of one core
+period, so it follows the grade.
 
 Release 1.5
 -----------

@@ -55,3 +55,8 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | metal-only trial of the spares on the released database, 4 threads | 8ccd7b5 with runs/trials/spare_trial.sh of da2becd | incremental route, frozen check | not read | not read | not read | not read | 0 | 0 cells added or moved, 7 nets rerouted | 23_release_1_4.rst |
 | release 1.5 fix, development, on the release 1.4 closing build's database | cc99fa2 to f2809a5 (ECO script), sign-off at 649475f | incremental route of 73 nets, whole sign-off (record not yet written) | +0.3263 (sign-off); new paths +4.017 | 0.00 | +0.0497 fast (sign-off); new paths +0.205 | 0 | 0 (router, open segments, annotation) | 0 cells added, removed, resized or moved, 79 nets rerouted | 24_release_1_5.rst |
 | closing build of releases 1.4 and 1.5, clean checkout, released | 72ef231, record at ad11dbe | GDS of both, whole sign-off of both | +0.3263 (sign-off, both) | 0.00 | +0.0497 fast (sign-off, both) | 0 | 0 | 710,113 (35,541 cells and 1,800 spare and tie cells, make utilization); fix: 79 nets rerouted | 24_release_1_5.rst |
+| folded source at 6.237 ns, release 1.5's flow (first measurement) | e573420 | global route | -0.881 (global route, make path-families) | -12.141 | +0.05 (flow) | 0 | not routed | not read | 25_release_2_0.rst |
+| without rebuffering chains, test inputs' setup cut (x1) | decaedf | global route | -0.475 (global route) | -9.313 | +0.05 (flow) | 0 | not routed | not read | 25_release_2_0.rst |
+| bank A3 and current_lowest (y) | 906debd's first bank and scan steps, not committed alone | global route, stopped | -0.512 (tree) | -7.377 (tree) | not read | not read | not routed | not read | 25_release_2_0.rst |
+| bank A3, next group from both buffers (z) | 906debd's second scan step, not committed alone | global route | -0.544 (global route) | -5.876 | +0.05 (flow) | 0 | not routed | not read | 25_release_2_0.rst |
+| release 2.0 development build, 160.32 MHz (w) | 906debd | GDS, whole sign-off at both grades | +0.0581 (sign-off at 6.237 ns), +0.6208 at 7.128 ns | 0.00 | +0.0502 fast (sign-off) | 0 | 0 | 741,442 cell area with spares (37,011 cells and 2,475 spare and tie cells) | 25_release_2_0.rst |
