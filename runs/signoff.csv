@@ -1,22 +1,22 @@
 name,figure,value
-vtx,bench_cycles,30651
+vtx,bench_cycles,30663
 vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
 vtx,bench_traffic_end_ns,215921
 vtx,bench_traffic_start_ns,1083
-vtx,cell_area_um2,710945
+vtx,cell_area_um2,741442
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
-vtx,excepted_endpoints,1306
+vtx,excepted_endpoints,1362
 vtx,exceptions,16
-vtx,hold_slack_ns,0.04972
+vtx,hold_slack_ns,0.050208
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,30.7505
-vtx,setup_slack_ns,0.326306
-vtx,synth_cells,29892
-vtx,timed_endpoints,26941
-vtx,wire_length_um,2.61345e+06
+vtx,power_mw,31.2136
+vtx,setup_slack_ns,0.620815
+vtx,synth_cells,36140
+vtx,timed_endpoints,27121
+vtx,wire_length_um,2.6833e+06
 vtx-eco_taps,bench_cycles,30646
 vtx-eco_taps,bench_event_cycles,252
 vtx-eco_taps,bench_latency_cycles,111
@@ -53,3 +53,21 @@ vtx-status,setup_slack_ns,0.326306
 vtx-status,synth_cells,29884
 vtx-status,timed_endpoints,26959
 vtx-status,wire_length_um,2.61835e+06
+vtx_160,bench_cycles,30675
+vtx_160,bench_event_cycles,252
+vtx_160,bench_latency_cycles,111
+vtx_160,bench_traffic_end_ns,188974
+vtx_160,bench_traffic_start_ns,961
+vtx_160,cell_area_um2,741442
+vtx_160,core_area_um2,2.37397e+06
+vtx_160,die_area_um2,2.44377e+06
+vtx_160,excepted_endpoints,1362
+vtx_160,exceptions,16
+vtx_160,hold_slack_ns,0.050208
+vtx_160,max_delays_ns,6.237
+vtx_160,period_ns,6.237
+vtx_160,power_mw,35.6411
+vtx_160,setup_slack_ns,0.058112
+vtx_160,synth_cells,36140
+vtx_160,timed_endpoints,27121
+vtx_160,wire_length_um,2.6833e+06
