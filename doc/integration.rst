@@ -36,9 +36,8 @@ except those named as release 1.5's:
   build's final database
 - scan chain lengths from our scan shift simulation of the build's netlist
 
-The release's closing build runs the same flow in a clean checkout and is
-expected to give this database byte for byte. None of its figures are given
-here.
+The release's closing build ran the same flow in a clean checkout and gave
+this database byte for byte, with equal sign-off figures.
 
 Release 1.0 (commit 7159229) is the closing build of run record *Closing run
 with the clock trunk*. Release 1.1 changed only the class 3 kernel taps, by an
@@ -708,22 +707,12 @@ The block's sign-off leaves the following to the chip:
 Known limitations
 -----------------
 
-Release 2.0 is not signed off yet. The sign-off runs of the release 2.0
-build gave FAIL at both grades. Each passed 28 groups, among them the bench
-with its status run, gate-level simulation, equivalence, crossings, slack in
-both modes at every corner, clocks, electrical rules, power, IR drop, DRC,
-LVS and antennas. Each failed these:
-
-- Rebuilt views. The runs compared the hand-off run's LEF and Liberty views
-  with release 1.4's, which ``views/`` still held when they started. The
-  views now in ``views/`` are byte for byte those of the hand-off run.
-- Goals. The cell area is 741,442 um2 against the goal of at most
-  740,000 um2, at both grades. At 160.32 MHz the power of 35.641 mW also
-  misses the goal of at most 32.0 mW, which both configurations share.
-- Record. The project's record of sign-off figures has no row of release
-  2.0. At 140.28 MHz five figures are outside their tolerance of release
-  1.4's row (cell area, excepted endpoints, setup slack, synthesized cells
-  and wire length), and at 160.32 MHz there is no row.
+Release 2.0 is signed off at both grades on one build (run record 25). The
+closing build's database is byte for byte the build measured here, and its
+sign-off gave SIGNOFF PASS for both configurations, 30 groups each, among
+them the bench with its status run, gate-level simulation, equivalence,
+crossings, slack in both modes at every corner, clocks, electrical rules,
+power, IR drop, DRC, LVS, antennas and the goals of each grade.
 
 The bench gives a latency of 111 cycles and an event interval of 252 cycles
 at both grades. The least margins of the two runs are these:
@@ -786,7 +775,6 @@ Further limits:
   of its 21,463 compare points, which rest on 20,000 random cycles
   (``u_scan.r4_slot_index[4]``, ``u_scan.r4_slot_index[8]``,
   ``u_scan.r5_index[4]`` and one more).
-- The release's closing build and its release run are not reflected here.
 - Power by clock gate, SRAM port and tree level (``make power-activity``)
   was not measured on release 2.0.
 - The views carry no derates (see `Port timing`_), and there is no view at

@@ -25,7 +25,8 @@ listed under its release below.
 Release 2.0
 -----------
 
-Release 2.0 is a new base-layer build of release 1.5's function, signed off
+Release 2.0 is commit 3386d20, a new base-layer build of release 1.5's
+function, signed off
 at two speed grades on one synthesized netlist, routed database and GDS:
 140.28 MHz with ``signoff/vtx.toml`` against the specification's limits, and
 160.32 MHz (6.237 ns) with ``signoff/vtx_160.toml`` against the grade's
@@ -102,6 +103,12 @@ Figures of the release 2.0 build against release 1.5:
 
 The shift-mode setup is the recovery of ``rst_n`` under its bound of one core
 period, so it follows the grade.
+
+The closing build, a clean checkout at 95d457f whose sign-off ran at 5fb60cc,
+gave SIGNOFF PASS at both grades (30 groups each, goals 8 of 8, DRC with the
+kit's extra rules, LVS 10 of 10) with every own script passing, and its
+``--record`` is commit 3386d20. The release runs of both configurations at
+3386d20 gave SIGNOFF PASS, 31 groups each (run record 25).
 
 Release 1.5
 -----------

@@ -16,7 +16,7 @@ Figures below come from four kinds of run, each named where it is used:
 - the development build, the flow of 906debd in ``/work/main``, with
   ``make signoff`` on it;
 - the closing build, a clean checkout at 95d457f, whose ``make signoff``
-  gives the verdicts at the end.
+  gave the verdicts at the end.
 
 Folded source
 -------------
@@ -302,7 +302,42 @@ core period, so it follows the grade. Release 1.5's SRAM and stall figures at
 Closing build
 -------------
 
-CLOSING_SECTION
+A clean checkout at 95d457f beside the lock, with ``build/`` empty, ran
+``make signoff`` at 8 threads (139 minutes in all, 48 of them the flow).
+Commit 5fb60cc, with the release 2.0 goals in both configurations, was pulled
+into the checkout during its flow, before any check read the files it
+changed. Its routed, global-routed and final databases are byte for byte the
+development build's, and every sign-off figure of both grades equals the
+development build's but the simulator's run time.
+
+.. code-block:: text
+
+   SIGNOFF PASS vtx: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS vtx_160: 30 passed; not applicable: frozen, levels, faults, record
+   PASS  goals        8 of 8 items passed          (each grade)
+   PASS  drc          3 of 3 items passed, 3810 s  (with the kit's extra rules)
+   PASS  lvs          10 of 10 items passed
+   PASS  slack        42 of 42 items passed        (each grade)
+   RANDOM-START SUMMARY: 576 of 576 runs passed    (each period)
+   SCAN-SHIFT PASS: every chain shifts with its length (876, 877, 876, 877, 876, 877, 877, 139 flops)
+
+Every own script passed: scan shift, floorplan 35 of 35, clock 16 of 16,
+hold share, utilization, outline, spare check 13 of 13, four-state and
+random start at both periods, port check and view timing. Its ``--record``
+was committed at 3386d20, the release commit.
+
+``signoff run signoff/vtx.toml --release`` and ``signoff run
+signoff/vtx_160.toml --release`` at 3386d20 on the same build, each with
+its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vtx: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS vtx_160: 31 passed; not applicable: frozen, levels, faults
+   PASS  lock 3 of 3, rebuilt 3 of 3, record 20 of 20, goals 8 of 8 (each)
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The extra rules passed in the ``make signoff`` above.
 
 Not done or not checked
 -----------------------

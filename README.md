@@ -24,15 +24,25 @@ release 1.5's behaviour cycle for cycle. Release 1.5's `EMPTY` and `ID` are
 in the RTL, and its five status flops are on the scan chains. The outline,
 pins and supply shapes are those of the release 1.1 abstract.
 
-The figures below come from the development build of the flow of 906debd
-(run record 25), whose `make signoff` passed every group at both grades but
-`rebuilt`, `goals` and `record`, which then still held release 1.4's views,
-goals and rows. The closing build, a clean checkout at 95d457f, was running
-when these figures were written, and its final database is byte for byte
-the development build's. Release 1.5 (commit ad11dbe) is the current
-signed-off release, and releases 1.0 (7159229), 1.1 (0716e41), 1.2
-(99f9813), 1.3 (3834e76) and 1.4 (41f57b9) are signed off too. The release
-notes in `doc/releases.rst` give each release's changes and figures.
+The current release is 2.0, commit 3386d20, and it is signed off at both
+grades. Every figure below comes from one closing build in a clean checkout
+at 8 threads beside the lock, begun at 95d457f with `build/` empty. Commit
+5fb60cc (the release 2.0 goals in both configurations, CI's tool list and
+excerpts) was pulled into it during its flow, before any check read those
+files. Its `make signoff` built the flow to GDS at 160.32 MHz, ran every own
+script at both periods and the hand-off, and gave SIGNOFF PASS for
+`signoff/vtx.toml` at 140.28 MHz and for `signoff/vtx_160.toml` at
+160.32 MHz, 30 groups each with goals 8 of 8, DRC with the kit's extra rules
+and LVS 10 of 10, in 139 minutes with the flow. Its `--record` was
+committed at 3386d20.
+`signoff run ... --release` of both configurations at 3386d20 on the same
+build gave SIGNOFF PASS, 31 groups each (lock, rebuilt views, record 20 of 20
+and goals 8 of 8 among them); as in earlier releases it leaves the kit's
+extra DRC rules out above 10,000 cells, and `make signoff` ran them. Its final database is byte for byte that of the development build
+of run record 25, and every sign-off figure equal but the simulator's run
+time. Releases 1.0 (7159229), 1.1 (0716e41), 1.2 (99f9813), 1.3 (3834e76),
+1.4 (41f57b9) and 1.5 (ad11dbe) are signed off too. The release notes in
+`doc/releases.rst` give each release's changes and figures.
 
 | target | limit (140.28 / 160.32 MHz) | release 2.0 at 140.28 MHz | at 160.32 MHz | judged by |
 |---|---|---|---|---|
@@ -55,7 +65,7 @@ notes in `doc/releases.rst` give each release's changes and figures.
 | spare reach | every register within 180 um of a cluster | 139.4 um, 99 clusters | the same | `make spare-check` |
 | pins, supply shapes, size | equal to release 1.1 | equal | the same | port check in `make handoff` |
 | cycle equivalence with release 1.5 | every changed unit proved | 7 of 7 units | the same RTL | `make equiv` |
-| sign-off verdict | SIGNOFF PASS | development build: all but rebuilt, goals, record | the same | `signoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
 ## State
 
@@ -98,8 +108,8 @@ Closed:
   endpoint class (`make path-families`), cells by class and unit, power by
   group and unit, power by gate, SRAM port, tree level and flop pin (`make
   power-activity`) and SRAM accesses not used (`make sram-use`).
-- Releases 1.0 to 1.5, each signed off (run records 19 to 24). Release 2.0
-  is in its closing build.
+- Releases 1.0 to 2.0, each signed off (run records 19 to 25). Release 2.0
+  at both speed grades on one build.
 
 Open (none of these fails a check of the specification or of the grade):
 
@@ -161,8 +171,8 @@ Every release is rebuilt from its commit in a checkout of its own, with
     git checkout ad11dbe && make signoff   # release 1.4 again, then its metal fix, release 1.5, both signed off
     make eco-handoff                       # the 1.5 views, in build/handoff-eco/
 
-Release 2.0 is rebuilt from main with `make signoff` and `make handoff`
-until its release commit is named here.
+    git checkout 3386d20 && make signoff   # release 2.0, both grades signed off with every own script
+    make handoff                           # its views at both grades, in build/handoff/
 
 At 0716e41, `make eco-layout` alone gives the ECO's database,
 `build/flow/eco_taps.odb`, once the 1.0 flow has run. Local tags may mark

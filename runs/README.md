@@ -60,3 +60,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | bank A3 and current_lowest (y) | 906debd's first bank and scan steps, not committed alone | global route, stopped | -0.512 (tree) | -7.377 (tree) | not read | not read | not routed | not read | 25_release_2_0.rst |
 | bank A3, next group from both buffers (z) | 906debd's second scan step, not committed alone | global route | -0.544 (global route) | -5.876 | +0.05 (flow) | 0 | not routed | not read | 25_release_2_0.rst |
 | release 2.0 development build, 160.32 MHz (w) | 906debd | GDS, whole sign-off at both grades | +0.0581 (sign-off at 6.237 ns), +0.6208 at 7.128 ns | 0.00 | +0.0502 fast (sign-off) | 0 | 0 | 741,442 cell area with spares (37,011 cells and 2,475 spare and tie cells) | 25_release_2_0.rst |
+| closing build of release 2.0, clean checkout, released | 95d457f, sign-off at 5fb60cc, record at 3386d20 | GDS, whole sign-off at both grades, release runs | +0.0581 at 6.237 ns, +0.6208 at 7.128 ns (sign-off, both) | 0.00 | +0.0502 fast (sign-off) | 0 | 0 | 741,442 cell area with spares (37,011 cells and 2,475 spare and tie cells) | 25_release_2_0.rst |
