@@ -104,9 +104,10 @@ Closed:
   (four-state and random start at both periods, scan shift, floorplan, clock,
   hold share, utilization, outline, spare check, port check and view timing).
   The four-state, random start, outline, spare and port checks fail on their
-  bad inputs in CI, and the scan shift, clock and floorplan checks have
-  bad-input targets of their own (`make scan-shift-bad`, `clock-check-bad`,
-  `checks-bad`), which were not run for release 2.0.
+  bad inputs in CI. On the release 2.0 development build, `make
+  scan-shift-bad` failed one chain, `make clock-check-bad` the skew (3.068 ns),
+  and `make checks-bad` showed all 19 demonstrations of the floorplan, clock,
+  hold-share and utilization checks failing as expected.
 - The analysis scripts: path families, the SRAM read and the stall by
   endpoint class (`make path-families`), cells by class and unit, power by
   group and unit, power by gate, SRAM port, tree level and flop pin (`make
