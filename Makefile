@@ -10,6 +10,23 @@ DESIGN_160 := design_160.json
 include flow/flow.mk
 include flow/handoff.mk
 
+# PORTRAIT DERIVATIVE
+# The second layout, in the second chip's slot at 140.28 MHz (signoff/vtx_portrait.toml),
+# built by the same flow in its own variant and folder from the landscape build's
+# synthesized netlist: make portrait-place, portrait-grt, portrait-final and the like
+# run the flow's targets there
+CONFIG_PORTRAIT := signoff/vtx_portrait.toml
+PORTRAIT_BUILD ?= build/portrait
+PORTRAIT_FLOOR_FILES = flow/portrait/config.mk flow/portrait/plan.tcl flow/portrait/pin_table.tcl flow/portrait/outline.mk
+PORTRAIT_PLACE_FILES = flow/portrait/anchor.tcl flow/portrait/spare_plan.tcl flow/portrait/pin_table.tcl
+PORTRAIT_VARS = FLOW_BUILD=$(PORTRAIT_BUILD) FLOW_CONFIG=$(abspath flow/portrait/config.mk) FLOW_SYNTH_FROM=build/flow \
+  FLOW_OUTLINE=flow/portrait/outline.mk FLOW_VARIANT_FLOORPLAN="$(PORTRAIT_FLOOR_FILES)" FLOW_VARIANT_PLACE="$(PORTRAIT_PLACE_FILES)" \
+  VTX_CHECK_CONFIG=flow/portrait/config.mk VTX_CHECK_BUILD=$(PORTRAIT_BUILD)
+PORTRAIT_MAKE = $(MAKE) --no-print-directory $(PORTRAIT_VARS)
+.PHONY: portrait-synth portrait-floorplan portrait-place portrait-cts portrait-grt portrait-route portrait-eco portrait-final
+portrait-synth portrait-floorplan portrait-place portrait-cts portrait-grt portrait-route portrait-eco portrait-final: build/flow/synth.odb
+	$(PORTRAIT_MAKE) flow-$(@:portrait-%=%)
+
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
 
 all: test

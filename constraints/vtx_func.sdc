@@ -31,7 +31,9 @@ set_timing_derate -late 1.05 -net_delay
 if {![info exists ::env(VTX_SCAN_FREE)] || !$::env(VTX_SCAN_FREE)} {
   # Scan shift is off in functional mode
   set_case_analysis 0 [get_ports scan_en]
-  # Reset synchronizer is not bypassed in functional mode
+  # Reset synchronizer is not bypassed in functional mode. test_mode is
+  # static for a whole test session, and low outside one, so it has no
+  # transition to time.
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # scan_en and test_mode are static in both modes, which sign-off holds by

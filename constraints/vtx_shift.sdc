@@ -26,9 +26,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan shift: every flop takes its scan input and every clock gate is open
+# Scan shift: every flop takes its scan input and every clock gate is open.
+# scan_en is held here rather than timed as an input: its delay is taken
+# against clk, and its paths to the hclk scan flops and gates would be a
+# crossing bounded by one core period against the tester's 12 ns (design
+# review F16 and H1). The transition is timed by the project's own
+# scan-enable check on each routed database instead (make scan-enable).
 set_case_analysis 1 [get_ports scan_en]
-# The reset synchronizer is bypassed so that the tester controls rst_n directly
+# The reset synchronizer is bypassed so that the tester controls rst_n
+# directly. test_mode is static for a whole test session: set before the
+# first shift and held until the session ends, so it has no transition to time.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS

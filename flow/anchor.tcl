@@ -22,14 +22,14 @@ proc anchor_snap {value origin step} {
   return [expr {$origin + int(round(double($value - $origin) / $step)) * $step}]
 }
 
-# y of the lower edge of row j of a bank's half channel, counted from the SRAM
-proc anchor_row_y {bank j height} {
+# y of the lower edge of row j from the pin edge of SRAM key (bank,buffer)
+proc anchor_row_y {key j height} {
   upvar 1 edge edge toward toward block block
   set core [$block getCoreArea]
-  if {$toward($bank) > 0} {
-    set y [expr {$edge($bank) + $j * $height}]
+  if {$toward($key) > 0} {
+    set y [expr {$edge($key) + $j * $height}]
   } else {
-    set y [expr {$edge($bank) - ($j + 1) * $height}]
+    set y [expr {$edge($key) - ($j + 1) * $height}]
   }
   return [anchor_snap $y [$core yMin] $height]
 }
@@ -129,15 +129,13 @@ proc anchor_cross_spine {} {
   return $moved
 }
 
-proc anchor_banks {} {
+# SRAMS BY BANK AND BUFFER
+# Into the caller's arrays, keyed by bank,buffer: each SRAM, the y of its pin
+# edge beyond the keep-out and the direction into its channel (+1 up, -1 down)
+proc anchor_srams {} {
+  upvar 1 sram sram edge edge toward toward
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set keepout [expr {round(5.0 * $dbu)}]
-
-  # SRAMS BY BANK AND BUFFER
+  set keepout [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
   set srams {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -146,52 +144,33 @@ proc anchor_banks {} {
     }
     set sram($bank,$buffer) $inst
     lappend srams $bank,$buffer
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set edge($bank,$buffer) [expr {[$box yMax] + $keepout}]
+      set toward($bank,$buffer) 1
+    } else {
+      set edge($bank,$buffer) [expr {[$box yMin] - $keepout}]
+      set toward($bank,$buffer) -1
+    }
   }
   if {[llength $srams] != 8} {
     error "anchor: found [llength $srams] SRAMs, the plan has eight"
   }
+  return $srams
+}
 
-  # Per bank: the y of the SRAM pin edge, the direction into the channel (+1 up,
-  # -1 down) and the number of rows of the bank's half of the channel
-  foreach bank {0 1 2 3} {
-    set inst $sram($bank,0)
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-      set edge($bank) [expr {[$box yMax] + $keepout}]
-      set toward($bank) 1
-    } else {
-      set edge($bank) [expr {[$box yMin] - $keepout}]
-      set toward($bank) -1
-    }
-  }
-  foreach {low high} {0 1 2 3} {
-    set rows [expr {int(($edge($high) - $edge($low)) / $row_height)}]
-    set half($low) [expr {$rows / 2}]
-    set half($high) [expr {$rows - $rows / 2}]
-  }
-
-  # SPINE AND MIDDLE BAND
-  set west [$sram(0,0) getBBox]
-  set east [$sram(0,1) getBBox]
-  set spine_lx [expr {[$west xMax] + $keepout}]
-  set spine_ux [expr {[$east xMin] - $keepout}]
-  set row1 [$sram(1,0) getBBox]
-  set row2 [$sram(2,0) getBBox]
-  set middle_ly [expr {[$row1 yMax] + $keepout}]
-  set middle_uy [expr {[$row2 yMin] - $keepout}]
-  set margin [expr {round(20.0 * $dbu)}]
-
-  # CELLS AT THE SRAM PINS
-  set anchor_cells {}
-  set placed [dict create]
-  # Tie cells of the SRAMs' unused inputs go two rows further out, since one
-  # that the placer put across an SRAM row was moved to the spine and drove
-  # a 540 um net to its BIST pin
+# CELLS AT THE SRAM PINS
+# Into the caller's anchor_cells and placed: the cells that drive each SRAM
+# input at its pin, three rows out; tie cells of the SRAMs' unused inputs go
+# two rows further out, since one that the placer put across an SRAM row was
+# moved to the spine and drove a 540 um net to its BIST pin
+proc anchor_pin_cells {srams} {
+  upvar 1 block block core core site_width site_width row_height row_height \
+    sram sram edge edge toward toward anchor_cells anchor_cells placed placed
   foreach key $srams {
-    lassign [split $key ,] bank buffer
     set count 0
     set tie_count 0
-    foreach iterm [$sram($bank,$buffer) getITerms] {
+    foreach iterm [$sram($key) getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -210,14 +189,24 @@ proc anchor_banks {} {
           set row [expr {3 + $count % 3}]
           incr count
         }
-        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank $row $row_height]
+        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $key $row $row_height]
         dict set placed [$inst getName] 1
         lappend anchor_cells $inst
       }
     }
   }
+}
 
-  # NAMED CELLS
+# NAMED CELLS
+# A bank's capture registers of data-out bit i at the pin of bit i, in rows
+# 0 to 2 from its SRAM, and its SRAM and capture clock gates at the SRAM clock
+# pin in row 6. Into the caller's group array, with their first placement's x:
+# the bank's other registers and gates (bankB), the kernel's request
+# registers by pair of banks (requestP) and the scan's row-compare registers
+# by half (compareH).
+proc anchor_named_cells {} {
+  upvar 1 block block core core site_width site_width row_height row_height dbu dbu \
+    sram sram edge edge toward toward anchor_cells anchor_cells placed placed group group
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
@@ -228,11 +217,11 @@ proc anchor_banks {} {
     if {[regexp {^g_bank\\?\[(\d)\\?\]\.u_bank\.(.*)$} $name -> bank rest]} {
       if {[regexp {^read_data_(\d)\\?\[(\d+)\\?\]} $rest -> buffer bit]} {
         set x [expr {[anchor_pin_x $sram($bank,$buffer) "A_DOUT\[$bit\]"] - $width / 2}]
-        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank [expr {$bit % 3}] $row_height]
+        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank,$buffer [expr {$bit % 3}] $row_height]
         lappend anchor_cells $inst
       } elseif {[regexp {^g_buffer\\?\[(\d)\\?\]\.u_(memory|capture)_gate} $rest -> buffer kind]} {
         set x [expr {[anchor_pin_x $sram($bank,$buffer) A_CLK] - $width / 2 + ($kind eq "memory" ? 0 : 20 * $dbu)}]
-        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank 6 $row_height]
+        $inst setLocation [anchor_snap $x [$core xMin] $site_width] [anchor_row_y $bank,$buffer 6 $row_height]
         lappend anchor_cells $inst
       } else {
         lappend group(bank$bank) [list $x0 $inst]
@@ -246,12 +235,58 @@ proc anchor_banks {} {
       lappend group(compare[expr {$bin / 4}]) [list $x0 $inst]
     }
   }
+}
+
+# GLOBAL PLACEMENT AGAIN, with the flow's own arguments
+proc anchor_place_again {} {
+  set args [list -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+  if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend args -routability_driven }
+  if {$::env(GPL_TIMING_DRIVEN)} { lappend args -timing_driven }
+  lappend args -force_center_initial_place \
+    -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+  log_cmd global_placement {*}$args
+}
+
+proc anchor_banks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set keepout [expr {round(5.0 * $dbu)}]
+  set srams [anchor_srams]
+
+  # Rows of each bank's half of the channel that it shares with the bank
+  # across it
+  foreach {low high} {0 1 2 3} {
+    set rows [expr {int(($edge($high,0) - $edge($low,0)) / $row_height)}]
+    set half($low) [expr {$rows / 2}]
+    set half($high) [expr {$rows - $rows / 2}]
+  }
+
+  # SPINE AND MIDDLE BAND
+  set west [$sram(0,0) getBBox]
+  set east [$sram(0,1) getBBox]
+  set spine_lx [expr {[$west xMax] + $keepout}]
+  set spine_ux [expr {[$east xMin] - $keepout}]
+  set row1 [$sram(1,0) getBBox]
+  set row2 [$sram(2,0) getBBox]
+  set middle_ly [expr {[$row1 yMax] + $keepout}]
+  set middle_uy [expr {[$row2 yMin] - $keepout}]
+  set margin [expr {round(20.0 * $dbu)}]
+
+  set anchor_cells {}
+  set placed [dict create]
+  anchor_pin_cells $srams
+  anchor_named_cells
 
   set wide [expr {round(150.0 * $dbu)}]
   foreach bank {0 1 2 3} {
     if {![info exists group(bank$bank)]} { error "anchor: bank $bank has no registers" }
     set rows {}
-    for {set j 0} {$j < $half($bank)} {incr j} { lappend rows [anchor_row_y $bank $j $row_height] }
+    for {set j 0} {$j < $half($bank)} {incr j} { lappend rows [anchor_row_y $bank,0 $j $row_height] }
     anchor_spread $group(bank$bank) [expr {$spine_lx - $wide}] [expr {$spine_ux + $wide}] $rows
   }
   foreach pair {0 1} box [list $row1 $row2] {
@@ -279,8 +314,8 @@ proc anchor_banks {} {
   set core_ux [$core xMax]
   set keep_outs {}
   foreach {low high} {0 1 2 3} {
-    set ly [expr {min($edge($low), $edge($high))}]
-    set uy [expr {max($edge($low), $edge($high))}]
+    set ly [expr {min($edge($low,0), $edge($high,0))}]
+    set uy [expr {max($edge($low,0), $edge($high,0))}]
     lappend keep_outs [list $core_lx $ly [expr {$spine_lx - $wide}] $uy] \
       [list [expr {$spine_ux + $wide}] $ly $core_ux $uy]
   }
@@ -296,15 +331,7 @@ proc anchor_banks {} {
     lappend blockages [odb::dbBlockage_create $block $lx $ly $ux $uy]
   }
 
-  # GLOBAL PLACEMENT AGAIN, with the flow's own arguments
-  set args [list -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
-  if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend args -routability_driven }
-  if {$::env(GPL_TIMING_DRIVEN)} { lappend args -timing_driven }
-  lappend args -force_center_initial_place \
-    -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
-  log_cmd global_placement {*}$args
+  anchor_place_again
 
   foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
@@ -322,5 +349,3 @@ proc anchor_banks {} {
   foreach inst $anchor_cells { $inst setPlacementStatus PLACED }
   estimate_parasitics -placement
 }
-
-anchor_banks

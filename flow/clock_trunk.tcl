@@ -18,6 +18,9 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 }
 
 # BANDS AND SPINE FROM THE SRAMS
+# The spine runs between the west and east SRAM columns, or, with one column
+# (the portrait derivative), 10 um beyond its inner edge and its keep-out.
+# The trunk ends in the middle of the band between banks 1 and 2.
 set west {}
 set east {}
 set rows {}
@@ -30,21 +33,26 @@ foreach inst [$block getInsts] {
     lappend east [$box xMin]
   }
   lappend rows [list [$box yMin] [$box yMax]]
+  if {![regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> bank]} {
+    error "clock trunk: SRAM [$inst getName] has no bank in its name"
+  }
+  lappend bank_rows($bank) [$box yMin] [$box yMax]
 }
-if {[llength $west] == 0 || [llength $east] == 0} {
-  error "clock trunk: no SRAM columns to find the spine"
+if {[llength $west] == 0} {
+  error "clock trunk: no SRAM column to find the spine"
 }
 set rows [lsort -unique -integer -index 0 $rows]
-set spine_x [expr {([tcl::mathfunc::max {*}$west] + [tcl::mathfunc::min {*}$east]) / 2.0 / $dbu}]
-set south_y [expr {([$core yMin] + [lindex $rows 0 0]) / 2.0 / $dbu}]
-set middle_low 0
-set middle_high 0
-foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
-  if {[lindex $upper 0] - [lindex $lower 1] > $middle_high - $middle_low} {
-    set middle_low [lindex $lower 1]
-    set middle_high [lindex $upper 0]
-  }
+if {[llength $east] > 0} {
+  set spine_x [expr {([tcl::mathfunc::max {*}$west] + [tcl::mathfunc::min {*}$east]) / 2.0 / $dbu}]
+} else {
+  set spine_x [expr {[tcl::mathfunc::max {*}$west] / $dbu + 15.0}]
 }
+set south_y [expr {([$core yMin] + [lindex $rows 0 0]) / 2.0 / $dbu}]
+if {![info exists bank_rows(1)] || ![info exists bank_rows(2)]} {
+  error "clock trunk: no SRAMs of banks 1 and 2 to find the middle band"
+}
+set middle_low [tcl::mathfunc::max {*}$bank_rows(1)]
+set middle_high [tcl::mathfunc::min {*}$bank_rows(2)]
 set middle_y [expr {($middle_low + $middle_high) / 2.0 / $dbu}]
 
 # BUFFER LOCATIONS

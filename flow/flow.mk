@@ -2,6 +2,14 @@ include flow/grade.mk
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG := $(abspath flow/config.mk)
+# A flow variant (the portrait derivative, Makefile) gives its own
+# configuration, build and outline, the files that its floorplan and
+# placement read besides these, and the build whose synthesized netlist it
+# shares
+FLOW_OUTLINE ?= flow/outline.mk
+FLOW_VARIANT_FLOORPLAN ?=
+FLOW_VARIANT_PLACE ?=
+FLOW_SYNTH_FROM ?=
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/base
 FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
 # The final design comes from the ECO stage, in a variant of its own
@@ -40,29 +48,37 @@ $(FLOW_BUILD)/%.settings: flow-always
 	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/floorplan.settings: flow/outline.mk
+$(FLOW_BUILD)/floorplan.settings: $(FLOW_OUTLINE)
 
 # SYNTHESIS
+# A variant takes the results of the build that it shares the netlist with
+ifeq ($(FLOW_SYNTH_FROM),)
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.settings $(FLOW_RTL) constraints/vtx_func.sdc flow/synth_keep.tcl
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_synth.odb $@
+else
+$(FLOW_BUILD)/synth.odb: $(FLOW_SYNTH_FROM)/synth.odb
+	mkdir -p $(FLOW_RESULTS)
+	cp $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc,$(FLOW_SYNTH_FROM)/results/ihp-sg13g2/vtx/base/$(file)) $(FLOW_RESULTS)/
+	cp $< $@
+endif
 
 # The outline of this build's floorplan and its synthesized area, for the
 # check against the frozen outline
-$(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.odb flow/outline.tcl flow/plan.tcl
+$(FLOW_BUILD)/outline.mk: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.odb flow/outline.tcl flow/plan.tcl $(FLOW_VARIANT_FLOORPLAN)
 	VTX_SYNTH_DB=$(abspath $<) VTX_FLOORPLAN_DB=$(abspath $(FLOW_BUILD)/floorplan.odb) VTX_OUTLINE=$(abspath $@) \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.settings \
     flow/plan.tcl flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_table.tcl flow/macros.tcl flow/pdn.tcl \
-    flow/tracks.tcl flow/fastroute.tcl
+    flow/tracks.tcl flow/fastroute.tcl $(FLOW_VARIANT_FLOORPLAN)
 	$(FLOW_ORFS) do-floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # PLACEMENT
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.settings \
-    flow/pins.tcl flow/pin_table.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/spares.tcl flow/spare_plan.tcl
+    flow/pins.tcl flow/pin_table.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/spares.tcl flow/spare_plan.tcl $(FLOW_VARIANT_PLACE)
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 

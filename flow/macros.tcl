@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] plan.tcl]
+# The layout's plan: flow/plan.tcl, or the one that the flow variant names
+source [expr {[info exists ::env(VTX_PLAN)] ? $::env(VTX_PLAN) : [file join [file dirname [info script]] plan.tcl]}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,30 +12,26 @@ set sram [[ord::get_db] findMaster $::plan(sram)]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-foreach {bank y orientation} [plan_rows $core_ly $core_uy $sram_height $row_height] {
-  set row_y($bank) $y
-  set row_orientation($bank) $orientation
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+foreach place [plan_places $core_lx $core_ly $core_ux $core_uy $sram_width $sram_height $row_height $site_width] {
+  lassign $place bank buffer x y orientation
+  set where($bank,$buffer) [list $x $y $orientation]
 }
 
-# SRAM COLUMNS
-# Event buffer 0 is flush with the west core edge and buffer 1 with the east
-# edge. The east column is pulled back onto the 0.48 um track grid, so that the
-# SRAM pins of both columns sit alike on the tracks.
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set east_x [expr {$core_lx + floor(($core_ux - $core_lx - $sram_width) / $site_width) * $site_width}]
+# SRAMS
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram} continue
   set name [$inst getName]
   lassign [plan_sram_index $name] bank buffer
-  if {![info exists row_y($bank)] || $buffer ni {0 1} || "$bank,$buffer" in $placed} {
+  if {![info exists where($bank,$buffer)] || "$bank,$buffer" in $placed} {
     error "SRAM $name does not fit the plan as bank $bank, buffer $buffer"
   }
   lappend placed "$bank,$buffer"
-  set x [expr {$buffer == 0 ? $core_lx : $east_x}]
-  place_macro -macro_name $name -location [list $x $row_y($bank)] -orientation $row_orientation($bank) -exact
+  lassign $where($bank,$buffer) x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  puts [format "SRAM %s: bank %d, buffer %d, %s at (%.2f, %.2f)" $name $bank $buffer $row_orientation($bank) $x $row_y($bank)]
+  puts [format "SRAM %s: bank %d, buffer %d, %s at (%.2f, %.2f)" $name $bank $buffer $orientation $x $y]
 }
 if {[llength $placed] != 8} {
   error "placed [llength $placed] SRAMs, the plan has eight"

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] plan.tcl]
+source [expr {[info exists ::env(VTX_PLAN)] ? $::env(VTX_PLAN) : [file join [file dirname [info script]] plan.tcl]}]
 
 read_db $::env(VTX_SYNTH_DB)
 foreach lib $::env(LIB_FILES) {

@@ -1,5 +1,6 @@
 # PIN TABLE
-set table_file [file join [file dirname [info script]] pin_table.tcl]
+# The landscape's table, or the one that the flow variant names
+set table_file [expr {[info exists ::env(VTX_PIN_TABLE)] ? $::env(VTX_PIN_TABLE) : [file join [file dirname [info script]] pin_table.tcl]}]
 set table [dict create]
 set channel [open $table_file]
 set number 0

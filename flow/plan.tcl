@@ -49,3 +49,17 @@ proc plan_rows {core_ly core_uy sram_height row_height} {
   }
   return $rows
 }
+
+# SRAM PLACES
+# Bank, buffer, lower left corner (um) and orientation of each SRAM: bank b
+# in row b, buffer 0 flush with the west core edge and buffer 1 with the east
+# edge, pulled back onto the 0.48 um track grid so that the SRAM pins of both
+# columns sit alike on the tracks
+proc plan_places {core_lx core_ly core_ux core_uy sram_width sram_height row_height site_width} {
+  set east_x [expr {$core_lx + floor(($core_ux - $core_lx - $sram_width) / $site_width) * $site_width}]
+  set places {}
+  foreach {bank y orientation} [plan_rows $core_ly $core_uy $sram_height $row_height] {
+    lappend places [list $bank 0 $core_lx $y $orientation] [list $bank 1 $east_x $y $orientation]
+  }
+  return $places
+}

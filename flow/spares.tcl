@@ -1,7 +1,8 @@
 # SPARE CELLS
 # Clusters of unused cells for metal-only fixes, created after global
-# placement and legalized with the rest. The plan is in flow/spare_plan.tcl.
-source [file join $::env(VTX_FLOW) spare_plan.tcl]
+# placement and legalized with the rest. The plan is in flow/spare_plan.tcl,
+# or in the one that the flow variant names.
+source [expr {[info exists ::env(VTX_SPARE_PLAN)] ? $::env(VTX_SPARE_PLAN) : [file join $::env(VTX_FLOW) spare_plan.tcl]}]
 
 # CLUSTER CENTRES
 # Farthest-point centres until every register is within the planned reach,

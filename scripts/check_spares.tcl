@@ -15,7 +15,8 @@ foreach name {VTX_CHECK_DB VTX_SPARE_PLAN_DB} {
     finish
   }
 }
-set plan_file [file normalize [file join [file dirname [info script]] .. flow spare_plan.tcl]]
+# The landscape's plan, or the one that the flow variant names
+set plan_file [expr {[info exists ::env(VTX_SPARE_PLAN)] ? $::env(VTX_SPARE_PLAN) : [file normalize [file join [file dirname [info script]] .. flow spare_plan.tcl]]}]
 if {[catch {source $plan_file} message]} {
   item read_plan error - 0
   detail $message
