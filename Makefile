@@ -20,12 +20,66 @@ PORTRAIT_BUILD ?= build/portrait
 PORTRAIT_FLOOR_FILES = flow/portrait/config.mk flow/portrait/plan.tcl flow/portrait/pin_table.tcl flow/portrait/outline.mk
 PORTRAIT_PLACE_FILES = flow/portrait/anchor.tcl flow/portrait/spare_plan.tcl flow/portrait/pin_table.tcl
 PORTRAIT_VARS = FLOW_BUILD=$(PORTRAIT_BUILD) FLOW_CONFIG=$(abspath flow/portrait/config.mk) FLOW_SYNTH_FROM=build/flow \
-  FLOW_OUTLINE=flow/portrait/outline.mk FLOW_VARIANT_FLOORPLAN="$(PORTRAIT_FLOOR_FILES)" FLOW_VARIANT_PLACE="$(PORTRAIT_PLACE_FILES)" \
-  VTX_CHECK_CONFIG=flow/portrait/config.mk VTX_CHECK_BUILD=$(PORTRAIT_BUILD)
+  FLOW_OUTLINE=flow/portrait/outline.mk FLOW_VARIANT_FLOORPLAN="$(PORTRAIT_FLOOR_FILES)" FLOW_VARIANT_PLACE="$(PORTRAIT_PLACE_FILES)"
 PORTRAIT_MAKE = $(MAKE) --no-print-directory $(PORTRAIT_VARS)
 .PHONY: portrait-synth portrait-floorplan portrait-place portrait-cts portrait-grt portrait-route portrait-eco portrait-final
 portrait-synth portrait-floorplan portrait-place portrait-cts portrait-grt portrait-route portrait-eco portrait-final: build/flow/synth.odb
 	$(PORTRAIT_MAKE) flow-$(@:portrait-%=%)
+
+# Both placements side by side, the landscape at 8 threads and the derivative at 6
+.PHONY: places portrait-early
+places:
+	$(MAKE) --no-print-directory -j2 flow-place portrait-place
+
+portrait-early: portrait-place
+	$(SIGNOFF) run $(CONFIG_PORTRAIT) --early $(PORTRAIT_BUILD)/place.odb --out build/signoff/portrait-early
+
+# PORTRAIT CHECKS
+# The floorplan check on the derivative's placement in its own layout
+# (VTX_LAYOUT of its configuration), and the outline of its floorplan against
+# flow/portrait/outline.mk. portrait-checks-bad breaks copies of the placement
+# (an SRAM a row north of its place, an SRAM turned to R180, trk_valid on
+# Metal2, trk_valid on the west edge beside bank 0) and passes only when each
+# fails its item with another line than the unbroken placement.
+PORTRAIT_CHECK_VARS = VTX_CHECK_CONFIG=flow/portrait/config.mk VTX_CHECK_BUILD=$(PORTRAIT_BUILD) \
+  VTX_CHECK_WORK=$(abspath build/checks/portrait-orfs) VTX_SIM_BUILD=build/sim-portrait
+PORTRAIT_CHECK = $(PORTRAIT_CHECK_VARS) bash tests/checks/run_check.sh
+PORTRAIT_BAD_DIR ?= build/checks/portrait
+PORTRAIT_BAD_CASES = sram_row_up:sram_row_error_um sram_turned:sram_orientation pin_wrong_layer:pins_edge_layer track_pin_out_of_gap:pins_track
+.PHONY: portrait-floorplan-check portrait-outline-check portrait-checks-bad portrait-checks
+
+# The landscape's own checks of the final database, each run on the
+# derivative's; four-state and random start simulate the RTL, which both
+# layouts share, so their runs at 140.28 MHz serve both
+PORTRAIT_OWN_CHECKS = scan-shift clock-check hold-share utilization spare-check scan-enable
+portrait-checks:
+	failed=""; \
+	for check in $(PORTRAIT_OWN_CHECKS); do $(PORTRAIT_MAKE) $(PORTRAIT_CHECK_VARS) $$check || failed="$$failed $$check"; done; \
+	for check in portrait-floorplan-check portrait-outline-check; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "portrait checks failed:$$failed"; exit 1; fi
+portrait-floorplan-check: $(PORTRAIT_BUILD)/place.odb
+	$(PORTRAIT_CHECK) floorplan $<
+
+portrait-outline-check: build/flow/synth.odb
+	$(PORTRAIT_MAKE) $(PORTRAIT_BUILD)/outline.mk
+	bash scripts/outline_check.sh flow/portrait/outline.mk $(PORTRAIT_BUILD)/outline.mk
+
+portrait-checks-bad: $(PORTRAIT_BUILD)/place.odb
+	mkdir -p $(PORTRAIT_BAD_DIR)
+	-VTX_CHECK_LOG=portrait_reference $(PORTRAIT_CHECK) floorplan $< > $(PORTRAIT_BAD_DIR)/reference.log 2>&1
+	@for entry in $(PORTRAIT_BAD_CASES); do \
+	  fault=$${entry%:*}; expected=$${entry#*:}; \
+	  if ! VTX_BREAK=$$fault VTX_BREAK_DB=$< VTX_BREAK_OUT=$(PORTRAIT_BAD_DIR)/$$fault.odb \
+	      openroad -exit -no_init -threads 2 -no_splash tests/checks/break_db.tcl > $(PORTRAIT_BAD_DIR)/$$fault.break.log 2>&1; then \
+	    echo "$$fault: break_db.tcl failed (see $(PORTRAIT_BAD_DIR)/$$fault.break.log)"; exit 1; \
+	  fi; \
+	  VTX_CHECK_LOG=portrait_$$fault $(PORTRAIT_CHECK) floorplan $(PORTRAIT_BAD_DIR)/$$fault.odb > $(PORTRAIT_BAD_DIR)/$$fault.log 2>&1; \
+	  status=$$?; \
+	  before=$$(grep -m1 -E "^(PASS|FAIL) $$expected " $(PORTRAIT_BAD_DIR)/reference.log); \
+	  after=$$(grep -m1 "^FAIL $$expected " $(PORTRAIT_BAD_DIR)/$$fault.log); \
+	  echo "$$fault: check_floorplan exit $$status, $${before:-no line} -> $${after:-no FAIL $$expected}"; \
+	  [ $$status -ne 0 ] && [ -n "$$after" ] && [ "$$after" != "$$before" ] || exit 1; \
+	done
 
 .PHONY: all test ci generated check-generated test-model function mutants coverage four-state four-state-bad scan-shift scan-shift-bad floorplan-check clock-check clock-check-bad hold-share utilization checks-bad outline-check outline-check-bad early random-start random-start-ci random-start-bad power-activity sram-use signoff clean
 
@@ -150,6 +204,24 @@ hold-share:
 utilization:
 	bash tests/checks/run_check.sh utilization $(FLOW_FINAL)/6_final.odb
 
+# SCAN ENABLE IN SHIFT
+# Shift holds scan_en by case analysis, so its edge is timed here from the pin
+# to every flop and gate scan-enable pin, at slow with the slow SPEF beside the
+# database (design review H1). The bad case takes a bound of 0.5 ns, which the
+# tree cannot meet, and must fail on the margin with every pin reached.
+.PHONY: scan-enable scan-enable-bad
+SCAN_ENABLE_BAD_LOG ?= build/checks/scan_enable_bad.log
+scan-enable:
+	bash tests/checks/run_check.sh scan_enable $(FLOW_FINAL)/6_final.odb
+
+scan-enable-bad:
+	mkdir -p $(dir $(SCAN_ENABLE_BAD_LOG))
+	! VTX_SCAN_ENABLE_BOUND_NS=0.5 VTX_CHECK_LOG=check_scan_enable_bad bash tests/checks/run_check.sh scan_enable \
+	  $(FLOW_FINAL)/6_final.odb > $(SCAN_ENABLE_BAD_LOG) 2>&1
+	grep -E "^(FAIL|SUMMARY) " $(SCAN_ENABLE_BAD_LOG)
+	grep -q "^PASS scan_enable_pins " $(SCAN_ENABLE_BAD_LOG)
+	grep -q "^FAIL scan_enable_margin_ns -" $(SCAN_ENABLE_BAD_LOG)
+
 # FROZEN OUTLINE
 # The build takes flow/outline.mk as it stands. outline-check holds the die
 # and core of this build's floorplan to it and reports the synthesized area
@@ -246,7 +318,7 @@ ci: test
 # sign-off at both grades side by side on the same build, each recording its
 # figures in runs/signoff.csv. Each grade's target fails at its end if any of
 # its parts failed.
-OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check
+OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check scan-enable
 OWN_CHECKS_GRADE = four-state random-start
 SIGNOFF_JOBS = 7
 
@@ -275,4 +347,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad early early-160 floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad

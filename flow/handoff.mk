@@ -7,9 +7,11 @@ HANDOFF ?= build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_%.lib)
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode).%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode)_140.%.sdc))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode).%.sdc) $(foreach grade,$(HANDOFF_OTHER_GRADES),$(HANDOFF_CORNERS:%=$(HANDOFF)/vtx_$(mode)_$(grade).%.sdc)))
 # The build's grade is 160.32 MHz (flow/grade.mk); the boundary constraints of
-# the 140.28 MHz grade are written beside them with the grade in their names
+# the 140.28 MHz grade are written beside them with the grade in their names.
+# A build at 140.28 MHz alone sets HANDOFF_OTHER_GRADES empty.
+HANDOFF_OTHER_GRADES ?= 140
 HANDOFF_GRADE_140 = HANDOFF_GRADE=140 VTX_CLK_PERIOD=7.128 VTX_TRACK_NS=2.85 VTX_RES_READY_NS=3.2 VTX_RESULT_NS=3.55
 HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,block view block_ocv view_ocv,$(HANDOFF)/timing/$(kind).$(corner).txt))
 HANDOFF_RUN = $(FLOW_ORFS) WORK_HOME=$(abspath $(HANDOFF)/work) NUM_CORES=2 \
@@ -75,10 +77,11 @@ view-timing: $(HANDOFF_TIMING)
 # The chip is routed to release 1.1's abstract, so every later abstract must
 # have its pins, supply shapes and size exactly
 HANDOFF_REFERENCE_LEF ?= views/release_1.1/vtx.lef
+HANDOFF_PORT_CHECK ?=
 
 port-check: $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY) $(HANDOFF)/vtx.v $(HANDOFF_REFERENCE_LEF)
 	$(PYTHON) scripts/port_check.py --antenna --lef $(HANDOFF)/vtx.lef $(HANDOFF_LIBERTY:%=--liberty %) --verilog $(HANDOFF)/vtx.v \
-	  --reference-lef $(HANDOFF_REFERENCE_LEF)
+	  $(HANDOFF_REFERENCE_LEF:%=--reference-lef %) $(HANDOFF_PORT_CHECK)
 
 # COMMITTED VIEWS
 # Copied from the hand-off build; sign-off's rebuilt check holds them equal
@@ -131,11 +134,66 @@ port-check-bad:
 	  --reference-lef $(HANDOFF_REFERENCE_LEF)
 
 # PIN TABLE
-# The flow's pin table against one made again from the reference abstract, and
+# Both layouts' pin tables against ones made again from their abstracts, and
 # a copy with one pin moved, which must fail
 pin-table-check:
 	$(PYTHON) scripts/pin_table.py --check --lef $(HANDOFF_REFERENCE_LEF)
+	$(PYTHON) scripts/pin_table.py --check --layout portrait --lef views/vtx.lef --table flow/portrait/pin_table.tcl
 	mkdir -p $(PORT_CHECK_BAD_DIR)
 	awk '$$1 == "trk_last" { $$4 += 0.42 } { print }' flow/pin_table.tcl > $(PORT_CHECK_BAD_DIR)/pin_table.tcl
 	! cmp -s flow/pin_table.tcl $(PORT_CHECK_BAD_DIR)/pin_table.tcl
 	! $(PYTHON) scripts/pin_table.py --check --lef $(HANDOFF_REFERENCE_LEF) --table $(PORT_CHECK_BAD_DIR)/pin_table.tcl
+
+# PORTRAIT DERIVATIVE
+# Its views come from its own flow's final results (the Makefile's
+# PORTRAIT_MAKE) at its one grade, 140.28 MHz, which flow/portrait/config.mk
+# gives, so the boundary constraints have no grade in their names.
+PORTRAIT_HANDOFF ?= build/handoff-portrait
+PORTRAIT_VIEWS ?= views/portrait
+PORTRAIT_PIN_TABLE = flow/portrait/pin_table.tcl
+PORTRAIT_DIE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' flow/portrait/outline.mk)
+
+# Its pins keep the sides, order along each edge and layers of the landscape
+# abstract at the places of its own pin table. Its first committed abstract
+# becomes the reference once it exists, as release 1.1's is for the landscape.
+PORTRAIT_PORT_CHECK = --pin-table $(PORTRAIT_PIN_TABLE) --edges-lef views/vtx.lef --die $(PORTRAIT_DIE)
+PORTRAIT_HANDOFF_MAKE = $(PORTRAIT_MAKE) HANDOFF=$(PORTRAIT_HANDOFF) HANDOFF_OTHER_GRADES= \
+  HANDOFF_REFERENCE_LEF=$(wildcard $(PORTRAIT_VIEWS)/vtx.lef) HANDOFF_PORT_CHECK="$(PORTRAIT_PORT_CHECK)"
+
+.PHONY: portrait-handoff portrait-views portrait-port-check-table portrait-port-check-bad
+
+portrait-handoff:
+	$(PORTRAIT_HANDOFF_MAKE) handoff
+
+# The port check runs first, because the committed abstract fixes the pins of
+# every later build
+portrait-views:
+	$(PORTRAIT_HANDOFF_MAKE) VIEWS_DIR=$(PORTRAIT_VIEWS) port-check views
+
+# The pin table alone, which needs no layout
+portrait-port-check-table:
+	$(PYTHON) scripts/port_check.py --pin-table $(PORTRAIT_PIN_TABLE) --edges-lef views/vtx.lef --die $(PORTRAIT_DIE)
+
+# Each bad copy of the table must fail with its own fault: the last two track
+# pins of the west edge swapped, test_mode moved from the south edge to the
+# north edge, and trk_last put on Metal2
+portrait-port-check-bad:
+	mkdir -p $(PORT_CHECK_BAD_DIR)
+	awk 'NR == FNR { if ($$1 == "trk_ready") ready = $$4; if ($$1 == "trk_last") last = $$4; next } \
+	  $$1 == "trk_ready" { $$4 = last } $$1 == "trk_last" { $$4 = ready } { print }' \
+	  $(PORTRAIT_PIN_TABLE) $(PORTRAIT_PIN_TABLE) > $(PORT_CHECK_BAD_DIR)/portrait_swapped.tcl
+	! cmp -s $(PORTRAIT_PIN_TABLE) $(PORT_CHECK_BAD_DIR)/portrait_swapped.tcl
+	! $(PYTHON) scripts/port_check.py --pin-table $(PORT_CHECK_BAD_DIR)/portrait_swapped.tcl --edges-lef views/vtx.lef --die $(PORTRAIT_DIE) \
+	  > $(PORT_CHECK_BAD_DIR)/portrait_swapped.txt
+	grep 'west edge from the south is trk_last' $(PORT_CHECK_BAD_DIR)/portrait_swapped.txt
+	awk -v height=$(word 2,$(PORTRAIT_DIE)) '$$1 == "test_mode" { $$4 = height - $$6 / 2 } { print }' \
+	  $(PORTRAIT_PIN_TABLE) > $(PORT_CHECK_BAD_DIR)/portrait_edge.tcl
+	! cmp -s $(PORTRAIT_PIN_TABLE) $(PORT_CHECK_BAD_DIR)/portrait_edge.tcl
+	! $(PYTHON) scripts/port_check.py --pin-table $(PORT_CHECK_BAD_DIR)/portrait_edge.tcl --edges-lef views/vtx.lef --die $(PORTRAIT_DIE) \
+	  > $(PORT_CHECK_BAD_DIR)/portrait_edge.txt
+	grep 'test_mode is on the north edge' $(PORT_CHECK_BAD_DIR)/portrait_edge.txt
+	awk '$$1 == "trk_last" { $$2 = "Metal2" } { print }' $(PORTRAIT_PIN_TABLE) > $(PORT_CHECK_BAD_DIR)/portrait_layer.tcl
+	! cmp -s $(PORTRAIT_PIN_TABLE) $(PORT_CHECK_BAD_DIR)/portrait_layer.tcl
+	! $(PYTHON) scripts/port_check.py --pin-table $(PORT_CHECK_BAD_DIR)/portrait_layer.tcl --edges-lef views/vtx.lef --die $(PORTRAIT_DIE) \
+	  > $(PORT_CHECK_BAD_DIR)/portrait_layer.txt
+	grep 'trk_last is on \['\''Metal2'\''\]' $(PORT_CHECK_BAD_DIR)/portrait_layer.txt

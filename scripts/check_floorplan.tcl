@@ -1,18 +1,37 @@
 # TARGETS
-# Outline, bands and keep-out of the floorplan plan. The check keeps its own
-# copy, so that a drift of the flow settings shows up here as a failure.
-set target_utilization 53.0                 ;# percent
+# Outline, bands and keep-out of the floorplan plan of each layout. The check
+# keeps its own copy, so that a drift of the flow settings shows up here as a
+# failure. A flow variant names its layout in VTX_LAYOUT.
+set layout [expr {[info exists ::env(VTX_LAYOUT)] ? $::env(VTX_LAYOUT) : "landscape"}]
 set utilization_tolerance 1.0               ;# percent points
-set target_aspect 1.3
 set aspect_tolerance 0.02                   ;# relative
-set south_band 60.0                         ;# um, core edge to the row 0 SRAMs
-set channel_band 100.0                       ;# um, sized to the bank logic (run record 04)
-set north_band 60.0
 set min_keepout 5.0                         ;# um on every SRAM side off the core edge
 set corner_reach 100.0                      ;# um from the southwest corner for clk and rst_n
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set min_layer Metal2
 set max_layer Metal5
+# Signal pin layer of each die edge in the release 2.0 abstract, which both
+# layouts keep
+array set edge_layer {west Metal3 east Metal3 north Metal2 south Metal2}
+
+switch -- $layout {
+  landscape {
+    set target_utilization 53.0             ;# percent
+    set target_aspect 1.3
+    set south_band 60.0                     ;# um, core edge to the row 0 SRAMs
+    set channel_band 100.0                  ;# um, sized to the bank logic (run record 04)
+    set north_band 60.0
+  }
+  portrait {
+    set target_utilization 52.98
+    set target_aspect [expr {1.0 / 1.3}]
+    set south_band 60.0                     ;# um, core edge to bank 0, buffer 0
+    set channel_band 100.0                  ;# um, between the two SRAMs of a bank
+    set back_band 10.0                      ;# um, banks 0 and 1, banks 2 and 3, two keep-outs
+    set track_band 80.0                     ;# um, banks 1 and 2, the track port's gap
+    set min_north_band 60.0
+  }
+}
 
 # RESULTS
 set check_name check_floorplan
@@ -29,6 +48,10 @@ foreach name {VTX_CHECK_DB LIB_FILES VTX_BUILD} {
     item input_$name unset - 0
     finish
   }
+}
+if {$layout ni {landscape portrait}} {
+  item input_VTX_LAYOUT $layout landscape_or_portrait 0
+  finish
 }
 if {[info exists ::env(VTX_CHECK_OUTLINE)]} {
   set outline_file $::env(VTX_CHECK_OUTLINE)
@@ -94,8 +117,53 @@ guarded aspect {
 }
 
 # SRAM PLACEMENT
-# Bank b sits in row b, buffer 0 flush with the west core edge and buffer 1
-# with the east edge. Rows 0 and 2 face their pins up (MX), rows 1 and 3 down (R0).
+# Lower left corner (um) and orientation of each SRAM in the plan, by
+# "bank,buffer".
+# Landscape: bank b sits in row b, buffer 0 flush with the west core edge and
+# buffer 1 with the east edge. Rows 0 and 2 face their pins up (MX), rows 1
+# and 3 down (R0).
+# Portrait: one column flush with the west core edge, from south bank 0 to
+# bank 3, buffer 0 (MX) below its bank's channel and buffer 1 (R0) above it.
+# The floorplan snaps every lower edge to the nearest row, each one measured
+# from the snapped edge below, and so does this copy.
+proc plan_places {} {
+  global layout core_lx core_ly core_ux core_height sram_width sram_height row_height
+  global south_band channel_band
+  set places [dict create]
+  if {$layout eq "landscape"} {
+    global north_band
+    set row_edge(0) $south_band
+    set row_edge(1) [expr {$south_band + $sram_height + $channel_band}]
+    set row_edge(2) [expr {$core_height - $north_band - 2 * $sram_height - $channel_band}]
+    set row_edge(3) [expr {$core_height - $north_band - $sram_height}]
+    array set row_orientation {0 MX 1 R0 2 MX 3 R0}
+    foreach bank {0 1 2 3} {
+      dict set places $bank,0 [list $core_lx [expr {$core_ly + $row_edge($bank)}] $row_orientation($bank)]
+      dict set places $bank,1 [list [expr {$core_ux - $sram_width}] [expr {$core_ly + $row_edge($bank)}] $row_orientation($bank)]
+    }
+    return $places
+  }
+
+  global back_band track_band
+  set edge $south_band
+  foreach bank {0 1 2 3} {
+    foreach buffer {0 1} orientation {MX R0} {
+      set y [expr {$core_ly + round($edge / $row_height) * $row_height}]
+      dict set places $bank,$buffer [list $core_lx $y $orientation]
+      if {$buffer == 0} {
+        set band $channel_band
+      } elseif {$bank == 1} {
+        set band $track_band
+      } else {
+        set band $back_band
+      }
+      set edge [expr {$y - $core_ly + $sram_height + $band}]
+    }
+  }
+  return $places
+}
+array set orientation_limit {landscape MX_R0_MX_R0 portrait buffer0_MX_buffer1_R0}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -107,12 +175,7 @@ item sram_count [llength $srams] ==8 [expr {[llength $srams] == 8}]
 guarded sram_placement {
   set sram_width [um [[[ord::get_db] findMaster $sram_master] getWidth]]
   set sram_height [um [[[ord::get_db] findMaster $sram_master] getHeight]]
-  set row_edge(0) $south_band
-  set row_edge(1) [expr {$south_band + $sram_height + $channel_band}]
-  set row_edge(2) [expr {$core_height - $north_band - 2 * $sram_height - $channel_band}]
-  set row_edge(3) [expr {$core_height - $north_band - $sram_height}]
-  array set row_orientation {0 MX 1 R0 2 MX 3 R0}
-
+  set places [plan_places]
   set fixed 0
   set oriented 0
   set column_error 0.0
@@ -130,10 +193,11 @@ guarded sram_placement {
     set box [$inst getBBox]
     set x [um [$box xMin]]
     set y [um [$box yMin]]
+    set lower($bank,$buffer) $y
+    set upper($bank,$buffer) [um [$box yMax]]
     set status [$inst getPlacementStatus]
     set orientation [$inst getOrient]
-    set expected_x [expr {$buffer == 0 ? $core_lx : $core_ux - $sram_width}]
-    set expected_y [expr {$core_ly + $row_edge($bank)}]
+    lassign [dict get $places $bank,$buffer] expected_x expected_y expected_orientation
     set dx [expr {abs($x - $expected_x)}]
     set dy [expr {abs($y - $expected_y)}]
     set column_error [expr {max($column_error, $dx)}]
@@ -141,12 +205,12 @@ guarded sram_placement {
     if {$status in {FIRM LOCKED}} {
       incr fixed
     }
-    if {$orientation eq $row_orientation($bank)} {
+    if {$orientation eq $expected_orientation} {
       incr oriented
     }
-    if {$status ni {FIRM LOCKED} || $orientation ne $row_orientation($bank) || $dx > $site_width || $dy > $row_height / 2 + 0.005} {
+    if {$status ni {FIRM LOCKED} || $orientation ne $expected_orientation || $dx > $site_width || $dy > $row_height / 2 + 0.005} {
       detail [format "bank %d buffer %d: %s at (%.2f, %.2f) %s, plan (%.2f, %.2f) %s" \
-        $bank $buffer $status $x $y $orientation $expected_x $expected_y $row_orientation($bank)]
+        $bank $buffer $status $x $y $orientation $expected_x $expected_y $expected_orientation]
     }
   }
   item sram_fixed $fixed/[llength $srams] FIRM_or_LOCKED [expr {$fixed == 8 && [llength $srams] == 8}]
@@ -154,7 +218,30 @@ guarded sram_placement {
   # Rows snap to the nearest standard-cell row
   set row_limit [expr {$row_height / 2 + 0.005}]
   item sram_row_error_um [format %.2f $row_error] [format <=%.2f $row_limit] [expr {$row_error <= $row_limit}]
-  item sram_orientation $oriented/[llength $srams] MX_R0_MX_R0 [expr {$oriented == 8 && [llength $srams] == 8}]
+  item sram_orientation $oriented/[llength $srams] $orientation_limit($layout) [expr {$oriented == 8 && [llength $srams] == 8}]
+
+  # BANDS OF THE COLUMN
+  # Each band is the plan's within the half row that snapping may add or take
+  if {$layout eq "portrait"} {
+    if {[llength $seen] != 8} {
+      error "bands need all eight SRAMs, found [llength $seen]"
+    }
+    set bands [dict create \
+      sram_south_band_um [list $south_band [expr {$lower(0,0) - $core_ly}]] \
+      sram_channel_um [list $channel_band {*}[lmap bank {0 1 2 3} {expr {$lower($bank,1) - $upper($bank,0)}}]] \
+      sram_back_to_back_um [list $back_band [expr {$lower(1,0) - $upper(0,1)}] [expr {$lower(3,0) - $upper(2,1)}]] \
+      sram_track_gap_um [list $track_band [expr {$lower(2,0) - $upper(1,1)}]]]
+    dict for {name values} $bands {
+      set values [lassign $values target]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set figure [expr {[llength $values] > 1 ? [format %.2f..%.2f $low $high] : [format %.2f $low]}]
+      item $name $figure [format %.2f..%.2f [expr {$target - $row_limit}] [expr {$target + $row_limit}]] \
+        [expr {$low >= $target - $row_limit && $high <= $target + $row_limit}]
+    }
+    set north [expr {$core_uy - $upper(3,1)}]
+    item sram_north_band_um [format %.2f $north] [format >=%.2f $min_north_band] [expr {$north >= $min_north_band}]
+  }
 }
 
 guarded sram_legal {
@@ -255,8 +342,18 @@ guarded keepouts {
 # PIN SIDES
 guarded pin_sides {
   set sram_width [um [[[ord::get_db] findMaster $sram_master] getWidth]]
-  set spine_lx [expr {$core_lx + $sram_width}]
-  set spine_ux [expr {$core_ux - $sram_width}]
+  set sram_height [um [[[ord::get_db] findMaster $sram_master] getHeight]]
+  if {$layout eq "landscape"} {
+    set spine_lx [expr {$core_lx + $sram_width}]
+    set spine_ux [expr {$core_ux - $sram_width}]
+  } else {
+    # AHB pins over the strip east of the column and its keep-out, track
+    # pins between bank 1's upper SRAM and bank 2's lower one
+    set strip_lx [expr {$core_lx + $sram_width + $min_keepout}]
+    set places [plan_places]
+    set gap_ly [expr {[lindex [dict get $places 1,1] 1] + $sram_height}]
+    set gap_uy [lindex [dict get $places 2,0] 1]
+  }
   set die_lx [um [$die xMin]]
   set die_ly [um [$die yMin]]
   set die_ux [um [$die xMax]]
@@ -264,6 +361,8 @@ guarded pin_sides {
   set total [dict create track 0 result 0 ahb 0 clock 0 test 0]
   set wrong [dict create track 0 result 0 ahb 0 clock 0 test 0]
   set strays 0
+  set layer_total 0
+  set layer_wrong 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -284,8 +383,10 @@ guarded pin_sides {
     foreach bpin [$bterm getBPins] {
       lappend boxes {*}[$bpin getBoxes]
     }
+    incr layer_total
     if {[llength $boxes] == 0} {
       dict incr wrong $interface
+      incr layer_wrong
       detail "$name has no pin shape"
       continue
     }
@@ -297,10 +398,32 @@ guarded pin_sides {
     if {[um [$box xMax]] >= $die_ux} { lappend sides east }
     if {[um [$box yMin]] <= $die_ly} { lappend sides south }
     if {[um [$box yMax]] >= $die_uy} { lappend sides north }
+
+    set edge [lindex $sides 0]
+    foreach shape $boxes {
+      set layer [[$shape getTechLayer] getName]
+      if {$edge eq "" || $layer ne $edge_layer($edge)} {
+        incr layer_wrong
+        detail [format "%s on %s at the %s" $name $layer [expr {$edge eq "" ? "no edge" : "$edge edge"}]]
+        break
+      }
+    }
+
     switch $interface {
-      track  { set ok [expr {"west" in $sides}] }
+      track  {
+        set ok [expr {"west" in $sides}]
+        if {$layout eq "portrait"} {
+          set ok [expr {$ok && [um [$box yMin]] >= $gap_ly && [um [$box yMax]] <= $gap_uy}]
+        }
+      }
       result { set ok [expr {"east" in $sides}] }
-      ahb    { set ok [expr {"north" in $sides && $x > $spine_lx && $x < $spine_ux}] }
+      ahb    {
+        if {$layout eq "landscape"} {
+          set ok [expr {"north" in $sides && $x > $spine_lx && $x < $spine_ux}]
+        } else {
+          set ok [expr {"north" in $sides && $x > $strip_lx && $x < $core_ux}]
+        }
+      }
       clock  {
         set ok [expr {("south" in $sides && $x - $die_lx <= $corner_reach)
                       || ("west" in $sides && $y - $die_ly <= $corner_reach)}]
@@ -312,12 +435,20 @@ guarded pin_sides {
       detail [format "%s at (%.2f, %.2f) on %s" $name $x $y [expr {[llength $sides] ? [join $sides /] : "no edge"}]]
     }
   }
-  foreach {interface limit} {track west result east ahb north_over_spine clock southwest test south} {
+  set limits [dict create track west result east ahb north_over_spine clock southwest test south]
+  if {$layout eq "portrait"} {
+    dict set limits track west_in_track_gap
+    dict set limits ahb north_over_strip
+  }
+  dict for {interface limit} $limits {
     set count [dict get $total $interface]
     set good [expr {$count - [dict get $wrong $interface]}]
     item pins_$interface $good/$count $limit [expr {$count > 0 && $good == $count}]
   }
   item pins_without_interface $strays ==0 [expr {$strays == 0}]
+  set good [expr {$layer_total - $layer_wrong}]
+  item pins_edge_layer $good/$layer_total [join [lmap edge {west east north south} {format %s_%s $edge $edge_layer($edge)}] _] \
+    [expr {$layer_total > 0 && $layer_wrong == 0}]
 }
 
 # ROUTING LAYERS

@@ -253,15 +253,167 @@ def reference_faults(path, pins, outline, reference_path, reference, reference_o
     return faults
 
 
+# PIN TABLE AND EDGES
+# A flow pin table gives each signal pin's layer, centre and size. The edge
+# check holds a layout's signal pins to another abstract's sides, order along
+# each edge and layers, which the portrait derivative keeps from the landscape
+# abstract although its places differ.
+
+TABLE_ROW = re.compile(r"^(?:\{([^{}\s]+)\}|([^{}\s]+))\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+
+
+def read_pin_table(path):
+    pins = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = TABLE_ROW.match(line)
+        if not match:
+            raise ValueError(f"{path}:{number}: expected port, layer, centre and size, found '{line}'")
+        name = match.group(1) or match.group(2)
+        layer = match.group(3)
+        centre_x, centre_y, width, height = (Decimal(value) for value in match.groups()[3:])
+        if width <= 0 or height <= 0:
+            raise ValueError(f"{path}:{number}: pin {name} is {width} by {height} um")
+        if name in pins:
+            raise ValueError(f"{path}:{number}: pin {name} has a second row")
+        shape = (layer, centre_x - width / 2, centre_y - height / 2, centre_x + width / 2, centre_y + height / 2)
+        pins[name] = {"use": "SIGNAL", "shapes": [shape]}
+    if not pins:
+        raise ValueError(f"{path}: no pin row found")
+    return pins
+
+
+def table_faults(path, pins, table_path, table):
+    faults = []
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signals) | set(table)):
+        if name not in signals:
+            faults.append(f"{path}: no pin {name}, which {table_path} places")
+        elif name not in table:
+            faults.append(f"{path}: pin {name} has no row in {table_path}")
+        elif signals[name]["shapes"] != table[name]["shapes"]:
+            mine = ", ".join(describe_shape(shape) for shape in signals[name]["shapes"])
+            faults.append(f"{path}: {name} is at {mine}, {table_path} places it at {describe_shape(table[name]['shapes'][0])}")
+    return faults
+
+
+def pin_edges(path, pins, die):
+    """Side, centre along that side and layers of each signal pin; a pin on no edge or on two is a fault."""
+    width, height = die
+    edges = {}
+    faults = []
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            faults.append(f"{path}: pin {name} has no shape")
+            continue
+        x1 = min(shape[1] for shape in pin["shapes"])
+        y1 = min(shape[2] for shape in pin["shapes"])
+        x2 = max(shape[3] for shape in pin["shapes"])
+        y2 = max(shape[4] for shape in pin["shapes"])
+        sides = [side for side, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0), ("north", y2 >= height)) if touches]
+        if len(sides) != 1:
+            faults.append(f"{path}: pin {name} touches the edges {sides} of a {width} by {height} um die, it must touch one")
+            continue
+        along = (y1 + y2) / 2 if sides[0] in ("west", "east") else (x1 + x2) / 2
+        edges[name] = (sides[0], along, sorted({shape[0] for shape in pin["shapes"]}))
+    return edges, faults
+
+
+def edge_order(edges, side):
+    return [name for name, _ in sorted(((name, edge[1]) for name, edge in edges.items() if edge[0] == side), key=lambda item: item[1])]
+
+
+def edge_faults(path, pins, die, reference_path, reference, reference_die):
+    theirs, broken = pin_edges(reference_path, reference, reference_die)
+    if broken:
+        raise ValueError("; ".join(broken))
+    mine, faults = pin_edges(path, pins, die)
+    for name in sorted(set(mine) | set(theirs)):
+        if name not in mine:
+            if not any(fault.startswith(f"{path}: pin {name} ") for fault in faults):
+                faults.append(f"{path}: no signal pin {name}, which {reference_path} has")
+        elif name not in theirs:
+            faults.append(f"{path}: pin {name} is not a signal pin of {reference_path}")
+        else:
+            if mine[name][0] != theirs[name][0]:
+                faults.append(f"{path}: {name} is on the {mine[name][0]} edge, {reference_path} has it on the {theirs[name][0]} edge")
+            if mine[name][2] != theirs[name][2]:
+                faults.append(f"{path}: {name} is on {mine[name][2]}, {reference_path} has it on {theirs[name][2]}")
+    for side in ("west", "east", "south", "north"):
+        order = edge_order(mine, side)
+        for first, second in zip(order, order[1:]):
+            if mine[first][1] == mine[second][1]:
+                faults.append(f"{path}: {first} and {second} share the place {mine[first][1]} um along the {side} edge")
+        shared = set(order) & set(edge_order(theirs, side))
+        order = [name for name in order if name in shared]
+        reference_order = [name for name in edge_order(theirs, side) if name in shared]
+        for index, (name, reference_name) in enumerate(zip(order, reference_order)):
+            if name != reference_name:
+                start = "south" if side in ("west", "east") else "west"
+                faults.append(f"{path}: pin {index + 1} of the {side} edge from the {start} is {name}, {reference_path} has {reference_name} there")
+                break
+    return faults
+
+
+def edge_summary(edges):
+    counts = {}
+    for side, _, _ in edges.values():
+        counts[side] = counts.get(side, 0) + 1
+    return ", ".join(f"{counts[side]} {side}" for side in ("west", "east", "south", "north") if side in counts)
+
+
+def lef_die(path):
+    outline = read_outline(path)
+    if any(outline["ORIGIN"]):
+        raise ValueError(f"{path}: ORIGIN {' '.join(str(value) for value in outline['ORIGIN'])}, the edge check takes 0 0")
+    return outline["SIZE"]
+
+
+# A pin table alone, before the layout has an abstract
+def check_table(arguments):
+    try:
+        die = tuple(Decimal(value) for value in arguments.die)
+        if min(die) <= 0:
+            raise ValueError(f"die {die[0]} by {die[1]} um")
+        table = read_pin_table(arguments.pin_table)
+        faults = edge_faults(arguments.pin_table, table, die, arguments.edges_lef, read_lef_pins(arguments.edges_lef), lef_die(arguments.edges_lef))
+        edges, _ = pin_edges(arguments.pin_table, table, die)
+    except (OSError, ValueError, ArithmeticError) as error:
+        print(f"PORT-CHECK FAIL: {error}")
+        return 1
+    for fault in faults:
+        print(f"  {fault}")
+    if faults:
+        print(f"PORT-CHECK FAIL: {len(faults)} fault{'' if len(faults) == 1 else 's'}")
+        return 1
+    print(f"PORT-CHECK PASS: the {len(table)} pins of {arguments.pin_table} on a {die[0]} by {die[1]} um die ({edge_summary(edges)}) "
+          f"keep the sides, order along each edge and layers of {arguments.edges_lef}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Ports of the LEF, Liberty and Verilog views must agree.")
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--verilog", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty", action="append")
+    parser.add_argument("--verilog")
     parser.add_argument("--module", default="vtx")
     parser.add_argument("--antenna", action="store_true", help="every signal pin of the LEF must have its antenna figure")
     parser.add_argument("--reference-lef", help="the LEF's signal and supply pins and its size must equal this one's: names, directions, layers and shapes")
+    parser.add_argument("--pin-table", help="the LEF's signal pins must sit exactly at this flow pin table's places")
+    parser.add_argument("--edges-lef", help="the signal pins must keep this abstract's sides, order along each edge and layers")
+    parser.add_argument("--die", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die in um, which the LEF's size must equal; without --lef, the pin table's die")
     arguments = parser.parse_args()
+    if arguments.lef is None:
+        if not (arguments.pin_table and arguments.edges_lef and arguments.die) or \
+                arguments.liberty or arguments.verilog or arguments.reference_lef or arguments.antenna:
+            parser.error("without --lef, give --pin-table, --edges-lef and --die, and nothing else")
+        return check_table(arguments)
+    if not arguments.liberty or not arguments.verilog:
+        parser.error("--lef needs --liberty and --verilog")
 
     try:
         views = {}
@@ -275,6 +427,14 @@ def main():
             reference_pins = read_lef_pins(arguments.reference_lef)
             reference_outline = read_outline(arguments.reference_lef)
             lef_outline = read_outline(arguments.lef)
+        if arguments.die:
+            die = tuple(Decimal(value) for value in arguments.die)
+            lef_size = read_outline(arguments.lef)["SIZE"]
+        if arguments.pin_table:
+            table = read_pin_table(arguments.pin_table)
+        if arguments.edges_lef:
+            edge_pins = read_lef_pins(arguments.edges_lef)
+            lef_edge_faults = edge_faults(arguments.lef, lef_pins, lef_die(arguments.lef), arguments.edges_lef, edge_pins, lef_die(arguments.edges_lef))
     except (OSError, ValueError, ArithmeticError) as error:
         print(f"PORT-CHECK FAIL: {error}")
         return 1
@@ -306,6 +466,16 @@ def main():
         supply_shapes = sum(len(pin["shapes"]) for pin in lef_pins.values() if pin["use"] in ("POWER", "GROUND"))
         size = " by ".join(str(value) for value in lef_outline["SIZE"])
         checked.append(f"the LEF's {len(lef_pins)} pins ({supply_shapes} supply shapes among them) and its size of {size} um equal those of {arguments.reference_lef}")
+    if arguments.die:
+        if lef_size != die:
+            faults.append(f"{arguments.lef}: SIZE {lef_size[0]} BY {lef_size[1]}, the die is {die[0]} by {die[1]} um")
+        checked.append(f"its size is the die's {die[0]} by {die[1]} um")
+    if arguments.pin_table:
+        faults += table_faults(arguments.lef, lef_pins, arguments.pin_table, table)
+        checked.append(f"its {len(table)} signal pins sit at the places of {arguments.pin_table}")
+    if arguments.edges_lef:
+        faults += lef_edge_faults
+        checked.append(f"its signal pins keep the sides, order along each edge and layers of {arguments.edges_lef}")
 
     for fault in faults:
         print(f"  {fault}")

@@ -1,6 +1,6 @@
 # MODES
 # Each configuration names the modes with its speed grade's variables
-# (signoff/vtx.toml, signoff/vtx_160.toml)
+# (signoff/vtx.toml, signoff/vtx_160.toml, signoff/vtx_portrait.toml)
 
 # MEMORIES
 [[macro]]

@@ -19,6 +19,7 @@ export VTX_RESULT_NS := 3.55
 
 include $(VTX_PORTRAIT)/outline.mk
 export VTX_CHECK_OUTLINE = $(VTX_PORTRAIT)/outline.mk
+export VTX_LAYOUT = portrait
 export VTX_PLAN = $(VTX_PORTRAIT)/plan.tcl
 export VTX_PIN_TABLE = $(VTX_PORTRAIT)/pin_table.tcl
 export VTX_ANCHOR = $(VTX_PORTRAIT)/anchor.tcl

@@ -10,7 +10,7 @@ set chain_limit 4
 if {[info exists ::env(VTX_CHAIN_LIMIT)]} {
   set chain_limit $::env(VTX_CHAIN_LIMIT)
 }
-set families {stall_gate stall_sram stall_other sram_read kernel_mask scan_rows repair_chain port other}
+set families {stall_gate stall_sram stall_other sram_read kernel_mask kernel_request track row_data scan_rows repair_chain port other}
 
 # STALL NET
 set stall_drivers {}
@@ -93,6 +93,14 @@ foreach {end entry} $worst {
     set family sram_read
   } elseif {$start_unit eq "u_kernel" && [regexp {^u_scan\.g_(touched\[\d+\]\.rows|buffer_gate\[\d+\]\.touched_gate)} $end_instance]} {
     set family kernel_mask
+  } elseif {$start_unit eq "u_kernel" && [string match g_bank* $end_unit]} {
+    set family kernel_request
+  } elseif {[string match g_bank* $start_unit] && $end_unit eq "u_scan"} {
+    set family row_data
+    set unit "$start_unit -> u_scan"
+  } elseif {$start_unit eq "u_input" && $end_unit ne "port"} {
+    set family track
+    set unit "u_input -> $end_unit"
   } elseif {$start_unit eq "u_scan" && $end_unit in {u_scan u_peak_list}} {
     set family scan_rows
   } elseif {$longest > $chain_limit} {

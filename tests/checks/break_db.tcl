@@ -137,6 +137,26 @@ switch $fault {
     $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] [expr {$origin_y + $y - [[$inst getBBox] yMin]}]
     $inst setPlacementStatus FIRM
   }
+  sram_row_up {
+    # Bank 2, buffer 1 goes one standard-cell row north
+    set inst [sram 2 1]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $row_height}]
+    $inst setPlacementStatus FIRM
+  }
+  sram_turned {
+    # Bank 1, buffer 1 turns to R180 in place, a rotation outside the kit's R0 and MX
+    set inst [sram 1 1]
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] [expr {$origin_y + $y - [[$inst getBBox] yMin]}]
+    $inst setPlacementStatus FIRM
+  }
   keepout_removed {
     set box [[sram 2 1] getBBox]
     foreach blockage [$block getBlockages] {
@@ -149,6 +169,24 @@ switch $fault {
   pin_moved {
     # trk_valid goes to the north edge
     place_pin -pin_name trk_valid -layer Metal2 -location {900.0 1392.3} -force_to_die_boundary
+  }
+  pin_wrong_layer {
+    # trk_valid keeps its shape on Metal2 in place of its edge's Metal3. The
+    # shape is redrawn in the database, because place_pin takes a Metal2 pin
+    # to a horizontal edge.
+    set bterm [$block findBTerm trk_valid]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer Metal2] {*}$corners
+    $pin setPlacementStatus FIRM
+  }
+  track_pin_out_of_gap {
+    # trk_valid stays on the west edge but leaves the portrait's track gap,
+    # beside bank 0
+    place_pin -pin_name trk_valid -layer Metal3 -location {0.0 300.3} -force_to_die_boundary
   }
   supply_cut {
     # The supplies of every cell are joined first, so the one cut below

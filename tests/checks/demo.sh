@@ -18,6 +18,7 @@ cases=(
   "sram_flipped | floorplan | $place_db | sram_flipped | sram_orientation"
   "keepout_removed | floorplan | $place_db | keepout_removed | sram_keepout_um"
   "pin_moved | floorplan | $place_db | pin_moved | pins_track"
+  "pin_wrong_layer | floorplan | $place_db | pin_wrong_layer | pins_edge_layer"
   "supply_cut | floorplan | $place_db | supply_cut | supply_pins_open"
   "chain_cut | floorplan | $place_db | chain_cut | scan_chain_3"
   "chain_wrong_domain | floorplan | $place_db | chain_wrong_domain | scan_chain_0"
