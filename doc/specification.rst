@@ -920,6 +920,130 @@ Integration notes
 - ``clk`` and ``rst_n`` enter in the southwest corner. The chip's jitter
   cleaner should sit there.
 
+Portrait derivative
+~~~~~~~~~~~~~~~~~~~
+
+The second correlator chip gives the block a slot turned on its side, and
+release 3.0 adds a second layout of the same netlist for it,
+``vtx_portrait``. It is signed off at 140.28 MHz alone
+(``signoff/vtx_portrait.toml``) and built by the flow variant in
+``flow/portrait/`` into its own build folder (``make portrait-final``). The
+macro keeps the name ``vtx``. The landscape layout and its two grades are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 1,373.40 x 1,779.36 um, the area of the landscape die
+   * - core
+     - 2,819 sites by 465 rows, 1,353.12 x 1,757.70 um from (10.08, 11.34)
+   * - margins
+     - 10.08 west, 10.20 east, 11.34 south, 10.32 north
+   * - starting utilization
+     - 52.98% with the frozen outline's areas, 53.72% with the netlist of
+       release 2.0 (507,560 um2 of cells)
+   * - SRAM column
+     - 702.83 um wide, flush with the west core edge
+   * - strip east of the column and its keep-out
+     - 645.3 um
+
+The floorplan snaps the core's lower edge to the row grid, as in the
+landscape, so a core given from y = 10.08 um starts at 11.34 um with 464 rows.
+The outline file (``flow/portrait/outline.mk``) therefore starts the core at
+11.34 um, which keeps the planned 465 rows.
+
+Two SRAMs side by side would need 1,405.7 um, so the eight stand in one column
+in the kit's orientations R0 and MX. The stack from south to north, with each
+lower edge snapped to the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - content
+   * - south
+     - 60.48
+     - clock root, reset synchronizers, scan pins
+   * - bank 0
+     - 136.97 + 101.17 + 136.97
+     - buffer 0 (MX, pins up), the bank's channel, buffer 1 (R0, pins down)
+   * - back to back
+     - 10.45
+     - the two SRAMs' keep-outs
+   * - bank 1
+     - 136.97 + 101.17 + 136.97
+     - as bank 0
+   * - track gap
+     - 78.49
+     - the track port's wires
+   * - bank 2, back to back, bank 3
+     - as banks 0 and 1
+     -
+   * - north
+     - 97.39
+     - nothing placed
+
+The north band is 25 um shorter than first planned (122 um), because the
+planned stack left out the 10 um between the SRAMs of each pair of banks.
+
+Each bank's logic is held in its own channel by the landscape's anchors
+(``flow/portrait/anchor.tcl`` with the procedures of ``flow/anchor.tcl``): the
+cells at the SRAM pins and the capture registers in the rows beside their
+SRAM, the SRAM and capture clock gates at the clock pins, and the bank's
+other registers dealt over the channel's rows. The kernel's and the input
+unit's registers, the request registers with them, are dealt over the
+strip's rows at the east mouth of the track gap, 220 um wide and 160 um tall,
+so that each request has its full cycle from its register to its channel,
+and the gap takes no cell during the second global placement. The register
+file's two stall flags (``overflow_pending`` and ``saturated_pending``) are
+held by the result port. Left free, the
+kernel filled the gap and the channels of banks 1 and 2, and its nets crossed
+the SRAMs there. After that placement, a net with pins in two bands of the
+column and none in the strip has the cells of its band with the fewest
+movable cells moved to the strip's west edge, as the landscape moves them
+into its spine.
+
+The plan put the input unit's registers at the track pins. The next
+``trk_ready`` is computed from ``res_ready`` in the same cycle, and from the
+east pin to the west edge that path missed by 1.5 ns at placement, so the
+input unit sits with the kernel at the gap's mouth and the track port's
+wires cross the gap.
+
+Pins keep their edge, their layer and their order along the edge from the
+release 2.0 abstract, and each edge's group moves as a whole by whole tracks
+(``scripts/pin_table.py --layout portrait`` writes ``flow/portrait/pin_table.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge and layer
+     - place
+   * - track port
+     - west, Metal3
+     - in the track gap (832.49 to 910.98 um), 862.68 to 881.16 um
+   * - result port
+     - east, Metal3
+     - centred at the die's middle
+   * - AHB port
+     - north, Metal2
+     - centred over the strip
+   * - ``clk``, ``rst_n``, scan and test pins
+     - south, Metal2
+     - the landscape's x scaled by the die's width, so ``clk`` and ``rst_n``
+       stay in the southwest corner and each chain's pins below its strip
+
+The clock trunk runs from the ``clk`` pin along the south band to 15 um east
+of the column's keep-out and up to the middle of the track gap, where the
+tree builder takes over. ``hclk`` keeps its buffer under its pin on the north
+edge. The power grid is the landscape's. The spare reach is that of release
+1.4 at 7.128 ns, 200 um (150 um at placement), and clusters land in the
+channels where the banks' registers are.
+
 Release 1.5 metal fix
 ~~~~~~~~~~~~~~~~~~~~~
 

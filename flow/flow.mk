@@ -37,15 +37,18 @@ flow-final: $(FLOW_BUILD)/final.odb
 # Each stage's share of the ORFS variables is written on every run but keeps its
 # date unless a value changed, so an edit to config.mk restarts only the stages
 # that read it. RESULTS_V and YOSYS_DEPENDENCIES follow the files already built,
-# so they are left out. Every stage's settings come from one vars.sh, so they
-# are written one at a time under a lock: two written at once under make -j2
-# mixed their variables and restarted the flow from synthesis.
+# so they are left out, as are this project's own make variables, which a
+# command line hands down to the flow's environment (a variant's build folder
+# given there once re-synthesized the landscape). Every stage's settings come
+# from one vars.sh, so they are written one at a time under a lock: two
+# written at once under make -j2 mixed their variables and restarted the flow
+# from synthesis.
 $(FLOW_BUILD)/%.settings: flow-always
 	@mkdir -p $(@D)
 	@exec 9> $(FLOW_BUILD)/settings.lock; flock 9; \
 	$(FLOW_ORFS) vars > /dev/null; \
 	$(FLOW_HOME)/scripts/non_stage_variables.py $* \
-	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new; \
+	  | awk 'NR == FNR { skip[$$1]; next } { name = $$2; sub(/=.*/, "", name) } !(name in skip) && name !~ /^(VTX_(CELL|SRAM)_AREA|RESULTS_V|YOSYS_DEPENDENCIES|PORTRAIT_[A-Z_]+|FLOW_(BUILD|CONFIG|OUTLINE|SYNTH_FROM|VARIANT_FLOORPLAN|VARIANT_PLACE)|VTX_CHECK_[A-Z]+|VTX_SIM_BUILD|HANDOFF[A-Z_]*|VIEWS_DIR|TIMING_(DB|OUT)|VTX_SLACK_LIMIT|VTX_ESTIMATE)$$/' - $(FLOW_OBJECTS)/vars.sh > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan.settings: $(FLOW_OUTLINE)

@@ -1,0 +1,180 @@
+Run 26: release 3.0, the portrait derivative
+============================================
+
+Release 3.0 adds a second layout of release 2.0's netlist for the second
+correlator chip, whose slot is the landscape die turned on its side:
+1,373.40 um wide and 1,779.36 um tall (Emerson-VTX block specification,
+Physical design, Portrait derivative). It is signed off at 140.28 MHz alone.
+The landscape layout and its two grades stay as release 2.0 built them.
+
+Every run below is the derivative's flow variant (``flow/portrait/``) at
+6 threads, from the landscape build's synthesized netlist, timed at 7.128 ns
+at the slow corner by ``make path-families`` (ideal clocks at placement,
+propagated clocks and global-route estimates at global route, endpoints below
+3.0 ns of slack sorted by family). Runs 1 to 5 were made in ``/work/main``
+with the commit named in each heading and the change of that run in the
+working tree.
+
+Outline and the landscape kept
+------------------------------
+
+The floorplan snaps the core's lower edge to the row grid (IFP-0028). A core
+given from (10.08, 10.08) started at y = 11.34 um with 464 rows, as the
+landscape's always has, so ``flow/portrait/outline.mk`` starts it at 11.34 um
+and keeps the planned 2,819 sites by 465 rows. The planned north band of
+about 122 um left out the 10 um between the two SRAMs of each pair of banks.
+As built it is 97.39 um.
+
+The landscape's plan, macro, anchor and trunk scripts now take their places
+through procedures that the derivative shares. The landscape's flow, run
+again from its floorplan with them, gave a final database byte for byte
+equal to release 2.0's (md5 f89d9593...), and its floorplan and placement
+equal to release 2.0's as well.
+
+First placement and global route
+--------------------------------
+
+Run 1 (1bb8a50) anchored each bank's cells in its channel as the landscape
+does and left the rest to the placer.
+
+- Placement: worst slack +0.509 ns, no endpoint below zero. The tightest
+  families were the stall into the register file's flags (+0.509 ns), the
+  kernel's ``k2_weight`` to ``k3_increment`` adders (+0.519 ns) and the scan's
+  row loop (+0.583 ns).
+- Global route: 1,109 overflows after 30 rounds (Metal2 437, Metal4 599),
+  3,690,885 um of wire, worst slack -1.934 ns (``u_kernel.k1_class`` to
+  ``k2_tap``).
+
+The placement picture (``runs/portrait_run1_placement.png``) shows why. The
+kernel filled the track gap and spilled into the channels of banks 1 and 2:
+7,347 um2 of its registers in the gap and 6,470 um2 in bank 1's channel.
+Its nets then ran north and south over the SRAMs beside the gap, where no
+vertical track is free. The congestion report put 250 of the overflows over
+bank 2's buffer 0 with a capacity of zero, and the rest along the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family (worst slack, ns)
+     - run 1, placement
+     - run 1, global route
+   * - stall into clock-gate enables
+     - +0.730
+     - +0.303
+   * - stall into SRAM enables
+     - +0.808
+     - +0.378
+   * - stall into other registers
+     - +0.509
+     - +0.247
+   * - SRAM read
+     - +1.037
+     - +0.974
+   * - kernel masks into the scan
+     - +1.695
+     - +0.261
+   * - kernel requests into the channels
+     - above +3.0
+     - +2.924
+   * - track port's registers to the kernel
+     - above +3.0
+     - +1.772
+   * - row data from the channels to the scan
+     - above +3.0
+     - above +3.0
+   * - scan row loop
+     - +0.583
+     - +0.242
+   * - kernel internal
+     - +0.519
+     - -1.934
+
+Floorplan changes
+-----------------
+
+Each later run kept the changes before it.
+
+Run 2 kept the gap free of cells during the second global placement (west
+of 110 um left for the input unit) and moved the cells of every net that
+crossed an SRAM of the column without reaching the strip to the strip's
+west edge, as the landscape moves such cells into its spine. The kernel
+still sat in the channels, and the moves split its adder chains between a
+channel and the strip: -6.747 ns at placement into ``k3_increment[17]``, with
+484 cells moved. It was stopped after placement.
+
+Run 3 dealt the kernel's registers, but its requests, over the strip's rows
+at the gap's east mouth, 220 um wide and 160 um tall, and the input unit's
+over the gap's west end by the track pins. 234 cells were moved.
+
+- Placement: -1.547 ns from ``res_ready`` into ``u_input.trk_ready``. The next
+  ``trk_ready`` is computed from the stall in the same cycle, and the input
+  unit now sat 1,350 um west of the result port.
+- Global route: 112 overflows, all in bank 2's channel and over its SRAMs,
+  3,489,069 um of wire, worst -0.705 ns (``trk_ready``), the stall into bank
+  1's SRAM enables -0.154 ns.
+
+Run 4 moved the input unit to the gap's mouth with the kernel, so the track
+port's wires cross the gap, and kept the whole gap free. The plan had put the
+input unit's registers at the pins; the stall path rules that out.
+
+- Placement: -0.481 ns into the register file's stall flag
+  ``saturated_pending``, and -0.446 ns from ``k3_rotation`` into request
+  registers that the placer had put in the channels, 600 um from the kernel.
+- Global route: 145 overflows, again around bank 2. The nets were a request
+  clock tree whose root the tree builder put in the gap, and repair buffers
+  in bank 2's channel driving request registers in bank 1's.
+
+Run 5 dealt the request registers with the kernel at the mouth, so that a
+request has its full cycle from the register to its channel, as the plan
+meant, and held the two stall flags by the result port. 205 cells were moved.
+
+- Placement: -0.730 ns into ``saturated_pending``. Each flag sits behind a
+  gate of the four banks' saturation flags and the stall that stands by its
+  bank, so the stall went out to the banks and back to the port.
+- Global route: no overflow in 6 rounds, 3,327,228 um of wire (the
+  landscape's release 2.0 build: 3,471,321 um), worst slack -0.120 ns and
+  TNS -0.120 ns, all of it ``saturated_pending``.
+
+Run 6 tried the two flags just east of the kernel instead, between the banks
+and the port. At placement they missed by 0.775 ns, and a bank 2 capture
+gate by 0.271 ns, so the flags stay by the result port and the rest of that
+path is left to repair after the tree. Run 6 was stopped at the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - run 1
+     - run 3
+     - run 4
+     - run 5
+   * - overflow
+     - 1,109
+     - 112
+     - 145
+     - 0
+   * - wire length (um)
+     - 3,690,885
+     - 3,489,069
+     - 3,532,363
+     - 3,327,228
+   * - worst slack (ns)
+     - -1.934
+     - -0.705
+     - not timed
+     - -0.120
+   * - stall into gates / SRAM enables / registers
+     - +0.303 / +0.378 / +0.247
+     - -0.066 / -0.154 / -0.705
+     - not timed
+     - +0.142 / +0.185 / -0.120
+   * - SRAM read
+     - +0.974
+     - +0.950
+     - not timed
+     - +0.936
+   * - kernel masks, scan row loop
+     - +0.261, +0.242
+     - +0.753, +0.302
+     - not timed
+     - +0.826, +0.315
