@@ -314,22 +314,29 @@ test: check-generated test-model function function-160 four-state four-state-160
 ci: test
 
 # WHOLE SIGN-OFF
-# The build to GDS, every own script at both grades, the hand-off views, then
-# sign-off at both grades side by side on the same build, each recording its
-# figures in runs/signoff.csv. Each grade's target fails at its end if any of
+# One synthesis, then both layouts to GDS side by side (the landscape at 8
+# threads, the derivative at 6), every own script on both, both hand-offs,
+# then the three sign-offs side by side, each recording its figures in
+# runs/signoff.csv. Four-state and random start simulate the RTL, so their
+# 140.28 MHz runs serve both layouts. Each target fails at its end if any of
 # its parts failed.
 OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check scan-enable
 OWN_CHECKS_GRADE = four-state random-start
-SIGNOFF_JOBS = 7
+SIGNOFF_JOBS = 5
 
-signoff: $(FLOW_BUILD)/final.odb
+.PHONY: layouts signoff-140 signoff-160 signoff-portrait
+layouts:
+	$(MAKE) --no-print-directory -j2 flow-final portrait-final
+
+signoff: layouts
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory portrait-checks || failed="$$failed portrait-checks"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory -j2 signoff-140 signoff-160 || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory portrait-handoff || failed="$$failed portrait-handoff"; \
+	$(MAKE) --no-print-directory -j3 signoff-140 signoff-160 signoff-portrait || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-.PHONY: signoff-140 signoff-160
 signoff-140: $(FLOW_BUILD)/final.odb
 	failed=""; \
 	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -341,6 +348,9 @@ signoff-160: $(FLOW_BUILD)/final.odb
 	for check in $(OWN_CHECKS_GRADE); do $(MAKE) --no-print-directory $$check-160 || failed="$$failed $$check-160"; done; \
 	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "160.32 MHz failed:$$failed"; exit 1; fi
+
+signoff-portrait:
+	$(SIGNOFF) run $(CONFIG_PORTRAIT) -j $(SIGNOFF_JOBS) --record
 
 clean:
 	rm -rf build/*

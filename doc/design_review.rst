@@ -645,3 +645,53 @@ follow as F7 onward. Runs named below are those of run record 25.
      - low
      - Open. Both inputs are static in every mode that sign-off times, and the tester's switch between shift and capture is slower than the 40 ns shift cycle. A bound from the shift period in the flow was not built.
      - not covered
+
+Release 3.0 portrait derivative
+-------------------------------
+
+The plan of the portrait derivative was reviewed before design work (H1 to
+H3, in the plan's review). We give each finding here with the run that
+covers it in release 3.0. Runs named below are those of run record 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Timed as an input in ``shift``, ``scan_en`` would make its paths to
+       the 139 ``hclk`` scan flops and the ``hclk`` gates a crossing bounded
+       by one core period against the tester's 12 ns of input delay, below
+       -4.9 ns on about 141 endpoints in both layouts.
+     - high
+     - ``scan_en`` keeps its case analysis in ``shift``, with its reason in
+       ``constraints/vtx_shift.sdc``, and F16 stays open in sign-off. The
+       project's scan-enable check times the edge from the pin to every flop
+       and gate scan-enable pin at slow with the routed parasitics, within
+       70% of the 40 ns shift period. ``test_mode`` is static for a whole
+       test session, as both SDC files say beside its case analysis.
+     - ``make scan-enable`` on each routed database; ``make
+       scan-enable-bad`` fails at a 0.5 ns bound (release 2.0: worst arrival
+       22.827 ns, margin -22.327 ns against 0.5 ns)
+   * - H2
+     - The plan's core (465.40 rows) did not fit the row grid, and an
+       outline check written from its table would fail.
+     - low
+     - The core is 2,819 sites by 465 rows. The floorplan also snaps the
+       core's lower edge to the row grid, which moved a core given from
+       y = 10.08 um to 11.34 um with 464 rows, so the outline starts the
+       core at 11.34 um.
+     - ``make portrait-outline-check`` (``CORE_AREA`` and ``DIE_AREA`` pass);
+       the floorplan check's starting utilization, 52.98%
+   * - H3
+     - The kernel's requests to the four channels are not equal in length.
+     - low
+     - The plan gives about 230 um to banks 1 and 2 and about 600 um to
+       banks 0 and 3. The request registers sit with the kernel at the
+       gap's mouth, and each request has a full cycle to its channel.
+     - kernel request family at placement and global route, above +2.9 ns
+       in every run

@@ -16,6 +16,24 @@ and the release notes are in `doc/`, and the run records are in `runs/`.
 logic in the channels between them, and scan, peak list and merge in the
 middle band and spine. The spare clusters are in `runs/release20_spares.png`.*
 
+## Release 3.0, in progress
+
+Release 3.0 adds a second layout of release 2.0's netlist for the second
+correlator chip, the portrait derivative `vtx_portrait` (die 1,373.40 x
+1,779.36 um, the landscape die turned on its side), to be signed off at
+140.28 MHz against `signoff/vtx_portrait.limits.toml`. The landscape layout
+and release 2.0 below are unchanged: its flow, run again from its floorplan
+with the procedures that both layouts now share, gave release 2.0's final
+database byte for byte (md5 f89d9593, run record 26).
+
+The derivative has its own flow variant (`flow/portrait/`, `make
+portrait-final`, build folder `build/portrait`), outline, pin table, views
+folder (`views/portrait/`, not yet written) and sign-off configuration
+(`signoff/vtx_portrait.toml`). Its floorplan, first placement and global
+route are in run record 26: after six runs its global route has no overflow
+and a worst estimated setup slack of -0.120 ns at 7.128 ns. It is not yet
+signed off, and release 2.0 stays the current release.
+
 ## Release 2.0
 
 Release 2.0 is a new base-layer build of release 1.5's function, closed at
