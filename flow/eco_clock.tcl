@@ -89,17 +89,20 @@ proc eco_buffer_clock_sinks {} {
   # Instances and nets made through odb leave the estimator's state behind:
   # the next repair_design stopped with EST-0104. So the placement estimate is
   # made again and, in the ECO, the extracted wires read over it again, as in
-  # eco_measure; the copy's net keeps its estimate.
+  # eco_measure; the copy's net keeps its estimate. Sizing the copies changes
+  # masters under those parasitics, which stopped the derivative's first ECO
+  # with EST-0104 too, so both are made again after it.
   if {$copies > 0} {
     estimate_parasitics -placement
-    if {[info exists ::vtx_corner_spef]} {
-      ::vtx_rc::read_scaled $::vtx_corner_spef
-    }
     set made {}
     for {set index [expr {$::eco_clone_count - $copies + 1}]} {$index <= $::eco_clone_count} {incr index} {
       lappend made [$block findInst eco_clock_copy_$index]
     }
     clock_size_buffers $made
+    estimate_parasitics -placement
+    if {[info exists ::vtx_corner_spef]} {
+      ::vtx_rc::read_scaled $::vtx_corner_spef
+    }
   }
   puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns: $copies driven by a copy of their driver, $inserted buffered"
 }

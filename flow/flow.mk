@@ -15,7 +15,9 @@ FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/vtx/base
 # The final design comes from the ECO stage, in a variant of its own
 FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/vtx/eco
 FLOW_FINAL = $(FLOW_ECO)
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+# The flow's steps of one stage run in order: under make -j2 (both layouts
+# side by side) synthesis read its netlist before the step that writes it
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTX_BUILD=$(abspath $(FLOW_BUILD)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 # From the clock tree on, wires are estimated and extracted with sign-off's RC
 # corners (flow/layer_rc.tcl); synthesis, floorplan and placement keep the
