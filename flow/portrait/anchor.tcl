@@ -4,13 +4,13 @@
 # (buffer 0) and above (buffer 1), and the channel opens east into the strip.
 # As in the landscape, the cells at the SRAM pins, the capture registers at
 # their data-out pins and the SRAM and capture clock gates at the clock pins
-# are held in the rows beside their SRAM, and the bank's other registers and
-# gates are dealt over the channel's rows, in order of the first placement's
-# x. They are fixed, global placement runs again around them, and they are
-# freed once more for legalization and repair. The kernel's request
-# registers and the scan's row-compare registers are left to the placer: the
-# requests have a full cycle from their register to the channels (block
-# specification, Portrait derivative).
+# are held in the rows beside their SRAM. The bank's other registers and
+# gates are dealt over the rows of the channel's east end, in order of the
+# first placement's x: dealt over the whole channel, the stall missed a bank 2
+# gate by 0.122 ns, and a register-file flag behind the banks' flags by
+# 0.249 ns, after the first ECO round. They are fixed, global placement runs
+# again around them, and they are freed once more for legalization and
+# repair. The scan's row-compare registers are left to the placer.
 source $::env(VTX_PLAN)
 proc anchor_column {} {
   set block [ord::get_db_block]
@@ -35,7 +35,8 @@ proc anchor_column {} {
     set rows {}
     for {set j 0} {$j < $count} {incr j} { lappend rows [anchor_row_y $bank,0 $j $row_height] }
     set box [$sram($bank,0) getBBox]
-    anchor_spread $group(bank$bank) [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}] $rows
+    anchor_spread $group(bank$bank) [expr {max([$box xMin] + $margin, [$box xMax] - round($::plan(bank_reach) * $dbu))}] \
+      [expr {[$box xMax] - $margin}] $rows
   }
 
   # KERNEL AND INPUT UNIT AT THE GAP'S MOUTH

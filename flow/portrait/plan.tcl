@@ -21,6 +21,7 @@ set ::plan(channel) 100.0
 set ::plan(gap) 80.0
 set ::plan(back) [expr {2 * $::plan(keepout)}]
 set ::plan(min_north) 60.0
+set ::plan(bank_reach) 400.0               ;# um of a channel's east end for its bank's registers and gates
 set ::plan(kernel_width) 220.0             ;# um of the strip at the gap's mouth for the kernel's and input unit's registers
 set ::plan(kernel_height) 160.0
 set ::plan(flag_reach) 120.0               ;# um from the east core edge for the register file's stall flags
