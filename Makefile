@@ -285,6 +285,12 @@ path-families:
 	    > $(TIMING_OUT).$$script.log 2>&1 || { tail -5 $(TIMING_OUT).$$script.log; exit 1; }; \
 	done
 
+# The derivative's, at its grade of 140.28 MHz
+.PHONY: portrait-path-families
+portrait-path-families:
+	$(MAKE) --no-print-directory path-families TIMING_DB=$(PORTRAIT_BUILD)/grt.odb VTX_ESTIMATE=global_routing \
+	  TIMING_OUT=build/analysis/portrait_grt VTX_CLK_PERIOD=7.128 VTX_TRACK_NS=2.85 VTX_RES_READY_NS=3.2 VTX_RESULT_NS=3.55
+
 # SRAM ACCESSES WHOSE DATA IS NOT USED, IN THE WORKLOAD
 sram-use:
 	bash scripts/sram_use.sh
@@ -349,7 +355,7 @@ signoff-160: $(FLOW_BUILD)/final.odb
 	$(SIGNOFF) run $(CONFIG_160) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "160.32 MHz failed:$$failed"; exit 1; fi
 
-signoff-portrait:
+signoff-portrait: $(PORTRAIT_BUILD)/final.odb
 	$(SIGNOFF) run $(CONFIG_PORTRAIT) -j $(SIGNOFF_JOBS) --record
 
 clean:
@@ -357,4 +363,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early portrait-floorplan-check floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad

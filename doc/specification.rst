@@ -994,7 +994,8 @@ Each bank's logic is held in its own channel by the landscape's anchors
 (``flow/portrait/anchor.tcl`` with the procedures of ``flow/anchor.tcl``): the
 cells at the SRAM pins and the capture registers in the rows beside their
 SRAM, the SRAM and capture clock gates at the clock pins, and the bank's
-other registers dealt over the channel's rows. The kernel's and the input
+other registers and gates dealt over the rows of the channel's east 400 um,
+so that the stall from the east edge reaches them in time. The kernel's and the input
 unit's registers, the request registers with them, are dealt over the
 strip's rows at the east mouth of the track gap, 220 um wide and 160 um tall,
 so that each request has its full cycle from its register to its channel,

@@ -25,7 +25,10 @@ proc eco_clock_sinks_over {} {
 # between the driver and the sinks took the slow edge away but added a level
 # below 68 registers (runs/17, routed trial: 11 to 12 levels). Placed at a
 # clock gate, such a buffer brought a lone register 0.20 ns earlier and broke
-# the skew limit, so the copy stands beside the sinks that it drives. A sink
+# the skew limit. Beside the sinks, a copy in the derivative took its input
+# from a buffer in the track gap across two SRAMs and brought bank 3's
+# capture flops 0.17 ns later, past the spread limit, so the copy stands
+# beside the driver that it copies and splits its load. A sink
 # behind any other driver (a clock gate, a port) gets the buffer beside it, and
 # the ECO prints that it adds a level.
 set ::eco_clone_count 0
@@ -81,7 +84,8 @@ proc eco_buffer_clock_sinks {} {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    $copy setLocation $driver_x $driver_y
     $copy setPlacementStatus PLACED
     puts "eco: clock net $name, [llength $pins] sinks moved to a copy of [[$driver getInst] getName] at the same depth"
     incr copies

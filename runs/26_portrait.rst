@@ -137,8 +137,54 @@ meant, and held the two stall flags by the result port. 205 cells were moved.
 
 Run 6 tried the two flags just east of the kernel instead, between the banks
 and the port. At placement they missed by 0.775 ns, and a bank 2 capture
-gate by 0.271 ns, so the flags stay by the result port and the rest of that
-path is left to repair after the tree. Run 6 was stopped at the tree.
+gate by 0.271 ns, so the flags stayed by the result port. Run 6 was stopped
+at the tree.
+
+Run 5 went on to detailed routing, 0 violations after the router's passes,
+and the ECO stage. Its first round stopped with EST-0104 in ``repair_design``:
+the round had moved two bank 3 gates' clock pins to copies of their leaf
+buffer and sized the copies after reading the extracted wires.
+``flow/eco_clock.tcl`` now sizes the copies first and then estimates and
+reads the wires again (the landscape's ECO makes no copy, so its database
+is unchanged). Run again from the routed database, the rounds gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 5, extracted, slow
+     - routed
+     - ECO round 1
+     - ECO round 2
+   * - setup WNS / TNS (ns)
+     - -0.466 / -1.748
+     - -0.249 / -0.371
+     - -0.248 / -0.248
+   * - hold WNS at fast (ns)
+     - -0.001
+     - -0.066
+     - +0.050
+   * - worst endpoints
+     - scan row compares ``r3_rise[3]`` -0.466, ``saturated_pending``
+       -0.292, bank 2 ``u_a3_gate`` -0.232
+     - ``saturated_pending`` -0.249, bank 2 ``u_a3_gate`` -0.122
+     - ``saturated_pending`` -0.248
+
+The flag's path runs from ``res_ready`` through the stall tree to a gate
+beside each bank's ``a3`` registers, which were dealt over the whole
+channel, then to an OR of the four banks and back to the flag by the port.
+Its capture clock also came 0.42 ns before the mean arrival.
+
+Run 7 dealt each bank's registers and gates over the east 400 um of its
+channel only, nearer the mouth, where the landscape keeps them within
+150 um of its spine. 174 cells were moved into the strip.
+
+- Placement: -0.267 ns into ``saturated_pending`` and -0.024 ns into a bank 2
+  SRAM enable; every other family above +0.1 ns.
+- Global route: no overflow in its rounds, 3,295,303 um of wire, worst slack
+  +0.157 ns (peak list into the merge) and TNS 0. Every family was met.
+
+Run 8 put the flags east of the kernel again with run 7's banks and was
+stopped at placement when run 7's global route had met every family.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +224,25 @@ path is left to repair after the tree. Run 6 was stopped at the tree.
      - +0.753, +0.302
      - not timed
      - +0.826, +0.315
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, run 7
+     - worst slack (ns)
+   * - overflow, wire length
+     - 0, 3,295,303 um
+   * - stall into gates / SRAM enables / registers
+     - +0.336 / +0.405 / +0.268
+   * - SRAM read
+     - +1.019
+   * - kernel masks, scan row loop
+     - +1.602, +0.311
+   * - kernel requests, track port, row data
+     - each above +3.0
+   * - ports
+     - +0.764
+   * - worst of any path
+     - +0.157 (``u_peak_list.read_entry`` into ``u_merge``), TNS 0
+
+Run 7's floorplan is the one built in the closing build below.

@@ -62,9 +62,16 @@ def table_rows(path, layout="landscape"):
 # - east, the result port: centred at the die's middle;
 # - north, the AHB port: centred over the strip east of the SRAM column,
 #   from 717.91 um (column and keep-out) to the core's east edge at 1,363.20 um;
-# - south, clk, rst_n and the test pins: each x scaled by the die's new width,
-#   so that the scan pins stay below the chains' strips and clk and rst_n in
-#   the southwest corner, on the 0.48 um track grid.
+# - south, clk and rst_n: each x scaled by the die's new width, which keeps
+#   them in the southwest corner;
+# - south, the scan pins: each chain's pair at the middle of the strip that
+#   the chain covers, and scan_en, test_mode and chain 7's pair at their
+#   landscape distances from the pair before or after them. Scaled like clk,
+#   six pairs would fall west of their chains, because the chains cut the
+#   clk flops into strips of equal count and most of them are in the strip
+#   east of the SRAM column. The middles are those of the derivative's run 7
+#   placement (run record 26), which the scan pins do not move.
+# Every pin stays on the 0.48 um or 0.42 um track grid of its layer.
 LANDSCAPE_DIE = (Decimal("1779.36"), Decimal("1373.40"))
 PORTRAIT_DIE = (Decimal("1373.40"), Decimal("1779.36"))
 PORTRAIT_TARGETS = {
@@ -73,6 +80,32 @@ PORTRAIT_TARGETS = {
     "north": (Decimal("717.91") + Decimal("1363.20")) / 2,
 }
 TRACK = {"x": Decimal("0.48"), "y": Decimal("0.42")}
+PORTRAIT_CHAIN_MIDDLES = {0: "331.4", 1: "736.3", 2: "912.0", 3: "1030.8", 4: "1126.1", 5: "1205.5", 6: "1300.6"}
+# Pins placed at a landscape distance from another pin: (pin, reference)
+PORTRAIT_SOUTH_FOLLOWERS = [
+    ("scan_en", "scan_in[0]"),
+    ("test_mode", "scan_out[0]"),
+    ("scan_in[7]", "scan_out[3]"),
+    ("scan_out[7]", "scan_in[7]"),
+]
+
+
+def portrait_south(names, centres, width, new_width):
+    """New centre x of each south pin of the portrait."""
+    placed = {}
+    for name in names:
+        if name in ("clk", "rst_n"):
+            placed[name] = snap(centres[name] * new_width / width, TRACK["x"])
+    for chain, middle in PORTRAIT_CHAIN_MIDDLES.items():
+        scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        placed[scan_in] = snap(Decimal(middle), TRACK["x"])
+        placed[scan_out] = placed[scan_in] + centres[scan_out] - centres[scan_in]
+    for name, reference in PORTRAIT_SOUTH_FOLLOWERS:
+        placed[name] = placed[reference] + centres[name] - centres[reference]
+    missing = sorted(set(names) - set(placed))
+    if missing:
+        raise ValueError(f"no portrait place for the south pins {missing}")
+    return {name: placed[name] - centres[name] for name in names}
 
 
 def snap(value, pitch):
@@ -98,7 +131,7 @@ def portrait_pins(path, pins):
         along = "y" if side in ("west", "east") else "x"
         centres = {name: (pins[name]["shapes"][0][1 if along == "x" else 2] + pins[name]["shapes"][0][3 if along == "x" else 4]) / 2 for name in names}
         if side == "south":
-            shift = {name: snap(centre * new_width / width, TRACK["x"]) - centre for name, centre in centres.items()}
+            shift = portrait_south(names, centres, width, new_width)
         else:
             middle = (min(centres.values()) + max(centres.values())) / 2
             step = snap(PORTRAIT_TARGETS[side] - middle, TRACK[along])
