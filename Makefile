@@ -91,9 +91,12 @@ generated:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) scripts/design_grade.py --design design.json --out $(DESIGN_160)
 	$(PYTHON) tests/equiv/gen_ref.py
+	$(PYTHON) scripts/power_sources.py --out signoff/vtx.power.toml
+	$(PYTHON) scripts/power_sources.py --die 1373.40 1779.36 --out signoff/vtx_portrait.power.toml
 
 check-generated: generated
-	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases $(DESIGN_160) tests/equiv/ref
+	git diff --exit-code -- rtl/vtx_taps_pkg.sv doc/tap_table.rst tests/cases $(DESIGN_160) tests/equiv/ref \
+	  signoff/vtx.power.toml signoff/vtx_portrait.power.toml
 	$(PYTHON) tests/equiv/gen_ref.py --check
 
 # MODEL

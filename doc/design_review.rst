@@ -695,3 +695,100 @@ covers it in release 3.0. Runs named below are those of run record 26.
        gap's mouth, and each request has a full cycle to its channel.
      - kernel request family at placement and global route, above +2.9 ns
        in every run
+
+The derivative as built at run 5 (routed, through the ECO, final database)
+was then read by a reviewer who had no part in it. Its findings follow as H4
+onward, with what was done. Run 9 carries the fixes below and is the build
+that the next closing build repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H4
+     - The clock check failed on run 5's final database: spread 0.682 ns and
+       skew 0.654 ns against 0.6 ns. Before the ECO the spread was 0.551 ns.
+       The ECO's copy of a leaf buffer stood beside its sinks in bank 3's
+       channel and took its input from a buffer in the track gap, across two
+       SRAMs, which made bank 3's capture flops 0.17 ns later.
+     - high
+     - The copy stands beside the driver that it copies (``flow/eco_clock.tcl``).
+     - ``make portrait-checks`` (``clock-check``) on run 9, pending
+   * - H5
+     - The tree does not follow the plan's trunk with taps into the channels.
+       It has one tap in the track gap, level-5 buffers in the gap, ten clock
+       nets inside the column that span one to three SRAMs, and two clock and
+       51 signal nets routed west of the core edge.
+     - medium
+     - Open. Taps at each channel's mouth, with the sinks of a channel moved
+       to its tap, were not built in this release's time. The spread is held
+       by H4's fix and the clock check.
+     - ``make clock-check`` on each build; not covered as a plan item
+   * - H6
+     - Setup failed on run 5 at slow by 0.248 ns into the register file's
+       ``saturated_pending``, from ``res_ready`` out to the banks and back,
+       with a capture clock 0.42 ns before the mean.
+     - medium
+     - Each bank's registers and gates sit in the east 400 um of its channel
+       (run 7: +0.268 ns on that endpoint at global route).
+     - run 7 global route; sign-off ``slack`` of ``vtx_portrait``, pending
+   * - H7
+     - The scan pins were not under their chains: scaled from the landscape,
+       six pairs lay west of their chains' strips.
+     - medium
+     - Each pair stands at the middle of its chain's strip, the others at
+       their landscape distances (``scripts/pin_table.py --layout
+       portrait``), before any abstract of the derivative was committed.
+     - the floorplan check's ``scan_pins_under_chains``
+   * - H8
+     - The IR drop is judged with feed points at the crossings of a
+       TopMetal2 strap plan that the second chip has not been shown to have.
+     - medium
+     - Open. The integration notes state the strap plan that the feed points
+       assume, and ``make check-generated`` holds the file to its generator.
+       The second chip's plan must be confirmed.
+     - ``make check-generated``
+   * - H9
+     - The ``scan_en`` tree is a chain of 64 ``sg13g2_buf_1`` stages: worst
+       arrival 26.023 ns against the 28 ns bound on run 5 (landscape
+       22.827 ns).
+     - medium
+     - Open. A bound on ``scan_en`` in the flow's constraints would change
+       the landscape's synthesis input and database, which this release
+       keeps. The check holds the bound on every build.
+     - ``make scan-enable`` on each routed database
+   * - H10
+     - Reproducibility: flow edits were uncommitted while run 5 was made,
+       ``make path-families`` timed the derivative at 6.237 ns unless the
+       grade was given by hand, and ``signoff-portrait`` did not depend on the
+       derivative's final database.
+     - medium
+     - Every run of record 26 names its commit; ``make
+       portrait-path-families`` times at 140.28 MHz; the dependency is in.
+     - code read
+   * - H11
+     - CI did not run the derivative's floorplan check, though it builds the
+       placement.
+     - low
+     - ``portrait-floorplan-check`` is a CI step.
+     - CI
+   * - H12
+     - The floorplan check's portrait layout does not check the result port
+       at the middle of the east edge, the scan pins under their chains, or
+       the gap free of cells (42 cells there on run 5, five of them clock
+       buffers).
+     - low
+     - The scan pins are checked (H7). The other two are open.
+     - not covered
+   * - H13
+     - The specification put the trunk's turn 15 um east of the keep-out (it
+       is 10 um), and the anchor's log lists groups that the derivative does
+       not deal.
+     - low
+     - The specification is corrected. The log line is unchanged.
+     - code read

@@ -783,3 +783,52 @@ Further limits:
   view and sign-off use it with the standard cells at -40 C.
 - The SPEF files keep the extraction's values and scale them by their
   ``*C_UNIT`` line, so a reader must honour that line.
+
+Second chip: the portrait derivative
+------------------------------------
+
+The second correlator chip places ``vtx_portrait``, a layout of the same
+netlist in a slot of 1,373.40 x 1,779.36 um, signed off at 140.28 MHz alone.
+Its ports, registers, function and cycle behaviour are those of the landscape
+block, and the macro keeps the name ``vtx``. Its views will be in
+``views/portrait/`` from its first signed-off build. Release 3.0 is not yet
+signed off, so the margins below are not yet measured on a release build.
+
+Pins keep the landscape's edge, layer and order along each edge
+(``flow/portrait/pin_table.tcl``, block specification, Portrait derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge, layer
+     - span along the edge (um, pin centres)
+   * - ``trk_*`` (23)
+     - west, Metal3
+     - y 862.68 to 881.16, in the track gap
+   * - ``res_*`` (38)
+     - east, Metal3
+     - about the die's middle, y = 889.68
+   * - AHB and ``hclk`` (84)
+     - north, Metal2
+     - x 884.16 to 1,197.12
+   * - ``clk``, ``rst_n``
+     - south, Metal2
+     - x 37.44 and 38.40
+   * - scan and test pins (18)
+     - south, Metal2
+     - x 323.52 to 1,305.60, each chain's pair under its chain
+
+The port budgets are the landscape's at 140.28 MHz: 2.85 ns for the track
+inputs and ``trk_ready``, 3.2 ns for ``res_ready``, 3.55 ns for the result
+outputs and 5.6 ns for the AHB port on ``hclk``, each counted from the mean
+clock arrival.
+
+The supply pins are TopMetal1 straps at a 60 um pitch over the whole height
+of the die, as in the landscape: VDD at x = 50.08 + 60k um (22 straps) and VSS
+at x = 20.08 + 60k um (23 straps). The IR drop is analysed with the feed
+points that the landscape's TopMetal2 plan gives on this die (VDD pairs
+centred at y = 50 + 100k um, VSS at y = 100k um, 396 points on VDD and 391 on
+VSS, ``signoff/vtx_portrait.power.toml``). The second chip's own TopMetal2
+plan must be confirmed against it, and another plan needs that file written
+again with ``scripts/power_sources.py --die 1373.40 1779.36``.

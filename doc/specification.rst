@@ -1033,12 +1033,16 @@ release 2.0 abstract, and each edge's group moves as a whole by whole tracks
    * - AHB port
      - north, Metal2
      - centred over the strip
-   * - ``clk``, ``rst_n``, scan and test pins
+   * - ``clk``, ``rst_n``
      - south, Metal2
-     - the landscape's x scaled by the die's width, so ``clk`` and ``rst_n``
-       stay in the southwest corner and each chain's pins below its strip
+     - the landscape's x scaled by the die's width, in the southwest corner
+   * - scan and test pins
+     - south, Metal2
+     - each chain's pair at the middle of its chain's strip in the placement
+       of run 7 (run record 26), ``scan_en``, ``test_mode`` and chain 7's pair
+       at their landscape distances from their neighbours
 
-The clock trunk runs from the ``clk`` pin along the south band to 15 um east
+The clock trunk runs from the ``clk`` pin along the south band to 10 um east
 of the column's keep-out and up to the middle of the track gap, where the
 tree builder takes over. ``hclk`` keeps its buffer under its pin on the north
 edge. The power grid is the landscape's. The spare reach is that of release
