@@ -808,7 +808,7 @@ Pins keep the landscape's edge, layer and order along each edge
      - y 862.68 to 881.16, in the track gap
    * - ``res_*`` (38)
      - east, Metal3
-     - about the die's middle, y = 889.68
+     - y 761.46 to 1,017.66, centred on the die's middle
    * - AHB and ``hclk`` (84)
      - north, Metal2
      - x 884.16 to 1,197.12
