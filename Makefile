@@ -39,13 +39,15 @@ portrait-early: portrait-place
 # (VTX_LAYOUT of its configuration), and the outline of its floorplan against
 # flow/portrait/outline.mk. portrait-checks-bad breaks copies of the placement
 # (an SRAM a row north of its place, an SRAM turned to R180, trk_valid on
-# Metal2, trk_valid on the west edge beside bank 0) and passes only when each
-# fails its item with another line than the unbroken placement.
+# Metal2, trk_valid on the west edge beside bank 0, scan_in[1] 300 um west
+# along the south edge) and passes only when each fails its item with another
+# line than the unbroken placement.
 PORTRAIT_CHECK_VARS = VTX_CHECK_CONFIG=flow/portrait/config.mk VTX_CHECK_BUILD=$(PORTRAIT_BUILD) \
   VTX_CHECK_WORK=$(abspath build/checks/portrait-orfs) VTX_SIM_BUILD=build/sim-portrait
 PORTRAIT_CHECK = $(PORTRAIT_CHECK_VARS) bash tests/checks/run_check.sh
 PORTRAIT_BAD_DIR ?= build/checks/portrait
-PORTRAIT_BAD_CASES = sram_row_up:sram_row_error_um sram_turned:sram_orientation pin_wrong_layer:pins_edge_layer track_pin_out_of_gap:pins_track
+PORTRAIT_BAD_CASES = sram_row_up:sram_row_error_um sram_turned:sram_orientation pin_wrong_layer:pins_edge_layer track_pin_out_of_gap:pins_track \
+  scan_pin_off_chain:scan_pins_under_chains
 .PHONY: portrait-floorplan-check portrait-outline-check portrait-checks-bad portrait-checks
 
 # The landscape's own checks of the final database, each run on the

@@ -7,6 +7,7 @@ set utilization_tolerance 1.0               ;# percent points
 set aspect_tolerance 0.02                   ;# relative
 set min_keepout 5.0                         ;# um on every SRAM side off the core edge
 set corner_reach 100.0                      ;# um from the southwest corner for clk and rst_n
+set scan_pin_reach 20.0                     ;# um past the flops of a clk chain, either side
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set min_layer Metal2
 set max_layer Metal5
@@ -665,6 +666,8 @@ guarded scan_chains {
     set clock [expr {$chain < 7 ? "clk" : "hclk"}]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set chain_flops($chain) {}
+    set chain_whole($chain) 0
     if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
       item scan_chain_$chain no_ports $clock 0
       continue
@@ -728,6 +731,8 @@ guarded scan_chains {
     if {$foreign} {
       detail "chain $chain: $foreign flops not on $clock"
     }
+    set chain_flops($chain) $order
+    set chain_whole($chain) [expr {$problem eq "" && [llength $order] > 0}]
     item scan_chain_$chain [llength $order] ${clock}_only [expr {$problem eq "" && $foreign == 0 && [llength $order] > 0}]
   }
 
@@ -755,6 +760,76 @@ guarded scan_chains {
   }
   item spare_flops_on_chains $spares_on_chains ==0 [expr {$spares_on_chains == 0}]
   detail "[llength $spare_flops] spare flops"
+}
+
+# SCAN PINS UNDER THEIR CHAINS
+# Each clk chain covers a strip of the die by x, and its two pins must lie on
+# the south edge below it. Chain 7 takes every hclk flop wherever it is
+# placed, so it has no strip and is reported only.
+# The landscape's figures are printed but not held. Its pins are those of the
+# release 1.1 abstract, to which the chip is routed, and the pairs of chains 1
+# and 2 lie west of the strips that release 2.0 stitched.
+guarded scan_pins_under_chains {
+  set die_ly [um [$die yMin]]
+  set held 0
+  set lines {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    if {![info exists chain_flops($chain)] || [llength $chain_flops($chain)] == 0} {
+      lappend lines "chain $chain: no flops traced from scan_in\[$chain\]"
+      continue
+    }
+    set xs [lmap inst $chain_flops($chain) {
+      set box [$inst getBBox]
+      expr {([$box xMin] + [$box xMax]) / 2.0}
+    }]
+    set low [um [tcl::mathfunc::min {*}$xs]]
+    set high [um [tcl::mathfunc::max {*}$xs]]
+    set ok $chain_whole($chain)
+    set pins {}
+    foreach port {scan_in scan_out} {
+      set boxes {}
+      set bterm [$block findBTerm "$port\[$chain\]"]
+      if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+          lappend boxes {*}[$bpin getBoxes]
+        }
+      }
+      if {[llength $boxes] == 0} {
+        set ok 0
+        lappend pins "$port no pin shape"
+        continue
+      }
+      set box [lindex $boxes 0]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+      set south [expr {[um [$box yMin]] <= $die_ly}]
+      if {!$south || $x < $low - $scan_pin_reach || $x > $high + $scan_pin_reach} {
+        set ok 0
+      }
+      lappend pins [format "%s %.2f%s" $port $x [expr {$south ? "" : " off the south edge"}]]
+    }
+    set line [format "chain %d: %s, flops %.2f..%.2f um" $chain [join $pins ", "] $low $high]
+    if {$chain == 7} {
+      lappend lines "$line, hclk, not held"
+      continue
+    }
+    if {!$chain_whole($chain)} {
+      append line ", chain not whole"
+    }
+    if {$ok} {
+      incr held
+    } else {
+      append line ", outside"
+    }
+    lappend lines $line
+  }
+  if {$layout eq "portrait"} {
+    item scan_pins_under_chains $held/7 [format south_within_%gum_of_clk_chain $scan_pin_reach] [expr {$held == 7}]
+  } else {
+    detail "scan_pins_under_chains not held in the landscape, whose scan pins are the release 1.1 abstract's ($held/7 under their chains)"
+  }
+  foreach line $lines {
+    detail $line
+  }
 }
 
 finish

@@ -188,6 +188,31 @@ switch $fault {
     # beside bank 0
     place_pin -pin_name trk_valid -layer Metal3 -location {0.0 300.3} -force_to_die_boundary
   }
+  scan_pin_off_chain {
+    # scan_in[1] moves 300 um west along the south edge, away from its
+    # chain's strip. Its shapes are redrawn in the database, so that layer and
+    # size stay as they were.
+    set bterm [$block findBTerm {scan_in[1]}]
+    if {$bterm eq "NULL"} {
+      error "no scan_in\[1\] port"
+    }
+    set shift [expr {300 * $dbu}]
+    foreach pin [$bterm getBPins] {
+      set shapes [lmap box [$pin getBoxes] {
+        list [$box getTechLayer] [expr {[$box xMin] - $shift}] [$box yMin] [expr {[$box xMax] - $shift}] [$box yMax]
+      }]
+      if {[lindex $shapes 0 1] < [[$block getDieArea] xMin]} {
+        error "scan_in\[1\] would leave the die"
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        odb::dbBox_create $pin {*}$shape
+      }
+      $pin setPlacementStatus FIRM
+      puts [format "scan_in\[1\] moved to x %.2f um" [expr {([lindex $shapes 0 1] + [lindex $shapes 0 3]) / 2.0 / $dbu}]]
+    }
+  }
   supply_cut {
     # The supplies of every cell are joined first, so the one cut below
     # is the only open pin
