@@ -245,4 +245,39 @@ stopped at placement when run 7's global route had met every family.
    * - worst of any path
      - +0.157 (``u_peak_list.read_entry`` into ``u_merge``), TNS 0
 
-Run 7's floorplan is the one built in the closing build below.
+A closing build of run 7's commit (404496e) was begun in a clean checkout and
+stopped during its flows, once a reading of run 5's final database (design
+review H4 to H13) showed two faults that the first committed abstract or the
+clock check would carry: the scan pins were not under their chains, and the
+ECO's copy of a clock leaf, standing beside its sinks in bank 3's channel and
+fed from the track gap across two SRAMs, had raised the clock spread from
+0.551 to 0.682 ns (limit 0.6 ns; clock check on run 5's final database: spread
+0.682 ns, skew 0.654 ns, insertion 1.822 to 2.505 ns, 12 levels, port window
+0.383 ns).
+
+Run 9 (156c835) is run 7 with each chain's scan pins at the middle of the
+strip that the chain covers in run 7's placement, and the ECO's clock copy
+beside the driver that it copies.
+
+- Placement: the floorplan check passes 42 of 42 items, among them
+  ``scan_pins_under_chains`` 7 of 7.
+- Global route: no overflow, 3,269,836 um of wire, worst slack +0.109 ns
+  (peak list into the merge) and TNS 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, run 9
+     - worst slack (ns)
+   * - stall into gates / SRAM enables / registers
+     - +0.306 / +0.542 / +0.347
+   * - SRAM read
+     - +0.996
+   * - kernel masks, scan row loop
+     - +1.269, +0.284
+   * - kernel requests, track port, row data
+     - each above +3.0
+   * - ports
+     - +0.420
+   * - worst of any path
+     - +0.109, TNS 0

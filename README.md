@@ -21,18 +21,47 @@ middle band and spine. The spare clusters are in `runs/release20_spares.png`.*
 Release 3.0 adds a second layout of release 2.0's netlist for the second
 correlator chip, the portrait derivative `vtx_portrait` (die 1,373.40 x
 1,779.36 um, the landscape die turned on its side), to be signed off at
-140.28 MHz against `signoff/vtx_portrait.limits.toml`. The landscape layout
-and release 2.0 below are unchanged: its flow, run again from its floorplan
-with the procedures that both layouts now share, gave release 2.0's final
-database byte for byte (md5 f89d9593, run record 26).
+140.28 MHz against `signoff/vtx_portrait.limits.toml`. It is not yet signed
+off, and release 2.0 below stays the current release. The landscape layout
+is unchanged: its flow, run again from its floorplan with the procedures
+that both layouts now share, gave release 2.0's final database byte for byte
+(md5 f89d9593, run record 26).
 
 The derivative has its own flow variant (`flow/portrait/`, `make
-portrait-final`, build folder `build/portrait`), outline, pin table, views
-folder (`views/portrait/`, not yet written) and sign-off configuration
-(`signoff/vtx_portrait.toml`). Its floorplan, first placement and global
-route are in run record 26: after six runs its global route has no overflow
-and a worst estimated setup slack of -0.120 ns at 7.128 ns. It is not yet
-signed off, and release 2.0 stays the current release.
+portrait-final`, build folder `build/portrait`), outline, pin table, sign-off
+configuration (`signoff/vtx_portrait.toml`) and power feed points, and `make
+signoff` builds both layouts side by side and signs off `vtx`, `vtx_160` and
+`vtx_portrait`. Its views (`views/portrait/`) are not yet written.
+
+Done so far (run record 26, design review H1 to H13):
+
+- Floorplan: the eight SRAMs in one column on the west core edge, each bank
+  facing its own channel, the track gap between banks 1 and 2, the kernel,
+  input unit and request registers at the gap's mouth, each bank's registers
+  in its channel's east 400 um, and pins in the landscape's edges, layers and
+  order, the scan pins under their chains. Nine runs took global route from
+  1,109 overflows and -1.934 ns at 7.128 ns to none and +0.109 ns (run 9,
+  commit 156c835), with every path family met.
+- Own checks for the derivative: floorplan (42 of 42 on run 9's placement,
+  with bad cases in `make portrait-checks-bad`), outline, port check of its
+  pin table and views, and the landscape's final-database checks through
+  `make portrait-checks`.
+- The scan-enable transition check on each routed database (`make
+  scan-enable`): release 2.0's landscape 22.827 ns worst arrival against
+  28.0 ns; it fails at a 0.5 ns bound (`make scan-enable-bad`).
+
+Open:
+
+- Run 9's routing, ECO and final database, its own checks and sign-off, the
+  derivative's views, the closing build of all three configurations and the
+  release runs.
+- Run 5, the last derivative taken to a final database, missed setup by
+  0.248 ns (`saturated_pending`) and the clock spread by 0.082 ns after its
+  ECO. Runs 7 and 9 carry the fixes (design review H4, H6).
+- Design review H5 (no clock taps into the channels), H8 (the second chip's
+  TopMetal2 plan is assumed), H9 (the `scan_en` tree is a chain of small
+  buffers, 26.023 ns on run 5) and H11 (the check does not hold the result
+  port's place or the gap free of cells).
 
 ## Release 2.0
 
