@@ -281,3 +281,68 @@ beside the driver that it copies.
      - +0.420
    * - worst of any path
      - +0.109, TNS 0
+
+Closure of run 9
+----------------
+
+Run 9 (156c835) went on to detailed routing (0 violations, 2,484,324 um of
+wire against the landscape's 2,680,199 um) and the ECO stage, whose rounds
+on the extracted wires gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 9, extracted, slow / fast
+     - routed
+     - ECO round 1
+     - ECO round 3 (kept)
+   * - setup WNS / TNS at slow (ns)
+     - +0.145 / 0
+     - +0.238 / 0
+     - +0.238 / 0
+   * - hold WNS at fast (ns)
+     - +0.022
+     - +0.057
+     - +0.057
+   * - slew, fanout violations
+     - 22, 5
+     - 9, 1
+     - 0, 1
+
+On its final database (``make portrait-path-families`` style tables with the
+final SPEF at slow) every family is met: stall into gates +0.367 ns, into
+SRAM enables +0.240 ns (bank 2), into registers +0.348 ns, SRAM read
++0.948 ns, kernel masks +0.882 ns, kernel requests +0.336 ns, scan row loop
++0.512 ns, ports +0.793 ns, track port and row data above +3.0 ns.
+
+``make portrait-checks`` passed every script on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figures
+   * - scan shift
+     - 8 chains, 876/877 x 7 on ``clk`` and 139 on ``hclk``
+   * - clock
+     - insertion 1.748 to 2.173 ns, spread 0.425 ns, skew 0.449 ns, 11
+       equal ``clk`` levels, port window 0.254 ns; 16 of 16 items
+   * - hold share
+     - 191 hold buffers, 0.45% of the cell area
+   * - utilization
+     - 36,284 standard cells (limit 38,500), 62.59%
+   * - spare check
+     - 87 clusters, worst register 152.2 um from a cluster (limit 200 um)
+   * - scan enable
+     - worst arrival 24.707 ns (``clk`` flops, rising), margin +3.293 ns
+       against 28.0 ns; 6,390 of 6,390 pins
+   * - floorplan
+     - 42 of 42, ``scan_pins_under_chains`` 7 of 7
+   * - outline
+     - ``CORE_AREA`` and ``DIE_AREA`` pass
+
+``make portrait-handoff`` and ``make portrait-views`` wrote the derivative's
+views, committed at 0950f6e: the port check passed (165 signal pins at their
+table's places, the landscape abstract's sides, order and layers, die
+1,373.40 x 1,779.36 um), and the views agree with the block within 1 ps or
+1%.
