@@ -335,7 +335,10 @@ SRAM enables +0.240 ns (bank 2), into registers +0.348 ns, SRAM read
      - 87 clusters, worst register 152.2 um from a cluster (limit 200 um)
    * - scan enable
      - worst arrival 24.707 ns (``clk`` flops, rising), margin +3.293 ns
-       against 28.0 ns; 6,390 of 6,390 pins
+       against 28.0 ns; 6,390 of 6,390 pins. The landscape's final database
+       (release 2.0's, byte for byte): 22.827 ns, +5.173 ns. With a bound of
+       0.5 ns the check fails on the derivative (margin -24.207 ns, ``make
+       scan-enable-bad``)
    * - floorplan
      - 42 of 42, ``scan_pins_under_chains`` 7 of 7
    * - outline
@@ -346,3 +349,98 @@ views, committed at 0950f6e: the port check passed (165 signal pins at their
 table's places, the landscape abstract's sides, order and layers, die
 1,373.40 x 1,779.36 um), and the views agree with the block within 1 ps or
 1%.
+
+Sign-off of the development build
+---------------------------------
+
+``signoff run signoff/vtx_portrait.toml -j 8`` on run 9's final database and
+the views of 0950f6e (38 minutes, the kit's extra DRC rules in) passed 30
+groups and failed one: ``record``, because ``runs/signoff.csv`` has no row for
+``vtx_portrait`` until a run with ``--record`` is committed. Goals passed 8
+of 8, DRC 3 of 3 and LVS 10 of 10. This is not the release's verdict: that
+needs the closing build below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 140.28 MHz, sign-off
+     - portrait, run 9 development build
+     - landscape, release 2.0 (run record 25)
+   * - setup ``func`` slow / typical / fast (ns)
+     - +0.240 / +1.623 / +2.329
+     - +0.621 / +1.760 / +2.411
+   * - setup ``shift`` slow / typical / fast (ns)
+     - +3.133 / +4.739 / +5.656
+     - +3.057 / +4.690 / +5.590
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - hold, both modes, slow / typical / fast (ns)
+     - +0.209 / +0.123 / +0.057
+     - +0.231 / +0.117 / +0.050
+   * - stall, worst (own tables, final SPEF)
+     - +0.240 ns into a bank 2 SRAM enable
+     - +0.621 ns (worst ``func`` path)
+   * - SRAM read (own tables)
+     - +0.948 ns
+     - not read at this grade
+   * - track port into the kernel (own tables)
+     - above +3.0 ns
+     - not read
+   * - clock insertion, spread, skew (own check)
+     - 2.173, 0.425, 0.449 ns; sign-off latency 1.907 ns, skew 0.404 ns
+     - 2.260, 0.431, 0.382 ns; sign-off skew 0.410 ns
+   * - ``clk`` depth, port window
+     - 11 equal levels, 0.254 ns
+     - 12 equal levels, 0.267 ns
+   * - power of the workload
+     - 29.156 mW
+     - 31.214 mW
+   * - cell area with spares
+     - 719,430 um2
+     - 741,442 um2
+   * - standard cells but spares and ties
+     - 36,284
+     - 37,011
+   * - hold-buffer share
+     - 0.45%
+     - 0.38%
+   * - routed wire length
+     - 2,485,523 um
+     - 2,680,199 um (detailed router)
+   * - global-route overflow
+     - 0
+     - 0
+   * - static IR drop
+     - 0.077% (VSS)
+     - 0.08%
+   * - spare clusters, worst reach
+     - 87, 152.2 um (limit 200 um)
+     - 99, 139.4 um (limit 180 um)
+   * - ``scan_en`` worst arrival
+     - 24.707 ns
+     - 22.827 ns
+
+The derivative's setup margin is smaller than the landscape's at the same
+grade (+0.240 against +0.621 ns), because its stall runs further to the
+column and back into bank 2's SRAM enables.
+
+Open and unchecked
+------------------
+
+- The closing build in a clean checkout (both layouts side by side, every
+  own script, both hand-offs, the three sign-offs with ``--record``) was
+  begun at 404496e and stopped for run 9; it has not been run at run 9's
+  commit. The ``--record`` row of ``vtx_portrait`` and the three release runs
+  wait for it.
+- The boundary SDC files and netlists of the derivative are in its hand-off
+  folder but not committed, as for the landscape.
+- Design review H5 (clock taps into the channels), H8 (the second chip's
+  TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns on run 9) and H11 (the
+  result port's place and the gap are not held by the floorplan check).
+- The landscape's ``scan_pins_under_chains`` reports 5 of 7, since its pins
+  are release 1.1's and cannot move; the item is held in the derivative only.
+- Repeated lines added: the scan-enable check's load preamble repeats that of
+  the floorplan, hold-share and utilization checks (8 to 10 lines), the
+  derivative's detour loop repeats 6 lines of ``flow/anchor.tcl``, and
+  ``break_db.tcl``'s turned SRAM repeats its flipped one (12 lines).
