@@ -18,6 +18,12 @@ middle band and spine. The spare clusters are in `runs/release20_spares.png`.*
 
 ## Release 3.0, in progress
 
+<img src="runs/portrait_run9_layout.png" width="260" alt="Portrait derivative, run 9">
+
+*The portrait derivative, run 9's development build (run record 26): the
+SRAM column on the west edge with each bank in its channel, the track gap
+between banks 1 and 2, and the rest of the logic in the strip.*
+
 Release 3.0 adds a second layout of release 2.0's netlist for the second
 correlator chip, the portrait derivative `vtx_portrait` (die 1,373.40 x
 1,779.36 um, the landscape die turned on its side), to be signed off at
@@ -28,40 +34,47 @@ that both layouts now share, gave release 2.0's final database byte for byte
 (md5 f89d9593, run record 26).
 
 The derivative has its own flow variant (`flow/portrait/`, `make
-portrait-final`, build folder `build/portrait`), outline, pin table, sign-off
-configuration (`signoff/vtx_portrait.toml`) and power feed points, and `make
-signoff` builds both layouts side by side and signs off `vtx`, `vtx_160` and
-`vtx_portrait`. Its views (`views/portrait/`) are not yet written.
+portrait-final`, build folder `build/portrait`), outline, pin table, views
+(`views/portrait/`, from run 9), sign-off configuration
+(`signoff/vtx_portrait.toml`) and power feed points. `make signoff` builds
+both layouts side by side (8 and 6 threads) and signs off `vtx`, `vtx_160`
+and `vtx_portrait`.
 
-Done so far (run record 26, design review H1 to H13):
+The figures below are run 9's development build (flow of commit 156c835,
+views of 0950f6e), not a release build. `signoff run
+signoff/vtx_portrait.toml` on it passed 30 groups, goals 8 of 8, DRC with the
+kit's extra rules and LVS 10 of 10, and failed `record`, which needs the
+closing build's `--record`. CI passed 28 of 28 at b12f271 (22 min 18 s).
 
-- Floorplan: the eight SRAMs in one column on the west core edge, each bank
-  facing its own channel, the track gap between banks 1 and 2, the kernel,
-  input unit and request registers at the gap's mouth, each bank's registers
-  in its channel's east 400 um, and pins in the landscape's edges, layers and
-  order, the scan pins under their chains. Nine runs took global route from
-  1,109 overflows and -1.934 ns at 7.128 ns to none and +0.109 ns (run 9,
-  commit 156c835), with every path family met.
-- Own checks for the derivative: floorplan (42 of 42 on run 9's placement,
-  with bad cases in `make portrait-checks-bad`), outline, port check of its
-  pin table and views, and the landscape's final-database checks through
-  `make portrait-checks`.
-- The scan-enable transition check on each routed database (`make
-  scan-enable`): release 2.0's landscape 22.827 ns worst arrival against
-  28.0 ns; it fails at a 0.5 ns bound (`make scan-enable-bad`).
+| target at 140.28 MHz | limit | portrait, run 9 | landscape, release 2.0 | judged by |
+|---|---|---|---|---|
+| setup `func`, slow / typical / fast | met | +0.240 / +1.623 / +2.329 ns | +0.621 / +1.760 / +2.411 ns | `signoff` slack |
+| setup `shift`, slow / typical / fast | met | +3.133 / +4.739 / +5.656 ns | +3.057 / +4.690 / +5.590 ns | `signoff` slack |
+| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.209 / +0.123 / +0.057 ns | +0.231 / +0.117 / +0.050 ns | `signoff` slack and goals |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.173, 0.425, 0.449 ns | 2.260, 0.431, 0.382 ns | `make clock-check` |
+| `clk` depth, port window | equal, 0.5 ns | 11 levels, 0.254 ns | 12 levels, 0.267 ns | `make clock-check` |
+| power, workload | at most 32.0 mW | 29.156 mW | 31.214 mW | `signoff` power and goals |
+| cell area, spares in | at most 760,000 um2 | 719,430 um2 | 741,442 um2 | `signoff` goals |
+| standard cells but spares and ties | at most 38,500 | 36,284 | 37,011 | `make utilization` |
+| hold-buffer share | under 8% | 0.45% | 0.38% | `make hold-share` |
+| spare reach | 200 um (portrait), 180 um | 152.2 um, 87 clusters | 139.4 um, 99 clusters | `make spare-check` |
+| `scan_en` edge at every scan-enable pin | within 28.0 ns | 24.707 ns | 22.827 ns | `make scan-enable` |
+| static IR drop | within 3% | 0.077% | 0.08% | `signoff` ir |
+| sign-off verdict | SIGNOFF PASS | 30 groups pass, record not yet made | SIGNOFF PASS | `signoff` |
 
-Open:
+Open for release 3.0:
 
-- Run 9's routing, ECO and final database, its own checks and sign-off, the
-  derivative's views, the closing build of all three configurations and the
-  release runs.
-- Run 5, the last derivative taken to a final database, missed setup by
-  0.248 ns (`saturated_pending`) and the clock spread by 0.082 ns after its
-  ECO. Runs 7 and 9 carry the fixes (design review H4, H6).
+- The closing build at run 9's flow in a clean checkout with `make
+  signoff` (three sign-offs with `--record`), the record's commit and the
+  three release runs. A closing build of run 7 was begun and stopped when a
+  reading of run 5 found the two faults that run 9 fixes (design review H4,
+  H7).
 - Design review H5 (no clock taps into the channels), H8 (the second chip's
-  TopMetal2 plan is assumed), H9 (the `scan_en` tree is a chain of small
-  buffers, 26.023 ns on run 5) and H11 (the check does not hold the result
-  port's place or the gap free of cells).
+  TopMetal2 plan is assumed for the IR drop), H9 (the `scan_en` tree is a
+  chain of small buffers) and H11 (the floorplan check does not hold the
+  result port's place or the gap free of cells).
+- The derivative's boundary SDC files and netlists are built but not
+  committed, as for the landscape.
 
 ## Release 2.0
 
