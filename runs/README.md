@@ -61,3 +61,9 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | bank A3, next group from both buffers (z) | 906debd's second scan step, not committed alone | global route | -0.544 (global route) | -5.876 | +0.05 (flow) | 0 | not routed | not read | 25_release_2_0.rst |
 | release 2.0 development build, 160.32 MHz (w) | 906debd | GDS, whole sign-off at both grades | +0.0581 (sign-off at 6.237 ns), +0.6208 at 7.128 ns | 0.00 | +0.0502 fast (sign-off) | 0 | 0 | 741,442 cell area with spares (37,011 cells and 2,475 spare and tie cells) | 25_release_2_0.rst |
 | closing build of release 2.0, clean checkout, released | 95d457f, sign-off at 5fb60cc, record at 3386d20 | GDS, whole sign-off at both grades, release runs | +0.0581 at 6.237 ns, +0.6208 at 7.128 ns (sign-off, both) | 0.00 | +0.0502 fast (sign-off) | 0 | 0 | 741,442 cell area with spares (37,011 cells and 2,475 spare and tie cells) | 25_release_2_0.rst |
+| portrait run 1, free kernel | 1bb8a50 (6 threads, as every portrait row) | global route | +0.509 (placement), -1.934 (global route) | -3.70 (global route) | not read | 1,109 | not routed | not read | 26_portrait.rst |
+| portrait run 3, kernel at the gap's mouth, gap kept free | 1bb8a50 with run 3's anchors | global route | -1.547 (placement), -0.705 (global route) | -2.01 (global route) | not read | 112 | not routed | not read | 26_portrait.rst |
+| portrait run 4, input unit at the mouth | 8fa8194's anchors less the flags | global route | -0.481 (placement) | -1.22 (placement) | not read | 145 | not routed | not read | 26_portrait.rst |
+| portrait run 5, requests at the mouth, flags by the result port | 8fa8194 | GDS | -0.120 (global route); -0.248 after the ECO | -0.120; -0.248 | +0.050 fast | 0 | 0 | 728,395 | 26_portrait.rst |
+| portrait run 7, banks in their channels' east 400 um | 404496e | global route | +0.157 (global route) | 0.00 | not read | 0 | not routed | not read | 26_portrait.rst |
+| portrait run 9, scan pins under their chains, ECO clock copy by its driver | 156c835 | GDS, sign-off but record | +0.109 (global route); sign-off +0.240 | 0.00 | +0.057 fast (sign-off) | 0 | 0 | 719,430 (sign-off, spares in) | 26_portrait.rst |
