@@ -792,3 +792,86 @@ that the next closing build repeats.
      - low
      - The specification is corrected. The log line is unchanged.
      - code read
+
+The derivative as built at run 9, the build that the closing build repeats,
+was read again by a reviewer who had no part in it, from its databases and
+views. Its findings follow as H14 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H14
+     - With the track gap kept free of cells, 21 of the 22 track inputs
+       other than ``trk_valid`` run 658 to 832 um from the west pin to
+       their first cell at the gap's east end, and carry antenna diodes.
+       Their pin capacitance in the slow view is up to 0.2125 pF
+       (``trk_weight``) against at most 0.0193 pF in the landscape's,
+       ``trk_valid``'s setup time is 1.132 ns (landscape 0.396 ns) and
+       ``trk_ready``'s clock to output 3.119 ns (2.752 ns). ``rst_n``
+       (0.0322 pF) and ``scan_en`` (0.0790 pF) grew too.
+     - medium
+     - Open. Sign-off times the port with the specification's driving cell
+       and passes, and the second chip's section of the integration notes
+       gives the derivative's own port figures. Port buffers beside the pins
+       at the gap's west end would bring the loads back to the landscape's,
+       and need a new build of the derivative.
+     - sign-off ``slack`` of ``vtx_portrait``; the port figures of the
+       views; no check of a pin's load
+   * - H15
+     - 128 nets of the final database (122 signal, 6 clock) have pins in two
+       or more bands of the column and none in the strip, 121 of them at
+       placement. 94 are driven by repair buffers, which are added after the
+       move to the strip's west edge, and 31 scan-unit flops sit in bank 1's
+       channel.
+     - low
+     - Open. The specification says the move runs once after the second
+       placement. Routing closed without violations over the SRAMs.
+     - not covered
+   * - H16
+     - The integration notes said the derivative's views arrive with its
+       first signed-off build, while ``views/portrait/`` already held the
+       development build's views, and gave none of the derivative's own port
+       figures.
+     - low
+     - The views are those of the closing build, which equal run 9's, and
+       the section gives their setup, hold, clock to output and pin loads.
+     - ``signoff`` rebuilt views of ``vtx_portrait``
+   * - H17
+     - The pin table said each chain's scan pins are under its chain.
+       Chain 7 (139 ``hclk`` flops at the north end) keeps its pair at its
+       landscape distance on the south edge, about 1,810 um from its first
+       flop.
+     - low
+     - The table says so. The floorplan check holds chains 0 to 6.
+     - the floorplan check's ``scan_pins_under_chains``
+   * - H18
+     - The clock trunk's last buffer stands at (862, 784) um, 134 um east
+       and 88 um south of the place that ``flow/clock_trunk.tcl`` gives it
+       in the track gap's mouth, and the tree's root buffer at (872, 913).
+     - low
+     - Open. The clock check's insertion, spread and skew pass, and the
+       specification describes the planned place. The trunk buffers are not
+       fixed and no check measures their places.
+     - ``make clock-check``; the trunk's places not covered
+   * - H19
+     - The peak list spans y = 340 to 1,641 um, each of its 32 slot gates
+       driving 70 flops up to 827 um away, and the merge unit's centroid is
+       in the strip's southeast (1,268.6, 515.8) um, not in its middle.
+     - low
+     - Open. Timing and the clock check pass. The cost is clock wire and
+       power. A region for the peak list and merge was not tried.
+     - not covered
+   * - H20
+     - The run record called the floorplan check's open items H11 where this
+       table has H12, and the development build's folder mixed stages of
+       runs 8 and 9 after a rename.
+     - low
+     - The references are corrected. The release's figures come from the
+       closing build in a clean checkout.
+     - code read

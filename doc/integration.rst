@@ -817,7 +817,9 @@ Pins keep the landscape's edge, layer and order along each edge
      - x 37.44 and 38.40
    * - scan and test pins (18)
      - south, Metal2
-     - x 323.52 to 1,305.60, each chain's pair under its chain
+     - x 323.52 to 1,305.60, the pairs of chains 0 to 6 under their
+       chains, chain 7's pair (``hclk``, at the north end) at its landscape
+       distance from its neighbours
 
 The port budgets are the landscape's at 140.28 MHz: 2.85 ns for the track
 inputs and ``trk_ready``, 3.2 ns for ``res_ready``, 3.55 ns for the result

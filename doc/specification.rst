@@ -1006,7 +1006,9 @@ kernel filled the gap and the channels of banks 1 and 2, and its nets crossed
 the SRAMs there. After that placement, a net with pins in two bands of the
 column and none in the strip has the cells of its band with the fewest
 movable cells moved to the strip's west edge, as the landscape moves them
-into its spine.
+into its spine. Buffers that repair adds later are not moved, so run 9's
+final database still has 128 such nets, 94 of them driven by repair buffers
+(design review H15).
 
 The plan put the input unit's registers at the track pins. The next
 ``trk_ready`` is computed from ``res_ready`` in the same cycle, and from the
@@ -1044,7 +1046,8 @@ release 2.0 abstract, and each edge's group moves as a whole by whole tracks
 
 The clock trunk runs from the ``clk`` pin along the south band to 10 um east
 of the column's keep-out and up to the middle of the track gap, where the
-tree builder takes over. ``hclk`` keeps its buffer under its pin on the north
+tree builder takes over. Its buffers are not fixed, and in run 9 the last one
+stands at (862, 784) um, east of the gap's mouth (design review H18). ``hclk`` keeps its buffer under its pin on the north
 edge. The power grid is the landscape's. The spare reach is that of release
 1.4 at 7.128 ns, 200 um (150 um at placement), and clusters land in the
 channels where the banks' registers are.

@@ -436,7 +436,7 @@ Open and unchecked
 - The boundary SDC files and netlists of the derivative are in its hand-off
   folder but not committed, as for the landscape.
 - Design review H5 (clock taps into the channels), H8 (the second chip's
-  TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns on run 9) and H11 (the
+  TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns on run 9) and H12 (the
   result port's place and the gap are not held by the floorplan check).
 - The landscape's ``scan_pins_under_chains`` reports 5 of 7, since its pins
   are release 1.1's and cannot move; the item is held in the derivative only.

@@ -71,7 +71,7 @@ Open for release 3.0:
   H7).
 - Design review H5 (no clock taps into the channels), H8 (the second chip's
   TopMetal2 plan is assumed for the IR drop), H9 (the `scan_en` tree is a
-  chain of small buffers) and H11 (the floorplan check does not hold the
+  chain of small buffers) and H12 (the floorplan check does not hold the
   result port's place or the gap free of cells).
 - The derivative's boundary SDC files and netlists are built but not
   committed, as for the landscape.
