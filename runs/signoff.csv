@@ -71,3 +71,21 @@ vtx_160,setup_slack_ns,0.058112
 vtx_160,synth_cells,36140
 vtx_160,timed_endpoints,27121
 vtx_160,wire_length_um,2.6833e+06
+vtx_portrait,bench_cycles,30663
+vtx_portrait,bench_event_cycles,252
+vtx_portrait,bench_latency_cycles,111
+vtx_portrait,bench_traffic_end_ns,215921
+vtx_portrait,bench_traffic_start_ns,1083
+vtx_portrait,cell_area_um2,719426
+vtx_portrait,core_area_um2,2.37838e+06
+vtx_portrait,die_area_um2,2.44377e+06
+vtx_portrait,excepted_endpoints,1366
+vtx_portrait,exceptions,16
+vtx_portrait,hold_slack_ns,0.057133
+vtx_portrait,max_delays_ns,7.128
+vtx_portrait,period_ns,7.128
+vtx_portrait,power_mw,29.1562
+vtx_portrait,setup_slack_ns,0.239524
+vtx_portrait,synth_cells,36140
+vtx_portrait,timed_endpoints,27123
+vtx_portrait,wire_length_um,2.48552e+06
