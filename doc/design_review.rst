@@ -698,8 +698,8 @@ covers it in release 3.0. Runs named below are those of run record 26.
 
 The derivative as built at run 5 (routed, through the ECO, final database)
 was then read by a reviewer who had no part in it. Its findings follow as H4
-onward, with what was done. Run 9 carries the fixes below and is the build
-that the next closing build repeats.
+onward, with what was done. Run 9 carries the fixes below, and release
+3.0's closing build repeated it byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +718,8 @@ that the next closing build repeats.
        SRAMs, which made bank 3's capture flops 0.17 ns later.
      - high
      - The copy stands beside the driver that it copies (``flow/eco_clock.tcl``).
-     - ``make portrait-checks`` (``clock-check``) on run 9, pending
+     - ``make portrait-checks`` (``clock-check``) in release 3.0's closing
+       build: spread 0.425 ns, skew 0.449 ns
    * - H5
      - The tree does not follow the plan's trunk with taps into the channels.
        It has one tap in the track gap, level-5 buffers in the gap, ten clock
@@ -736,7 +737,8 @@ that the next closing build repeats.
      - medium
      - Each bank's registers and gates sit in the east 400 um of its channel
        (run 7: +0.268 ns on that endpoint at global route).
-     - run 7 global route; sign-off ``slack`` of ``vtx_portrait``, pending
+     - run 7 global route; sign-off ``slack`` of ``vtx_portrait`` in release
+       3.0's closing build, +0.240 ns at slow
    * - H7
      - The scan pins were not under their chains: scaled from the landscape,
        six pairs lay west of their chains' strips.

@@ -790,9 +790,10 @@ Second chip: the portrait derivative
 The second correlator chip places ``vtx_portrait``, a layout of the same
 netlist in a slot of 1,373.40 x 1,779.36 um, signed off at 140.28 MHz alone.
 Its ports, registers, function and cycle behaviour are those of the landscape
-block, and the macro keeps the name ``vtx``. Its views will be in
-``views/portrait/`` from its first signed-off build. Release 3.0 is not yet
-signed off, so the margins below are not yet measured on a release build.
+block, and the macro keeps the name ``vtx``. Its abstract and Liberty views
+at both corners are in ``views/portrait/``, from the closing build of release
+3.0 (record 9c69daf), and ``make portrait-handoff`` builds the rest of its
+views in ``build/handoff-portrait``.
 
 Pins keep the landscape's edge, layer and order along each edge
 (``flow/portrait/pin_table.tcl``, block specification, Portrait derivative).
@@ -824,7 +825,54 @@ Pins keep the landscape's edge, layer and order along each edge
 The port budgets are the landscape's at 140.28 MHz: 2.85 ns for the track
 inputs and ``trk_ready``, 3.2 ns for ``res_ready``, 3.55 ns for the result
 outputs and 5.6 ns for the AHB port on ``hclk``, each counted from the mean
-clock arrival.
+clock arrival. The derivative's views differ from the landscape's at the
+track port, whose wires cross the track gap to the input unit at the gap's
+east mouth with no cell on the way (design review H14). The figures below
+are from the views and the hand-off of release 3.0's closing build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pin load, slow view (pF)
+     - setup, hold or clock to output (slow)
+     - same (fast)
+     - least margin, setup / hold (slow; fast)
+   * - track inputs
+     - 0.0152 (``trk_valid``) to 0.2125 (``trk_weight``)
+     - setup at most 1.132 ns, hold at most 1.319 ns
+     - 0.242 ns, 0.619 ns
+     - +0.777 / +0.335 ns; +2.842 / +0.112 ns
+   * - ``trk_ready``
+     -
+     - 3.070 to 3.177 ns
+     - 1.297 to 1.335 ns
+     - +2.733 / +1.056 ns; +3.582 / +0.354 ns
+   * - ``res_ready``
+     - 0.0139
+     - setup 1.282 ns, hold 0.421 ns
+     - 0.385 ns, 0.300 ns
+     - +0.231 / +1.188 ns; +2.323 / +0.412 ns
+   * - result outputs
+     -
+     - 2.167 to 2.526 ns
+     - 0.976 to 1.088 ns
+     - +2.717 / +0.197 ns; +3.141 / +0.049 ns
+   * - AHB inputs
+     - at most 0.0371
+     - setup at most 1.764 ns, hold at most 0.414 ns
+     - 0.650 ns, 0.190 ns
+     - +3.750 / +0.262 ns; +5.445 / +0.070 ns
+   * - AHB outputs
+     -
+     - 1.283 to 1.568 ns
+     - 0.539 to 0.649 ns
+     - +5.730 / +0.395 ns; +6.203 / +0.132 ns
+
+The margins are the hand-off's timing of the block with the functional
+mode's derates, against the budgets above at 140.28 MHz. ``rst_n`` loads
+0.0322 pF and ``scan_en`` 0.0790 pF. A driver on the second chip must be
+sized for the track inputs' loads, where the landscape's are below 0.02 pF.
 
 The supply pins are TopMetal1 straps at a 60 um pitch over the whole height
 of the die, as in the landscape: VDD at x = 50.08 + 60k um (22 straps) and VSS

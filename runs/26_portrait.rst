@@ -397,7 +397,7 @@ needs the closing build below.
      - 29.156 mW
      - 31.214 mW
    * - cell area with spares
-     - 719,430 um2
+     - 719,426 um2
      - 741,442 um2
    * - standard cells but spares and ties
      - 36,284
@@ -425,21 +425,120 @@ The derivative's setup margin is smaller than the landscape's at the same
 grade (+0.240 against +0.621 ns), because its stall runs further to the
 column and back into bank 2's SRAM enables.
 
+Closing build
+-------------
+
+The closing build ran ``make signoff`` in a clean checkout at 110cbd1 with
+``build/`` empty (18:24 to 20:37 UTC, 133 minutes). Both layouts were built
+side by side from one synthesis, the landscape at 8 threads and the
+derivative at 6, in 64 minutes. The landscape's final database is release
+2.0's byte for byte (md5 f89d9593b0bdf470974c874ec4a9b82d), and the
+derivative's is run 9's development build's (md5
+e2efb6cd7c1911cd8c0f6699ec38dc52), so every figure of run 9 above is a
+figure of the release. The own scripts and both hand-offs took 12 minutes and
+all passed (``runs/excerpts/release30/own_scripts.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - landscape
+     - derivative
+   * - scan shift
+     - 8 chains, 0 errors
+     - 8 chains, 0 errors
+   * - floorplan
+     - 36 of 36 (scan pins 5 of 7 reported, not held)
+     - 42 of 42
+   * - clock
+     - 16 of 16: 2.260, 0.431, 0.382 ns, 12 levels, window 0.267 ns
+     - 16 of 16: 2.173, 0.425, 0.449 ns, 11 levels, window 0.254 ns
+   * - hold share, utilization
+     - 0.38%, 37,011 cells
+     - 0.45%, 36,284 cells
+   * - outline
+     - ``CORE_AREA``, ``DIE_AREA`` pass
+     - ``CORE_AREA``, ``DIE_AREA`` pass
+   * - spare check
+     - 99 clusters, 139.4 um of 180 um
+     - 87 clusters, 152.2 um of 200 um
+   * - scan enable
+     - 22.827 ns, +5.173 ns
+     - 24.707 ns, +3.293 ns
+   * - port check, view timing
+     - pass, within 1 ps or 1%
+     - pass, within 1 ps or 1%
+
+Four-state and random start simulate the RTL, which both layouts share, at
+7.128 and 6.237 ns, and passed. The hand-offs wrote ``views/vtx.lef``, both
+landscape Liberty views and the three views of ``views/portrait/`` equal to
+the committed files.
+
+The three sign-offs ran side by side at 5 threads each in 56 minutes and gave
+SIGNOFF PASS for ``vtx``, ``vtx_160`` and ``vtx_portrait``, 30 groups each
+with goals 8 of 8, DRC 3 of 3 with the kit's extra rules and LVS 10 of 10
+(``runs/excerpts/release30/signoff_*.txt``). Their figures equal the
+development build's, but for run times. The ``record`` group was not
+applicable because each run wrote its rows; the rows of ``vtx`` and
+``vtx_160`` came out unchanged and those of ``vtx_portrait`` are new. The
+record is commit 9c69daf.
+
+The derivative's ports at 140.28 MHz, from the hand-off's timing of the
+block with the functional mode's derates (the least slack of each interface
+against its budget, slow / fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup or late (ns)
+     - hold or early (ns)
+   * - track inputs
+     - +0.777 / +2.842
+     - +0.335 / +0.112
+   * - ``trk_ready``
+     - +2.733 / +3.582
+     - +1.056 / +0.354
+   * - ``res_ready``
+     - +0.231 / +2.323
+     - +1.188 / +0.412
+   * - result outputs
+     - +2.717 / +3.141
+     - +0.197 / +0.049
+   * - AHB inputs
+     - +3.750 / +5.445
+     - +0.262 / +0.070
+   * - AHB outputs
+     - +5.730 / +6.203
+     - +0.395 / +0.132
+
+``res_ready``'s +0.231 ns is sign-off's worst path (+0.240 ns, into bank 2's
+SRAM enable) counted from the mean clock arrival rather than from the SRAM's
+own. The own family table on the final database gives the track pins into
+the input unit +0.793 ns, and the input unit into the kernel more than
++3.0 ns.
+
 Open and unchecked
 ------------------
 
-- The closing build in a clean checkout (both layouts side by side, every
-  own script, both hand-offs, the three sign-offs with ``--record``) was
-  begun at 404496e and stopped for run 9; it has not been run at run 9's
-  commit. The ``--record`` row of ``vtx_portrait`` and the three release runs
-  wait for it.
-- The boundary SDC files and netlists of the derivative are in its hand-off
-  folder but not committed, as for the landscape.
+- The release runs: see the release notes.
+- Design review H14: the track inputs other than ``trk_valid`` cross the
+  gap unbuffered to the kernel's mouth (up to 832 um), so their pin loads in
+  the views are up to 0.2125 pF against the landscape's 0.0193 pF. Sign-off
+  passes with the specification's driving cell. Port buffers at the gap's
+  west end need a new build of the derivative and were not tried.
 - Design review H5 (clock taps into the channels), H8 (the second chip's
-  TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns on run 9) and H12 (the
-  result port's place and the gap are not held by the floorplan check).
+  TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns), H12 (the result
+  port's place and the gap are not held by the floorplan check), H15 (128
+  nets cross the column without a pin in the strip), H18 (the trunk's last
+  buffer stands 134 um east of its planned place) and H19 (the peak list and
+  merge spread over the strip).
+- The boundary SDC files, netlists, SPEF and GDS of the derivative are in
+  its hand-off folder but not committed, as for the landscape.
 - The landscape's ``scan_pins_under_chains`` reports 5 of 7, since its pins
   are release 1.1's and cannot move; the item is held in the derivative only.
+- CI with both layouts' placement took 22 min 18 s at b12f271, over its
+  aim of 20 minutes.
 - Repeated lines added: the scan-enable check's load preamble repeats that of
   the floorplan, hold-share and utilization checks (8 to 10 lines), the
   derivative's detour loop repeats 6 lines of ``flow/anchor.tcl``, and
