@@ -19,6 +19,15 @@ def database_units(path):
     return int(match.group(1))
 
 
+def signal_shapes(path, pins):
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["shapes"]) != 1:
+            raise ValueError(f"{path}: pin {name} has {len(pin['shapes'])} shapes, the table takes one")
+        yield name, pin["shapes"][0]
+
+
 # ROWS
 # One per signal pin, as a Tcl list: port, layer, centre x and y, width and
 # height in um. place_pin takes a centre and a size, so each side must be an
@@ -30,12 +39,7 @@ def table_rows(path, layout="landscape"):
     pins = read_lef_pins(path)
     if layout == "portrait":
         pins = portrait_pins(path, pins)
-    for name, pin in pins.items():
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if len(pin["shapes"]) != 1:
-            raise ValueError(f"{path}: pin {name} has {len(pin['shapes'])} shapes, the table takes one")
-        layer, x1, y1, x2, y2 = pin["shapes"][0]
+    for name, (layer, x1, y1, x2, y2) in signal_shapes(path, pins):
         width = x2 - x1
         height = y2 - y1
         for side in (width, height):
@@ -116,12 +120,7 @@ def portrait_pins(path, pins):
     width, height = LANDSCAPE_DIE
     new_width, new_height = PORTRAIT_DIE
     edges = {}
-    for name, pin in pins.items():
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if len(pin["shapes"]) != 1:
-            raise ValueError(f"{path}: pin {name} has {len(pin['shapes'])} shapes, the table takes one")
-        layer, x1, y1, x2, y2 = pin["shapes"][0]
+    for name, (layer, x1, y1, x2, y2) in signal_shapes(path, pins):
         sides = [side for side, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0), ("north", y2 >= height)) if touches]
         if len(sides) != 1:
             raise ValueError(f"{path}: pin {name} touches edges {sides}, the portrait takes one")
