@@ -22,6 +22,100 @@ An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit and in its run record. Each such change is
 listed under its release below.
 
+Release 3.0
+-----------
+
+Release 3.0 is commit 9c69daf. It adds the portrait derivative
+``vtx_portrait``, a second layout of release 2.0's synthesized netlist for
+the second correlator chip's slot (die 1,373.40 x 1,779.36 um, the landscape
+die turned on its side), signed off at 140.28 MHz with
+``signoff/vtx_portrait.toml`` against its locked limits. The landscape layout
+stays release 2.0's at both grades: its final database is release 2.0's byte
+for byte (md5 f89d9593). The RTL, the testbench and the synthesized netlist
+are unchanged (run record 26).
+
+What changed:
+
+- The derivative's flow variant (``flow/portrait/``, build folder
+  ``build/portrait``, ``make portrait-final``) with its own outline (2,819
+  sites by 465 rows from (10.08, 11.34) um), pin table, anchors, spare plan,
+  views in ``views/portrait/`` and power feed points. The eight SRAMs stand
+  in one column on the west core edge with each bank's logic in its channel,
+  and the rest of the logic in the strip to the east.
+- The floorplan, macro, anchor, clock-trunk, pin and spare procedures are
+  shared by both layouts, which the landscape's unchanged database shows.
+- ``make signoff`` builds both layouts side by side (8 and 6 threads), runs
+  every own script on both, both hand-offs, and signs off ``vtx``,
+  ``vtx_160`` and ``vtx_portrait`` with ``--record``.
+- ``make scan-enable`` times the ``scan_en`` edge at the slow corner with the
+  routed parasitics from its pin to every flop and clock-gate scan-enable
+  pin, within 70% of the 40 ns shift period, on both layouts. ``scan_en``
+  keeps its case analysis in ``shift``, and the SDC files give the reasons
+  for both test inputs' case analysis.
+- The ECO's clock copy stands beside the buffer that it copies.
+- The floorplan check covers the derivative (macro places and orientations,
+  keep-outs, pins' edges and layers, scan pins under their chains, routing
+  layers, utilization), and CI builds the derivative through placement with
+  the early sign-off beside the landscape's.
+- The design review adds rows H1 to H20.
+
+Figures of the derivative against the landscape at 140.28 MHz, both from
+the closing build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - landscape (release 2.0's database)
+     - portrait derivative
+   * - setup, ``func``, slow / typical / fast (ns)
+     - +0.621 / +1.760 / +2.411
+     - +0.240 / +1.623 / +2.329
+   * - setup, ``shift``, slow / typical / fast (ns)
+     - +3.057 / +4.690 / +5.590
+     - +3.133 / +4.739 / +5.656
+   * - hold, both modes, slow / typical / fast (ns)
+     - +0.231 / +0.117 / +0.050
+     - +0.209 / +0.123 / +0.057
+   * - power of the workload (mW)
+     - 31.214
+     - 29.156
+   * - cell area with spares (um2); standard cells other than spares
+     - 741,442; 37,011
+     - 719,426; 36,284
+   * - clock insertion, spread, skew (ns); ``clk`` levels
+     - 2.260, 0.431, 0.382; 12
+     - 2.173, 0.425, 0.449; 11
+   * - hold-buffer share; spare clusters and reach
+     - 0.38%; 99 within 139.4 um
+     - 0.45%; 87 within 152.2 um
+   * - ``scan_en`` worst arrival at slow (ns)
+     - 22.827
+     - 24.707
+   * - routed wire length (um)
+     - 2,683,300
+     - 2,485,523
+
+The closing build, a clean checkout at 110cbd1 with ``build/`` empty, ran
+``make signoff`` in 133 minutes: both flows side by side in 64, the own
+scripts and both hand-offs in 12, and the three sign-offs side by side in 56.
+It gave SIGNOFF PASS for ``vtx``, ``vtx_160`` and ``vtx_portrait``, 30
+groups each with goals 8 of 8, DRC with the kit's extra rules and LVS 10 of
+10, with every own script passing on both layouts. The landscape's final
+database equals release 2.0's (md5 f89d9593) and the derivative's equals
+run 9's development build (md5 e2efb6cd), and every committed view was
+written again equal. Its ``--record`` is commit 9c69daf, which also carries
+the design review's rows H14 to H20. The release runs of the three
+configurations at 9c69daf on the same build gave SIGNOFF PASS, 31 groups
+each (lock, rebuilt views, record 20 of 20 and goals 8 of 8 among them); as
+in earlier releases they leave the kit's extra DRC rules out above 10,000
+cells, and ``make signoff`` ran them (run record 26).
+
+Open at this release: design review H5, H8, H9, H12, H14, H15, H18 and H19,
+of which H14 (the derivative's track inputs load up to 0.2125 pF, since the
+gap holds no port buffer) is the one an integrator meets first. The
+landscape's scan pins stay 5 of 7 under their chains.
+
 Release 2.0
 -----------
 

@@ -483,6 +483,13 @@ applicable because each run wrote its rows; the rows of ``vtx`` and
 ``vtx_160`` came out unchanged and those of ``vtx_portrait`` are new. The
 record is commit 9c69daf.
 
+The release runs, ``signoff run ... --release`` of the three configurations
+at 9c69daf on the same build (5 threads each, side by side, 15 minutes), gave
+SIGNOFF PASS with 31 groups each: lock, rebuilt views, record 20 of 20 and
+goals 8 of 8 among them (``runs/excerpts/release30/release_*.txt``). They
+leave the kit's extra DRC rules out above 10,000 cells, which the ``make
+signoff`` runs above passed.
+
 The derivative's ports at 140.28 MHz, from the hand-off's timing of the
 block with the functional mode's derates (the least slack of each interface
 against its budget, slow / fast):
@@ -521,7 +528,6 @@ the input unit +0.793 ns, and the input unit into the kernel more than
 Open and unchecked
 ------------------
 
-- The release runs: see the release notes.
 - Design review H14: the track inputs other than ``trk_valid`` cross the
   gap unbuffered to the kernel's mouth (up to 832 um), so their pin loads in
   the views are up to 0.2125 pF against the landscape's 0.0193 pF. Sign-off

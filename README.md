@@ -4,135 +4,79 @@ Emerson-VTX is the pileup vertex estimator of a Level-1 track-trigger
 correlator chip. Tracks fill a 1,024-bin z density through Gaussian kernels,
 the density's peaks are found, merged and split, and the vertex count with
 the leading vertex leaves on a 36-bit valid/ready port. It is a flat hard
-macro in IHP SG13G2 with eight two-port SRAMs, signed off at two speed grades
-of its core clock on one layout: 140.28 MHz (7.128 ns) and 160.32 MHz
-(6.237 ns). It is built with OpenROAD-flow-scripts and our own Tcl hooks. The
-block specification, the interface, the integration notes, the design review
-and the release notes are in `doc/`, and the run records are in `runs/`.
+macro in IHP SG13G2 with eight two-port SRAMs, built with
+OpenROAD-flow-scripts and our own Tcl hooks. One synthesized netlist has two
+layouts: the landscape block (die 1,779.36 x 1,373.40 um), signed off at two
+speed grades of its core clock, 140.28 MHz (7.128 ns) and 160.32 MHz
+(6.237 ns), and the portrait derivative for the second correlator chip (die
+1,373.40 x 1,779.36 um), signed off at 140.28 MHz. The block specification,
+the interface, the integration notes, the design review and the release
+notes are in `doc/`, and the run records are in `runs/`.
 
-<img src="runs/release20_layout.png" width="360" alt="Release 2.0 layout">
+<img src="runs/release20_layout.png" width="360" alt="Landscape layout"> <img src="runs/portrait_run9_layout.png" width="210" alt="Portrait layout">
 
-*Release 2.0 (run record 25): the SRAM columns on the core edges, the bank
-logic in the channels between them, and scan, peak list and merge in the
-middle band and spine. The spare clusters are in `runs/release20_spares.png`.*
+*Left, the landscape layout (releases 2.0 and 3.0, run record 25): the SRAM
+columns on the core edges, the bank logic in the channels between them, and
+scan, peak list and merge in the middle band and spine. Right, the portrait
+derivative (release 3.0, run record 26): the SRAM column on the west edge with
+each bank in its channel, the track gap between banks 1 and 2, and the rest of
+the logic in the strip. The spare clusters are in `runs/release20_spares.png`.*
 
-## Release 3.0, in progress
+## Release 3.0
 
-<img src="runs/portrait_run9_layout.png" width="260" alt="Portrait derivative, run 9">
+The current release is 3.0, commit 9c69daf. It adds the portrait derivative
+`vtx_portrait` beside the landscape layout of release 2.0, which it keeps
+byte for byte. Every figure below comes from one closing build in a clean
+checkout at 110cbd1 with `build/` empty: its `make signoff` built one
+synthesis and both layouts side by side (landscape 8 threads, derivative 6),
+ran every own script on both and both hand-offs, and gave SIGNOFF PASS for
+`signoff/vtx.toml`, `signoff/vtx_160.toml` and `signoff/vtx_portrait.toml`
+with `--record`, 30 groups each with goals 8 of 8, DRC with the kit's extra
+rules and LVS 10 of 10. The landscape's final database is release 2.0's (md5
+f89d9593), the derivative's that of run 9's development build (md5
+e2efb6cd), and every committed view was written again equal. The record is
+commit 9c69daf, and `signoff run ... --release` of the three
+configurations on the same build gave SIGNOFF PASS. Releases 1.0 (7159229),
+1.1 (0716e41), 1.2 (99f9813), 1.3 (3834e76), 1.4 (41f57b9), 1.5 (ad11dbe)
+and 2.0 (3386d20) are signed off too, and `doc/releases.rst` gives each
+release's changes and figures.
 
-*The portrait derivative, run 9's development build (run record 26): the
-SRAM column on the west edge with each bank in its channel, the track gap
-between banks 1 and 2, and the rest of the logic in the strip.*
+| target | limit | landscape, 140.28 MHz | landscape, 160.32 MHz | portrait, 140.28 MHz | judged by |
+|---|---|---|---|---|---|
+| setup, `func`, slow / typical / fast | met | +0.621 / +1.760 / +2.411 ns | +0.058 / +1.269 / +1.920 ns | +0.240 / +1.623 / +2.329 ns | `signoff` slack |
+| setup, `shift`, slow / typical / fast | met | +3.057 / +4.690 / +5.590 ns | +2.166 / +3.799 / +4.699 ns | +3.133 / +4.739 / +5.656 ns | `signoff` slack |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 | `signoff` slack |
+| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.231 / +0.117 / +0.050 ns | the same | +0.209 / +0.123 / +0.057 ns | `signoff` slack and goals |
+| stall from `res_ready`, worst setup at slow | met | +0.621 ns | +0.130 ns (gates), +0.371 ns (SRAM pins) | +0.240 ns (bank 2 SRAM enable), +0.367 ns (gates) | `signoff` slack, `scripts/analysis/stall.tcl` |
+| SRAM read, worst setup at slow | met | not read | +0.093 ns | +0.948 ns | `scripts/analysis/sram_read.tcl` |
+| track port into the input unit, worst setup at slow | met | not read | not read | +0.793 ns | `scripts/analysis/families.tcl` |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.260, 0.431, 0.382 ns | the same | 2.173, 0.425, 0.449 ns | `make clock-check`, `signoff` goals |
+| `clk` depth, port-register window | equal, 0.5 ns | 12 levels, 0.267 ns | the same | 11 levels, 0.254 ns | `make clock-check` |
+| power, workload | at most 32.0 / 36.6 mW | 31.214 mW | 35.641 mW | 29.156 mW | `signoff` power and goals |
+| cell area, spares in | at most 760,000 um2 | 741,442 um2 | the same | 719,426 um2 | `signoff` goals |
+| standard cells other than spares and their tie cells | at most 38,500 | 37,011 | the same | 36,284 | `make utilization` |
+| hold-buffer share | under 8% | 0.38% | the same | 0.45% | `make hold-share` |
+| spare reach | 180 um (landscape), 200 um (portrait) | 139.4 um, 99 clusters | the same | 152.2 um, 87 clusters | `make spare-check` |
+| `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 22.827 ns | the same | 24.707 ns | `make scan-enable` |
+| static IR drop | within 3% per rail | 0.075% | 0.086% | 0.077% | `signoff` ir |
+| latency after an event's last track; event interval | at most 252 cycles each | 111; 252 cycles | 111; 252 cycles | 111; 252 cycles | `signoff` bench |
+| routed wire length; global-route overflow | | 2,683,300 um; 0 | the same | 2,485,523 um; 0 | `signoff` figures, flow log |
+| pins, supply shapes, size | landscape: release 1.1; portrait: its plan and committed abstract | equal | the same | equal | port checks in `make handoff` and `make portrait-handoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
-Release 3.0 adds a second layout of release 2.0's netlist for the second
-correlator chip, the portrait derivative `vtx_portrait` (die 1,373.40 x
-1,779.36 um, the landscape die turned on its side), to be signed off at
-140.28 MHz against `signoff/vtx_portrait.limits.toml`. It is not yet signed
-off, and release 2.0 below stays the current release. The landscape layout
-is unchanged: its flow, run again from its floorplan with the procedures
-that both layouts now share, gave release 2.0's final database byte for byte
-(md5 f89d9593, run record 26).
-
-The derivative has its own flow variant (`flow/portrait/`, `make
-portrait-final`, build folder `build/portrait`), outline, pin table, views
-(`views/portrait/`, from run 9), sign-off configuration
-(`signoff/vtx_portrait.toml`) and power feed points. `make signoff` builds
-both layouts side by side (8 and 6 threads) and signs off `vtx`, `vtx_160`
-and `vtx_portrait`.
-
-The figures below are run 9's development build (flow of commit 156c835,
-views of 0950f6e), not a release build. `signoff run
-signoff/vtx_portrait.toml` on it passed 30 groups, goals 8 of 8, DRC with the
-kit's extra rules and LVS 10 of 10, and failed `record`, which needs the
-closing build's `--record`. CI passed 28 of 28 at b12f271 (22 min 18 s).
-
-| target at 140.28 MHz | limit | portrait, run 9 | landscape, release 2.0 | judged by |
-|---|---|---|---|---|
-| setup `func`, slow / typical / fast | met | +0.240 / +1.623 / +2.329 ns | +0.621 / +1.760 / +2.411 ns | `signoff` slack |
-| setup `shift`, slow / typical / fast | met | +3.133 / +4.739 / +5.656 ns | +3.057 / +4.690 / +5.590 ns | `signoff` slack |
-| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.209 / +0.123 / +0.057 ns | +0.231 / +0.117 / +0.050 ns | `signoff` slack and goals |
-| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.173, 0.425, 0.449 ns | 2.260, 0.431, 0.382 ns | `make clock-check` |
-| `clk` depth, port window | equal, 0.5 ns | 11 levels, 0.254 ns | 12 levels, 0.267 ns | `make clock-check` |
-| power, workload | at most 32.0 mW | 29.156 mW | 31.214 mW | `signoff` power and goals |
-| cell area, spares in | at most 760,000 um2 | 719,430 um2 | 741,442 um2 | `signoff` goals |
-| standard cells but spares and ties | at most 38,500 | 36,284 | 37,011 | `make utilization` |
-| hold-buffer share | under 8% | 0.45% | 0.38% | `make hold-share` |
-| spare reach | 200 um (portrait), 180 um | 152.2 um, 87 clusters | 139.4 um, 99 clusters | `make spare-check` |
-| `scan_en` edge at every scan-enable pin | within 28.0 ns | 24.707 ns | 22.827 ns | `make scan-enable` |
-| static IR drop | within 3% | 0.077% | 0.08% | `signoff` ir |
-| sign-off verdict | SIGNOFF PASS | 30 groups pass, record not yet made | SIGNOFF PASS | `signoff` |
-
-Open for release 3.0:
-
-- The closing build at run 9's flow in a clean checkout with `make
-  signoff` (three sign-offs with `--record`), the record's commit and the
-  three release runs. A closing build of run 7 was begun and stopped when a
-  reading of run 5 found the two faults that run 9 fixes (design review H4,
-  H7).
-- Design review H5 (no clock taps into the channels), H8 (the second chip's
-  TopMetal2 plan is assumed for the IR drop), H9 (the `scan_en` tree is a
-  chain of small buffers) and H12 (the floorplan check does not hold the
-  result port's place or the gap free of cells).
-- The derivative's boundary SDC files and netlists are built but not
-  committed, as for the landscape.
-
-## Release 2.0
-
-Release 2.0 is a new base-layer build of release 1.5's function, closed at
-160.32 MHz and signed off at both grades on one database. Every port keeps
-release 1.5's behaviour cycle for cycle. Release 1.5's `EMPTY` and `ID` are
-in the RTL, and its five status flops are on the scan chains. The outline,
-pins and supply shapes are those of the release 1.1 abstract.
-
-The current release is 2.0, commit 3386d20, and it is signed off at both
-grades. Every figure below comes from one closing build in a clean checkout
-at 8 threads beside the lock, begun at 95d457f with `build/` empty. Commit
-5fb60cc (the release 2.0 goals in both configurations, CI's tool list and
-excerpts) was pulled into it during its flow, before any check read those
-files. Its `make signoff` built the flow to GDS at 160.32 MHz, ran every own
-script at both periods and the hand-off, and gave SIGNOFF PASS for
-`signoff/vtx.toml` at 140.28 MHz and for `signoff/vtx_160.toml` at
-160.32 MHz, 30 groups each with goals 8 of 8, DRC with the kit's extra rules
-and LVS 10 of 10, in 139 minutes with the flow. Its `--record` was
-committed at 3386d20.
-`signoff run ... --release` of both configurations at 3386d20 on the same
-build gave SIGNOFF PASS, 31 groups each (lock, rebuilt views, record 20 of 20
-and goals 8 of 8 among them); as in earlier releases it leaves the kit's
-extra DRC rules out above 10,000 cells, and `make signoff` ran them. Its final database is byte for byte that of the development build
-of run record 25, and every sign-off figure equal but the simulator's run
-time. Releases 1.0 (7159229), 1.1 (0716e41), 1.2 (99f9813), 1.3 (3834e76),
-1.4 (41f57b9) and 1.5 (ad11dbe) are signed off too. The release notes in
-`doc/releases.rst` give each release's changes and figures.
-
-| target | limit (140.28 / 160.32 MHz) | release 2.0 at 140.28 MHz | at 160.32 MHz | judged by |
-|---|---|---|---|---|
-| setup, `func`, slow / typical / fast | met at 7.128 / 6.237 ns | +0.621 / +1.760 / +2.411 ns | +0.058 / +1.269 / +1.920 ns | `signoff` slack |
-| setup, `shift`, slow / typical / fast | met at 40 ns, crossings one core period | +3.057 / +4.690 / +5.590 ns | +2.166 / +3.799 / +4.699 ns | `signoff` slack |
-| TNS, every mode and corner | 0 | 0 | 0 | `signoff` slack |
-| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.231 / +0.117 / +0.050 ns | the same | `signoff` slack and goals |
-| SRAM read, worst setup at slow | met | not read | +0.093 ns, capture clocks 0.060 to 0.124 ns after their SRAM's | `scripts/analysis/sram_read.tcl` |
-| stall from `res_ready`, worst setup at slow | met | +0.621 ns | +0.130 ns (gates), +0.371 ns (SRAM pins) | `scripts/analysis/stall.tcl` |
-| clock insertion delay | at most 2.7 ns | 2.260 ns | the same | `make clock-check`, `signoff` goals |
-| clock spread, skew | at most 0.6 ns | 0.431 ns, 0.382 ns (sign-off 0.410 ns) | the same | `make clock-check`, `signoff` goals |
-| `clk` depth, port-register window | equal, within 0.5 ns | 12 levels, 0.267 ns | the same | `make clock-check` |
-| hold-buffer share | under 8% | 0.38% | the same | `make hold-share` |
-| static IR drop | within 3% per rail | 0.08% | 0.09% | `signoff` ir |
-| latency after an event's last track | at most 252 cycles | 111 cycles in the workload | 111 cycles | `signoff` bench |
-| event interval | at most 252 cycles | 252 cycles | 252 cycles | `signoff` bench |
-| power, workload | at most 32.0 / 36.6 mW | 31.214 mW | 35.641 mW | `signoff` power and goals |
-| cell area, spares in | at most 760,000 um2 | 741,442 um2 | the same | `signoff` goals |
-| standard cells other than spares and their tie cells | at most 38,500 | 37,011 | the same | `make utilization` |
-| spare reach | every register within 180 um of a cluster | 139.4 um, 99 clusters | the same | `make spare-check` |
-| pins, supply shapes, size | equal to release 1.1 | equal | the same | port check in `make handoff` |
-| cycle equivalence with release 1.5 | every changed unit proved | 7 of 7 units | the same RTL | `make equiv` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
+The two landscape columns are one database. The stall, SRAM read and track
+port rows come from the project's own timing tables at the slow corner with
+the final parasitics (release 2.0's at 160.32 MHz, the derivative's on run
+9's database, which the closing build repeated). The derivative's setup
+margin is smaller than the landscape's at the same grade because its stall
+runs from the east edge to bank 2's SRAM enables at the column.
 
 ## State
 
 Closed:
 
 - The specification, the interface, the design review (rows F1 to F16 for
-  release 2.0) and the reference model with its unit tests and generated
+  release 2.0, H1 to H20 for release 3.0) and the reference model with its unit tests and generated
   cases.
 - The RTL of every unit and of the top. It was frozen at commit 2006306
   together with the outline, and an RTL change after the freeze needs a
@@ -160,9 +104,19 @@ Closed:
   clusters of spare cells for metal-only fixes, setup repair without its
   rebuffering move, and the ECO stage on the routed database (run records 9,
   13, 16 to 19, 21 to 23, 25).
+- The portrait derivative's flow variant from the same netlist
+  (`flow/portrait/`, run record 26): the SRAM column on the west edge, each
+  bank's registers and gates in its channel's east 400 um, the kernel, input
+  unit and requests at the track gap's mouth, the register file's stall flags
+  by the result port, scan pins under their chains, the ECO's clock copy
+  beside its driver, 87 spare clusters, and the procedures that both layouts
+  share.
 - The own scripts that `make signoff` runs beside the sign-off command
   (four-state and random start at both periods, scan shift, floorplan, clock,
-  hold share, utilization, outline, spare check, port check and view timing).
+  hold share, utilization, outline, spare check, scan enable, port check and
+  view timing), on both layouts where they read a layout. Four-state and
+  random start simulate the RTL, which both layouts share.
+  `make scan-enable-bad` fails at a bound of 0.5 ns.
   The four-state, random start, outline, spare and port checks fail on their
   bad inputs in CI. On the release 2.0 development build, `make
   scan-shift-bad` failed one chain, `make clock-check-bad` the skew (3.068 ns),
@@ -172,14 +126,36 @@ Closed:
   endpoint class (`make path-families`), cells by class and unit, power by
   group and unit, power by gate, SRAM port, tree level and flop pin (`make
   power-activity`) and SRAM accesses not used (`make sram-use`).
-- Releases 1.0 to 2.0, each signed off (run records 19 to 25). Release 2.0
-  at both speed grades on one build.
+- Releases 1.0 to 3.0, each signed off (run records 19 to 26). Release 2.0
+  at both speed grades on one build, release 3.0 adding the derivative.
 
 Open (none of these fails a check of the specification or of the grade):
 
 - Design review F16: with the flow's setup cut and sign-off's case
-  analysis, a change of `scan_en` or `test_mode` is timed nowhere. Both are
-  static in every mode that sign-off times.
+  analysis, sign-off times no change of `scan_en` or `test_mode`. Both are
+  static in every mode that sign-off times. `make scan-enable` times the
+  `scan_en` edge against 70% of the shift period on each routed database;
+  `test_mode` is static for a whole test session.
+- Design review H14: in the derivative, the track inputs other than
+  `trk_valid` run up to 832 um to their first cell at the track gap's east
+  end, so their pin loads are up to 0.2125 pF (landscape 0.0193 pF) and
+  `trk_valid`'s setup time is 1.132 ns at slow. Sign-off passes with the
+  specification's driving cell, and the integration notes give the figures.
+  Port buffers at the gap's west end need a new build of the derivative.
+- Design review H5 (no clock taps into the derivative's channels), H8 (the
+  second chip's TopMetal2 plan is assumed for the derivative's IR drop), H9
+  (the `scan_en` tree is a chain of small buffers, +3.293 ns to the bound in
+  the derivative), H12 (the floorplan check does not hold the result port's
+  place or the gap free of cells), H15 (128 nets cross the column without a
+  pin in the strip), H18 (the trunk's last buffer is not fixed at its
+  planned place) and H19 (peak list and merge spread over the strip).
+- The landscape's scan pins are release 1.1's, and 5 of its 7 pairs are
+  under their chains. The item is held in the derivative only.
+- `views/portrait/` holds the derivative's abstract and Liberty views, as
+  `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
+  files are built by `make portrait-handoff` and not committed.
+- CI takes about 22 minutes with both layouts' placement, over its aim of
+  20 minutes.
 - The 160.32 MHz grade's least setup margin is +0.058 ns at slow, and the
   SRAM read's +0.093 ns. The memory sets that grade's ceiling, so no faster
   grade is possible with it (specification, Speed grades).
@@ -208,7 +184,13 @@ Open (none of these fails a check of the specification or of the grade):
   trial repeats the route settings of `flow/eco.tcl` (7 lines),
   `scripts/analysis/families.tcl` and `stall.tcl` write their tables alike
   (8 lines), and the SRAM model of `tests/equiv/models/` repeats its port
-  list for ports A and B. The equivalence reference in `tests/equiv/ref/`
+  list for ports A and B. Release 3.0 added the scan-enable check's load
+  preamble (8 to 10 lines like the floorplan, hold-share and utilization
+  checks, and its input block has the shape of `check_clock.tcl`'s), the
+  derivative's detour and anchor loops in the shape of `flow/anchor.tcl`'s
+  (6 and 7 lines), and `break_db.tcl`'s turned SRAM beside its flipped one
+  (12 lines). The two pin tables repeat one row shape, as generated by
+  `scripts/pin_table.py`. The equivalence reference in `tests/equiv/ref/`
   repeats release 1.5's RTL on purpose (generated by
   `tests/equiv/gen_ref.py`), and the locked bench repeats one check block of
   its status run (16 lines), which the project does not change.
@@ -241,6 +223,9 @@ Every release is rebuilt from its commit in a checkout of its own, with
     git checkout 3386d20 && make signoff   # release 2.0, both grades signed off with every own script
     make handoff                           # its views at both grades, in build/handoff/
 
+    git checkout 9c69daf && make signoff   # release 3.0, both layouts, vtx, vtx_160 and vtx_portrait signed off,
+                                           # every own script, both hand-offs (build/handoff/, build/handoff-portrait/)
+
 At 0716e41, `make eco-layout` alone gives the ECO's database,
 `build/flow/eco_taps.odb`, once the 1.0 flow has run. Local tags may mark
 the release commits, but a fresh clone has none and nothing needs them.
@@ -253,6 +238,11 @@ views` copies the abstract and the Liberty views into `views/`, which serve
 both grades; the views of releases 1.1, 1.4 and 1.5 are in
 `views/release_*`. The pins, supply shapes and size of every abstract are
 held equal to the release 1.1 abstract, to which the chip is routed.
+`make portrait-handoff` builds the same views of the derivative at
+140.28 MHz in `build/handoff-portrait/`, and `make portrait-views` copies
+its abstract and Liberty views into `views/portrait/`. Its port check holds
+the pins to their planned sides, order and layers, and to the committed
+abstract.
 
 ## Tools
 
@@ -272,10 +262,12 @@ and the equivalence reference), model tests, the bench at both periods, the
 cycle-equivalence proofs and their bad inputs, mutants and coverage through
 `signoff`, the four-state simulation at both periods and its bad input, the
 bench from random register contents (seeds 1 to 8) at both periods with its
-bad input, the flow through placement with the early sign-off at both grades
-and the floorplan check, the outline check and its bad input, the spare
-check's bad input, the port check of the committed views against the 1.1
-abstract with its bad inputs and the pin table against the abstract. `make
-signoff` builds the flow to GDS at 160.32 MHz, runs every own script and the
-hand-off, then the whole sign-off at both grades side by side, each with
-`--record`.
+bad input, both layouts through placement side by side with the early
+sign-off of `vtx`, `vtx_160` and `vtx_portrait` and both floorplan checks, the
+outline check and its bad input, the spare check's bad input, the port check
+of the committed views against the 1.1 abstract with its bad inputs, the pin
+tables against their abstracts, and the derivative's port checks. `make
+signoff` builds one synthesis and both layouts to GDS side by side
+(landscape 8 threads, derivative 6), runs every own script on both and both
+hand-offs, then the whole sign-off of the three configurations side by side,
+each with `--record`.
