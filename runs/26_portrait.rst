@@ -543,8 +543,8 @@ Open and unchecked
   its hand-off folder but not committed, as for the landscape.
 - The landscape's ``scan_pins_under_chains`` reports 5 of 7, since its pins
   are release 1.1's and cannot move; the item is held in the derivative only.
-- CI with both layouts' placement took 22 min 18 s at b12f271, over its
-  aim of 20 minutes.
+- CI with both layouts' placement took 22 min 18 s at b12f271 and 21 min
+  4 s at 0299ad9 (28 of 28 steps passed), over its aim of 20 minutes.
 - Repeated lines added: the scan-enable check's load preamble repeats that of
   the floorplan, hold-share and utilization checks (8 to 10 lines), the
   derivative's detour loop repeats 6 lines of ``flow/anchor.tcl``, and
