@@ -820,9 +820,11 @@ views. Its findings follow as H14 onward.
      - medium
      - Open. Sign-off times the port with the specification's driving cell
        and passes, and the second chip's section of the integration notes
-       gives the derivative's own port figures. Port buffers beside the pins
-       at the gap's west end would bring the loads back to the landscape's,
-       and need a new build of the derivative.
+       gives the derivative's own port figures. A trial with the port
+       buffers fixed beside their pins (``runs/trials/port_buffers.sh``,
+       run record 26) brought the loads to 0.0118 pF at most, and its
+       sign-off setup margin to +0.163 ns from +0.240 ns. It is not
+       released.
      - sign-off ``slack`` of ``vtx_portrait``; the port figures of the
        views; no check of a pin's load
    * - H15

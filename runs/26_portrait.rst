@@ -525,14 +525,84 @@ own. The own family table on the final database gives the track pins into
 the input unit +0.793 ns, and the input unit into the kernel more than
 +3.0 ns.
 
+Trial of the track port buffers by their pins
+---------------------------------------------
+
+After the release, a trial build tested the fix that design review H14
+proposes. ``runs/trials/port_buffers.sh`` applies
+``runs/trials/port_buffers.patch`` to ``flow/portrait/anchor.tcl`` in a work
+tree of its own: the 22 input buffers of the track port are fixed in the
+track gap's west end, within 24 um of their pins, before the second global
+placement. It was run from a clone of 0299ad9 with the patch applied (the
+same steps as the script), at 6 threads. Nothing of it is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 9's database)
+     - trial
+   * - track pin load, slow view (pF)
+     - up to 0.2125
+     - up to 0.0118
+   * - ``trk_valid`` setup time, slow (ns)
+     - 1.132
+     - 1.096
+   * - ``trk_ready`` clock to output, slow (ns)
+     - 3.119
+     - 3.219
+   * - global route: overflow, wire, flow setup slack
+     - 0, 3,269,836 um, +0.11 ns
+     - 0, 3,263,155 um, +0.22 ns
+   * - routed wire, violations
+     - 2,484,324 um, 0
+     - 2,488,070 um, 0
+   * - ECO kept: setup at slow, hold at fast (flow)
+     - +0.238, +0.057 ns (round 3)
+     - +0.162, +0.050 ns (round 2)
+   * - ``res_ready`` margin, slow with derates (hand-off)
+     - +0.231 ns
+     - +0.152 ns
+   * - clock spread, skew, levels, window
+     - 0.425, 0.449 ns, 11, 0.254 ns
+     - 0.458, 0.455 ns, 12, 0.268 ns
+   * - hold share, cells, spare reach
+     - 0.45%, 36,284, 152.2 um
+     - 0.59%, 36,339, 150.2 um
+   * - ``scan_en`` worst arrival
+     - 24.707 ns (+3.293 ns)
+     - 26.289 ns (+1.711 ns)
+   * - own scripts
+     - all pass
+     - all pass (floorplan 42 of 42, clock 16 of 16, port check, view timing)
+   * - sign-off setup ``func`` slow / typical / fast (ns)
+     - +0.240 / +1.623 / +2.329
+     - +0.163 / +1.524 / +2.265
+   * - sign-off hold, slow / fast (ns); power; cell area
+     - +0.209 / +0.057; 29.156 mW; 719,426 um2
+     - +0.244 / +0.050; 29.467 mW; 718,798 um2
+   * - sign-off verdict (``-j 14``, 35 minutes)
+     - SIGNOFF PASS
+     - 30 groups pass, goals 8 of 8, DRC with the extra rules and LVS pass;
+       ``rebuilt`` fails, because ``views/portrait/`` holds the release's
+       views and not the trial's
+
+The pin loads come back below the landscape's 0.0193 pF. The cost is
+elsewhere: the clock tree took a twelfth level (insertion 2.259 ns), the hold
+buffers grew from 191 to 249, the ``scan_en`` margin fell by 1.6 ns and the
+least setup margin by about 0.08 ns. Whether that is worth
+a new release of the derivative is left to the second chip's integration,
+which sets the drivers of the track port. H14 stays open.
+
 Open and unchecked
 ------------------
 
 - Design review H14: the track inputs other than ``trk_valid`` cross the
   gap unbuffered to the kernel's mouth (up to 832 um), so their pin loads in
   the views are up to 0.2125 pF against the landscape's 0.0193 pF. Sign-off
-  passes with the specification's driving cell. Port buffers at the gap's
-  west end need a new build of the derivative and were not tried.
+  passes with the specification's driving cell. The trial above brings the
+  loads to 0.0118 pF at a cost in setup, hold buffers and ``scan_en``
+  margin, and is not released.
 - Design review H5 (clock taps into the channels), H8 (the second chip's
   TopMetal2 plan), H9 (the ``scan_en`` tree, +3.293 ns), H12 (the result
   port's place and the gap are not held by the floorplan check), H15 (128

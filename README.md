@@ -141,7 +141,9 @@ Open (none of these fails a check of the specification or of the grade):
   end, so their pin loads are up to 0.2125 pF (landscape 0.0193 pF) and
   `trk_valid`'s setup time is 1.132 ns at slow. Sign-off passes with the
   specification's driving cell, and the integration notes give the figures.
-  Port buffers at the gap's west end need a new build of the derivative.
+  A trial with the port buffers fixed beside their pins
+  (`runs/trials/port_buffers.sh`, run record 26) brought the loads to
+  0.0118 pF and the sign-off setup margin to +0.163 ns; it is not released.
 - Design review H5 (no clock taps into the derivative's channels), H8 (the
   second chip's TopMetal2 plan is assumed for the derivative's IR drop), H9
   (the `scan_en` tree is a chain of small buffers, +3.293 ns to the bound in

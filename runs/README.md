@@ -68,3 +68,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | portrait run 7, banks in their channels' east 400 um | 404496e | global route | +0.157 (global route) | 0.00 | not read | 0 | not routed | not read | 26_portrait.rst |
 | portrait run 9, scan pins under their chains, ECO clock copy by its driver | 156c835 | GDS, sign-off but record | +0.109 (global route); sign-off +0.240 | 0.00 | +0.057 fast (sign-off) | 0 | 0 | 719,426 (sign-off, spares in) | 26_portrait.rst |
 | closing build of release 3.0, clean checkout, both layouts, released | 110cbd1, record at 9c69daf | GDS, whole sign-off of vtx, vtx_160 and vtx_portrait, release runs | portrait +0.2395, landscape +0.6208 at 7.128 ns and +0.0581 at 6.237 ns (sign-off) | 0.00 | +0.0571 portrait, +0.0502 landscape, fast (sign-off) | 0 | 0 | portrait 719,426, landscape 741,442 (sign-off, spares in) | 26_portrait.rst |
+| portrait trial, track port buffers by their pins (not released) | 0299ad9 with runs/trials/port_buffers.patch | GDS, sign-off but rebuilt | +0.22 (global route); sign-off +0.1628 | 0.00 | +0.0499 fast (sign-off) | 0 | 0 | 718,798 (sign-off, spares in) | 26_portrait.rst |
