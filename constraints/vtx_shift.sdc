@@ -94,7 +94,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Status and acknowledge levels toward hclk, bounded by one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# No hold relation between the clocks on the way back either
+# The AHB side takes held status at the synchronized fall of the request, and
+# the core changes it only after the acknowledge has fallen, and after rst_n
+# only once 15 core cycles have passed, so there is no hold relation back either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # RESETS

@@ -459,6 +459,18 @@ Crossing paths carry ``set_max_delay`` of one core period.
 - After either reset, a side waits until the synchronized level from the other
   side is low before it raises its own request, so a handshake that was cut by
   a reset finishes cleanly first.
+- That level does not show a request that ``rst_n`` cut while it was still in
+  the ``hclk`` side's synchronizer. The acknowledge of such a message rises up
+  to two ``hclk`` periods after the reset, and the core sees it two core
+  cycles later, at most 40 ns after the reset at either grade. The core's
+  first status launch after ``rst_n`` therefore waits 15 core cycles (at
+  least 94 ns), so it sees that acknowledge and waits for its fall, and the
+  cut message never ends a new request.
+- The ``hclk`` side needs no such wait after ``hresetn``. The core loads the
+  held configuration in every cycle of its synchronized request, and a
+  request lasts at least one ``hclk`` period, longer than a core period, so
+  the core never misses a new request and a cut one has ended before the
+  ``hclk`` side can launch again.
 
 EMPTY path
 ^^^^^^^^^^
@@ -525,7 +537,9 @@ reason given for ``u_regs.status_held_overflow`` and the other held status
 bits. The held flags load only at a launch, and a launch waits until the
 synchronized acknowledge has fallen, which happens only after the ``hclk``
 side has taken the previous message at the synchronized fall of
-``status_request``. A take therefore never meets a change of held data.
+``status_request``. After ``rst_n`` the first launch also waits for the take
+of any message that the reset cut (see `Crossings`_). A take therefore never
+meets a change of held data.
 Release 1.5 made this change as a metal fix (see `Release 1.5 metal fix`_).
 
 Reset of one domain alone

@@ -284,7 +284,8 @@ module vtx_regs (
   );
 
   // A message is taken as its request falls. The core cannot change the held data until it has seen the
-  // acknowledge fall after that, so a take never meets a change, even when rst_n cut the handshake before.
+  // acknowledge fall after that, and after rst_n its first launch waits out the round trip of a message that the
+  // reset cut, so a take never meets a change.
   assign status_take = ~status_request_sync & status_acknowledge;
 
   always_ff @(posedge hclk_gated or negedge hresetn)
@@ -341,8 +342,21 @@ module vtx_regs (
     .q     (status_acknowledge_sync)
   );
 
-  assign status_launch = ~status_request & ~status_acknowledge_sync & (overflow_pending | saturated_pending | core_reset_pending
-                                                                   | empty_pending);
+  // rst_n clears the request, but a message that it cut may still be in the hclk side's synchronizer, whose
+  // acknowledge then rises up to two hclk periods after the reset. The first launch after rst_n waits LAUNCH_WAIT
+  // cycles, so that acknowledge is seen first and its fall waited for, and a new message is never ended by it.
+  localparam logic [3:0] LAUNCH_WAIT = 4'd15;
+
+  logic [3:0] launch_wait;
+
+  always_ff @(posedge clk_sync or negedge rst_n)
+    if (!rst_n)
+      launch_wait <= LAUNCH_WAIT;
+    else if (launch_wait != 4'd0)
+      launch_wait <= launch_wait - 4'd1;
+
+  assign status_launch = (launch_wait == 4'd0) & ~status_request & ~status_acknowledge_sync
+                       & (overflow_pending | saturated_pending | core_reset_pending | empty_pending);
 
   always_ff @(posedge clk_gated or negedge rst_n)
     if (!rst_n) begin

@@ -33,7 +33,7 @@ reason = "held configuration, stable while config_request is high; the core load
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_held_overflow", "u_regs.status_held_saturated", "u_regs.status_held_core_reset", "u_regs.status_held_empty"]
-reason = "held status, loaded only at a launch, which waits until the synchronized acknowledge has fallen after the AHB side took the previous message at the synchronized fall of status_request"
+reason = "held status, loaded only at a launch, which waits until the synchronized acknowledge has fallen after the AHB side took the previous message at the synchronized fall of status_request; after rst_n the first launch also waits 15 core cycles, longer than the AHB side takes to acknowledge and take a message that the reset cut"
 
 [[crossing]]
 scheme = "reset"

@@ -2389,6 +2389,8 @@ module vtx_tb;
   int status_vertex = 0;
   int status_traffic = 0;
   int status_saturated = 0;
+  int status_probe = 0;
+  int status_trigger = 0;
 
   task automatic build_status();
     build_first = track_total;
@@ -2418,6 +2420,22 @@ module vtx_tb;
       build_track(800, 1, 0, 63);
     end
     build_event("saturated bin", 16'd300, 8'd4, 8'd12, 18'd1000, 0);
+
+    // A set other than the reset values: the probe counts one vertex under it and none under the reset values, and
+    // the trigger gives a zero count under it
+    status_probe = event_total;
+    build_track(500, 1, 0, 20);
+    build_event("probe", 16'd100, 8'd4, 8'd12, 18'd300, 0);
+
+    status_trigger = event_total;
+    build_track(300, 1, 3, 1);
+    build_event("weak track, probe set", 16'd100, 8'd4, 8'd12, 18'd300, 0);
+
+    if (event_count(status_probe) != 1 || event_count(status_trigger) != 0 ||
+        model_event(event_first[status_probe], event_length[status_probe], 16'd300, 8'd4, 8'd12, 18'd1000) ==
+        model_of(status_probe)) begin
+      fatal("the probe does not tell its set from the reset values");
+    end
 
     if (event_count(status_weak) != 0 || event_count(status_low) != 0 || event_count(status_vertex) == 0 ||
         event_count(status_traffic) == 0 || event_flags(status_traffic) != 2'b00 ||
@@ -2752,6 +2770,50 @@ module vtx_tb;
     empty_step({step, ", weak track after"}, status_weak, -1, READY_HIGH, 0);
   endtask
 
+  // SHORT CORE RESETS AGAINST A MESSAGE
+  // rst_n pulses for 3 ns or one core period, 4 to 34 ns after a zero-count result loads, so that it meets the EMPTY
+  // message at every phase of its launch, while the registers hold a set other than the reset values. After each
+  // reset the core must load the current registers before the sweep ends, which the probe shows.
+  localparam int SHORT_RESET_STEPS = 61;
+
+  task automatic short_core_resets();
+    real delay_ns;
+    real width_ns;
+    int  loads;
+    wait_quiet();
+    check_status();
+    apply_config(status_probe, 1'b0);
+    for (int trial = 0; trial < 2 * SHORT_RESET_STEPS && !run_over; trial++) begin
+      delay_ns = 4.0 + 0.5 * (trial / 2);
+      width_ns = trial % 2 == 0 ? 3.0 : period_ns;
+      loads = empty_results;
+      release_entry(status_trigger, 1'b0, -1);
+      wait_empty_load(loads);
+      #(delay_ns);
+      rst_n = 1'b0;
+      #(width_ns);
+      rst_n = 1'b1;
+
+      // A pulse between two falling clock edges is not seen by the port engine
+      if (sweep_done && !core_reset_seen) begin
+        abort_traffic();
+        empty_since_core_reset = 0;
+        core_reset_seen = 1'b1;
+        sweep_done = 1'b0;
+        since_release = 0;
+      end
+
+      // The reset may cut the EMPTY message
+      status_must[2] = 1'b0;
+      status_may[2] = 1'b1;
+      wait_sweep();
+      release_entry(status_probe, 1'b0, -1);
+      wait_quiet();
+    end
+    check_status();
+    $display("short core resets: %0d trials", 2 * SHORT_RESET_STEPS);
+  endtask
+
   task automatic run_status();
     logic [31:0] value;
     int          take_slot;
@@ -2821,6 +2883,9 @@ module vtx_tb;
     end
     status_bus_reset(BUS_RESET_ACROSS, 0);
     check_status();
+
+    // Short core resets against a message, with a programmed set
+    short_core_resets();
     $display("EMPTY: %0d steps, %0d zero-count results", empty_steps, empty_results);
   endtask
 
@@ -2850,6 +2915,9 @@ module vtx_tb;
     cycle_limit = 50000 + 4 * track_total + 1500 * event_total;
     if (test_name == "workload") begin
       cycle_limit = 2 * cycle_limit;
+    end
+    if (test_name == "status") begin
+      cycle_limit = cycle_limit + 2 * SHORT_RESET_STEPS * 400;
     end
     if (test_name == "stalls") begin
       receiver = READY_AFTER_VALID;
