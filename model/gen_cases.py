@@ -459,6 +459,24 @@ def late_peaks_event(spacing):
     return event
 
 
+def worst_case_pair(heavy_rows, short_weights):
+    """A long event whose only kept peaks fill its last rows, then a short one over two rows of every three."""
+    config = Config(vertex_threshold=0x3FFFF)
+    weak = [Track(z0_at(16 * index + 7, 1), 1, 3) for index in range(64)]
+    heavy = [Track(z0_at(8 * row + 2 * index, 1), 63, 0) for row in heavy_rows for index in range(4)]
+    long = Event(weak + heavy, config, spacing=300)
+    short = Event([Track(z0_at(24 * index + 7, 1), weight, 0) for index, weight in enumerate(short_weights)], config)
+
+    long_peaks = kept_peaks(long)
+    require(len(long_peaks) == len(heavy), "one kept peak for each heavy track")
+    require(long_peaks[0].position >= 8 * heavy_rows[0], "kept peaks only in the heavy rows")
+    require(len(touched_rows(long.tracks)) == 128, "long event over every row")
+    require(len(short.tracks) == 43, "43 tracks in the short event")
+    require(touched_rows(short.tracks) == {row for row in range(128) if row % 3 != 2},
+            "short event over two rows of every three")
+    return long, short
+
+
 def latency_case():
     rng = random.Random(1006)
     events = []
@@ -482,6 +500,25 @@ def latency_case():
         spread = Event(spaced_tracks(rng, 64, 8, 16, 63))
     require(len(touched_rows(spread.tracks)) == 128, "64 tracks over every row")
     events += [late_peaks_event(300), spread]
+
+    # WORST CASE PAIRS
+    # The all-ones vertex threshold keeps every count at 0, so a list that overflows still gives one result at every
+    # depth, and the pair with 64 kept peaks holds at depths 32 to 48 alike.
+    overflowing = worst_case_pair(range(112, 128), [15] * 43)
+    require(len(kept_peaks(overflowing[0])) > DEPTHS[-1], "more kept peaks than the largest depth")
+    for depth in DEPTHS:
+        require(model.run_event(overflowing[0].tracks, overflowing[0].config, depth).overflow,
+                f"overflow at depth {depth}")
+    require(kept_peaks(overflowing[1]) == [], "no kept peak in the short event")
+    events += overflowing
+
+    filled = worst_case_pair(range(120, 128), [15] * 11 + [20] * 32)
+    require(len(kept_peaks(filled[0])) == DEPTHS[0], "long event fills the smallest list")
+    require(len(kept_peaks(filled[1])) == DEPTHS[0], "short event fills the smallest list")
+    for event in filled:
+        for depth in DEPTHS:
+            require(not model.run_event(event.tracks, event.config, depth).overflow, f"no overflow at depth {depth}")
+    events += filled
     return events
 
 
