@@ -319,6 +319,21 @@ random-start-ci-160:
 random-start-bad:
 	bash scripts/random_start.sh --bad 5; test $$? = 1
 
+# LATENCY AT EVERY PEAK-LIST DEPTH
+# The latency case built at each accepted PEAK_DEPTH from 32 to 48, since the
+# bench runs at the block's own depth only. Without the scan's pop lookahead
+# depth 32 must fail.
+.PHONY: latency-depths latency-depths-bad
+LATENCY_DEPTHS_BAD_LOG ?= build/latency_depths/bad.log
+latency-depths:
+	bash scripts/latency_depths.sh
+
+latency-depths-bad:
+	mkdir -p $(dir $(LATENCY_DEPTHS_BAD_LOG))
+	bash scripts/latency_depths.sh --patch=tests/latency/no_pop_lookahead.patch 32 | tee $(LATENCY_DEPTHS_BAD_LOG); \
+	  test $${PIPESTATUS[0]} = 1
+	grep -q "^LATENCY-DEPTHS depth 32: [0-9]* cycles, FAIL" $(LATENCY_DEPTHS_BAD_LOG)
+
 # CONTINUOUS INTEGRATION
 test: check-generated test-model function function-160 four-state four-state-160 random-start-ci random-start-ci-160
 

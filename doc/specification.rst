@@ -301,10 +301,10 @@ Peak list
 The list is a circular buffer of ``PEAK_DEPTH`` slots of flops. A slot holds
 a peak, a configuration entry or an end entry. Up to four slots are written a
 cycle, in z order, and merge pass 1 reads and frees one slot a cycle. The scan
-reads a row only when the free slots, less those that the rows already in its
-pipeline may still fill, leave room for every entry that the row can add, so
-a write never finds the list full. The scan may therefore pause, but the list
-never waits for anything but the stall.
+issues a token only when the list will have a slot for every entry that the
+token can still add when it writes them (see `Event latency`_), so a write
+never finds the list full. The scan may therefore pause, but the list never
+waits for anything but the stall.
 
 ``PEAK_DEPTH`` is a parameter of ``vtx``, 32 to 48, and is set to 32. Every
 step of eight slots adds about 1,600 cells, and the placed block holds about
@@ -1122,49 +1122,79 @@ the end entry waits. An event that finds the back end idle therefore gives
 its result at ``T + 24 + R + Q + H``, and a full event at most
 ``153 + Q + H`` cycles after its last track.
 
-The scan waits for room in the list by a credit of slots, which starts at
-``PEAK_DEPTH``. Each token takes the slots that it could fill when it is
-issued:
+The scan waits for room in the list by a credit of slots: ``PEAK_DEPTH`` less
+the entries in the list and the slots held for entries that tokens may still
+write. A token takes, when it is issued, the slots of the entries it can
+write:
 
-- A row token takes 4, and is issued only when the credit is at least 4.
-- The final token takes 2, for the last peak and the end entry, or 3 when
-  the next event's configuration token goes with it.
-- A configuration token alone takes 1, and a gap row none.
+- A configuration token takes 1 and a gap row none.
+- A final token takes 1 for the end entry and its share of the pool (below),
+  0 or 1, for the last peak. The next event's configuration token goes with it
+  only when the credit covers both. Otherwise the final token goes alone and
+  the configuration token follows alone.
+- A row token takes its share of the pool, 0 to 4 slots.
 
-Slots come back in three ways:
+The peak slots of one event's row and final tokens that have not reached the
+hill stage are held as one pool. The pool holds the smaller of their capacity
+(4 a row, 1 for the final) and the event's hill room. The hill room is
+``PEAK_DEPTH`` from the edge at which the event's configuration token leaves
+the hill stage, and falls by the peaks that each of its tokens keeps, from the
+edge after the one at which that token leaves the hill stage. A token's share
+is what the pool grows by, so no slot is held for a peak past the event's
+limit. Tokens issued while a configuration token is still before the hill
+stage belong to the next event, and take their full capacity. The share is
+worked out from the tokens and the hill room as they stand in the cycle of
+the issue, before that cycle's hill stage acts.
 
-- Those that a row or the final token leaves unused return 4 edges after
-  the token, when the hill stage knows which hills close.
-- Those of peaks past the event's limit return 7 edges after the token.
+Slots come back in two ways:
+
+- At the hill stage, 4 edges after the token, its kept peaks are known.
+  Their slots stay held until the entries are written, 7 edges after the
+  token, and the pool returns the rest of the token's capacity.
 - Each entry that pass 1 reads returns its slot at the edge of the read.
+
+A slot that comes back at an edge can be taken from the next edge. Pass 1
+reads one entry a cycle while the list holds any, and the stall freezes it
+with the scan. The entries that stay in the list after a cycle's read, up to
+6 of them, are therefore read before a token issued in that cycle writes, and
+the token may count on their slots. A token is issued when the credit, plus
+the smaller of 6 and the entries left in the list after this cycle's read,
+covers what it takes. The credit can thus fall below zero, and each read
+raises it by one as usual.
 
 A gap row is fed only between two touched rows of one event. There is none
 before an event's first row, because the configuration token already feeds
-zeros, so a first row that waits for room is read in the first cycle that
-the credit allows. When rows wait for room, the result edge follows from
-these rules cycle by cycle and not from a closed formula. The ``edges`` run
-of the testbench replays them over all of its events at ``PEAK_DEPTH`` = 32
-and holds every result to its edge exactly. Its directed events include a
-long event whose last rows fill the list, followed by an event whose first
-row waits exactly one cycle for room, chosen so that a first read issued one
-cycle later shows in the result.
+zeros. When rows wait for room, the result edge follows from these rules
+cycle by cycle and not from a closed formula.
 
 The worst case is a short event B of ``L`` tracks right after a full event
 A, since B's scan must wait until A's scan has read its last row, at
 ``T_A + 138``. B's configuration token then goes with A's final token at
 ``T_A + 139``. Each track of B touches at most two rows and leaves at most
-one gap, so ``R_B <= min(129, 3L + 1)``. When none of B's rows waits for
-room, B's latency is::
+one gap, so ``R_B <= min(129, 3L + 1)``. B's latency is::
 
-    153 + R_B + Q + H - L
+    153 + R_B + Q + H + W - L
 
-which is largest at ``L = 43``, at ``239 + Q + H`` cycles, and at most
-``243 + Q``. The bound of 252 therefore holds while at most 9 entries of A
-and B queue ahead of B's end entry in the list. It can be missed only when
-the full event puts many kept peaks into its last rows and the short event
-spreads its tracks over every other row. The ``latency`` run of the
-testbench holds the cases of the design review to the bound, and any case
-that misses is listed with its figure.
+where ``W`` counts the cycles in which A's last rows or B's rows wait for
+room. It is largest at ``L = 43``, at ``239 + Q + H + W`` cycles. Rows wait
+when A puts many kept peaks into its last rows, since they fill the list just
+as B's rows need room. The ``latency`` run of the testbench holds two such
+pairs, in each of which B's 43 tracks touch two rows of every three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - B
+     - B's latency at ``PEAK_DEPTH`` = 32
+   * - 64 kept peaks in rows 112 to 127, past every accepted limit
+     - no kept peak
+     - 239 cycles
+   * - 32 kept peaks in rows 120 to 127, a full list at 32
+     - 32 kept peaks
+     - 247 cycles
+
+``make latency-depths`` runs the same case at every accepted depth.
 
 Events start every 252 cycles, and a buffer is free again when its scan has
 read and cleared its last row, at most about 140 cycles after its last

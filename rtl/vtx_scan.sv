@@ -167,6 +167,20 @@ module vtx_scan #(
   logic scan_buffer;  // buffer of the scan in progress, or of the last one
   logic start;
 
+  logic token0_valid;
+  logic token0_read;
+  logic token0_final;
+  logic token0_config;
+  logic token0_last;
+  logic token0_buffer;
+  logic [6:0] token0_row;
+
+  logic token2_read;
+  logic token2_final;
+  logic token2_config;
+  logic token2_buffer;
+  logic [6:0] token2_row;
+
   logic token1_valid;
   logic token1_read;
   logic token1_final;
@@ -174,6 +188,10 @@ module vtx_scan #(
   logic token1_last;
   logic token1_buffer;
   logic [6:0] token1_row;
+
+  logic r3_read;
+  logic r3_final;
+  logic r3_config;
 
   always_comb begin
     request_rows = '0;
@@ -259,7 +277,6 @@ module vtx_scan #(
   logic first_row;
   logic [6:0] expected_row;
   logic final_due;
-  logic [CREDIT_WIDTH-1:0] credit;
 
   logic rows_left;
   logic [7:0] lowest_row;
@@ -294,10 +311,42 @@ module vtx_scan #(
   logic load_group;
   logic empty_event;
 
-  logic [2:0] reserve;
-  logic [2:0] refund_hill;
-  logic [2:0] refund_limit;
-  logic [CREDIT_WIDTH-1:0] credit_next;
+  // CREDIT
+  // The credit is credit_base less the peak slots held by tokens before the hill stage. It goes below zero by
+  // at most the coming pops that tokens have already counted on.
+  localparam int BASE_WIDTH = CREDIT_WIDTH + 2;
+  localparam logic [2:0] POP_LOOKAHEAD = 3'd6;
+
+  logic signed [BASE_WIDTH-1:0] credit_base;   // PEAK_DEPTH less entries and end, configuration and kept-peak slots
+  logic signed [BASE_WIDTH-1:0] credit_base_next;
+  logic signed [BASE_WIDTH-1:0] credit_room;   // credit_base and the coming pops that may be counted on
+  logic signed [BASE_WIDTH-1:0] room_early;
+  logic signed [BASE_WIDTH-1:0] credit_room_next;
+  logic [CREDIT_WIDTH-1:0] occupancy;          // entries in the list
+  logic [CREDIT_WIDTH-1:0] occupancy_next;
+  logic [2:0] pop_spare_next;
+  logic [2:0] write_total;
+
+  logic [CREDIT_WIDTH-1:0] hill_room;          // peaks the hill stage's event may still keep
+  logic [CREDIT_WIDTH-1:0] hill_room_next;
+  logic [2:0] hill_written;                    // peaks of the token at the hill stage that reach the list
+  logic [2:0] hill_taken;                      // hill_written a cycle later, for the hill room
+  logic [CREDIT_WIDTH-1:0] hill_left;          // peaks the hill stage's token may still keep
+
+  // What each kind of token needs, worked out at the edge before from the tokens that will then be ahead of it
+  logic [BASE_WIDTH-1:0] row_need;
+  logic [BASE_WIDTH-1:0] final_need;           // a final token alone
+  logic [BASE_WIDTH-1:0] final_start_need;     // a final token with the next configuration token
+  logic [BASE_WIDTH-1:0] start_need;           // a configuration token alone
+  logic [4*BASE_WIDTH-1:0] needs_next;
+  logic [4*BASE_WIDTH-1:0] needs_none;
+  logic [4*BASE_WIDTH-1:0] needs_row;
+  logic [4*BASE_WIDTH-1:0] needs_final;
+  logic [4*BASE_WIDTH-1:0] needs_final_start;
+  logic [4*BASE_WIDTH-1:0] needs_start;
+  logic [4:0] shift_capacity;                  // token0 to token2, a stage on after this edge
+  logic [4:0] shift_next_capacity;
+  logic shift_ahead;
 
   always_comb begin
     rows_left = |current_rows;
@@ -312,25 +361,79 @@ module vtx_scan #(
     rows_after = current_rows & ~lowest_row;
 
     gap = rows_left & ~first_row & (next_row != expected_row);
-    issue_read = rows_left & ~gap & (credit >= CREDIT_WIDTH'(4));
+    issue_read = rows_left & ~gap & (credit_room >= $signed(row_need));
     last_read = issue_read & ~|rows_after & ~|pending_groups;
 
     next_full = buffer_state[~scan_buffer] == BUFFER_FULL;
-    start_with_final = ~rows_left & final_due & next_full & (credit >= CREDIT_WIDTH'(3));
-    final_alone = ~rows_left & final_due & ~start_with_final & (credit >= CREDIT_WIDTH'(2));
-    start_alone = ~rows_left & ~final_due & next_full & (credit >= CREDIT_WIDTH'(1));
+    start_with_final = ~rows_left & final_due & next_full & (credit_room >= $signed(final_start_need));
+    final_alone = ~rows_left & final_due & ~start_with_final & (credit_room >= $signed(final_need));
+    start_alone = ~rows_left & ~final_due & next_full & (credit_room >= $signed(start_need));
     start = start_with_final | start_alone;
     issue_final = start_with_final | final_alone;
+  end
 
-    reserve = 3'd0;
+  // PEAK SLOT POOL
+  // The peak slots of an event's tokens before the hill stage are held together, as the smaller of their
+  // capacity and the peaks that the event may still keep, so no slot is held for a peak past the event's limit.
+  // Tokens behind a configuration token that has not reached the hill stage belong to the next event and hold
+  // their full capacity. A token needs the slots by which it raises what is held, and the end and configuration
+  // slots it takes. The needs are registered for each kind of token, so the issue compares registers only.
+  function automatic logic [4*BASE_WIDTH-1:0] need_set(input logic [4:0] capacity, input logic [4:0] next_capacity,
+                                                       input logic ahead, input logic [CREDIT_WIDTH-1:0] room);
+    logic [BASE_WIDTH-1:0] held;
+    logic [BASE_WIDTH-1:0] row;
+    logic [BASE_WIDTH-1:0] last;
+    held = (BASE_WIDTH'(room) < BASE_WIDTH'(capacity) ? BASE_WIDTH'(room) : BASE_WIDTH'(capacity))
+         + BASE_WIDTH'(next_capacity);
+    if (ahead) begin
+      row = held + BASE_WIDTH'(4);
+      last = held + BASE_WIDTH'(1);
+    end else begin
+      row = (BASE_WIDTH'(room) < BASE_WIDTH'(capacity) + BASE_WIDTH'(4)) ? BASE_WIDTH'(room)
+          : BASE_WIDTH'(capacity) + BASE_WIDTH'(4);
+      last = (BASE_WIDTH'(room) < BASE_WIDTH'(capacity) + BASE_WIDTH'(1)) ? BASE_WIDTH'(room)
+           : BASE_WIDTH'(capacity) + BASE_WIDTH'(1);
+    end
+    return {row, last + BASE_WIDTH'(1), last + BASE_WIDTH'(2), held + BASE_WIDTH'(1)};
+  endfunction
+
+  always_comb begin
+    shift_capacity = (token2_read ? 5'd4 : 5'd0) + {4'd0, token2_final};
+    shift_next_capacity = '0;
+    if (token2_config) begin
+      shift_next_capacity = shift_next_capacity + (token1_read ? 5'd4 : 5'd0) + {4'd0, token1_final};
+    end else begin
+      shift_capacity = shift_capacity + (token1_read ? 5'd4 : 5'd0) + {4'd0, token1_final};
+    end
+    if (token2_config || token1_config) begin
+      shift_next_capacity = shift_next_capacity + (token0_read ? 5'd4 : 5'd0) + {4'd0, token0_final};
+    end else begin
+      shift_capacity = shift_capacity + (token0_read ? 5'd4 : 5'd0) + {4'd0, token0_final};
+    end
+    shift_ahead = token0_config | token1_config | token2_config;
+
+    needs_none = need_set(shift_capacity, shift_next_capacity, shift_ahead, hill_room_next);
+    needs_start = need_set(shift_capacity, shift_next_capacity, 1'b1, hill_room_next);
+    if (shift_ahead) begin
+      needs_row = need_set(shift_capacity, shift_next_capacity + 5'd4, 1'b1, hill_room_next);
+      needs_final = need_set(shift_capacity, shift_next_capacity + 5'd1, 1'b1, hill_room_next);
+      needs_final_start = needs_final;
+    end else begin
+      needs_row = need_set(shift_capacity + 5'd4, shift_next_capacity, 1'b0, hill_room_next);
+      needs_final = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b0, hill_room_next);
+      needs_final_start = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b1, hill_room_next);
+    end
+
     if (issue_read) begin
-      reserve = 3'd4;
+      needs_next = needs_row;
     end else if (start_with_final) begin
-      reserve = 3'd3;
+      needs_next = needs_final_start;
     end else if (final_alone) begin
-      reserve = 3'd2;
+      needs_next = needs_final;
     end else if (start_alone) begin
-      reserve = 3'd1;
+      needs_next = needs_start;
+    end else begin
+      needs_next = needs_none;
     end
   end
 
@@ -373,24 +476,33 @@ module vtx_scan #(
     empty_event = start & ~|group_touched;
   end
 
+  // Peaks kept at the hill stage move out of the pool into credit_base, and end and configuration slots are
+  // taken there at the token. Pass 1 reads one entry a cycle while the list holds any, and the stall freezes
+  // it with the scan, so the entries left after a cycle's read, up to POP_LOOKAHEAD, are read before a token
+  // issued in that cycle writes, and the token may count on their slots.
   always_comb begin
-    credit_next = credit - CREDIT_WIDTH'(reserve) + CREDIT_WIDTH'(refund_hill) + CREDIT_WIDTH'(refund_limit)
-                + CREDIT_WIDTH'(list_pop);
+    // The hill room falls an edge after the hill stage, which keeps the pool's size off the hill logic's path.
+    // Until then it still counts the peaks that the credit has already taken, so the pool is held too large.
+    hill_left = hill_room - CREDIT_WIDTH'(hill_taken);
+    hill_room_next = (r3_valid && r3_config) ? FULL_CREDIT : hill_left;
+
+    write_total = '0;
+    for (int k = 0; k < 4; k++) begin
+      write_total = write_total + {2'd0, list_write_valid[k]};
+    end
+    occupancy_next = occupancy + CREDIT_WIDTH'(write_total) - CREDIT_WIDTH'(list_pop);
+    if (occupancy_next > CREDIT_WIDTH'(POP_LOOKAHEAD)) begin
+      pop_spare_next = POP_LOOKAHEAD;
+    end else if (occupancy_next == '0) begin
+      pop_spare_next = '0;
+    end else begin
+      pop_spare_next = 3'(occupancy_next - CREDIT_WIDTH'(1));
+    end
+
+    room_early = credit_base - BASE_WIDTH'(hill_written) + BASE_WIDTH'(list_pop);
+    credit_base_next = room_early - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
+    credit_room_next = room_early + BASE_WIDTH'(pop_spare_next) - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
   end
-
-  logic token0_valid;
-  logic token0_read;
-  logic token0_final;
-  logic token0_config;
-  logic token0_last;
-  logic token0_buffer;
-  logic [6:0] token0_row;
-
-  logic token2_read;
-  logic token2_final;
-  logic token2_config;
-  logic token2_buffer;
-  logic [6:0] token2_row;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -405,7 +517,13 @@ module vtx_scan #(
       first_row <= 1'b0;
       expected_row <= '0;
       final_due <= 1'b0;
-      credit <= FULL_CREDIT;
+      credit_base <= BASE_WIDTH'(PEAK_DEPTH);
+      credit_room <= BASE_WIDTH'(PEAK_DEPTH);
+      {row_need, final_need, final_start_need, start_need} <= {BASE_WIDTH'(4), BASE_WIDTH'(2), BASE_WIDTH'(3),
+                                                               BASE_WIDTH'(1)};
+      hill_room <= FULL_CREDIT;
+      hill_taken <= '0;
+      occupancy <= '0;
       token0_valid <= 1'b0;
       token0_read <= 1'b0;
       token0_final <= 1'b0;
@@ -429,7 +547,12 @@ module vtx_scan #(
     end else begin
       buffer_state[0] <= buffer_state_next[0];
       buffer_state[1] <= buffer_state_next[1];
-      credit <= credit_next;
+      credit_base <= credit_base_next;
+      credit_room <= credit_room_next;
+      {row_need, final_need, final_start_need, start_need} <= needs_next;
+      hill_room <= hill_room_next;
+      hill_taken <= (r3_valid && r3_config) ? 3'd0 : hill_written;
+      occupancy <= occupancy_next;
 
       if (load_group) begin
         current_group <= first_group;
@@ -526,9 +649,6 @@ module vtx_scan #(
   logic [7:0] r3_rise;
   logic [7:0] r3_fall;
   logic [7:0] r3_above;
-  logic r3_read;
-  logic r3_final;
-  logic r3_config;
   logic r3_buffer;
   logic [6:0] r3_row;
 
@@ -640,11 +760,11 @@ module vtx_scan #(
     for (int j = 0; j < 4; j++) begin
       kept_count = kept_count + {2'd0, slot_kept[j]};
     end
-    refund_hill = '0;
+    hill_written = '0;
     if (r3_valid && r3_read) begin
-      refund_hill = 3'd4 - kept_count;
+      hill_written = (hill_left < CREDIT_WIDTH'(kept_count)) ? hill_left[2:0] : kept_count;
     end else if (r3_valid && r3_final) begin
-      refund_hill = {2'd0, ~slot_kept[0]};
+      hill_written = {2'd0, slot_kept[0] & |hill_left};
     end
   end
 
@@ -963,7 +1083,6 @@ module vtx_scan #(
       keep_count = keep_count + {2'd0, keep[j]};
       peak_count = peak_count + {2'd0, r6_peak[j]};
     end
-    refund_limit = r6_valid ? peak_count - keep_count : 3'd0;
 
     list_write_valid = {4{r6_valid}} & (keep | {1'b0, r6_config, r6_final, 1'b0});
     for (int j = 0; j < 4; j++) begin

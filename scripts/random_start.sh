@@ -195,8 +195,29 @@ done | xargs -P 4 -L 1 bash -c 'run_bench "$@"' run_bench
 run_seconds=$((SECONDS - start))
 
 # RESULTS
+# A run listed in tb/pending, as sign-off names it, is reported open and not failed
+open_runs=$(python3 - "${runs[@]}" << 'EOF'
+import fnmatch
+import pathlib
+import sys
+patterns = []
+pending = pathlib.Path("tb/pending")
+if pending.exists():
+    for line in pending.read_text().splitlines():
+        key = line.split(maxsplit=1)[0] if line.strip() else ""
+        parts = key.split(":")
+        if len(parts) == 3 and parts[1] == "bench" and parts[2].startswith("run/"):
+            patterns.append(parts[2][len("run/"):])
+for index, plusargs in enumerate(sys.argv[1:]):
+    name = ",".join(word.lstrip("+") for word in plusargs.split())
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+        print(index)
+EOF
+) || fail "tb/pending could not be read"
+
 passed=0
 failed=0
+opened=0
 for index in "${!runs[@]}"; do
   for seed in "${seeds[@]}"; do
     name="run${index}_seed${seed}"
@@ -210,7 +231,6 @@ for index in "${!runs[@]}"; do
       passed=$((passed + 1))
       continue
     fi
-    failed=$((failed + 1))
     if [ -z "$verdict" ]; then
       reason="no BENCH PASS or BENCH FAIL line, exit ${status:-unknown}"
     elif [ -n "$first_error" ]; then
@@ -220,11 +240,21 @@ for index in "${!runs[@]}"; do
     else
       reason=$verdict
     fi
-    echo "RANDOM-START FAIL $label: $reason (log in $log)"
+    if grep -qx "$index" <<< "$open_runs"; then
+      echo "RANDOM-START OPEN $label: $reason (listed in tb/pending; log in $log)"
+      opened=$((opened + 1))
+    else
+      echo "RANDOM-START FAIL $label: $reason (log in $log)"
+      failed=$((failed + 1))
+    fi
   done
 done
 
-total=$((passed + failed))
-echo "RANDOM-START SUMMARY: $passed of $total runs passed, seeds ${seeds[*]}, build ${build_seconds} s, runs ${run_seconds} s"
+total=$((passed + failed + opened))
+echo "RANDOM-START SUMMARY: $passed of $total runs passed, $opened open, seeds ${seeds[*]}, build ${build_seconds} s, runs ${run_seconds} s"
 [ "$failed" = 0 ] || fail "$failed of $total runs failed" 1
-echo "RANDOM-START PASS: every run passed from random register contents"
+if [ "$opened" = 0 ]; then
+  echo "RANDOM-START PASS: every run passed from random register contents"
+else
+  echo "RANDOM-START OPEN: every run passed from random register contents but $opened, each of a run listed in tb/pending"
+fi

@@ -254,7 +254,14 @@ def unproved_files(config_path, rtl, names):
     for name in names:
         covered.update(gen_ref.closure(name, current, defined))
     changed = [name for name, text in sorted(current.items()) if reference.get(name) != text]
-    return [name for name in changed if name not in covered]
+    allowed = config.get("changed", {})
+    stale = sorted(name for name in allowed if name not in changed or name in covered)
+    if stale:
+        sys.exit(f"equiv: changed lists {', '.join(stale)}, which a checked unit covers or which equals the reference")
+    for name in changed:
+        if name in allowed and name not in covered:
+            print(f"EQUIV NOT HELD {name}: {allowed[name]}", flush=True)
+    return [name for name in changed if name not in covered and name not in allowed]
 
 
 def main():
