@@ -145,8 +145,9 @@ A result transfers in a cycle with ``res_valid`` and ``res_ready`` both high.
 Once raised, ``res_valid`` and the result fields hold until the transfer. A
 cycle with ``res_valid`` high and ``res_ready`` low is a stall. It freezes
 the core, so ``trk_ready`` falls once the skid buffer is full. A receiver that
-raises ``res_ready`` only after it sees ``res_valid`` costs one cycle a result
-and never holds the track port. While ``res_ready`` stays high, a result
+raises ``res_ready`` only after it sees ``res_valid`` costs one cycle a result,
+and while tracks arrive back to back, ``trk_ready`` is low in the cycle after
+each such stall. While ``res_ready`` stays high, a result
 leaves at most 252 cycles after its event's last track (see the specification
 for the exact bound).
 
@@ -217,7 +218,7 @@ started by an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high.
    * - 1
      - ``SATURATED``
      - read, write 1 to clear
-     - a density bin saturated at 65,535
+     - the true sum of an add to a density bin exceeded 65,535
    * - 2
      - ``EMPTY``
      - read, write 1 to clear
@@ -227,7 +228,9 @@ started by an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high.
    * - 8
      - ``UPDATING``
      - read
-     - a configuration write has not yet reached the core
+     - a write to ``PEAK_THRESHOLD``, ``MERGE_DISTANCE``, ``SPLIT_WIDTH`` or
+       ``VERTEX_THRESHOLD``, whatever its value and byte lanes, has not yet
+       reached the core
 
 After a single write while no update is in flight, ``UPDATING`` clears
 within 8 ``hclk`` cycles at the nominal clocks: one to launch the request, two
@@ -277,7 +280,8 @@ Conflicts and ordering
      - completes with no wait state; it is sent by the next update, so the
        core ends with the latest values
    * - a register read right after a write to the same register
-     - returns the written value
+     - returns the register's value after that write, so a ``STATUS`` flag
+       written with 1 reads 0 unless an event sets it at that edge
    * - an event for ``OVERFLOW``, ``SATURATED`` or ``EMPTY`` in the core in
        the cycle that software clears that flag
      - the flag stays set
@@ -294,8 +298,8 @@ Conflicts and ordering
    * - more than ``PEAK_DEPTH`` kept peaks in one event
      - the lowest ``PEAK_DEPTH`` in z are used, the rest dropped, and
        ``OVERFLOW`` is set
-   * - a bin reaches 65,535
-     - it stays at 65,535 and ``SATURATED`` is set
+   * - an add's true sum exceeds 65,535
+     - the bin stays at 65,535 and ``SATURATED`` is set
    * - a result with a vertex count of zero, with or without a stall while
        it waits
      - all three result fields are zero and ``EMPTY`` is set once; after
@@ -327,7 +331,9 @@ Resets
        when a message is in flight. A message already launched is still
        taken after the reset
      - a track is taken once ``trk_ready`` rises; the core asks for and loads
-       the current registers before the sweep ends
+       the current registers before the sweep ends. Until that update lands,
+       the core uses the register reset values, and the update waits while
+       ``hresetn`` is low
    * - ``hresetn`` alone
      - returns every register to its reset value, so ``OVERFLOW``,
        ``SATURATED`` and ``EMPTY`` read 0; no transfer is accepted while it

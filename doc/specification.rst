@@ -264,8 +264,11 @@ use them alternately. Each buffer is in one of four states:
      - its last touched row is cleared
 
 Each buffer has a 128-bit mask of the rows that its event touched. A row is
-touched when a request for any of its words is issued. When the first track of
-an event finds its buffer not free, it waits in the kernel, the skid buffer
+touched when a request for any of its words is issued. Every track issues its
+requests, whatever its weight (a weight-0 track, whose increments are all
+zero, still issues them). When the first track of an event finds its buffer
+not free, it waits in K1 and enters K2 three edges after the row token of the
+buffer's last touched row (see `Event latency`_). Meanwhile the skid buffer
 fills, and ``trk_ready`` falls until the buffer is free.
 
 After ``rst_n`` the SRAM contents are unknown, so both buffers are cleared by
