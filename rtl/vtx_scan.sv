@@ -321,6 +321,8 @@ module vtx_scan #(
   logic signed [BASE_WIDTH-1:0] credit_base_next;
   logic signed [BASE_WIDTH-1:0] credit_room;   // credit_base and the coming pops that may be counted on
   logic signed [BASE_WIDTH-1:0] room_early;
+  logic signed [BASE_WIDTH-1:0] base_option [5];
+  logic signed [BASE_WIDTH-1:0] room_option [5];
   logic signed [BASE_WIDTH-1:0] credit_room_next;
   logic [CREDIT_WIDTH-1:0] occupancy;          // entries in the list
   logic [CREDIT_WIDTH-1:0] occupancy_next;
@@ -486,10 +488,8 @@ module vtx_scan #(
     hill_left = hill_room - CREDIT_WIDTH'(hill_taken);
     hill_room_next = (r3_valid && r3_config) ? FULL_CREDIT : hill_left;
 
-    write_total = '0;
-    for (int k = 0; k < 4; k++) begin
-      write_total = write_total + {2'd0, list_write_valid[k]};
-    end
+    // The entries written at r6 are counted from its registers, off the path through the peak limit
+    write_total = r6_valid ? r6_written + {2'd0, r6_final} + {2'd0, r6_config} : 3'd0;
     occupancy_next = occupancy + CREDIT_WIDTH'(write_total) - CREDIT_WIDTH'(list_pop);
     if (occupancy_next > CREDIT_WIDTH'(POP_LOOKAHEAD)) begin
       pop_spare_next = POP_LOOKAHEAD;
@@ -499,9 +499,20 @@ module vtx_scan #(
       pop_spare_next = 3'(occupancy_next - CREDIT_WIDTH'(1));
     end
 
-    room_early = credit_base - BASE_WIDTH'(hill_written) + BASE_WIDTH'(list_pop);
-    credit_base_next = room_early - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
-    credit_room_next = room_early + BASE_WIDTH'(pop_spare_next) - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
+    // hill_written comes last, from the hill logic, so it picks one of five sums
+    room_early = credit_base + BASE_WIDTH'(list_pop) - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
+    for (int w = 0; w < 5; w++) begin
+      base_option[w] = room_early - BASE_WIDTH'(w);
+      room_option[w] = room_early + BASE_WIDTH'(pop_spare_next) - BASE_WIDTH'(w);
+    end
+    credit_base_next = base_option[0];
+    credit_room_next = room_option[0];
+    for (int w = 1; w < 5; w++) begin
+      if (hill_written == 3'(w)) begin
+        credit_base_next = base_option[w];
+        credit_room_next = room_option[w];
+      end
+    end
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -783,6 +794,7 @@ module vtx_scan #(
   logic r4_config;
   logic r4_buffer;
   logic [6:0] r4_row;
+  logic [2:0] r4_written;
 
   always_ff @(posedge hill_clk) begin
     r4_bin <= r3_bin;
@@ -800,6 +812,7 @@ module vtx_scan #(
     r4_config <= r3_config;
     r4_buffer <= r3_buffer;
     r4_row <= r3_row;
+    r4_written <= hill_written;
   end
 
   always_ff @(posedge hill_clk or negedge rst_n) begin
@@ -938,6 +951,7 @@ module vtx_scan #(
   logic r5_config;
   logic r5_buffer;
   logic [6:0] r5_row;
+  logic [2:0] r5_written;
 
   always_ff @(posedge select_clk) begin
     r5_kept <= r4_slot_kept;
@@ -961,6 +975,7 @@ module vtx_scan #(
     r5_config <= r4_config;
     r5_buffer <= r4_buffer;
     r5_row <= r4_row;
+    r5_written <= r4_written;
   end
 
   // ENTRY FIELDS AND RUNNING HILL STATE
@@ -1025,6 +1040,7 @@ module vtx_scan #(
   logic r6_final;
   logic r6_config;
   logic r6_buffer;
+  logic [2:0] r6_written;   // peaks that the token writes, known since the hill stage
 
   always_ff @(posedge entry_clk) begin
     r6_peak <= r5_kept;
@@ -1034,6 +1050,7 @@ module vtx_scan #(
     r6_final <= r5_final;
     r6_config <= r5_config;
     r6_buffer <= r5_buffer;
+    r6_written <= r5_written;
 
     if (r5_has_rise) begin
       candidate_position <= {r5_row, r5_last_index};
