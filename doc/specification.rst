@@ -1133,8 +1133,8 @@ write:
 - A configuration token takes 1 and a gap row none.
 - A final token takes 1 for the end entry and its share of the pool (below),
   0 or 1, for the last peak. The next event's configuration token goes with it
-  only when the credit covers both. Otherwise the final token goes alone and
-  the configuration token follows alone.
+  only when the issue test below covers both. Otherwise the final token goes
+  alone and the configuration token follows alone.
 - A row token takes its share of the pool, 0 to 4 slots.
 
 The peak slots of one event's row and final tokens that have not reached the
@@ -1142,7 +1142,8 @@ hill stage are held as one pool. The pool holds the smaller of their capacity
 (4 a row, 1 for the final) and the event's hill room. The hill room is
 ``PEAK_DEPTH`` from the edge at which the event's configuration token leaves
 the hill stage, and falls by the peaks that each of its tokens keeps, from the
-edge after the one at which that token leaves the hill stage. A token's share
+edge after the one at which that token leaves the hill stage (5 edges after
+the token). A token's share
 is what the pool grows by, so no slot is held for a peak past the event's
 limit. Tokens issued while a configuration token is still before the hill
 stage belong to the next event, and take their full capacity. The share is
@@ -1153,7 +1154,8 @@ Slots come back in two ways:
 
 - At the hill stage, 4 edges after the token, its kept peaks are known.
   Their slots stay held until the entries are written, 7 edges after the
-  token, and the pool returns the rest of the token's capacity.
+  token, and the token leaves the pool, which then holds the smaller of the
+  remaining tokens' capacity and the hill room.
 - Each entry that pass 1 reads returns its slot at the edge of the read.
 
 A slot that comes back at an edge can be taken from the next edge. Pass 1
@@ -1192,7 +1194,7 @@ pairs, in each of which B's 43 tracks touch two rows of every three:
      - B's latency at ``PEAK_DEPTH`` = 32
    * - 64 kept peaks in rows 112 to 127, past every accepted limit
      - no kept peak
-     - 239 cycles
+     - 240 cycles
    * - 32 kept peaks in rows 120 to 127, a full list at 32
      - 32 kept peaks
      - 247 cycles
