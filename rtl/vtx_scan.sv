@@ -331,6 +331,9 @@ module vtx_scan #(
 
   logic [CREDIT_WIDTH-1:0] hill_room;          // peaks the hill stage's event may still keep
   logic [CREDIT_WIDTH-1:0] hill_room_next;
+  logic [CREDIT_WIDTH-1:0] pool_room_next;     // the hill room for the pool, an edge later still
+  logic [2:0] hill_count;                      // peaks of the token at the hill stage before the limit
+  logic [2:0] kept_limited [5];                // hill_written for each value of hill_count
   logic [2:0] hill_written;                    // peaks of the token at the hill stage that reach the list
   logic [2:0] hill_taken;                      // hill_written a cycle later, for the hill room
   logic [CREDIT_WIDTH-1:0] hill_left;          // peaks the hill stage's token may still keep
@@ -414,16 +417,16 @@ module vtx_scan #(
     end
     shift_ahead = token0_config | token1_config | token2_config;
 
-    needs_none = need_set(shift_capacity, shift_next_capacity, shift_ahead, hill_room_next);
-    needs_start = need_set(shift_capacity, shift_next_capacity, 1'b1, hill_room_next);
+    needs_none = need_set(shift_capacity, shift_next_capacity, shift_ahead, pool_room_next);
+    needs_start = need_set(shift_capacity, shift_next_capacity, 1'b1, pool_room_next);
     if (shift_ahead) begin
-      needs_row = need_set(shift_capacity, shift_next_capacity + 5'd4, 1'b1, hill_room_next);
-      needs_final = need_set(shift_capacity, shift_next_capacity + 5'd1, 1'b1, hill_room_next);
+      needs_row = need_set(shift_capacity, shift_next_capacity + 5'd4, 1'b1, pool_room_next);
+      needs_final = need_set(shift_capacity, shift_next_capacity + 5'd1, 1'b1, pool_room_next);
       needs_final_start = needs_final;
     end else begin
-      needs_row = need_set(shift_capacity + 5'd4, shift_next_capacity, 1'b0, hill_room_next);
-      needs_final = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b0, hill_room_next);
-      needs_final_start = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b1, hill_room_next);
+      needs_row = need_set(shift_capacity + 5'd4, shift_next_capacity, 1'b0, pool_room_next);
+      needs_final = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b0, pool_room_next);
+      needs_final_start = need_set(shift_capacity + 5'd1, shift_next_capacity, 1'b1, pool_room_next);
     end
 
     if (issue_read) begin
@@ -487,30 +490,35 @@ module vtx_scan #(
     // Until then it still counts the peaks that the credit has already taken, so the pool is held too large.
     hill_left = hill_room - CREDIT_WIDTH'(hill_taken);
     hill_room_next = (r3_valid && r3_config) ? FULL_CREDIT : hill_left;
+    pool_room_next = (r3_valid && r3_config) ? FULL_CREDIT : hill_room;
 
     // The entries written at r6 are counted from its registers, off the path through the peak limit
     write_total = r6_valid ? r6_written + {2'd0, r6_final} + {2'd0, r6_config} : 3'd0;
     occupancy_next = occupancy + CREDIT_WIDTH'(write_total) - CREDIT_WIDTH'(list_pop);
-    if (occupancy_next > CREDIT_WIDTH'(POP_LOOKAHEAD)) begin
+
+    // The list holds at least the entries of this cycle less two at the next cycle's read, which keeps this
+    // cycle's writes off the credit's path
+    if (occupancy > CREDIT_WIDTH'(POP_LOOKAHEAD + 3'd1)) begin
       pop_spare_next = POP_LOOKAHEAD;
-    end else if (occupancy_next == '0) begin
+    end else if (occupancy < CREDIT_WIDTH'(2)) begin
       pop_spare_next = '0;
     end else begin
-      pop_spare_next = 3'(occupancy_next - CREDIT_WIDTH'(1));
+      pop_spare_next = 3'(occupancy - CREDIT_WIDTH'(2));
     end
 
-    // hill_written comes last, from the hill logic, so it picks one of five sums
+    // hill_count comes last, from the hill logic, so it picks one of five sums worked out beforehand
     room_early = credit_base + BASE_WIDTH'(list_pop) - BASE_WIDTH'(issue_final) - BASE_WIDTH'(start);
-    for (int w = 0; w < 5; w++) begin
-      base_option[w] = room_early - BASE_WIDTH'(w);
-      room_option[w] = room_early + BASE_WIDTH'(pop_spare_next) - BASE_WIDTH'(w);
+    for (int k = 0; k < 5; k++) begin
+      kept_limited[k] = (hill_left < CREDIT_WIDTH'(k)) ? hill_left[2:0] : 3'(k);
+      base_option[k] = room_early - BASE_WIDTH'(kept_limited[k]);
+      room_option[k] = room_early + BASE_WIDTH'(pop_spare_next) - BASE_WIDTH'(kept_limited[k]);
     end
     credit_base_next = base_option[0];
     credit_room_next = room_option[0];
-    for (int w = 1; w < 5; w++) begin
-      if (hill_written == 3'(w)) begin
-        credit_base_next = base_option[w];
-        credit_room_next = room_option[w];
+    for (int k = 1; k < 5; k++) begin
+      if (hill_count == 3'(k)) begin
+        credit_base_next = base_option[k];
+        credit_room_next = room_option[k];
       end
     end
   end
@@ -771,12 +779,13 @@ module vtx_scan #(
     for (int j = 0; j < 4; j++) begin
       kept_count = kept_count + {2'd0, slot_kept[j]};
     end
-    hill_written = '0;
+    hill_count = '0;
     if (r3_valid && r3_read) begin
-      hill_written = (hill_left < CREDIT_WIDTH'(kept_count)) ? hill_left[2:0] : kept_count;
+      hill_count = kept_count;
     end else if (r3_valid && r3_final) begin
-      hill_written = {2'd0, slot_kept[0] & |hill_left};
+      hill_count = {2'd0, slot_kept[0]};
     end
+    hill_written = (hill_left < CREDIT_WIDTH'(hill_count)) ? hill_left[2:0] : hill_count;
   end
 
   logic [7:0][15:0] r4_bin;
