@@ -1139,11 +1139,13 @@ write:
 
 The peak slots of one event's row and final tokens that have not reached the
 hill stage are held as one pool. The pool holds the smaller of their capacity
-(4 a row, 1 for the final) and the event's hill room. The hill room is
-``PEAK_DEPTH`` from the edge at which the event's configuration token leaves
-the hill stage, and falls by the peaks that each of its tokens keeps, from the
-edge after the one at which that token leaves the hill stage (5 edges after
-the token). A token's share
+(4 a row, 1 for the final) and the event's hill room. For the pool, the hill
+room is ``PEAK_DEPTH`` from the edge at which the event's configuration token
+leaves the hill stage, and falls by the peaks that each of its tokens keeps,
+from the second edge after the one at which that token leaves the hill stage
+(6 edges after the token). Until then the pool is held too large by those
+peaks. The peaks that a token keeps are limited at its hill stage by the
+event's limit, less the peaks of the tokens before it. A token's share
 is what the pool grows by, so no slot is held for a peak past the event's
 limit. Tokens issued while a configuration token is still before the hill
 stage belong to the next event, and take their full capacity. The share is
@@ -1162,10 +1164,11 @@ A slot that comes back at an edge can be taken from the next edge. Pass 1
 reads one entry a cycle while the list holds any, and the stall freezes it
 with the scan. The entries that stay in the list after a cycle's read, up to
 6 of them, are therefore read before a token issued in that cycle writes, and
-the token may count on their slots. A token is issued when the credit, plus
-the smaller of 6 and the entries left in the list after this cycle's read,
-covers what it takes. The credit can thus fall below zero, and each read
-raises it by one as usual.
+the token may count on their slots. The scan counts as many as the list held
+in the cycle before, less two, a lower bound that needs no count of the
+cycle's writes. A token is issued when the credit, plus the smaller of 6 and
+that count (never below zero), covers what it takes. The credit can thus
+fall below zero, and each read raises it by one as usual.
 
 A gap row is fed only between two touched rows of one event. There is none
 before an event's first row, because the configuration token already feeds
@@ -1194,10 +1197,10 @@ pairs, in each of which B's 43 tracks touch two rows of every three:
      - B's latency at ``PEAK_DEPTH`` = 32
    * - 64 kept peaks in rows 112 to 127, past every accepted limit
      - no kept peak
-     - 240 cycles
+     - 241 cycles
    * - 32 kept peaks in rows 120 to 127, a full list at 32
      - 32 kept peaks
-     - 247 cycles
+     - 248 cycles
 
 ``make latency-depths`` runs the same case at every accepted depth.
 
