@@ -340,6 +340,9 @@ latency-depths-bad:
 # This runs those groups on a copy of the tracked files whose bench has the
 # replay of tests/bench/edges_replay.patch, which follows the specification's
 # rules (Event latency), and whose pending list leaves those rows out.
+# The patch also adds the directed pair "long then late peaks" and "short
+# after late peaks", whose short event's first row waits exactly one cycle for
+# list room. No locked event of the edges run does so under those rules.
 # Gate-level runs read the layouts of this build.
 STANDIN_DIR = build/standin
 STANDIN_CONFIG ?= signoff/vtx.toml
