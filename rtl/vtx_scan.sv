@@ -193,6 +193,10 @@ module vtx_scan #(
   logic r3_final;
   logic r3_config;
 
+  logic r6_final;
+  logic r6_config;
+  logic [2:0] r6_written;   // peaks that the token writes, known since the hill stage
+
   always_comb begin
     request_rows = '0;
     for (int k = 0; k < 4; k++) begin
@@ -1046,10 +1050,7 @@ module vtx_scan #(
 
   logic [3:0] r6_peak;
   logic [3:0][67:0] r6_payload;
-  logic r6_final;
-  logic r6_config;
   logic r6_buffer;
-  logic [2:0] r6_written;   // peaks that the token writes, known since the hill stage
 
   always_ff @(posedge entry_clk) begin
     r6_peak <= r5_kept;
