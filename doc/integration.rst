@@ -714,8 +714,11 @@ them the bench with its status run, gate-level simulation, equivalence,
 crossings, slack in both modes at every corner, clocks, electrical rules,
 power, IR drop, DRC, LVS, antennas and the goals of each grade.
 
-The bench gives a latency of 111 cycles and an event interval of 252 cycles
-at both grades. The least margins of the two runs are these:
+The bench's worst latency is 248 cycles after an event's last track, in
+the latency run's second worst-case pair at ``PEAK_DEPTH`` = 32 (at most 247 at the other accepted
+depths, ``make latency-depths``), and its event interval
+is 252 cycles at both grades. The least margins of release 2.0's two runs
+are these:
 
 .. list-table::
    :header-rows: 1

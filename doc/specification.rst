@@ -1202,7 +1202,9 @@ pairs, in each of which B's 43 tracks touch two rows of every three:
      - 32 kept peaks
      - 248 cycles
 
-``make latency-depths`` runs the same case at every accepted depth.
+``make latency-depths`` runs the same case at every accepted depth. The
+worst result is 248 cycles at 32, 247 at 33, 246 at 34 and 35, 245 at 36 to
+38 and 244 from 39 to 48.
 
 Events start every 252 cycles, and a buffer is free again when its scan has
 read and cleared its last row, at most about 140 cycles after its last
