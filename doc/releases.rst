@@ -22,6 +22,33 @@ An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit and in its run record. Each such change is
 listed under its release below.
 
+After release 3.0
+-----------------
+
+The head mends two faults of release 3.0's RTL and builds both layouts again
+from the new netlist (run record 27). It is not a release. In its closing
+build's sign-off, four groups are open on the rows of ``tb/pending``, all
+with one cause: the locked bench's ``edges`` run replays release 3.0's scan
+credit rules.
+
+What changed:
+
+- ``vtx_regs``: the core's first status launch after ``rst_n`` waits 15 core
+  cycles, so the acknowledge of a message that the reset cut can no longer
+  end the core-reset message. The bench's status run, which now ends with
+  short core resets, failed on release 3.0 (the core ran on the register
+  reset values) and passes.
+- ``vtx_scan``: the peak slots of an event's tokens before the hill stage are
+  held as one pool, bounded by the peaks that the event may still keep, and
+  a token may count on the list's coming reads. The latency case's two
+  worst-case pairs left 253 cycles after their last track on release 3.0,
+  and leave after 241 and 248 cycles at ``PEAK_DEPTH`` = 32.
+- Both layouts from the new netlist in the same flows as release 3.0. At
+  slow, setup in ``func`` is +0.742 ns (landscape, 140.28 MHz), +0.023 ns
+  (landscape, 160.32 MHz) and +0.116 ns (derivative), hold at least
+  +0.050 ns. ``make scan-enable`` fails on both layouts (28.141 and
+  28.031 ns against 28.0 ns).
+
 Release 3.0
 -----------
 

@@ -69,3 +69,6 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | portrait run 9, scan pins under their chains, ECO clock copy by its driver | 156c835 | GDS, sign-off but record | +0.109 (global route); sign-off +0.240 | 0.00 | +0.057 fast (sign-off) | 0 | 0 | 719,426 (sign-off, spares in) | 26_portrait.rst |
 | closing build of release 3.0, clean checkout, both layouts, released | 110cbd1, record at 9c69daf | GDS, whole sign-off of vtx, vtx_160 and vtx_portrait, release runs | portrait +0.2395, landscape +0.6208 at 7.128 ns and +0.0581 at 6.237 ns (sign-off) | 0.00 | +0.0571 portrait, +0.0502 landscape, fast (sign-off) | 0 | 0 | portrait 719,426, landscape 741,442 (sign-off, spares in) | 26_portrait.rst |
 | portrait trial, track port buffers by their pins (not released) | 0299ad9 with runs/trials/port_buffers.patch | GDS, sign-off but rebuilt | +0.22 (global route); sign-off +0.1628 | 0.00 | +0.0499 fast (sign-off) | 0 | 0 | 718,798 (sign-off, spares in) | 26_portrait.rst |
+| closing build of b2cf4dc, credit in its first timing version, stopped | b2cf4dc | global route | landscape -1.420 at 6.237 ns (global route) | -16.5 (scan) | not read | 0 | not routed | not read | 27_rtl_faults_of_3_0.rst |
+| closing build of fd591c1, stopped | fd591c1 | global route | landscape -0.634 at 6.237 ns, portrait +0.132 (global route) | -10.177 | not read | 0 | not routed | not read | 27_rtl_faults_of_3_0.rst |
+| closing build of the head, clean checkout, both layouts | fb5ca84, views d6aa82b | GDS, sign-off of vtx, vtx_160 and vtx_portrait (DRC running at 16:50) | landscape +0.742 at 7.128 ns and +0.023 at 6.237 ns, portrait +0.116 (sign-off) | 0.00 | +0.051 landscape, +0.050 portrait, fast (sign-off) | 0 | 0 | landscape 754,397, portrait 731,539 (make utilization, spares in) | 27_rtl_faults_of_3_0.rst |
