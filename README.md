@@ -284,8 +284,10 @@ specification or of the grade):
 - `views/portrait/` holds the derivative's abstract and Liberty views, as
   `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
   files are built by `make portrait-handoff` and not committed.
-- CI passed 28 of 28 steps at 0299ad9 in 21 min 4 s with both layouts'
-  placement, over its aim of 20 minutes.
+- CI (`.ci/run`, empty HOME) passed 29 of 29 steps at d6aa82b in 44 min 49 s,
+  on a machine busy with the closing build's sign-offs; it passed 28 of 28
+  at 0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
+  minutes.
 - The 160.32 MHz grade's least setup margin is +0.058 ns at slow, and the
   SRAM read's +0.093 ns. The memory sets that grade's ceiling, so no faster
   grade is possible with it (specification, Speed grades).
