@@ -334,35 +334,6 @@ latency-depths-bad:
 	  test $${PIPESTATUS[0]} = 1
 	grep -q "^LATENCY-DEPTHS depth 32: [0-9]* cycles, FAIL" $(LATENCY_DEPTHS_BAD_LOG)
 
-# STAND-IN FOR THE LOCKED EDGES REPLAY
-# The locked bench's edges run replays release 3.0's scan credit rules, so
-# sign-off lists it with coverage, mutants and gate-level runs (tb/pending).
-# This runs those groups on a copy of the tracked files whose bench has the
-# replay of tests/bench/edges_replay.patch, which follows the specification's
-# rules (Event latency), and whose pending list leaves those rows out.
-# The patch also adds the directed pair "long then late peaks" and "short
-# after late peaks", whose short event's first row waits exactly one cycle for
-# list room. No locked event of the edges run does so under those rules.
-# Gate-level runs read the layouts of this build.
-STANDIN_DIR = build/standin
-STANDIN_CONFIG ?= signoff/vtx.toml
-STANDIN_GROUPS ?= design,bench,coverage,mutants,gatesim
-STANDIN_NAME = $(basename $(notdir $(STANDIN_CONFIG)))
-.PHONY: standin-bench standin-bench-ci
-standin-bench-ci:
-	$(MAKE) --no-print-directory standin-bench STANDIN_GROUPS=design,bench,coverage,mutants
-
-standin-bench:
-	rm -rf $(STANDIN_DIR)/$(STANDIN_NAME)
-	mkdir -p $(STANDIN_DIR)/$(STANDIN_NAME)/build
-	git ls-files -z | xargs -0 cp --parents -t $(STANDIN_DIR)/$(STANDIN_NAME)
-	patch -d $(STANDIN_DIR)/$(STANDIN_NAME) -p1 --no-backup-if-mismatch < tests/bench/edges_replay.patch
-	grep -v -E '^vtx\*:(bench:run/test=edges|coverage|mutants|gatesim) ' tb/pending > $(STANDIN_DIR)/$(STANDIN_NAME)/tb/pending || true
-	for folder in flow portrait; do \
-	  if [ -d build/$$folder ]; then ln -s $(abspath build)/$$folder $(STANDIN_DIR)/$(STANDIN_NAME)/build/$$folder; fi; \
-	done
-	cd $(STANDIN_DIR)/$(STANDIN_NAME) && $(SIGNOFF) run $(STANDIN_CONFIG) --only $(STANDIN_GROUPS) -j 8 --out build/signoff/standin
-
 # CONTINUOUS INTEGRATION
 test: check-generated test-model function function-160 four-state four-state-160 random-start-ci random-start-ci-160
 
@@ -412,4 +383,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage standin-bench-ci four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early portrait-floorplan-check floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early portrait-floorplan-check floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad

@@ -75,9 +75,3 @@ max = 2.7
 figure = "clock_skew_ns"
 max = 0.6
 
-# LATENCY OVER EVERY RUN
-# bench_latency_cycles is the workload run's figure; the latency run holds the
-# specification's worst case, so the bound is set on the largest of all runs
-[[goal]]
-figure = "bench_max_latency_cycles"
-max = 252

@@ -111,6 +111,15 @@ max = 252
 figure = "bench_event_cycles"
 max = 252
 
+# Every result and event interval of every bench run, not the workload run's alone
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 252
+
+[[goal]]
+figure = "bench_max_event_cycles"
+max = 252
+
 # Outline frozen with the RTL: die 1779.36 x 1373.40 um
 [[goal]]
 figure = "die_area_um2"

@@ -109,6 +109,15 @@ max = 252
 figure = "bench_event_cycles"
 max = 252
 
+# Every result and event interval of every bench run, not the workload run's alone
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 252
+
+[[goal]]
+figure = "bench_max_event_cycles"
+max = 252
+
 # Portrait slot of the second chip: die 1373.40 x 1779.36 um
 [[goal]]
 figure = "die_area_um2"

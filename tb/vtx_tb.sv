@@ -1970,6 +1970,23 @@ module vtx_tb;
     end
     build_event("narrow then weak rows", 16'd100, 8'd4, 8'd12, 18'd1, 0);
 
+    // A long event of weak rows whose kept peaks fill rows 121 to 126, four a row, then 43 tracks on two rows of every
+    // three from row 1. The short event's first row waits exactly one cycle for list room, so a zero row fed before it
+    // would show in its result. Another peak threshold starts the pair on an idle back end.
+    for (int i = 0; i < 64; i++) begin
+      build_track(16 * i + 7, 1, 3, 1);
+    end
+    for (int row = 121; row < 127; row++) begin
+      for (int i = 0; i < 4; i++) begin
+        build_track(8 * row + 2 * i, 1, 0, 63);
+      end
+    end
+    build_event("long then late peaks", 16'd300, 8'd4, 8'd12, 18'd1, 0);
+    for (int i = 0; i < 43; i++) begin
+      build_track(24 * i + 13, 1, 0, i < 11 ? 15 : 20);
+    end
+    build_event("short after late peaks", 16'd300, 8'd4, 8'd12, 18'd1, 0);
+
     directed_count = event_total - directed_first;
   endtask
 
@@ -1981,8 +1998,10 @@ module vtx_tb;
   localparam int ROW_SLOTS    = 4;    // entries that one row can add
   localparam int PASSES       = 4;
   localparam int FULL_EDGES   = 9;    // last track to a full buffer
-  localparam int HILL_EDGES   = 4;    // token to the return of the slots that its row leaves unused
+  localparam int HILL_EDGES   = 4;    // token to its kept peaks and the return of the slots that its pool leaves
   localparam int WRITE_EDGES  = 7;    // token to its entries in the list
+  localparam int READ_AHEAD   = 6;    // entries left after a read whose slots a token may count on
+  localparam int READ_LAG     = 2;    // reads that the lookahead takes off the list's count of the cycle before
   localparam int RESULT_EDGES = 2;    // end entry out of pass 4 to the result transfer
   localparam int FREE_EDGES   = 2;    // last row read to its buffer free
 
@@ -2142,6 +2161,18 @@ module vtx_tb;
     return emitted;
   endfunction
 
+  function automatic int replay_capacity(input int kind);
+    return (kind & TOKEN_READ) != 0 ? ROW_SLOTS : int'((kind & TOKEN_FINAL) != 0);
+  endfunction
+
+  // What the event's pool of peak slots grows by when a token of this capacity joins it
+  function automatic int replay_share(input int slots, input int capacity, input int room, input bit next_event);
+    if (next_event) begin
+      return slots;
+    end
+    return (capacity + slots < room ? capacity + slots : room) - (capacity < room ? capacity : room);
+  endfunction
+
   function automatic void check_result_edges();
     int    token_kind  [WRITE_EDGES];   // stage s holds the token issued s edges before
     int    token_kept  [WRITE_EDGES];
@@ -2151,7 +2182,12 @@ module vtx_tb;
     int    written_peaks [MAX_ENTRIES];
     int    credit;
     int    count;
-    int    room;
+    int    count_before;   // entries in the list in the cycle before
+    int    room;           // peaks that the event may still keep at the hill stage
+    int    room_fall [2];  // peaks kept at the last two hill stages, still in the pool's hill room
+    int    pool_room;      // hill room as the pool sees it
+    int    capacity;   // peak slots of its tokens ahead of the hill stage
+    int    behind;     // slots of the tokens behind its next configuration token
     int    clock_edge;
     int    scanning;
     int    row_index;
@@ -2164,14 +2200,14 @@ module vtx_tb;
     int    kind;
     int    kept;
     int    owner;
-    int    reserve;
-    int    refund;
+    int    share;
+    int    available;
     int    writes;
-    int    written;
     int    row;
     bit    first_row;
     bit    final_due;
     bit    next_full;
+    bit    next_event;
     bit    pop;
     peak_t data;
 
@@ -2196,9 +2232,11 @@ module vtx_tb;
       written_peaks[e] = 0;
     end
 
-    credit = LIST_SLOTS;
     count = 0;
+    count_before = 0;
     room = LIST_SLOTS;
+    room_fall[0] = 0;
+    room_fall[1] = 0;
     scanning = -1;
     row_index = 0;
     next_start = 0;
@@ -2243,18 +2281,14 @@ module vtx_tb;
       pop = count != 0;
       read_entry = pop ? list.pop_front() : -1;
 
-      // Entries of the oldest token in z order, and peaks past the event's limit returned
+      // Entries of the oldest token in z order
       kind = token_kind[WRITE_EDGES - 1];
       kept = token_kept[WRITE_EDGES - 1];
       owner = token_owner[WRITE_EDGES - 1];
       writes = 0;
-      refund = 0;
       if ((kind & (TOKEN_READ | TOKEN_FINAL)) != 0) begin
-        written = kept < room ? kept : room;
-        room = room - written;
-        refund = kept - written;
-        writes = written;
-        repeat (written) begin
+        writes = kept;
+        repeat (kept) begin
           list.push_back(new_entry(KIND_PEAK, owner, replay_peak[replay_peak_first[owner] + written_peaks[owner]]));
           written_peaks[owner] = written_peaks[owner] + 1;
         end
@@ -2268,32 +2302,49 @@ module vtx_tb;
         data.width = int'(event_split(play_event[token_start[WRITE_EDGES - 1]]));
         list.push_back(new_entry(KIND_CONFIG, -1, data));
         writes = writes + 1;
-        room = LIST_SLOTS;
       end
 
-      // Slots that a row or the last hill leaves unused
-      kind = token_kind[HILL_EDGES - 1];
-      kept = token_kept[HILL_EDGES - 1];
-      if ((kind & TOKEN_READ) != 0) begin
-        refund = refund + ROW_SLOTS - kept;
-      end else if ((kind & TOKEN_FINAL) != 0) begin
-        refund = refund + 1 - kept;
+      // Pool of the event at the hill stage, from its oldest token up to a configuration token. Tokens behind that one
+      // take their full capacity.
+      capacity = 0;
+      behind = 0;
+      next_event = 1'b0;
+      for (int s = HILL_EDGES - 1; s >= 0; s--) begin
+        if (next_event) begin
+          behind = behind + replay_capacity(token_kind[s]);
+        end else begin
+          capacity = capacity + replay_capacity(token_kind[s]);
+        end
+        next_event = next_event || (token_kind[s] & TOKEN_CONFIG) != 0;
       end
 
-      // Scan issue
+      // Credit, the free slots less those held for entries that tokens may still write
+      pool_room = room + room_fall[0] + room_fall[1];
+      credit = LIST_SLOTS - count - (capacity < pool_room ? capacity : pool_room) - behind;
+      for (int s = 0; s < WRITE_EDGES; s++) begin
+        credit = credit - int'((token_kind[s] & TOKEN_FINAL) != 0) - int'((token_kind[s] & TOKEN_CONFIG) != 0);
+        if (s >= HILL_EDGES) begin
+          credit = credit - token_kept[s];
+        end
+      end
+
+      // Scan issue. A token may count on the slots of the entries left after this read, taken as the list's count of
+      // the cycle before less the reads of that cycle and this one.
       kind = 0;
       kept = 0;
       owner = scanning;
-      reserve = 0;
+      share = 0;
+      available = count_before - READ_LAG;
+      available = credit + (available < 0 ? 0 : available > READ_AHEAD ? READ_AHEAD : available);
       if (scanning >= 0 && row_index < replay_row_count[scanning]) begin
         row = replay_row[replay_row_first[scanning] + row_index];
+        share = replay_share(ROW_SLOTS, capacity, pool_room, next_event);
         if (!first_row && row != expected_row) begin
           kind = TOKEN_GAP;
           expected_row = row;
-        end else if (credit >= ROW_SLOTS) begin
+        end else if (available >= share) begin
           kind = TOKEN_READ;
           kept = replay_kept[replay_row_first[scanning] + row_index];
-          reserve = ROW_SLOTS;
           first_row = 1'b0;
           expected_row = row + 1;
           row_index = row_index + 1;
@@ -2306,15 +2357,13 @@ module vtx_tb;
         end
       end else begin
         next_full = next_start < play_released && clock_edge >= last_edge[next_start] + FULL_EDGES;
-        if (final_due && next_full && credit >= 3) begin
+        share = replay_share(1, capacity, pool_room, next_event);
+        if (final_due && next_full && available >= share + 2) begin
           kind = TOKEN_FINAL | TOKEN_CONFIG;
-          reserve = 3;
-        end else if (final_due && credit >= 2) begin
+        end else if (final_due && available >= share + 1) begin
           kind = TOKEN_FINAL;
-          reserve = 2;
-        end else if (!final_due && next_full && credit >= 1) begin
+        end else if (!final_due && next_full && available >= 1) begin
           kind = TOKEN_CONFIG;
-          reserve = 1;
         end
         if ((kind & TOKEN_FINAL) != 0) begin
           kept = replay_final[scanning];
@@ -2328,7 +2377,19 @@ module vtx_tb;
         end
       end
 
-      credit = credit - reserve + refund + int'(pop);
+      // Hill stage. The leaving token keeps its peaks within what the event's limit leaves. They come off the pool's
+      // hill room two edges later, while a configuration token sets the next event's room at once.
+      token_kept[HILL_EDGES - 1] = token_kept[HILL_EDGES - 1] < room ? token_kept[HILL_EDGES - 1] : room;
+      room = room - token_kept[HILL_EDGES - 1];
+      room_fall[1] = room_fall[0];
+      room_fall[0] = token_kept[HILL_EDGES - 1];
+      if ((token_kind[HILL_EDGES - 1] & TOKEN_CONFIG) != 0) begin
+        room = LIST_SLOTS;
+        room_fall[0] = 0;
+        room_fall[1] = 0;
+      end
+
+      count_before = count;
       count = count + writes - int'(pop);
       for (int s = WRITE_EDGES - 1; s > 0; s--) begin
         token_kind[s] = token_kind[s - 1];
