@@ -1130,7 +1130,8 @@ the entries in the list and the slots held for entries that tokens may still
 write. A token takes, when it is issued, the slots of the entries it can
 write:
 
-- A configuration token takes 1 and a gap row none.
+- A configuration token takes 1.
+- A gap row takes none and is issued whatever the credit.
 - A final token takes 1 for the end entry and its share of the pool (below),
   0 or 1, for the last peak. The next event's configuration token goes with it
   only when the issue test below covers both. Otherwise the final token goes
