@@ -37,10 +37,17 @@ if {![info exists ::env(VTX_SCAN_FREE)] || !$::env(VTX_SCAN_FREE)} {
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # scan_en and test_mode are static in both modes, which sign-off holds by
-  # case analysis, so the flow times no setup path from them. Free, test_mode
-  # reached the reset bypass's recovery checks and scan_en the hclk registers'
-  # SCE pins 26 ps after a clk edge, which repair chased. Hold stays.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # case analysis, so the flow times no setup path from them against a clock.
+  # Free, test_mode reached the reset bypass's recovery checks and scan_en the
+  # hclk registers' SCE pins 26 ps after a clk edge, which repair chased.
+  # Hold stays.
+  set_false_path -setup -from [get_ports test_mode]
+  # scan_en's edge must reach every scan-enable pin within 70% of the 40 ns
+  # shift period from its pin (make scan-enable, design review H9). The flow
+  # holds the tree that flow/scan_enable_tree.tcl builds to half of the
+  # period, input delay included, so that no repair can lengthen it past the
+  # bound; the rest covers the step from estimated to extracted wires.
+  set_max_delay 20.0 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
