@@ -83,7 +83,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.set
 
 # PLACEMENT
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.settings \
-    flow/pins.tcl flow/pin_table.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/spares.tcl flow/spare_plan.tcl $(FLOW_VARIANT_PLACE)
+    flow/pins.tcl flow/pin_table.tcl flow/scan_stitch.tcl flow/anchor.tcl flow/global_place_post.tcl flow/tie_share.tcl flow/spares.tcl flow/spare_plan.tcl flow/scan_enable_tree.tcl $(FLOW_VARIANT_PLACE)
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
