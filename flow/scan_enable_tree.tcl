@@ -123,9 +123,11 @@ proc scan_enable_tree {} {
     set made {}
     set index 0
     foreach cluster [scan_enable_tree_cluster $items] {
-      set name scan_en_tree_${level}_$index
-      set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A net named like an instance breaks the SPEF reader, which takes the
+      # net's nodes (name:index) for pins of the instance and leaves the loads
+      # unannotated
+      set inst [odb::dbInst_create $block $master scan_en_tree_${level}_$index]
+      set net [odb::dbNet_create $block scan_en_net_${level}_$index]
       [$inst findITerm X] connect $net
       set sum_x 0
       set sum_y 0
