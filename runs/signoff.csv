@@ -4,19 +4,19 @@ vtx,bench_event_cycles,252
 vtx,bench_latency_cycles,111
 vtx,bench_traffic_end_ns,215921
 vtx,bench_traffic_start_ns,1083
-vtx,cell_area_um2,741442
+vtx,cell_area_um2,748396
 vtx,core_area_um2,2.37397e+06
 vtx,die_area_um2,2.44377e+06
-vtx,excepted_endpoints,1362
+vtx,excepted_endpoints,1464
 vtx,exceptions,16
-vtx,hold_slack_ns,0.050208
+vtx,hold_slack_ns,0.050307
 vtx,max_delays_ns,7.128
 vtx,period_ns,7.128
-vtx,power_mw,31.2136
-vtx,setup_slack_ns,0.620815
-vtx,synth_cells,36140
-vtx,timed_endpoints,27121
-vtx,wire_length_um,2.6833e+06
+vtx,power_mw,31.5112
+vtx,setup_slack_ns,0.661179
+vtx,synth_cells,37636
+vtx,timed_endpoints,27453
+vtx,wire_length_um,2.73361e+06
 vtx-eco_taps,bench_cycles,30646
 vtx-eco_taps,bench_event_cycles,252
 vtx-eco_taps,bench_latency_cycles,111
@@ -58,34 +58,34 @@ vtx_160,bench_event_cycles,252
 vtx_160,bench_latency_cycles,111
 vtx_160,bench_traffic_end_ns,188974
 vtx_160,bench_traffic_start_ns,961
-vtx_160,cell_area_um2,741442
+vtx_160,cell_area_um2,748396
 vtx_160,core_area_um2,2.37397e+06
 vtx_160,die_area_um2,2.44377e+06
-vtx_160,excepted_endpoints,1362
+vtx_160,excepted_endpoints,1464
 vtx_160,exceptions,16
-vtx_160,hold_slack_ns,0.050208
+vtx_160,hold_slack_ns,0.050307
 vtx_160,max_delays_ns,6.237
 vtx_160,period_ns,6.237
-vtx_160,power_mw,35.6411
-vtx_160,setup_slack_ns,0.058112
-vtx_160,synth_cells,36140
-vtx_160,timed_endpoints,27121
-vtx_160,wire_length_um,2.6833e+06
+vtx_160,power_mw,35.9812
+vtx_160,setup_slack_ns,0.155371
+vtx_160,synth_cells,37636
+vtx_160,timed_endpoints,27453
+vtx_160,wire_length_um,2.73361e+06
 vtx_portrait,bench_cycles,30663
 vtx_portrait,bench_event_cycles,252
 vtx_portrait,bench_latency_cycles,111
 vtx_portrait,bench_traffic_end_ns,215921
 vtx_portrait,bench_traffic_start_ns,1083
-vtx_portrait,cell_area_um2,719426
+vtx_portrait,cell_area_um2,739787
 vtx_portrait,core_area_um2,2.37838e+06
 vtx_portrait,die_area_um2,2.44377e+06
-vtx_portrait,excepted_endpoints,1366
+vtx_portrait,excepted_endpoints,1466
 vtx_portrait,exceptions,16
-vtx_portrait,hold_slack_ns,0.057133
+vtx_portrait,hold_slack_ns,0.052354
 vtx_portrait,max_delays_ns,7.128
 vtx_portrait,period_ns,7.128
-vtx_portrait,power_mw,29.1562
-vtx_portrait,setup_slack_ns,0.239524
-vtx_portrait,synth_cells,36140
-vtx_portrait,timed_endpoints,27123
-vtx_portrait,wire_length_um,2.48552e+06
+vtx_portrait,power_mw,29.9118
+vtx_portrait,setup_slack_ns,0.078608
+vtx_portrait,synth_cells,37636
+vtx_portrait,timed_endpoints,27454
+vtx_portrait,wire_length_um,2.62396e+06
