@@ -643,8 +643,8 @@ follow as F7 onward. Runs named below are those of run record 25.
    * - F16
      - With the flow's setup cut and sign-off's case analysis, a change of ``scan_en`` or ``test_mode`` is timed nowhere, where the flow once bounded the ``scan_en`` tree at 30% of the period.
      - low
-     - Open. Both inputs are static in every mode that sign-off times, and the tester's switch between shift and capture is slower than the 40 ns shift cycle. A bound from the shift period in the flow was not built.
-     - not covered
+     - Open in sign-off. Both inputs are static in every mode that sign-off times, and the tester's switch between shift and capture is slower than the 40 ns shift cycle. The flow bounds ``scan_en`` at half of the shift period (H9), and ``make scan-enable`` times its edge on each routed database; ``test_mode`` keeps the flow's setup cut.
+     - ``make scan-enable``; ``test_mode`` not covered
 
 Release 3.0 portrait derivative
 -------------------------------
@@ -758,11 +758,17 @@ onward, with what was done. Run 9 carries the fixes below, and release
    * - H9
      - The ``scan_en`` tree is a chain of 64 ``sg13g2_buf_1`` stages: worst
        arrival 26.023 ns against the 28 ns bound on run 5 (landscape
-       22.827 ns).
+       22.827 ns). Timing-driven placement buffers the net for fanout along
+       its Steiner tree, and nothing in the flow bounded its delay: after
+       release 3.0 the chain reached 70 stages, and 28.141 ns (landscape)
+       and 28.031 ns (derivative).
      - medium
-     - Open. A bound on ``scan_en`` in the flow's constraints would change
-       the landscape's synthesis input and database, which this release
-       keeps. The check holds the bound on every build.
+     - Fixed after release 3.0. ``flow/scan_enable_tree.tcl`` takes the
+       net's buffers away after global placement and builds the tree again
+       by location, at most 8 loads a buffer, 5 levels for 6,449 loads, and
+       the flow's constraints bound ``scan_en`` at 20 ns (half of the shift
+       period) for every later repair. Closing build of a3bf9f7: 3.512 ns
+       (landscape) and 3.829 ns (derivative).
      - ``make scan-enable`` on each routed database
    * - H10
      - Reproducibility: flow edits were uncommitted while run 5 was made,

@@ -25,11 +25,14 @@ listed under its release below.
 After release 3.0
 -----------------
 
-The head mends two faults of release 3.0's RTL and builds both layouts again
-from the new netlist (run record 27). It is not a release. In its closing
-build's sign-off, four groups are open on the rows of ``tb/pending``, all
-with one cause: the locked bench's ``edges`` run replays release 3.0's scan
-credit rules.
+The head mends two faults of release 3.0's RTL (run record 27) and the
+``scan_en`` tree of the flow (run record 28), and builds both layouts again
+from the new netlist. It is not a release. Its
+closing build (clean checkout at a3bf9f7, ``make signoff``) gave SIGNOFF PASS
+for ``vtx``, ``vtx_160`` and ``vtx_portrait`` with ``--record`` (2ff6b9a),
+but the derivative's clock check failed (insertion spread 0.602 ns against
+0.60 ns), so ``make signoff`` did not pass as a whole and no release run was
+made.
 
 What changed:
 
@@ -43,11 +46,18 @@ What changed:
   a token may count on the list's coming reads. The latency case's two
   worst-case pairs left 253 cycles after their last track on release 3.0,
   and leave after 241 and 248 cycles at ``PEAK_DEPTH`` = 32.
-- Both layouts from the new netlist in the same flows as release 3.0. At
-  slow, setup in ``func`` is +0.742 ns (landscape, 140.28 MHz), +0.023 ns
-  (landscape, 160.32 MHz) and +0.116 ns (derivative), hold at least
-  +0.050 ns. ``make scan-enable`` fails on both layouts (28.141 and
-  28.031 ns against 28.0 ns).
+- The locked bench's ``edges`` run replays the specification's scan credit,
+  and the locked limits bound the latency and event interval of every bench
+  run (``bench_max_latency_cycles`` and ``bench_max_event_cycles``, 252).
+- The flow builds the ``scan_en`` tree again by location after global
+  placement, at most 8 loads a buffer, and bounds the net at 20 ns in its
+  constraints. ``make scan-enable``: 3.512 ns (landscape) and 3.829 ns
+  (derivative) against 28.0 ns, where release 3.0 gave 22.827 and 24.707 ns
+  and run record 27's build 28.141 and 28.031 ns.
+- Both layouts from the new netlist in the same flows otherwise. At
+  slow, setup in ``func`` is +0.661 ns (landscape, 140.28 MHz), +0.155 ns
+  (landscape, 160.32 MHz) and +0.079 ns (derivative), hold at least
+  +0.050 ns.
 
 Release 3.0
 -----------

@@ -15,7 +15,7 @@ notes are in `doc/`, and the run records are in `runs/`.
 
 <img src="runs/head_landscape_layout.png" width="360" alt="Landscape layout"> <img src="runs/head_portrait_layout.png" width="210" alt="Portrait layout">
 
-*Left, the landscape layout of the head's closing build (run record 27): the
+*Left, the landscape layout of the head's closing build (run record 28): the
 SRAM columns on the core edges, the bank logic in the channels between them,
 and scan, peak list and merge in the middle band and spine. Right, the
 portrait derivative of the same build: the SRAM column on the west edge with
@@ -24,10 +24,11 @@ of the logic in the strip. Release 2.0's and 3.0's pictures are
 `runs/release20_layout.png` and `runs/portrait_run9_layout.png`, and the
 spare clusters `runs/release20_spares.png`.*
 
-## The head: release 3.0's two RTL faults mended, not signed off
+## The head: release 3.0's two RTL faults and the `scan_en` tree mended
 
-The head mends two faults of release 3.0's RTL (run record 27), and both
-layouts were built again from the new netlist:
+The head mends two faults of release 3.0's RTL (run record 27) and the
+`scan_en` tree of the flow (run record 28), and both layouts were built
+again from the new netlist:
 
 - A core reset of a core period or less while a status message was launched
   could leave the core on the register reset values. The core's first status
@@ -39,57 +40,54 @@ layouts were built again from the new netlist:
   may still keep, and counts on the list's coming reads. The latency run
   holds two such pairs, and its worst result is 248 cycles at `PEAK_DEPTH`
   = 32, and no more at any accepted depth.
+- The flow left `scan_en` a chain of up to 70 small buffers, which reached
+  its last scan-enable pin after 28.141 ns against the bound of 28.0 ns.
+  After global placement the flow now builds the tree again by location, at
+  most 8 loads a buffer (5 levels), and its constraints bound the net at half
+  of the 40 ns shift period for every later repair.
 
-The closing build ran in a clean checkout at fb5ca84 with `build/` empty.
-Its `make signoff` built one synthesis and both layouts side by side
-(12:54 to 15:41, slowed by other jobs on the machine), and the rest of its
-steps were then run by hand on that build so that they could overlap: the
-landscape's sign-offs from 15:14, the derivative's from 15:42, every own
-script on both layouts, both hand-offs and `make views` and `make
-portrait-views`. The views it wrote are commit d6aa82b. Sign-off of
+The closing build ran in a clean checkout at a3bf9f7 with `build/` empty,
+one `make signoff` from 20:39 to 01:37 that was not stopped and had no step
+run by hand (run record 28). It built one synthesis and both layouts side by side,
+ran every own script on both, both hand-offs, and gave **SIGNOFF PASS** for
 `signoff/vtx.toml`, `signoff/vtx_160.toml` and `signoff/vtx_portrait.toml`
-with `--record` had, at 16:50, passed every group that had finished but
-the four that `tb/pending` lists (bench, coverage, mutants and gate-level
-runs, OPEN) and `rebuilt` (ERROR, see Open). Their DRC with the kit's extra
-rules was still running after 95 minutes, and with it the groups that follow
-it (levels, goals, faults and the record), so the verdicts were not yet
-given. Slack, corners, electrical rules, power, IR drop, LVS, antennas,
-routing, placement, crossings, equivalence and the rest passed in all three.
-The head is therefore not signed off, and release 3.0 stays the signed-off
-release.
-
-The four open groups have one cause. The locked bench's `edges` run replays
-release 3.0's scan credit rules, so two of its 25 results come 3 and 4 cycles
-earlier than it gives, and sign-off runs coverage, mutants and the
-gate-level runs only when every bench run passes. `tests/bench/edges_replay.patch` brings the
-replay to the specification's rules (it was written from the specification
-alone), and `make standin-bench` runs those groups with it on a copy. For `vtx` on the
-closing build every group passes: bench 13 of 13, coverage 100% of lines and
-99.65% of branches, mutants 29 of 30 and 18 of 20, gate-level runs 18 of 18.
+with `--record`: 30 groups each, bench 13 of 13, coverage, mutants and
+gate-level runs, DRC with the kit's extra rules, LVS 10 of 10, slack 42 of
+42, goals 10 of 10, and `rebuilt` on the views that its hand-offs wrote
+(commits 109318d and 404740f, pulled into the checkout before its sign-off
+read them). The record is commit 2ff6b9a. One own script fails:
+`make clock-check` on the derivative reads a clock insertion spread of
+0.602 ns against 0.60 ns (0.600 ns already on the routed database before
+the ECO), so `make signoff` ended with "make signoff failed:
+portrait-checks". The head is therefore signed off by the sign-off command
+but not closed, no release run was made, and release 3.0 stays the
+current release.
 
 | target | limit | landscape, 140.28 MHz | landscape, 160.32 MHz | portrait, 140.28 MHz | judged by |
 |---|---|---|---|---|---|
-| setup, `func`, slow / typical / fast | met | +0.742 / +1.878 / +2.490 ns | +0.023 / +1.387 / +1.999 ns | +0.116 / +1.572 / +2.298 ns | `signoff` slack |
-| setup, `shift`, slow / typical / fast | met | +3.287 / +4.774 / +5.629 ns | +2.396 / +3.883 / +4.738 ns | +1.619 / +3.814 / +5.066 ns | `signoff` slack |
+| setup, `func`, slow / typical / fast | met | +0.661 / +1.783 / +2.426 ns | +0.155 / +1.292 / +1.935 ns | +0.079 / +1.399 / +2.146 ns | `signoff` slack |
+| setup, `shift`, slow / typical / fast | met | +4.361 / +5.472 / +6.104 ns | +3.470 / +4.581 / +5.213 ns | +3.176 / +4.712 / +5.598 ns | `signoff` slack |
 | TNS, every mode and corner | 0 | 0 | 0 | 0 | `signoff` slack |
-| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.224 / +0.114 / +0.051 ns | the same | +0.186 / +0.109 / +0.050 ns | `signoff` slack and goals |
-| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.298, 0.459, 0.457 ns | the same | 2.314, 0.429, 0.491 ns | `make clock-check`, `signoff` goals |
-| `clk` depth, port-register window | equal, 0.5 ns | 12 levels, 0.276 ns | the same | 12 levels, 0.239 ns | `make clock-check` |
-| power, workload | at most 32.0 / 36.6 mW | 31.61 mW | 36.10 mW | 29.87 mW | `signoff` power (sum of its instance table) |
-| cell area, spares in | at most 760,000 um2 | 754,397 um2 | the same | 731,539 um2 | `make utilization` |
-| standard cells other than spares and their tie cells | at most 38,500 | 38,276 | the same | 37,460 | `make utilization` |
-| hold-buffer share | under 8% | 0.39% (171 buffers) | the same | 0.47% (200 buffers) | `make hold-share` |
-| spare reach | 180 um (landscape), 200 um (portrait) | 147.5 um, 106 clusters | the same | 154.0 um, 82 clusters | `make spare-check` |
-| `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 28.141 ns, missed by 0.141 ns | the same | 28.031 ns, missed by 0.031 ns | `make scan-enable` |
-| static IR drop | within 3% per rail | 0.06% | 0.07% | 0.08% | `signoff` ir |
+| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.200 / +0.110 / +0.050 ns | the same | +0.151 / +0.124 / +0.052 ns | `signoff` slack and goals |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.281, 0.435, 0.551 ns | the same | 2.390, 0.602 (missed by 0.002), 0.529 ns | `make clock-check`, `signoff` goals |
+| `clk` depth, port-register window | equal, 0.5 ns | 12 levels, 0.262 ns | the same | 12 levels, 0.277 ns | `make clock-check` |
+| power, workload | at most 32.0 / 36.6 mW | 31.51 mW | 35.98 mW | 29.91 mW | `signoff` power and goals |
+| cell area, spares in | at most 760,000 um2 | 747,678 um2 | the same | 738,769 um2 | `make utilization` |
+| standard cells other than spares and their tie cells | at most 38,500 | 38,099 | the same | 37,729 | `make utilization` |
+| hold-buffer share | under 8% | 0.43% (186 buffers) | the same | 0.56% (244 buffers) | `make hold-share` |
+| spare reach | 180 um (landscape), 200 um (portrait) | 153.9 um, 91 clusters | the same | 135.8 um, 86 clusters | `make spare-check` |
+| `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 3.512 ns | the same | 3.829 ns | `make scan-enable` |
+| static IR drop | within 3% per rail | 0.05% | 0.06% | 0.08% | `signoff` ir |
 | latency after an event's last track, worst of every bench run; event interval | at most 252 cycles each | 248; 252 cycles | 248; 252 cycles | 248; 252 cycles | `signoff` bench and goals |
-| latency at every `PEAK_DEPTH` from 32 to 48 | at most 252 cycles | 248 at 32, 244 from 39 to 48 | the same RTL | the same RTL | `make latency-depths` |
-| routed wire length; global-route overflow | | 2,706,947 um after detailed route; 0 | the same | 2,513,908 um after detailed route; 0 | `signoff` figures, flow log |
-| sign-off verdict | SIGNOFF PASS | not given at 16:50 (DRC running); 4 groups open | the same | the same | `signoff`, `tb/pending` |
+| latency at every `PEAK_DEPTH` from 32 to 48 | at most 252 cycles | 248 at 32, 244 from 39 to 48 | the same RTL | the same RTL | `make latency-depths` (run record 27) |
+| routed wire length; global-route overflow | | 2,733,614 um; 0 | the same | 2,623,956 um; 0 | `signoff` figures, flow log |
+| pins, supply shapes, size | landscape: release 1.1; portrait: its plan and committed abstract | equal | the same | equal | port checks in `make handoff` and `make portrait-handoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
 The two landscape columns are one database, built at 160.32 MHz. The
-sign-off figures are from its closing build's three sign-offs, the rest from
-the own scripts on the same build (`runs/excerpts/head/`).
+sign-off figures are from the closing build's three sign-offs, the rest from
+the own scripts that its `make signoff` ran on the same build
+(`runs/excerpts/head/`).
 
 ## Release 3.0
 
@@ -170,15 +168,11 @@ Closed:
   with a register removed, on an SRAM clocked from a data input and on a
   change to a file that no unit covers (`make equiv-bad`), and on the plan's
   capture gates without the stall (`make equiv-capture-gate`).
-- The testbench, the locked bench (9 runs; its status run now ends with 122
-  short core resets). At the head every run passes at both periods but the
-  edges run (open, below). With the edges replay brought to the
-  specification's rules (`make standin-bench`), every run passes, coverage
-  reaches 100% of lines and 99.65% of branches, mutants 29 of 30 in the main
-  draw and 18 of 20 in control logic, and the gate-level runs pass on the
-  landscape's synthesized and final netlists (18 of 18). `make random-start` passes
-  every run from random register contents but the edges runs, which it
-  reports open as `tb/pending` lists them.
+- The testbench, the locked bench (9 runs; its status run ends with 122
+  short core resets, and its edges run replays the specification's scan
+  credit). At the head every run passes at both periods, and coverage,
+  mutants and gate-level runs are in each sign-off (on the closing build: coverage 100% of lines and 99.65% of branches, mutants 29 of 30 in the main draw and 18 of 20 in control logic, gate-level runs on the synthesized and final netlists).
+  `make random-start` passes every run from random register contents.
 - Constraints for `func` and `shift`, reading the core period and the port
   budgets of each grade from the modes' variables.
 - The flow to GDS at 160.32 MHz: scan flops swapped in before the grid and
@@ -188,7 +182,9 @@ Closed:
   placed from a table of the release 1.1 abstract, shared tie cells, 99
   clusters of spare cells for metal-only fixes, setup repair without its
   rebuffering move, and the ECO stage on the routed database (run records 9,
-  13, 16 to 19, 21 to 23, 25).
+  13, 16 to 19, 21 to 23, 25), and the `scan_en` tree built again by
+  location after global placement and bounded by the flow's constraints
+  (run record 28).
 - The portrait derivative's flow variant from the same netlist
   (`flow/portrait/`, run record 26): the SRAM column on the west edge, each
   bank's registers and gates in its channel's east 400 um, the kernel, input
@@ -216,66 +212,50 @@ Closed:
 
 Open:
 
-- The head is not signed off: four groups are open on the `tb/pending`
-  rows, and its sign-off had given no verdict at 16:50 (above).
-  The locked bench's edges run replays release 3.0's scan credit rules, so
-  event 8 (the overflow event) transfers at 65 cycles where it gives 68, and
-  event 24 (narrow then weak rows) at 135 where it gives 139; its other 23
-  results land at its edge. Sign-off starts coverage, mutants and the
-  gate-level runs only when every bench run passes. The bench's owner can
-  take `tests/bench/edges_replay.patch`, which was written from the
-  specification alone.
+- `make clock-check` fails on the derivative of the closing build: clock
+  insertion from 1.788 ns (`u_merge.g_pass[2].pass.out_valid`) to 2.390 ns
+  (`u_scan.r4_bin[90]`), a spread of 0.602 ns against 0.60 ns. The routed
+  database before the ECO read 0.600 ns (FAIL), so the tree and its routes
+  set it; sign-off bounds the skew (0.573 ns by its own measure) and passes.
+  A fix needs a flow change and another closing build, which this session
+  had no time for. The landscape passes (0.435 ns).
+- The head has no release run (`signoff run ... --release`), and the
+  closing build's `make signoff` did not pass as a whole (above).
 - The pool's hill room falls two edges after a token's hill stage, as the
   specification gives it, but no bench run tells that lag from a one-edge
   one: a replay with either makes the same issue decisions in the edges and
   latency runs.
-- In the stand-in's draw (29 of 30 main, 18 of 20 control), main mutant 3
+- In the sign-off's draw (29 of 30 main, 18 of 20 control), main mutant 3
   (`u_kernel.k3_increment[68]`, bit 8 of the increment for bin b+3, stuck at
   0) survives. It cannot change a port: the largest tap for bin b+3 is 34
   (class 3, offset 3), so that increment is at most (34 x 63 + 8) >> 4 = 134
-  and bit 8 is never 1. The two `first_row` mutants are caught only by a
-  directed pair of the stand-in's bench, whose short event's first row waits
+  and bit 8 is never 1. The two `first_row` mutants of run record 27 are
+  caught only by the edges run's pair whose short event's first row waits
   exactly one cycle for room. That wait follows from the credit rules, so a
-  later change to them can take it away without any run failing, and the
-  locked bench has no such pair.
-- `make scan-enable` fails on both layouts of the closing build: the
-  `scan_en` edge reaches its last scan-enable pin at 28.141 ns in the
-  landscape and 28.031 ns in the derivative, at slow with routed
-  parasitics, against the bound of 28.0 ns (70% of the 40 ns shift period).
-  Release 3.0 gave 22.827 and 24.707 ns. The tree is a chain of small
-  buffers (design review H9) that the flow builds again with each netlist,
-  and no build of this session held it. Sign-off times no change of
-  `scan_en` (F16), so it does not see this.
-- The closing build's `make signoff` was stopped after both layouts, and its
-  own scripts, hand-offs and sign-offs were run by hand on the same build;
-  the landscape's sign-offs started before its hand-off, so their `rebuilt`
-  group found no built views (ERROR). At d6aa82b, with the views of this
-  build committed, `signoff run --only lock,rebuilt` passes for the three
-  configurations, and `--only equiv` of `vtx` passes with 278547b's RTL.
-  `make four-state` at fb5ca84 did not compile (Icarus), and passes at both
-  periods from 278547b, whose scan differs only in declaration order.
+  later change to them can take it away without any run failing.
 - `make latency-depths` builds the bench 17 times and takes about 17
   minutes, so CI leaves it out.
 
 Open in release 3.0 and at the head (none of these fails a check of the
 specification or of the grade):
 
-- Design review F16: with the flow's setup cut and sign-off's case
-  analysis, sign-off times no change of `scan_en` or `test_mode`. Both are
-  static in every mode that sign-off times. `make scan-enable` times the
-  `scan_en` edge against 70% of the shift period on each routed database;
-  `test_mode` is static for a whole test session.
+- Design review F16: with sign-off's case analysis, sign-off times no
+  change of `scan_en` or `test_mode`. Both are static in every mode that
+  sign-off times. `make scan-enable` times the `scan_en` edge against 70% of
+  the shift period on each routed database, and at the head the flow bounds
+  it at half of the period; `test_mode` is static for a whole test session.
 - Design review H14: in the derivative, the track inputs other than
   `trk_valid` run up to 832 um to their first cell at the track gap's east
   end, so their pin loads were up to 0.2125 pF (landscape 0.0193 pF) and
   `trk_valid`'s setup time 1.132 ns at slow in release 3.0. Sign-off passes with the
   specification's driving cell, and the integration notes give the figures.
   A trial with the port buffers fixed beside their pins
-  (`runs/trials/port_buffers.sh`, run record 26) brought the loads to
+  (`runs/trials/port_buffers.sh`, which runs at 0299ad9, run record 26) brought the loads to
   0.0118 pF and the sign-off setup margin to +0.163 ns; it is not released.
 - Design review H5 (no clock taps into the derivative's channels), H8 (the
   second chip's TopMetal2 plan is assumed for the derivative's IR drop), H9
-  (the `scan_en` tree is a chain of small buffers, now over its bound, above), H12 (the floorplan check does not hold the result port's
+  (release 3.0's `scan_en` tree is a chain of small buffers; mended at the
+  head), H12 (the floorplan check does not hold the result port's
   place or the gap free of cells), H15 (128 nets cross the column without a
   pin in the strip), H18 (the trunk's last buffer is not fixed at its
   planned place) and H19 (peak list and merge spread over the strip).
@@ -284,12 +264,13 @@ specification or of the grade):
 - `views/portrait/` holds the derivative's abstract and Liberty views, as
   `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
   files are built by `make portrait-handoff` and not committed.
-- CI (`.ci/run`, empty HOME) passed 29 of 29 steps at d6aa82b in 44 min 49 s,
-  on a machine busy with the closing build's sign-offs; it passed 28 of 28
-  at 0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
+- CI (`.ci/run`, empty HOME) passed 28 of 28 steps at a3bf9f7 in 34 min
+  18 s, on a machine busy with the closing build; it passed 28 of 28 at
+  0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
   minutes.
-- The 160.32 MHz grade's least setup margin is +0.058 ns at slow, and the
-  SRAM read's +0.093 ns. The memory sets that grade's ceiling, so no faster
+- The 160.32 MHz grade's least setup margin is +0.058 ns at slow in
+  release 3.0 (+0.155 ns at the head), and the SRAM read's +0.093 ns
+  (release 2.0's layout; not read at the head). The memory sets that grade's ceiling, so no faster
   grade is possible with it (specification, Speed grades).
 - The clock buffers above the leaves stay `sg13g2_buf_16`, where every level
   of the tree was to be sized to its load. Three attempts were made in
@@ -393,8 +374,7 @@ runs every target that `make ci-steps` prints: generated files
 (`design_160.json` from `scripts/design_grade.py`, the tap tables, the cases
 and the equivalence reference), model tests, the bench at both periods, the
 cycle-equivalence proofs and their bad inputs, mutants and coverage through
-`signoff` (open on `tb/pending`), the stand-in bench with the edges replay of
-`tests/bench/edges_replay.patch` (bench, coverage and mutants), the four-state simulation at both periods and its bad input, the
+`signoff`, the four-state simulation at both periods and its bad input, the
 bench from random register contents (seeds 1 to 8) at both periods with its
 bad input, both layouts through placement side by side with the early
 sign-off of `vtx`, `vtx_160` and `vtx_portrait` and both floorplan checks, the

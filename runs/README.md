@@ -72,3 +72,5 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build of b2cf4dc, credit in its first timing version, stopped | b2cf4dc | global route | landscape -1.420 at 6.237 ns (global route) | -16.5 (scan) | not read | 0 | not routed | not read | 27_rtl_faults_of_3_0.rst |
 | closing build of fd591c1, stopped | fd591c1 | global route | landscape -0.634 at 6.237 ns, portrait +0.132 (global route) | -10.177 | not read | 0 | not routed | not read | 27_rtl_faults_of_3_0.rst |
 | closing build of the head, clean checkout, both layouts | fb5ca84, views d6aa82b | GDS, sign-off of vtx, vtx_160 and vtx_portrait (DRC running at 16:50) | landscape +0.742 at 7.128 ns and +0.023 at 6.237 ns, portrait +0.116 (sign-off) | 0.00 | +0.051 landscape, +0.050 portrait, fast (sign-off) | 0 | 0 | landscape 754,397, portrait 731,539 (make utilization, spares in) | 27_rtl_faults_of_3_0.rst |
+| closing build of a56a426, stopped in the landscape's ECO (scan_en tree nets named like their buffers, all 924 partly annotated) | a56a426 | detailed route; ECO round 0 | landscape -0.41 at 6.237 ns (global route), +0.122 (ECO round 0); portrait +0.17 (global route) | -3.22 (global route) | -0.037 fast (ECO round 0) | 0 | not read | not read | 28_scan_enable_tree.rst |
+| closing build of the head, clean checkout, both layouts | a3bf9f7, views 109318d and 404740f, record 2ff6b9a | GDS, sign-off of vtx, vtx_160 and vtx_portrait (SIGNOFF PASS each); portrait clock check fails (spread 0.602 ns) | landscape +0.661 at 7.128 ns and +0.155 at 6.237 ns, portrait +0.079 (sign-off) | 0.00 | +0.050 landscape, +0.052 portrait, fast (sign-off) | 0 | 0 | landscape 747,678, portrait 738,769 (make utilization, spares in) | 28_scan_enable_tree.rst |
