@@ -265,7 +265,8 @@ specification or of the grade):
   `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
   files are built by `make portrait-handoff` and not committed.
 - CI (`.ci/run`, empty HOME) passed 28 of 28 steps at a3bf9f7 in 34 min
-  18 s, on a machine busy with the closing build; it passed 28 of 28 at
+  18 s, on a machine busy with the closing build, and at cf195a4 in 35 min
+  33 s; it passed 28 of 28 at
   0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
   minutes.
 - The 160.32 MHz grade's least setup margin is +0.058 ns at slow in
