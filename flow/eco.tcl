@@ -180,6 +180,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # net is judged on its extracted wires
   global_route -start_incremental
   eco_buffer_clock_sinks
+  eco_balance_clock_leaves
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
   # Buffer removal deletes a net inside the incremental route. A round that
   # had removed one buffer stopped with signal 11 in the reroute.

@@ -110,3 +110,81 @@ proc eco_buffer_clock_sinks {} {
   }
   puts "eco: [dict size $loads] clock nets with sinks over $::eco_clock_slew ns: $copies driven by a copy of their driver, $inserted buffered"
 }
+
+# EARLY CLOCK LEAVES
+# make clock-check holds the spread of clk's late insertion delay over its
+# sinks to 0.60 ns at the slow corner on extracted wires (specification,
+# Clock tree). The tree gives every sink the same depth, so a branch with
+# little wire arrives early: in the derivative of run record 28 the earliest
+# sinks (1.788 ns) were u_merge's registers behind clock gates with one or
+# two registers, whose buffers drive a few fF, and the latest (2.390 ns) were
+# below u_scan's hill gate, whose input net runs 430 um from its driver, and
+# the spread read 0.602 ns. A leaf whose sinks all arrive more than
+# eco_clock_spread_target before the clock's latest sink takes the delay cell
+# in place of its buffer, at the same depth, where its load keeps the delay
+# cell's output transition within 0.10 ns at the slow corner from a 0.10 ns
+# input transition (the rule of flow/clock_size.tcl; 13 fF from the slow
+# Liberty tables). The target leaves 0.10 ns of the limit to the rounds'
+# reroutes. On that routed database the rule swapped 9 leaves and the spread
+# read 0.521 ns, the pair skew 0.491 ns (make clock-check's script on the
+# swapped copy).
+set ::eco_clock_spread_clock clk
+set ::eco_clock_spread_target 0.50
+set ::eco_clock_delay_cell sg13g2_dlygate4sd1_1
+set ::eco_clock_delay_cell_load 0.013
+proc eco_clock_leaf_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc eco_balance_clock_leaves {} {
+  set sinks [all_registers -edge_triggered -clock $::eco_clock_spread_clock -clock_pins]
+  if {[llength $sinks] == 0} {
+    error "eco: no sinks on clock $::eco_clock_spread_clock"
+  }
+  set delay_cell [lindex [get_lib_cells */$::eco_clock_delay_cell] 0]
+  set swapped 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::find_delays
+    set latest ""
+    set earliest ""
+    set leaf_latest [dict create]
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "eco: no arrival at [get_full_name $pin]"
+      }
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+      if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      set driver [eco_clock_leaf_driver $pin]
+      if {$driver eq ""} continue
+      set name [$driver getName]
+      if {![dict exists $leaf_latest $name] || $arrival > [dict get $leaf_latest $name]} {
+        dict set leaf_latest $name $arrival
+      }
+    }
+    puts [format "eco: clock %s, late insertion %.3f to %.3f ns, spread %.3f ns" \
+      $::eco_clock_spread_clock $earliest $latest [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $::eco_clock_spread_target} break
+    set changes 0
+    set heavy 0
+    dict for {name arrival} $leaf_latest {
+      if {$arrival >= $latest - $::eco_clock_spread_target} continue
+      set inst [[ord::get_db_block] findInst $name]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] || ![clock_size_leaf $inst]} continue
+      if {[clock_size_load $inst] > $::eco_clock_delay_cell_load} {
+        incr heavy
+        continue
+      }
+      replace_cell [get_cells $name] $delay_cell
+      incr changes
+    }
+    incr swapped $changes
+    puts "eco: clock $::eco_clock_spread_clock, $changes early leaves take $::eco_clock_delay_cell, $heavy over its load left"
+    if {$changes == 0} break
+  }
+  return $swapped
+}
