@@ -912,6 +912,21 @@ net drives about 40 fF and takes a ``sg13g2_buf_4``, at a quarter of the
 internal energy of a ``sg13g2_buf_16`` and with a fifth of its input
 capacitance on the level above.
 
+Early leaves
+^^^^^^^^^^^^
+
+Equal depth does not give equal arrival: a branch with little wire arrives
+early. In each round of the ECO on the routed design, a leaf whose sinks all
+arrive more than 0.50 ns before the latest ``clk`` sink, on extracted wires
+at the slow corner, takes ``sg13g2_dlygate4sd1_1`` in place of its buffer, at
+the same depth, where its load is at most 13 fF: the delay cell's output
+transition then stays within 0.10 ns from a 0.10 ns input transition (slow
+Liberty tables). At that load it takes about 0.28 ns against 0.16 ns for a
+``sg13g2_buf_2``, with 1.4 fF of input capacitance. The 0.10 ns between the
+0.50 ns aim and the 0.6 ns limit are left to the reroutes of the later
+rounds. A delay cell in the tree counts as a hold buffer in the project's
+hold share, so that share is read high by the cells that the rule adds.
+
 Power grid
 ~~~~~~~~~~
 
