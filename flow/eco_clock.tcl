@@ -186,5 +186,14 @@ proc eco_balance_clock_leaves {} {
     puts "eco: clock $::eco_clock_spread_clock, $changes early leaves take $::eco_clock_delay_cell, $heavy over its load left"
     if {$changes == 0} break
   }
+  # A master changed under the extracted wires stops the next repair_design
+  # with EST-0104, as for the copies above, so the estimate is made again and
+  # the extracted wires read over it again
+  if {$swapped > 0} {
+    estimate_parasitics -placement
+    if {[info exists ::vtx_corner_spef]} {
+      ::vtx_rc::read_scaled $::vtx_corner_spef
+    }
+  }
   return $swapped
 }
