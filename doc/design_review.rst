@@ -885,3 +885,18 @@ views. Its findings follow as H14 onward.
      - The references are corrected. The release's figures come from the
        closing build in a clean checkout.
      - code read
+   * - H21
+     - After release 3.0, the derivative's clock insertion spread read
+       0.602 ns against 0.60 ns on the closing build of a3bf9f7 (0.600 ns
+       before the ECO). Every sink has 12 levels, but the registers behind
+       ``u_merge``'s two-register clock gates, whose leaves drive a few fF,
+       arrived at 1.788 ns, and those below ``u_scan``'s hill gate, 430 um
+       from its tree driver, at up to 2.390 ns.
+     - medium
+     - Fixed after release 3.0. In each ECO round a leaf whose sinks all
+       arrive more than 0.50 ns before ``clk``'s latest sink takes
+       ``sg13g2_dlygate4sd1_1`` at the same depth where its load is at most
+       13 fF (``flow/eco_clock.tcl``, specification, Clock tree). Smaller or
+       larger buffers on either end left the spread at 0.579 to 0.684 ns in
+       the timer (run record 29).
+     - ``make clock-check`` on each final database

@@ -143,7 +143,7 @@ runs from the east edge to bank 2's SRAM enables at the column.
 Closed:
 
 - The specification, the interface, the design review (rows F1 to F16 for
-  release 2.0, H1 to H20 for release 3.0) and the reference model with its unit tests and generated
+  release 2.0, H1 to H21 for release 3.0 and after) and the reference model with its unit tests and generated
   cases.
 - The RTL of every unit and of the top. It was frozen at commit 2006306
   together with the outline, and an RTL change after the freeze needs a
@@ -217,8 +217,11 @@ Open:
   (`u_scan.r4_bin[90]`), a spread of 0.602 ns against 0.60 ns. The routed
   database before the ECO read 0.600 ns (FAIL), so the tree and its routes
   set it; sign-off bounds the skew (0.573 ns by its own measure) and passes.
-  A fix needs a flow change and another closing build, which this session
-  had no time for. The landscape passes (0.435 ns).
+  The landscape passes (0.435 ns). The ECO now gives early leaves a delay
+  cell at the same depth (8e47b03, design review H21, run record 29); on the
+  same routed database its rounds gave a spread of 0.527 ns. A closing build
+  of 8e47b03 is running; until its record lands, the figures above are those
+  of a3bf9f7's build.
 - The head has no release run (`signoff run ... --release`), and the
   closing build's `make signoff` did not pass as a whole (above).
 - The pool's hill room falls two edges after a token's hill stage, as the

@@ -74,3 +74,6 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | closing build of the head, clean checkout, both layouts | fb5ca84, views d6aa82b | GDS, sign-off of vtx, vtx_160 and vtx_portrait (DRC running at 16:50) | landscape +0.742 at 7.128 ns and +0.023 at 6.237 ns, portrait +0.116 (sign-off) | 0.00 | +0.051 landscape, +0.050 portrait, fast (sign-off) | 0 | 0 | landscape 754,397, portrait 731,539 (make utilization, spares in) | 27_rtl_faults_of_3_0.rst |
 | closing build of a56a426, stopped in the landscape's ECO (scan_en tree nets named like their buffers, all 924 partly annotated) | a56a426 | detailed route; ECO round 0 | landscape -0.41 at 6.237 ns (global route), +0.122 (ECO round 0); portrait +0.17 (global route) | -3.22 (global route) | -0.037 fast (ECO round 0) | 0 | not read | not read | 28_scan_enable_tree.rst |
 | closing build of the head, clean checkout, both layouts | a3bf9f7, views 109318d and 404740f, record 2ff6b9a | GDS, sign-off of vtx, vtx_160 and vtx_portrait (SIGNOFF PASS each); portrait clock check fails (spread 0.602 ns) | landscape +0.661 at 7.128 ns and +0.155 at 6.237 ns, portrait +0.079 (sign-off) | 0.00 | +0.050 landscape, +0.052 portrait, fast (sign-off) | 0 | 0 | landscape 747,678, portrait 738,769 (make utilization, spares in) | 28_scan_enable_tree.rst |
+| ECO test of the early-leaf rule on run record 28's routed derivative | a132cee | ECO round 1 (stopped: EST-0104 after the swaps) | -0.219 (routed database) | -0.332 | +0.008 fast | not read | not read | not read | 29_clock_spread.rst |
+| closing build of a132cee, stopped | a132cee | detailed route | not read | not read | not read | not read | not routed | not read | 29_clock_spread.rst |
+| ECO test of the early-leaf rule, again | 8e47b03 (6 threads) | ECO, round 3 kept | +0.071 (ECO round 3) | 0.00 | +0.051 fast | not read | 0 | not read | 29_clock_spread.rst |
