@@ -898,5 +898,7 @@ views. Its findings follow as H14 onward.
        ``sg13g2_dlygate4sd1_1`` at the same depth where its load is at most
        13 fF (``flow/eco_clock.tcl``, specification, Clock tree). Smaller or
        larger buffers on either end left the spread at 0.579 to 0.684 ns in
-       the timer (run record 29).
+       the timer (run record 29). Closing build of 8e47b03: 9 leaves
+       swapped, spread 0.527 ns, pair skew 0.501 ns; the landscape
+       (0.435 ns) is untouched.
      - ``make clock-check`` on each final database

@@ -115,3 +115,40 @@ landscape's ECO swapped nothing (spread 0.435 ns before its first round),
 kept round 2 as before, and its final database is run record 28's byte for
 byte (md5 8f8ea99c). The derivative's ECO repeated the test above round for
 round (swaps, slacks and kept round 3, 6,344 s in all) and ended at 07:57.
+
+Own scripts of ``make signoff`` on the closing build, from 07:57
+(``runs/excerpts/head/``): every one passed on both layouts. The landscape's
+figures are run record 28's, on the same database. The derivative's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - portrait, this build
+     - portrait, run record 28
+   * - ``make clock-check``: insertion, spread, skew, levels, window
+     - 2.390, 0.527, 0.501 ns, 12, 0.231 ns (16 of 16)
+     - 2.390, 0.602 (FAIL), 0.529 ns, 12, 0.277 ns
+   * - earliest sink
+     - 1.863 ns, ``u_merge.g_pass[3].pass.out_entry[26]``
+     - 1.788 ns, ``u_merge.g_pass[2].pass.out_valid``
+   * - ``make hold-share``
+     - 0.58%: 253 delay cells, 244 of them hold buffers and 9 the early
+       leaves
+     - 0.56%, 244
+   * - ``make utilization``: standard cells, cell area
+     - 37,731, 738,840 um2
+     - 37,729, 738,769 um2
+   * - ``make scan-enable``
+     - 3.803 ns (margin +24.197 ns)
+     - 3.829 ns
+   * - ``make spare-check``
+     - 135.8 um, 86 clusters
+     - the same
+   * - scan shift, floorplan, outline, port check, view timing
+     - pass
+     - pass
+
+The hand-offs wrote the landscape's views equal to the committed ones and
+the derivative's anew; those were committed at 42a6817 at 08:17 and pulled
+into the checkout before the derivative's sign-off began.
