@@ -1,11 +1,7 @@
 # Clock spread trial (run record 29): runs make clock-check's script on a
 # final database, then lists the earliest and latest sinks with their tree
 # paths and the leaves by arrival. Run by runs/trials/clock_spread.sh.
-rename exit __real_exit
-proc exit {{code 0}} {}
-source [file join $::env(VTX_ROOT_DIR) scripts check_clock.tcl]
-rename exit {}
-rename __real_exit exit
+source [file join [file dirname [info script]] clock_spread_load.tcl]
 puts "=== DIAG"
 # per-leaf net stats
 set leafmax [dict create]; set leafmin [dict create]; set leafn [dict create]

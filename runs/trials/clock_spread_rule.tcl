@@ -3,11 +3,7 @@
 # than 0.50 ns before the latest take sg13g2_dlygate4sd1_1 up to 13 fF), then
 # writes the swapped copy for make clock-check's script. Run by
 # runs/trials/clock_spread.sh.
-rename exit __real_exit
-proc exit {{code 0}} {}
-source [file join $::env(VTX_ROOT_DIR) scripts check_clock.tcl]
-rename exit {}
-rename __real_exit exit
+source [file join [file dirname [info script]] clock_spread_load.tcl]
 source [file join $::env(VTX_ROOT_DIR) flow clock_size.tcl]
 puts "=== EXP2"
 proc leafload {inst} { return [clock_size_load $inst] }

@@ -2,11 +2,7 @@
 # leaves, the late leaves or the early leaves' parents for other masters in
 # the timer alone (extracted wires kept) and prints the spread after each,
 # then restores them. Run by runs/trials/clock_spread.sh.
-rename exit __real_exit
-proc exit {{code 0}} {}
-source [file join $::env(VTX_ROOT_DIR) scripts check_clock.tcl]
-rename exit {}
-rename __real_exit exit
+source [file join [file dirname [info script]] clock_spread_load.tcl]
 puts "=== EXP"
 proc cur {} {
   set mx -1; set mn 99; set mxp ""; set mnp ""
