@@ -76,16 +76,16 @@ vtx_portrait,bench_event_cycles,252
 vtx_portrait,bench_latency_cycles,111
 vtx_portrait,bench_traffic_end_ns,215921
 vtx_portrait,bench_traffic_start_ns,1083
-vtx_portrait,cell_area_um2,739787
+vtx_portrait,cell_area_um2,739896
 vtx_portrait,core_area_um2,2.37838e+06
 vtx_portrait,die_area_um2,2.44377e+06
 vtx_portrait,excepted_endpoints,1466
 vtx_portrait,exceptions,16
-vtx_portrait,hold_slack_ns,0.052354
+vtx_portrait,hold_slack_ns,0.050958
 vtx_portrait,max_delays_ns,7.128
 vtx_portrait,period_ns,7.128
-vtx_portrait,power_mw,29.9118
-vtx_portrait,setup_slack_ns,0.078608
+vtx_portrait,power_mw,29.9205
+vtx_portrait,setup_slack_ns,0.071691
 vtx_portrait,synth_cells,37636
 vtx_portrait,timed_endpoints,27454
-vtx_portrait,wire_length_um,2.62396e+06
+vtx_portrait,wire_length_um,2.62551e+06
