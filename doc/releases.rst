@@ -25,14 +25,13 @@ listed under its release below.
 After release 3.0
 -----------------
 
-The head mends two faults of release 3.0's RTL (run record 27) and the
-``scan_en`` tree of the flow (run record 28), and builds both layouts again
-from the new netlist. It is not a release. Its
-closing build (clean checkout at a3bf9f7, ``make signoff``) gave SIGNOFF PASS
-for ``vtx``, ``vtx_160`` and ``vtx_portrait`` with ``--record`` (2ff6b9a),
-but the derivative's clock check failed (insertion spread 0.602 ns against
-0.60 ns), so ``make signoff`` did not pass as a whole and no release run was
-made.
+The head mends two faults of release 3.0's RTL (run record 27), the
+``scan_en`` tree of the flow (run record 28) and the derivative's clock
+spread (run record 29), and builds both layouts again from the new netlist.
+It is not a release. Its closing build (clean checkout at 8e47b03, ``make
+signoff``) gave SIGNOFF PASS for ``vtx``, ``vtx_160`` and ``vtx_portrait``
+with ``--record`` (41124f2), every own script passed on both layouts, and
+``make signoff`` passed as a whole. No release run was made.
 
 What changed:
 
@@ -51,12 +50,17 @@ What changed:
   run (``bench_max_latency_cycles`` and ``bench_max_event_cycles``, 252).
 - The flow builds the ``scan_en`` tree again by location after global
   placement, at most 8 loads a buffer, and bounds the net at 20 ns in its
-  constraints. ``make scan-enable``: 3.512 ns (landscape) and 3.829 ns
+  constraints. ``make scan-enable``: 3.512 ns (landscape) and 3.803 ns
   (derivative) against 28.0 ns, where release 3.0 gave 22.827 and 24.707 ns
   and run record 27's build 28.141 and 28.031 ns.
+- In each ECO round, a clock leaf whose sinks all arrive more than 0.50 ns
+  before ``clk``'s latest sink takes ``sg13g2_dlygate4sd1_1`` at the same
+  depth where its load is at most 13 fF. The derivative's spread went from
+  0.602 ns (run record 28's build) to 0.527 ns; the landscape (0.435 ns)
+  has no such leaf and its final database is unchanged.
 - Both layouts from the new netlist in the same flows otherwise. At
   slow, setup in ``func`` is +0.661 ns (landscape, 140.28 MHz), +0.155 ns
-  (landscape, 160.32 MHz) and +0.079 ns (derivative), hold at least
+  (landscape, 160.32 MHz) and +0.072 ns (derivative), hold at least
   +0.050 ns.
 
 Release 3.0

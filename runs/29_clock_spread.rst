@@ -152,3 +152,40 @@ figures are run record 28's, on the same database. The derivative's:
 The hand-offs wrote the landscape's views equal to the committed ones and
 the derivative's anew; those were committed at 42a6817 at 08:17 and pulled
 into the checkout before the derivative's sign-off began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slow / typical / fast (ns)
+     - landscape, 140.28 MHz
+     - landscape, 160.32 MHz
+     - portrait, 140.28 MHz
+   * - setup, ``func``
+     - +0.661 / +1.783 / +2.426
+     - +0.155 / +1.292 / +1.935
+     - +0.072 / +1.405 / +2.162
+   * - setup, ``shift``
+     - +4.361 / +5.472 / +6.104
+     - +3.470 / +4.581 / +5.213
+     - +3.179 / +4.714 / +5.599
+   * - hold, both modes
+     - +0.200 / +0.110 / +0.050
+     - the same
+     - +0.153 / +0.122 / +0.051
+   * - power, workload (mW); static IR drop
+     - 31.51; 0.05%
+     - 35.98; 0.06%
+     - 29.92; 0.08%
+   * - routed wire length (um)
+     - 2,733,614
+     - the same
+     - 2,625,511
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The derivative's sign-off passed 30 groups (frozen, levels, faults and
+record not applicable) with DRC and the kit's extra rules (5,412 s), LVS 10
+of 10, slack 42 of 42 and goals 10 of 10 (clock latency 2.010 ns, skew
+0.502 ns, hold 0.051 ns), and ended at 09:49. The landscape's two sign-offs passed 30 groups each as well, with DRC and the kit's extra rules (7,751 s for ``vtx``), and gave run record 28's figures on the same database; the last ended at 10:34, and ``make signoff`` passed as a whole (exit 0). The record is 41124f2.

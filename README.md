@@ -15,7 +15,7 @@ notes are in `doc/`, and the run records are in `runs/`.
 
 <img src="runs/head_landscape_layout.png" width="360" alt="Landscape layout"> <img src="runs/head_portrait_layout.png" width="210" alt="Portrait layout">
 
-*Left, the landscape layout of the head's closing build (run record 28): the
+*Left, the landscape layout of the head's closing build (run record 29): the
 SRAM columns on the core edges, the bank logic in the channels between them,
 and scan, peak list and merge in the middle band and spine. Right, the
 portrait derivative of the same build: the SRAM column on the west edge with
@@ -24,11 +24,12 @@ of the logic in the strip. Release 2.0's and 3.0's pictures are
 `runs/release20_layout.png` and `runs/portrait_run9_layout.png`, and the
 spare clusters `runs/release20_spares.png`.*
 
-## The head: release 3.0's two RTL faults and the `scan_en` tree mended
+## The head: release 3.0's two RTL faults, the `scan_en` tree and the derivative's clock spread mended
 
-The head mends two faults of release 3.0's RTL (run record 27) and the
-`scan_en` tree of the flow (run record 28), and both layouts were built
-again from the new netlist:
+The head mends two faults of release 3.0's RTL (run record 27), the
+`scan_en` tree of the flow (run record 28) and the derivative's clock
+spread (run record 29), and both layouts were built again from the new
+netlist:
 
 - A core reset of a core period or less while a status message was launched
   could leave the core on the register reset values. The core's first status
@@ -45,42 +46,47 @@ again from the new netlist:
   After global placement the flow now builds the tree again by location, at
   most 8 loads a buffer (5 levels), and its constraints bound the net at half
   of the 40 ns shift period for every later repair.
+- The derivative's `clk` insertion spread read 0.602 ns against 0.60 ns:
+  registers behind `u_merge`'s two-register clock gates arrived early, with
+  leaves that drive a few fF. In each ECO round a leaf whose sinks all
+  arrive more than 0.50 ns before the latest sink now takes a delay cell at
+  the same depth where its load allows (9 leaves in the derivative, none in
+  the landscape).
 
-The closing build ran in a clean checkout at a3bf9f7 with `build/` empty,
-one `make signoff` from 20:39 to 01:37 that was not stopped and had no step
-run by hand (run record 28). It built one synthesis and both layouts side by side,
-ran every own script on both, both hand-offs, and gave **SIGNOFF PASS** for
-`signoff/vtx.toml`, `signoff/vtx_160.toml` and `signoff/vtx_portrait.toml`
-with `--record`: 30 groups each, bench 13 of 13, coverage, mutants and
-gate-level runs, DRC with the kit's extra rules, LVS 10 of 10, slack 42 of
-42, goals 10 of 10, and `rebuilt` on the views that its hand-offs wrote
-(commits 109318d and 404740f, pulled into the checkout before its sign-off
-read them). The record is commit 2ff6b9a. One own script fails:
-`make clock-check` on the derivative reads a clock insertion spread of
-0.602 ns against 0.60 ns (0.600 ns already on the routed database before
-the ECO), so `make signoff` ended with "make signoff failed:
-portrait-checks". The head is therefore signed off by the sign-off command
-but not closed, no release run was made, and release 3.0 stays the
-current release.
+The closing build ran in a clean checkout at 8e47b03 with `build/` empty,
+one `make signoff` from 04:12 to 10:34 that was not stopped and had no step
+run by hand (run record 29). It built one synthesis and both layouts side
+by side, ran every own script on both, both hand-offs, and gave **SIGNOFF
+PASS** for `signoff/vtx.toml`, `signoff/vtx_160.toml` and
+`signoff/vtx_portrait.toml` with `--record`: 30 groups each, bench 13 of 13,
+coverage, mutants and gate-level runs, DRC with the kit's extra rules, LVS 10
+of 10, slack 42 of 42, goals 10 of 10, and `rebuilt` on the views that its
+hand-offs wrote (the landscape's equal to the committed ones, the
+derivative's committed at 42a6817 and pulled into the checkout before its
+sign-off read them). Every own script passed on both layouts, and `make
+signoff` passed as a whole. The record is commit 41124f2. The landscape's
+final database is run record 28's byte for byte (md5 8f8ea99c). The head
+is closed but not released: no release run was made, and release 3.0 stays
+the current release.
 
 | target | limit | landscape, 140.28 MHz | landscape, 160.32 MHz | portrait, 140.28 MHz | judged by |
 |---|---|---|---|---|---|
-| setup, `func`, slow / typical / fast | met | +0.661 / +1.783 / +2.426 ns | +0.155 / +1.292 / +1.935 ns | +0.079 / +1.399 / +2.146 ns | `signoff` slack |
-| setup, `shift`, slow / typical / fast | met | +4.361 / +5.472 / +6.104 ns | +3.470 / +4.581 / +5.213 ns | +3.176 / +4.712 / +5.598 ns | `signoff` slack |
+| setup, `func`, slow / typical / fast | met | +0.661 / +1.783 / +2.426 ns | +0.155 / +1.292 / +1.935 ns | +0.072 / +1.405 / +2.162 ns | `signoff` slack |
+| setup, `shift`, slow / typical / fast | met | +4.361 / +5.472 / +6.104 ns | +3.470 / +4.581 / +5.213 ns | +3.179 / +4.714 / +5.599 ns | `signoff` slack |
 | TNS, every mode and corner | 0 | 0 | 0 | 0 | `signoff` slack |
-| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.200 / +0.110 / +0.050 ns | the same | +0.151 / +0.124 / +0.052 ns | `signoff` slack and goals |
-| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.281, 0.435, 0.551 ns | the same | 2.390, 0.602 (missed by 0.002), 0.529 ns | `make clock-check`, `signoff` goals |
-| `clk` depth, port-register window | equal, 0.5 ns | 12 levels, 0.262 ns | the same | 12 levels, 0.277 ns | `make clock-check` |
-| power, workload | at most 32.0 / 36.6 mW | 31.51 mW | 35.98 mW | 29.91 mW | `signoff` power and goals |
-| cell area, spares in | at most 760,000 um2 | 747,678 um2 | the same | 738,769 um2 | `make utilization` |
-| standard cells other than spares and their tie cells | at most 38,500 | 38,099 | the same | 37,729 | `make utilization` |
-| hold-buffer share | under 8% | 0.43% (186 buffers) | the same | 0.56% (244 buffers) | `make hold-share` |
+| hold, both modes, slow / typical / fast | at least +0.020 ns | +0.200 / +0.110 / +0.050 ns | the same | +0.153 / +0.122 / +0.051 ns | `signoff` slack and goals |
+| clock insertion, spread, skew | 2.7, 0.6, 0.6 ns | 2.281, 0.435, 0.551 ns | the same | 2.390, 0.527, 0.501 ns | `make clock-check`, `signoff` goals |
+| `clk` depth, port-register window | equal, 0.5 ns | 12 levels, 0.262 ns | the same | 12 levels, 0.231 ns | `make clock-check` |
+| power, workload | at most 32.0 / 36.6 mW | 31.51 mW | 35.98 mW | 29.92 mW | `signoff` power and goals |
+| cell area, spares in | at most 760,000 um2 | 747,678 um2 | the same | 738,840 um2 | `make utilization` |
+| standard cells other than spares and their tie cells | at most 38,500 | 38,099 | the same | 37,731 | `make utilization` |
+| hold-buffer share | under 8% | 0.43% (186 buffers) | the same | 0.58% (253 delay cells, 9 of them the clock's early leaves) | `make hold-share` |
 | spare reach | 180 um (landscape), 200 um (portrait) | 153.9 um, 91 clusters | the same | 135.8 um, 86 clusters | `make spare-check` |
-| `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 3.512 ns | the same | 3.829 ns | `make scan-enable` |
+| `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 3.512 ns | the same | 3.803 ns | `make scan-enable` |
 | static IR drop | within 3% per rail | 0.05% | 0.06% | 0.08% | `signoff` ir |
 | latency after an event's last track, worst of every bench run; event interval | at most 252 cycles each | 248; 252 cycles | 248; 252 cycles | 248; 252 cycles | `signoff` bench and goals |
 | latency at every `PEAK_DEPTH` from 32 to 48 | at most 252 cycles | 248 at 32, 244 from 39 to 48 | the same RTL | the same RTL | `make latency-depths` (run record 27) |
-| routed wire length; global-route overflow | | 2,733,614 um; 0 | the same | 2,623,956 um; 0 | `signoff` figures, flow log |
+| routed wire length; global-route overflow | | 2,733,614 um; 0 | the same | 2,625,511 um; 0 | `signoff` figures, flow log |
 | pins, supply shapes, size | landscape: release 1.1; portrait: its plan and committed abstract | equal | the same | equal | port checks in `make handoff` and `make portrait-handoff` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
@@ -184,7 +190,8 @@ Closed:
   rebuffering move, and the ECO stage on the routed database (run records 9,
   13, 16 to 19, 21 to 23, 25), and the `scan_en` tree built again by
   location after global placement and bounded by the flow's constraints
-  (run record 28).
+  (run record 28), and in the ECO a delay cell for each early clock leaf
+  (run record 29).
 - The portrait derivative's flow variant from the same netlist
   (`flow/portrait/`, run record 26): the SRAM column on the west edge, each
   bank's registers and gates in its channel's east 400 um, the kernel, input
@@ -212,18 +219,7 @@ Closed:
 
 Open:
 
-- `make clock-check` fails on the derivative of the closing build: clock
-  insertion from 1.788 ns (`u_merge.g_pass[2].pass.out_valid`) to 2.390 ns
-  (`u_scan.r4_bin[90]`), a spread of 0.602 ns against 0.60 ns. The routed
-  database before the ECO read 0.600 ns (FAIL), so the tree and its routes
-  set it; sign-off bounds the skew (0.573 ns by its own measure) and passes.
-  The landscape passes (0.435 ns). The ECO now gives early leaves a delay
-  cell at the same depth (8e47b03, design review H21, run record 29); on the
-  same routed database its rounds gave a spread of 0.527 ns. A closing build
-  of 8e47b03 is running; until its record lands, the figures above are those
-  of a3bf9f7's build.
-- The head has no release run (`signoff run ... --release`), and the
-  closing build's `make signoff` did not pass as a whole (above).
+- The head has no release run (`signoff run ... --release`).
 - The pool's hill room falls two edges after a token's hill stage, as the
   specification gives it, but no bench run tells that lag from a one-edge
   one: a replay with either makes the same issue decisions in the edges and
@@ -267,9 +263,8 @@ specification or of the grade):
 - `views/portrait/` holds the derivative's abstract and Liberty views, as
   `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
   files are built by `make portrait-handoff` and not committed.
-- CI (`.ci/run`, empty HOME) passed 28 of 28 steps at a3bf9f7 in 34 min
-  18 s, on a machine busy with the closing build, and at cf195a4 in 35 min
-  33 s; it passed 28 of 28 at
+- CI (`.ci/run`, empty HOME) passed 28 of 28 steps at ccb29c1 in 42 min
+  21 s, on a machine busy with the closing build; it passed 28 of 28 at
   0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
   minutes.
 - The 160.32 MHz grade's least setup margin is +0.058 ns at slow in

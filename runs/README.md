@@ -77,3 +77,4 @@ global-route parasitics). The records (.rst) give the cause and the fix.
 | ECO test of the early-leaf rule on run record 28's routed derivative | a132cee | ECO round 1 (stopped: EST-0104 after the swaps) | -0.219 (routed database) | -0.332 | +0.008 fast | not read | not read | not read | 29_clock_spread.rst |
 | closing build of a132cee, stopped | a132cee | detailed route | not read | not read | not read | not read | not routed | not read | 29_clock_spread.rst |
 | ECO test of the early-leaf rule, again | 8e47b03 (6 threads) | ECO, round 3 kept | +0.071 (ECO round 3) | 0.00 | +0.051 fast | not read | 0 | not read | 29_clock_spread.rst |
+| closing build of the head, clean checkout, both layouts | 8e47b03, views 42a6817, record 41124f2 (6 threads portrait, 8 landscape) | GDS, sign-off of vtx, vtx_160 and vtx_portrait (SIGNOFF PASS each); every own script passes | landscape +0.661 at 7.128 ns and +0.155 at 6.237 ns, portrait +0.072 (sign-off) | 0.00 | +0.050 landscape, +0.051 portrait, fast (sign-off) | 0 | 0 | landscape 747,678, portrait 738,840 (make utilization, spares in) | 29_clock_spread.rst |
