@@ -138,6 +138,24 @@ four-state-160:
 four-state-bad:
 	! bash scripts/four_state.sh --bad
 
+# RST_N WHILE HRESETN IS LOW
+# The own bench tests/core_reset/: after rst_n under a low hresetn the core
+# uses the register reset values until the update. Its bad input is a fault
+# of the sign-off configuration (make faults).
+.PHONY: core-reset core-reset-160
+core-reset:
+	bash scripts/core_reset.sh
+
+core-reset-160:
+	VTX_DESIGN=$(DESIGN_160) bash scripts/core_reset.sh
+
+# PLANTED FAULTS
+# Each [[fault]] of the sign-off configuration, planted in a copy of the
+# project, must fail the run or own test that it names
+.PHONY: faults
+faults:
+	$(SIGNOFF) run $(CONFIG) --only faults --out build/signoff/faults
+
 # CYCLE EQUIVALENCE WITH RELEASE 1.5
 # Each unit of tests/equiv/units.toml, as it is in rtl/, against its release 1.5 RTL in tests/equiv/ref/
 # (written by tests/equiv/gen_ref.py from the fold commit; make equiv-ref writes it again): a miter of
@@ -335,7 +353,7 @@ latency-depths-bad:
 	grep -q "^LATENCY-DEPTHS depth 32: [0-9]* cycles, FAIL" $(LATENCY_DEPTHS_BAD_LOG)
 
 # CONTINUOUS INTEGRATION
-test: check-generated test-model function function-160 four-state four-state-160 random-start-ci random-start-ci-160
+test: check-generated test-model function function-160 four-state four-state-160 core-reset core-reset-160 random-start-ci random-start-ci-160
 
 ci: test
 
@@ -343,11 +361,11 @@ ci: test
 # One synthesis, then both layouts to GDS side by side (the landscape at 8
 # threads, the derivative at 6), every own script on both, both hand-offs,
 # then the three sign-offs side by side, each recording its figures in
-# runs/signoff.csv. Four-state and random start simulate the RTL, so their
-# 140.28 MHz runs serve both layouts. Each target fails at its end if any of
+# runs/signoff.csv. Four-state, random start and core reset simulate the RTL,
+# so their 140.28 MHz runs serve both layouts. Each target fails at its end if any of
 # its parts failed.
 OWN_CHECKS = scan-shift floorplan-check clock-check hold-share utilization outline-check spare-check scan-enable
-OWN_CHECKS_GRADE = four-state random-start
+OWN_CHECKS_GRADE = four-state random-start core-reset
 SIGNOFF_JOBS = 5
 
 .PHONY: layouts signoff-140 signoff-160 signoff-portrait
@@ -383,4 +401,4 @@ clean:
 
 
 ci-steps:
-	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early portrait-floorplan-check floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad
+	@echo check-generated test-model function function-160 equiv equiv-bad mutants coverage four-state four-state-160 four-state-bad core-reset core-reset-160 faults random-start-ci random-start-ci-160 random-start-bad places early early-160 portrait-early portrait-floorplan-check floorplan-check outline-check outline-check-bad spare-check-bad port-check-views port-check-bad pin-table-check portrait-port-check-table portrait-port-check-bad

@@ -519,6 +519,53 @@ def latency_case():
         for depth in DEPTHS:
             require(not model.run_event(event.tracks, event.config, depth).overflow, f"no overflow at depth {depth}")
     events += filled
+
+    events += full_list_start_events()
+    return events
+
+
+def full_list_start_events():
+    """Three events at the default values, the third of which starts while the list is full of the second's peaks.
+
+    The first keeps its 32 peaks in its last eight rows, so the second's rows wait for list room. The second keeps
+    exactly 32 peaks, four a row in rows 0 to 7, and a weak track in row 9 carries its scan past its last peaks, so its
+    hill room is down to one when the third's configuration token issues. The third has four peaks a row in rows 0 to
+    3. Its rows behind its configuration token belong to it and hold their full capacity in the pool; counted against
+    the second event's hill room instead, they would issue at once and overfill the list while the second's entries
+    are still in it, and the second's result would change.
+    """
+    weak = [Track(z0_at(16 * index + 7, 1), 1, 3) for index in range(64)]
+    narrow = [Track(z0_at(8 * row + 2 * index, 1), 63, 0) for row in range(120, 128) for index in range(4)]
+    full = Event(weak + narrow, spacing=300)
+    filling = Event([Track(z0_at(8 * row + 2 * index, 1), 63, 0) for row in range(8) for index in range(4)]
+                    + [Track(z0_at(8 * 9 + 4, 1), 1, 3)])
+    starting = Event([Track(z0_at(8 * row + 2 * index, 1), 63, 0) for row in range(4) for index in range(4)])
+
+    full_peaks = kept_peaks(full)
+    require(len(full_peaks) == DEPTHS[0] and full_peaks[0].position >= 8 * 120, "32 kept peaks in the last rows")
+    filling_peaks = kept_peaks(filling)
+    require(len(filling_peaks) == DEPTHS[0] and filling_peaks[-1].position < 8 * 8, "32 kept peaks in rows 0 to 7")
+    require(max(touched_rows(filling.tracks)) == 9, "scan carried to row 9")
+    starting_peaks = kept_peaks(starting)
+    require(len(starting_peaks) == 16 and starting_peaks[-1].position < 8 * 4, "four kept peaks a row in rows 0 to 3")
+    for event in (full, filling, starting):
+        require(model.run_event(event.tracks, event.config).count > 0, "a nonzero count, which a changed list shows")
+    return [full, filling, starting]
+
+
+# CORE RESET CASE
+# For the own bench tests/core_reset/vtx_core_reset_tb.sv, not for the locked bench: one set of tracks with register
+# values away from every reset value, then the same tracks at the reset values, which give another nonzero result.
+
+def core_reset_case():
+    tracks = [Track(z0_at(300, 1), 63, 0)] * 4 + [Track(z0_at(700, 2), 40, 1)] * 2 + [Track(z0_at(705, 1), 30, 0)]
+    away = Config(peak_threshold=1000, merge_distance=2, split_width=20, vertex_threshold=3000)
+    require(all(getattr(away, field) != getattr(DEFAULT, field) for field in
+                ("peak_threshold", "merge_distance", "split_width", "vertex_threshold")), "every value away from reset")
+    events = [Event(tracks, away), Event(tracks)]
+    results = [result_of(event) for event in events]
+    require(results[0] != results[1] and min(result.count for result in results) > 0,
+            "two different nonzero results")
     return events
 
 
@@ -627,6 +674,7 @@ CASES = {
     "latency": latency_case,
     "fast": fast_case,
     "random": random_case,
+    "core_reset": core_reset_case,
 }
 
 

@@ -16,44 +16,11 @@ case "${1:-}" in
   *) fail "unknown option $1 (only --bad is known)" ;;
 esac
 
-# TOOLS AND MODELS
-for tool in iverilog vvp python3; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
-
-# Icarus 12 leaves the delayed signals of the kit's timing checks undriven, so
-# every cell model with a timing check would stay unknown.
-for tool in iverilog vvp; do
-  version=$("$tool" -V 2>&1 | sed -n '1s/.*version \([0-9][0-9]*\)\..*/\1/p')
-  [ "${version:-0}" -ge 13 ] || fail "$(command -v "$tool") is version ${version:-unknown}, 13 or later is needed"
-done
-
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-)
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "kit model $model not found"
-done
+# TOOLS, MODELS AND RTL
+source scripts/icarus_rtl.sh
+icarus_rtl_setup
 bench=${VTX_FOUR_STATE_BENCH:-tests/four_state/vtx_four_state_tb.sv}
 [ -f "$bench" ] || fail "$bench not found"
-
-# RTL IN THE ORDER OF design.json, or of VTX_DESIGN for a speed grade's
-# description, and the core clock period of its first clock
-design_file=${VTX_DESIGN:-design.json}
-[ -f "$design_file" ] || fail "$design_file not found"
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
-  || fail "$design_file has no readable file list"
-[ "${#rtl[@]}" -gt 0 ] || fail "$design_file lists no RTL files"
-period=$(python3 -c 'import json, sys; clock = json.load(open(sys.argv[1]))["clocks"][0]; assert clock["port"] == "clk"; print(clock["period_ns"])' "$design_file") \
-  || fail "$design_file gives no period for clk as its first clock"
-for file in "${rtl[@]}"; do
-  [ -f "$file" ] || fail "RTL file $file not found"
-done
 
 build=${VTX_SIM_BUILD:-build/sim}/four_state
 if [ "$design_file" != design.json ]; then
@@ -83,23 +50,7 @@ fi
 
 # COMPILE
 start=$SECONDS
-iverilog -g2012 -o "$build/four_state.vvp" -s vtx_four_state_tb -Pvtx_four_state_tb.CLK_PERIOD="$period" "$bench" "${rtl[@]}" "${models[@]}" \
-  > "$build/compile.log" 2>&1
-status=$?
-if [ "$status" -ne 0 ]; then
-  grep -v "sorry: ifnone with an edge-sensitive path" "$build/compile.log" | head -20
-  fail "iverilog exited with $status (log in $build/compile.log)"
-fi
-
-# Icarus over-approximates the sensitivity of always_comb blocks with constant
-# selects, and skips the kit's ifnone timing paths. Neither changes a zero-delay
-# result, so only other messages stop the run.
-unknown=$(grep -v -e "sorry: constant selects in always_\* processes are not fully supported" \
-                  -e "sorry: ifnone with an edge-sensitive path is not supported" "$build/compile.log")
-if [ -n "$unknown" ]; then
-  echo "$unknown" | head -20
-  fail "iverilog reported messages that are not known to be harmless (log in $build/compile.log)"
-fi
+icarus_compile "$build/four_state.vvp" vtx_four_state_tb "$bench"
 
 # SIMULATE
 timeout 120 vvp -n "$build/four_state.vvp" > "$build/sim.log" 2>&1

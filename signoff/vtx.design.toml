@@ -75,3 +75,14 @@ max = 2.7
 figure = "clock_skew_ns"
 max = 0.6
 
+
+# PLANTED FAULTS
+# One-line faults that no run caught before the tests named here were added
+[[fault]]
+patch = "tests/faults/scan_shift_ahead.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/regs_config_load.patch"
+command = "make core-reset"
+says = "CORE-RESET FAIL"
