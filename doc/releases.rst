@@ -62,6 +62,16 @@ What changed:
   slow, setup in ``func`` is +0.661 ns (landscape, 140.28 MHz), +0.155 ns
   (landscape, 160.32 MHz) and +0.072 ns (derivative), hold at least
   +0.050 ns.
+- Tests after the closing build (4b59b0b; no RTL, flow or layout change):
+  the latency case ends with three events, the third of which starts while
+  the list is full of the second one's 32 kept peaks, and the own bench
+  ``tests/core_reset/`` (``make core-reset``) pulses ``rst_n`` under a low
+  ``hresetn`` and checks that the core uses the register reset values until
+  the update. Each catches a one-line fault that every CI test let through
+  at 5676d26, in ``vtx_scan``'s count of the tokens behind a configuration
+  token and in ``vtx_regs``'s load of the held values. Both faults are
+  ``[[fault]]`` entries of the sign-off configuration, and ``make faults``
+  passes. ``make signoff`` was not run again with these tests.
 
 Release 3.0
 -----------

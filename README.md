@@ -95,6 +95,43 @@ sign-off figures are from the closing build's three sign-offs, the rest from
 the own scripts that its `make signoff` ran on the same build
 (`runs/excerpts/head/`).
 
+### Tests added after the closing build
+
+Two faults of one line each passed every test in CI at 5676d26 and change
+the ports of `vtx`. Commit 4b59b0b adds a test for each; no RTL changed,
+so the closing build's layouts and figures above stand.
+
+- `vtx_scan`, `shift_ahead = token0_config & token1_config | token2_config`:
+  with a configuration token at the first or second token stage, the tokens
+  behind it would be counted against the previous event's hill room, not at
+  their full capacity. The latency case now ends with three events at the
+  default register values: a long event whose 32 kept peaks fill its last
+  eight rows, an event with exactly 32 kept peaks in rows 0 to 7 and a weak
+  track in row 9, and an event with four kept peaks a row in rows 0 to 3,
+  which starts while the list is full of the second one's peaks. With the
+  fault the list takes 34 entries at `PEAK_DEPTH` = 32, and the latency run
+  fails at both periods (the second event's count is 16, the model gives 15).
+- `vtx_regs`, `if (!(config_request_sync))`: the core would load the held
+  register values in every enabled cycle without a request, so after
+  `rst_n` under a low `hresetn` it would take stale values at its first
+  status launch, where the interface (Resets) gives the reset values until
+  the update lands after `hresetn`. No bench run pulses `rst_n` under a low
+  `hresetn`. The own bench `tests/core_reset/` (`make core-reset` and
+  `core-reset-160`) sets every register away from its reset value, pulses
+  `rst_n` under `hresetn` and checks the reset values' result twice while
+  `hresetn` stays low and once after it rises, against the model's results
+  in the generated case `tests/cases/core_reset.*`. With the fault it fails
+  (count 1, the model gives 2).
+
+Both faults are `[[fault]]` entries of the sign-off configuration
+(`tests/faults/`), and `make faults` (`signoff run ... --only faults`)
+passes at 4b59b0b: each planted fault fails the run or the own test that it
+names (`runs/excerpts/head/faults.txt`). At 4b59b0b the bench passed 13 of
+13 runs at both periods, coverage reached 100% of lines and 99.65% of
+branches, and mutants 29 of 30 and 18 of 20 with the same three survivors
+as before. `make signoff` has not been run again with these tests, so the
+sign-off verdicts above are the closing build's, on the earlier tests.
+
 ## Release 3.0
 
 The current signed-off release is 3.0, commit 9c69daf. It adds the portrait derivative
@@ -179,6 +216,9 @@ Closed:
   credit). At the head every run passes at both periods, and coverage,
   mutants and gate-level runs are in each sign-off (on the closing build: coverage 100% of lines and 99.65% of branches, mutants 29 of 30 in the main draw and 18 of 20 in control logic, gate-level runs on the synthesized and final netlists).
   `make random-start` passes every run from random register contents.
+  The own bench `tests/core_reset/` checks `rst_n` under a low `hresetn`,
+  and two planted one-line faults (`tests/faults/`, `make faults`) must
+  each fail a bench run or that bench.
 - Constraints for `func` and `shift`, reading the core period and the port
   budgets of each grade from the modes' variables.
 - The flow to GDS at 160.32 MHz: scan flops swapped in before the grid and
@@ -200,10 +240,11 @@ Closed:
   beside its driver, 87 spare clusters, and the procedures that both layouts
   share.
 - The own scripts that `make signoff` runs beside the sign-off command
-  (four-state and random start at both periods, scan shift, floorplan, clock,
-  hold share, utilization, outline, spare check, scan enable, port check and
-  view timing), on both layouts where they read a layout. Four-state and
-  random start simulate the RTL, which both layouts share.
+  (four-state, random start and core reset at both periods, scan shift,
+  floorplan, clock, hold share, utilization, outline, spare check, scan
+  enable, port check and view timing), on both layouts where they read a
+  layout. Four-state, random start and core reset simulate the RTL, which
+  both layouts share.
   `make scan-enable-bad` fails at a bound of 0.5 ns.
   The four-state, random start, outline, spare and port checks fail on their
   bad inputs in CI. On the release 2.0 development build, `make
@@ -234,6 +275,20 @@ Open:
   later change to them can take it away without any run failing.
 - `make latency-depths` builds the bench 17 times and takes about 17
   minutes, so CI leaves it out.
+- `make signoff` has not been run with the tests of 4b59b0b, so the head's
+  sign-off verdicts are on the earlier tests; the function-level groups
+  (bench, coverage, mutants, faults) were run at 4b59b0b.
+- The scan fault of 4b59b0b is caught only where it overfills the list: in
+  the three events at the end of the latency case, at the block's
+  `PEAK_DEPTH` of 32. In simulation trials that were not kept, pairs in
+  which it let rows issue early without overfilling the list
+  gave every result at the same edge, since the list's reads, one a cycle,
+  set when a result leaves; and the edges run, whose replay holds result
+  edges, plays the case's events one at a time. A change to the pool that moves issue edges without overfilling
+  the list would show only in the replay's directed pairs.
+- `tests/core_reset/` plays one sequence: one `rst_n` pulse well inside a
+  low `hresetn`, with every register away from its reset value. A pulse at
+  the edges of `hresetn` is not covered.
 
 Open in release 3.0 and at the head (none of these fails a check of the
 specification or of the grade):
@@ -374,6 +429,8 @@ runs every target that `make ci-steps` prints: generated files
 and the equivalence reference), model tests, the bench at both periods, the
 cycle-equivalence proofs and their bad inputs, mutants and coverage through
 `signoff`, the four-state simulation at both periods and its bad input, the
+own bench of `rst_n` under `hresetn` at both periods, the planted faults
+(`make faults`, through `signoff`), the
 bench from random register contents (seeds 1 to 8) at both periods with its
 bad input, both layouts through placement side by side with the early
 sign-off of `vtx`, `vtx_160` and `vtx_portrait` and both floorplan checks, the
