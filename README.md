@@ -85,7 +85,7 @@ the current release.
 | `scan_en` edge at every scan-enable pin, slow | within 28.0 ns | 3.512 ns | the same | 3.803 ns | `make scan-enable` |
 | static IR drop | within 3% per rail | 0.05% | 0.06% | 0.08% | `signoff` ir |
 | latency after an event's last track, worst of every bench run; event interval | at most 252 cycles each | 248; 252 cycles | 248; 252 cycles | 248; 252 cycles | `signoff` bench and goals |
-| latency at every `PEAK_DEPTH` from 32 to 48 | at most 252 cycles | 248 at 32, 244 from 39 to 48 | the same RTL | the same RTL | `make latency-depths` (run record 27) |
+| latency at every `PEAK_DEPTH` from 32 to 48 | at most 252 cycles | 248 at 32, 244 from 39 to 48 | the same RTL | the same RTL | `make latency-depths` (run record 27; the same at 4b59b0b) |
 | routed wire length; global-route overflow | | 2,733,614 um; 0 | the same | 2,625,511 um; 0 | `signoff` figures, flow log |
 | pins, supply shapes, size | landscape: release 1.1; portrait: its plan and committed abstract | equal | the same | equal | port checks in `make handoff` and `make portrait-handoff` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
@@ -111,6 +111,7 @@ so the closing build's layouts and figures above stand.
   which starts while the list is full of the second one's peaks. With the
   fault the list takes 34 entries at `PEAK_DEPTH` = 32, and the latency run
   fails at both periods (the second event's count is 16, the model gives 15).
+  `make latency-depths` gives the same figures as before at every depth.
 - `vtx_regs`, `if (!(config_request_sync))`: the core would load the held
   register values in every enabled cycle without a request, so after
   `rst_n` under a low `hresetn` it would take stale values at its first
@@ -273,19 +274,21 @@ Open:
   caught only by the edges run's pair whose short event's first row waits
   exactly one cycle for room. That wait follows from the credit rules, so a
   later change to them can take it away without any run failing.
-- `make latency-depths` builds the bench 17 times and takes about 17
-  minutes, so CI leaves it out.
+- `make latency-depths` builds the bench 17 times and takes about 19
+  minutes (1,134 s at 4b59b0b), so CI leaves it out.
 - `make signoff` has not been run with the tests of 4b59b0b, so the head's
   sign-off verdicts are on the earlier tests; the function-level groups
   (bench, coverage, mutants, faults) were run at 4b59b0b.
-- The scan fault of 4b59b0b is caught only where it overfills the list: in
-  the three events at the end of the latency case, at the block's
-  `PEAK_DEPTH` of 32. In simulation trials that were not kept, pairs in
-  which it let rows issue early without overfilling the list
-  gave every result at the same edge, since the list's reads, one a cycle,
-  set when a result leaves; and the edges run, whose replay holds result
-  edges, plays the case's events one at a time. A change to the pool that moves issue edges without overfilling
-  the list would show only in the replay's directed pairs.
+- The scan fault of 4b59b0b is caught only where it overfills the list, in
+  the three events at the end of the latency case: `make latency-depths`
+  with its patch fails at `PEAK_DEPTH` 32 (the block's) and 33 and passes
+  at 34, 36, 40 and 48 (`runs/excerpts/head/latency_depths_scan_fault.txt`).
+  In simulation trials that were not kept, pairs in which it let rows issue
+  early without overfilling the list gave every result at the same edge,
+  since the list's reads, one a cycle, set when a result leaves; and the
+  edges run, whose replay holds result edges, plays the case's events one
+  at a time. A change to the pool that moves issue edges without
+  overfilling the list would show only in the replay's directed pairs.
 - `tests/core_reset/` plays one sequence: one `rst_n` pulse well inside a
   low `hresetn`, with every register away from its reset value. A pulse at
   the edges of `hresetn` is not covered.
@@ -318,10 +321,11 @@ specification or of the grade):
 - `views/portrait/` holds the derivative's abstract and Liberty views, as
   `views/` does the landscape's. Its GDS, netlists, SPEF and boundary SDC
   files are built by `make portrait-handoff` and not committed.
-- CI (`.ci/run`, empty HOME) passed 28 of 28 steps at ccb29c1 in 42 min
-  21 s, on a machine busy with the closing build; it passed 28 of 28 at
-  0299ad9 in 21 min 4 s on a quiet one. Both are over its aim of 20
-  minutes.
+- CI (`.ci/run`, empty HOME) passed 31 of 31 steps at 4b59b0b in 41 min
+  47 s, on a machine busy with a landscape flow and `make latency-depths`;
+  it passed 28 of 28 at 0299ad9 in 21 min 4 s on a quiet one, before
+  `core-reset`, `core-reset-160` and `faults` (about 2 minutes) were added.
+  Both are over its aim of 20 minutes.
 - The 160.32 MHz grade's least setup margin is +0.058 ns at slow in
   release 3.0 (+0.155 ns at the head), and the SRAM read's +0.093 ns
   (release 2.0's layout; not read at the head). The memory sets that grade's ceiling, so no faster
