@@ -67,8 +67,8 @@ What changed:
   the list is full of the second one's 32 kept peaks, and the own bench
   ``tests/core_reset/`` (``make core-reset``) pulses ``rst_n`` under a low
   ``hresetn`` and checks that the core uses the register reset values until
-  the update. Each catches a one-line fault that every CI test let through
-  at 5676d26, in ``vtx_scan``'s count of the tokens behind a configuration
+  the update. Each catches a one-line fault that the earlier tests let
+  through, in ``vtx_scan``'s count of the tokens behind a configuration
   token and in ``vtx_regs``'s load of the held values. Both faults are
   ``[[fault]]`` entries of the sign-off configuration, and ``make faults``
   passes. ``make signoff`` was not run again with these tests.

@@ -77,7 +77,8 @@ max = 0.6
 
 
 # PLANTED FAULTS
-# One-line faults that no run caught before the tests named here were added
+# One-line faults of the RTL, each planted in a copy of the project, where
+# the bench run or the own test named must fail
 [[fault]]
 patch = "tests/faults/scan_shift_ahead.patch"
 fails = "bench:run/test=latency"

@@ -97,9 +97,9 @@ the own scripts that its `make signoff` ran on the same build
 
 ### Tests added after the closing build
 
-Two faults of one line each passed every test in CI at 5676d26 and change
-the ports of `vtx`. Commit 4b59b0b adds a test for each; no RTL changed,
-so the closing build's layouts and figures above stand.
+Two one-line faults of the RTL, each of which changes the ports of `vtx`,
+have a test of their own since commit 4b59b0b. No RTL changed, so the
+closing build's layouts and figures above stand.
 
 - `vtx_scan`, `shift_ahead = token0_config & token1_config | token2_config`:
   with a configuration token at the first or second token stage, the tokens
@@ -116,8 +116,8 @@ so the closing build's layouts and figures above stand.
   register values in every enabled cycle without a request, so after
   `rst_n` under a low `hresetn` it would take stale values at its first
   status launch, where the interface (Resets) gives the reset values until
-  the update lands after `hresetn`. No bench run pulses `rst_n` under a low
-  `hresetn`. The own bench `tests/core_reset/` (`make core-reset` and
+  the update lands after `hresetn`. The locked bench pulses `rst_n` under a
+  low `hresetn` in none of its runs. The own bench `tests/core_reset/` (`make core-reset` and
   `core-reset-160`) sets every register away from its reset value, pulses
   `rst_n` under `hresetn` and checks the reset values' result twice while
   `hresetn` stays low and once after it rises, against the model's results
