@@ -348,11 +348,14 @@ specification or of the grade):
 - Sign-off's comparison of the final netlist with the RTL leaves 4 of its
   21,463 compare points to random simulation.
 - Repeated lines: the two hand-off Tcl scripts share an 11-line load
-  preamble, `scripts/random_start.sh` repeats the kit-model check of
-  `scripts/four_state.sh` (7 lines), as `scripts/latency_depths.sh` does,
-  which also repeats `random_start.sh`'s clock-gate model and Verilator
-  build (22 lines), `scripts/check_spares.tcl` repeats the
-  database preamble of `scripts/check_hold_share.tcl` (13 lines), the spare
+  preamble, `scripts/latency_depths.sh` repeats the kit-model check (7
+  lines), clock-gate model and Verilator build (22 lines) of
+  `scripts/random_start.sh`, `scripts/icarus_rtl.sh` (shared by the
+  four-state and core-reset scripts) checks the Icarus tools as
+  `scripts/scan_shift.sh` does (12 lines), the core-reset bench declares the
+  block's ports as the locked bench and the four-state bench do,
+  `scripts/check_spares.tcl` repeats the database preamble of
+  `scripts/check_hold_share.tcl` (13 lines), the spare
   trial repeats the route settings of `flow/eco.tcl` (7 lines),
   `scripts/analysis/families.tcl` and `stall.tcl` write their tables alike
   (8 lines), and the SRAM model of `tests/equiv/models/` repeats its port
