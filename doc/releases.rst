@@ -71,7 +71,10 @@ What changed:
   through, in ``vtx_scan``'s count of the tokens behind a configuration
   token and in ``vtx_regs``'s load of the held values. Both faults are
   ``[[fault]]`` entries of the sign-off configuration, and ``make faults``
-  passes. ``make signoff`` was not run again with these tests.
+  passes. On the landscape rebuilt at 4b59b0b (run record 29's final
+  database byte for byte), the whole sign-off of ``vtx`` and ``vtx_160``
+  gave SIGNOFF PASS with faults 2 of 2 and gate-level runs 18 of 18; the
+  derivative was not built again, nor ``make signoff`` run as a whole.
 
 Release 3.0
 -----------

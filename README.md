@@ -117,8 +117,9 @@ closing build's layouts and figures above stand.
   `rst_n` under a low `hresetn` it would take stale values at its first
   status launch, where the interface (Resets) gives the reset values until
   the update lands after `hresetn`. The locked bench pulses `rst_n` under a
-  low `hresetn` in none of its runs. The own bench `tests/core_reset/` (`make core-reset` and
-  `core-reset-160`) sets every register away from its reset value, pulses
+  low `hresetn` in none of its runs. The own bench `tests/core_reset/`
+  (`make core-reset` and `core-reset-160`) sets every register away from its
+  reset value, pulses
   `rst_n` under `hresetn` and checks the reset values' result twice while
   `hresetn` stays low and once after it rises, against the model's results
   in the generated case `tests/cases/core_reset.*`. With the fault it fails
@@ -130,8 +131,15 @@ passes at 4b59b0b: each planted fault fails the run or the own test that it
 names (`runs/excerpts/head/faults.txt`). At 4b59b0b the bench passed 13 of
 13 runs at both periods, coverage reached 100% of lines and 99.65% of
 branches, and mutants 29 of 30 and 18 of 20 with the same three survivors
-as before. `make signoff` has not been run again with these tests, so the
-sign-off verdicts above are the closing build's, on the earlier tests.
+as before. The landscape flow was run again at 4b59b0b (no RTL, flow or
+constraint change since 8e47b03) and gave run record 29's final database
+byte for byte (md5 8f8ea99c), and `make handoff` wrote views equal to the
+committed ones. On that build, at 381f3fc, `signoff run signoff/vtx.toml`
+and `signoff run signoff/vtx_160.toml` (whole, without `--record`) gave
+**SIGNOFF PASS**, 32 groups passed each (frozen and levels not
+applicable), with faults 2 of 2 and gate-level runs 18 of 18 (`runs/excerpts/head/signoff_tests.txt`). The derivative's layout was
+not built again, so `vtx_portrait`'s verdict above is the closing build's,
+on the earlier tests, and `make signoff` as a whole was not run.
 
 ## Release 3.0
 
@@ -276,9 +284,10 @@ Open:
   later change to them can take it away without any run failing.
 - `make latency-depths` builds the bench 17 times and takes about 19
   minutes (1,134 s at 4b59b0b), so CI leaves it out.
-- `make signoff` has not been run with the tests of 4b59b0b, so the head's
-  sign-off verdicts are on the earlier tests; the function-level groups
-  (bench, coverage, mutants, faults) were run at 4b59b0b.
+- `make signoff` as a whole has not been run with the tests of 4b59b0b: the
+  landscape's two sign-offs passed again on a rebuilt landscape, but the
+  derivative's layout and sign-off and the own scripts that read a layout
+  were not run again.
 - The scan fault of 4b59b0b is caught only where it overfills the list, in
   the three events at the end of the latency case: `make latency-depths`
   with its patch fails at `PEAK_DEPTH` 32 (the block's) and 33 and passes
